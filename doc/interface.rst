@@ -1,0 +1,169 @@
+.. ============================================================
+.. interface.rst
+.. Ports, streams and packets of saltarello_dnr
+.. ============================================================
+
+======================================
+Saltarello-DNR interface specification
+======================================
+
+1 Ports
+=======
+
+The block has one clock, one synchronous reset, an input stream, an output stream, two status outputs and the scan
+ports. All inputs are sampled and all outputs launched on the rising edge of ``clk``. The ports are listed below.
+
+==================  ===  =====  =====  ======================================================
+Port                Dir  Width  Edge   Function
+==================  ===  =====  =====  ======================================================
+clk                 in   1      South  Clock, 1.125 GHz
+rst_n               in   1      South  Synchronous reset, active low
+s_axis_tdata        in   128    West   Samples, motion records or configuration
+s_axis_tuser        in   2      West   Packet type
+s_axis_tlast        in   1      West   Last beat of a packet
+s_axis_tvalid       in   1      West   Beat valid
+s_axis_tready       out  1      West   Beat accepted when valid and ready are both 1
+m_axis_tdata        out  80     South  Eight 10-bit output samples
+m_axis_tuser        out  1      South  First beat of a plane
+m_axis_tlast        out  1      South  Last beat of a tile
+m_axis_tvalid       out  1      South  Beat valid
+m_axis_tready       in   1      South  Beat taken when valid and ready are both 1
+status_error        out  1      South  Sticky error, cleared by reset
+status_idle         out  1      South  No tile, record or beat held
+scan_en             in   1      South  Scan enable, 0 in functional mode
+scan_in             in   16     South  Scan chain inputs
+scan_out            out  16     South  Scan chain outputs
+==================  ===  =====  =====  ======================================================
+
+Both streams follow AXI4-Stream. A beat is transferred in each cycle in which valid and ready are both 1. Once valid,
+an output beat holds its data until it is taken. ``s_axis_tready`` may fall while ``s_axis_tvalid`` is 0 or 1.
+
+2 Input stream
+==============
+
+2.1 Packet types
+----------------
+
+``s_axis_tuser`` gives the type of the packet. It must be constant within a packet and is read on every beat. The
+types are listed below.
+
+=====  =====================  ===========================
+TUSER  Packet                 Beats
+=====  =====================  ===========================
+0      Sample group           200
+1      Motion records         38, or 46 for the first tile of a stripe
+2      Configuration          2
+3      Reserved               any, dropped
+=====  =====================  ===========================
+
+2.2 Sample group
+----------------
+
+A sample group packet carries one column group of 12 stripe columns for all four frames: the 50 rows -9 to 40 of
+frame 0, then frames 1, 2 and 3. Each beat holds one row, sample ``j`` (stripe column ``-14 + 12g + j``) in bits
+``10j + 9`` to ``10j``. Bits 127 to 120 are ignored. The groups of a stripe are sent in order from group 0.
+
+2.3 Motion records
+------------------
+
+A record packet holds the records of one tile in block issue order (specification section 3.2), two records a beat,
+the earlier in bits 63 to 0. The upper half of the last beat of a 91-record packet is ignored. The fields of a record
+are listed below.
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+4:0      vx1         Horizontal vector to frame t-1, signed
+11:8     vy1         Vertical vector to frame t-1, signed
+20:16    vx2         Horizontal vector to frame t-2, signed
+27:24    vy2         Vertical vector to frame t-2, signed
+36:32    vx3         Horizontal vector to frame t-3, signed
+43:40    vy3         Vertical vector to frame t-3, signed
+55:48    noise       Noise level, unsigned
+=======  ==========  ===================================================
+
+Other bits are ignored. A horizontal vector outside -8 to 8 or a vertical vector outside -3 to 3 is clamped to the
+range and sets ``status_error``.
+
+2.4 Configuration
+-----------------
+
+A configuration packet has two beats. Its fields are listed below. Other bits are ignored.
+
+====  =======  ======  ===================================
+Beat  Bits     Field   Meaning
+====  =======  ======  ===================================
+0     7:0      width   Tiles a stripe, 1 to 255
+0     15:8     height  Stripes a plane, 1 to 255
+0     16       bypass  Copy the tile unchanged
+1     7:0      w0      Class 0 weight, in quarters
+1     15:8     w1      Class 1 weight
+1     23:16    w2      Class 2 weight
+1     31:24    w3      Class 3 weight
+====  =======  ======  ===================================
+
+A configuration takes effect for the first tile whose record packet starts after its last beat (specification
+section 6).
+
+2.5 Order
+---------
+
+For every tile, in tile order, the sender sends the configuration packet if any, then the tile's record packet, then
+the sample groups that the tile reads and that have not yet been sent. Tile ``j`` of a stripe reads up to stripe
+column ``32j + 45``, which is in group ``(32j + 59) div 12``. With this order the block never waits for a record that
+stands behind a sample group it cannot yet accept. Records sent after their tile's sample groups can stop the stream
+for ever, because the window ring cannot free a group that an unissued block still needs.
+
+2.6 Malformed packets
+---------------------
+
+A packet whose ``tlast`` comes before its length is completed with zero beats, during which ``s_axis_tready`` is 0. A
+packet that runs past its length has its extra beats accepted and dropped up to its ``tlast``. Both set
+``status_error``. A configuration packet is the exception: it is dropped whole and the old set stays in force. A
+reserved packet is accepted, dropped and sets ``status_error``.
+
+3 Output stream
+===============
+
+Each tile leaves as 128 beats in raster order: beat ``4y + b`` holds row ``y``, columns ``8b`` to ``8b + 7``, sample
+``j`` in bits ``10j + 9`` to ``10j``. ``m_axis_tlast`` marks the tile's last beat and ``m_axis_tuser`` the first beat
+of the first tile of a plane. Tiles leave in input order.
+
+4 Status
+========
+
+``status_error`` rises on any malformed packet or clamped vector and stays 1 until reset. ``status_idle`` is 1 when the
+skid buffers are empty, no record, sample group or configuration packet is partly received, no tile's records are
+held and no tile is blended or drained.
+
+5 Reset at the ports
+====================
+
+Reset is taken at the ``rst_n`` port register and reaches the logic two cycles later (specification section 7.1).
+From the cycle in which the port register holds reset until the cycle in which the logic has left it,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no beat is accepted or emitted. A beat offered in the first cycle
+after that is accepted normally. A tile that was in flight is lost, and the sender starts again with a configuration
+if it needs one, then the records of the first tile of a stripe.
+
+6 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one address or resource is listed below.
+
+====================================================  ================================================================
+Requests                                              Outcome
+====================================================  ================================================================
+Window read by fetch and input write, one memory      The read is made and the input beat waits. Both never address
+                                                      the same group, because a group is written only when no fetched
+                                                      block reads it
+Blend read-modify-write and drain read or clear        The read-modify-write is made and the drain waits. They never
+                                                      address the same word, because a block is issued only into a
+                                                      drained slot
+Cube read and cube write                              Fixed schedule. A word is read at least one cycle after its write
+                                                      and rewritten two blocks later, after its last read
+Configuration packet and tiles in flight              Order is fixed by the record packet. Tiles whose records started
+                                                      earlier keep their set
+Record packet and a full vector memory                The packet waits until the tile two before it has issued its
+                                                      last block
+Output back-pressure and blending                     Blending goes on. Issue stops when both slots are undrained
+====================================================  ================================================================

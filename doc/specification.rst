@@ -1,0 +1,408 @@
+.. ============================================================
+.. specification.rst
+.. Saltarello-DNR block specification
+.. ============================================================
+
+==================================
+Saltarello-DNR block specification
+==================================
+
+1 Design
+========
+
+Saltarello-DNR is the motion-compensated 3D-DCT denoising prefilter of one encode pipe. It is hardened as one flat
+ASAP7 block, ``saltarello_dnr``, with one clock ``clk`` at 1.125 GHz (889 ps). One instance filters one 4K 10-bit
+4:2:0 stream at 30 frames per second.
+
+A plane is processed in 32x32 output tiles, left to right along 32-row stripes. Every 8x8 block is processed on four
+grids, offset diagonally by 0, 2, 4 and 6 samples. The block and its counterparts in the three previous frames, found
+by the block's integer vectors, form an 8x8x4 group. The group is transformed by the HEVC 8-point integer DCT on rows
+and then columns and by the HEVC 4-point transform along time. Each coefficient is hard-thresholded at a class weight
+times the block's noise level, and the non-zero coefficients are counted. The inverse transform is computed for the
+current frame only. The result is weighted by the rounded reciprocal of the non-zero count and added into per-sample
+weighted sums and weight sums. An output sample is the weighted sum divided by the weight sum, rounded half up and
+clipped to 10 bits.
+
+The block is bit-exact against the reference model (``model/dnr_model.py``). Where this document and the model
+disagree, the model is corrected to this document.
+
+The ports, packet layouts and stream rules are given in the interface specification. This document gives the
+function, the arithmetic, the block order, the schedule of the pipeline, the memories, reset and test, and the sizes
+that follow from them.
+
+2 Arithmetic
+============
+
+2.1 Transforms
+--------------
+
+The 8-point matrix ``C8`` and the 4-point matrix ``C4`` are those of HEVC. Row ``u`` of each is listed below.
+
+====  ====================================
+Row   C8[u][0..7]
+====  ====================================
+0     64  64  64  64  64  64  64  64
+1     89  75  50  18 -18 -50 -75 -89
+2     83  36 -36 -83 -83 -36  36  83
+3     75 -18 -89 -50  50  89  18 -75
+4     64 -64 -64  64  64 -64 -64  64
+5     50 -89  18  75 -75 -18  89 -50
+6     36 -83  83 -36 -36  83 -83  36
+7     18 -50  75 -89  89 -75  50 -18
+====  ====================================
+
+====  ====================
+Row   C4[t][0..3]
+====  ====================
+0     64  64  64  64
+1     83  36 -36 -83
+2     64 -64 -64  64
+3     36 -83  83 -36
+====  ====================
+
+Every pass computes an exact integer sum of products and then applies ``R(a, s) = sat16((a + 2^(s-1)) >> s)``, where
+``>>`` is an arithmetic shift (rounding half up) and ``sat16`` clips to -32768 to 32767. The passes are listed below.
+Sample ``x[f][r][n]`` is frame ``f`` (0 is the current frame, 1 to 3 are t-1 to t-3), row ``r`` and column ``n`` of the
+group, an unsigned 10-bit value taken as a signed integer.
+
+=========================  ==========================================================  =====
+Pass                       Result                                                      Shift
+=========================  ==========================================================  =====
+Forward rows               ``Y[f][r][u] = R(sum_n C8[u][n] * x[f][r][n], 4)``          4
+Forward columns            ``Z[f][v][u] = R(sum_r C8[v][r] * Y[f][r][u], 9)``          9
+Forward time               ``W[t][v][u] = R(sum_f C4[t][f] * Z[f][v][u], 8)``          8
+Threshold                  ``W'[t][v][u]``, see 2.2
+Inverse time, frame 0      ``V[v][u] = R(sum_t C4[t][0] * W'[t][v][u], 7)``            7
+Inverse columns            ``P[m][u] = R(sum_v C8[v][m] * V[v][u], 8)``                8
+Inverse rows               ``q[m][n] = R(sum_u C8[u][n] * P[m][u], 8)``                8
+Sample scale               ``s[m][n] = sat12(q[m][n])``, -2048 to 2047
+=========================  ==========================================================  =====
+
+The forward passes have a gain of 2 against an orthonormal transform and the inverse passes a gain of 1/2, so a
+static flat block is returned unchanged. The engines may use the partial butterfly, which gives the same sums exactly.
+
+2.2 Threshold and count
+-----------------------
+
+Each coefficient ``W[t][v][u]`` belongs to one of four classes, listed below.
+
+=====  =========================================
+Class  Coefficients
+=====  =========================================
+0      ``t = 0``, ``v = 0``, ``u = 0``
+1      ``t = 0``, all others
+2      ``t > 0`` and ``u + v < 4``
+3      ``t > 0`` and ``u + v >= 4``
+=====  =========================================
+
+The threshold of class ``c`` is ``T[c] = (weight[c] * noise) >> 2``, with the 8-bit class weights of the tile's
+configuration and the 8-bit noise level of the block's motion record. ``W'`` is 0 where ``|W| < T[c]`` and ``W``
+elsewhere. The count ``n`` is the number of non-zero ``W'`` among the 256 coefficients, 0 to 256.
+
+2.3 Weight
+----------
+
+The block weight is ``w = min(255, max(1, (512 + n) div (2n)))`` for ``n`` of 1 to 256, which is ``256 / n`` rounded
+half up and limited to 1 to 255, and 255 for ``n = 0``. Counts 1 to 256 map onto all 255 values, so textured blocks
+keep distinct weights.
+
+2.4 Blend and output
+--------------------
+
+Each block sample ``s`` adds ``s * w`` to its weighted sum and ``w`` to its weight sum. Every output sample receives
+exactly four contributions, one from each grid, so the sums stay within 22 bits signed (``4 * 2047 * 255``) and 10
+bits (``4 * 255``). The fields are added modulo their width. The output sample is
+
+``y = clip((2 * sum + wsum) div (2 * wsum), 0, 1023)``
+
+with ``div`` rounding towards minus infinity, which rounds the quotient half up. A weight sum of 0 gives 0.
+
+2.5 Bypass
+----------
+
+A tile with bypass set is copied exactly. The three spatial engines pass their input samples unchanged (each output
+lane equals the input lane, sign-extended), the temporal stage passes frame 0 (``V = Z[0]``) with no threshold, and
+the weight is 1. Each sample then collects ``4x`` and a weight sum of 4, and the output is ``x``. The carry columns
+of a tile (section 3.3) come from the tile to its left, so the first 6 columns of a tile are an exact copy only when
+its left neighbour also bypasses or the tile is the first of its stripe. Bypass is intended to change between frames.
+
+3 Tiles, grids and block order
+==============================
+
+3.1 Geometry
+------------
+
+A plane is ``width`` tiles wide and ``height`` stripes high (1 to 255 each). Every tile is emitted whole. Samples
+outside the picture are padding supplied by the fetch engine upstream, and the consumer crops them. A luma plane of
+3840x2160 is 120 by 68 tiles, and a chroma plane of 1920x1080 is 60 by 34 tiles, whose last stripe holds 24 picture rows.
+
+Stripe coordinates count columns from the left edge of the stripe and rows from its top. Tile ``j`` of a stripe
+covers columns ``32j`` to ``32j + 31``.
+
+3.2 Blocks
+----------
+
+A block is identified by its grid ``g`` (offset ``d = 2g``), block row ``i`` and block column ``k``. Its top-left
+sample lies at tile-relative row ``y0`` and column ``x0``, listed below.
+
+======  ===============  ============  ==================  =========================
+Grid    Block rows       ``y0``        Block columns       ``x0``
+======  ===============  ============  ==================  =========================
+0       ``i`` = 0 to 3   ``8i``        ``k`` = 0 to 3      ``8k``
+1 to 3  ``i`` = 0 to 4   ``8i - 8 + d``  ``k`` = 0 to 3, and -1 in the first tile of a stripe   ``8k + d``
+======  ===============  ============  ==================  =========================
+
+The sequencer issues blocks in column-major order. For each block column ``k`` in rising order it issues grid 0's
+blocks for ``i`` = 0 to 3, then grid 1's, grid 2's and grid 3's blocks for ``i`` = 0 to 4. Block column -1 has no grid
+0 blocks. A tile therefore holds 76 blocks, or 91 when it is the first of its stripe. The block's index in this order
+is its index in the tile's motion record packet.
+
+3.3 Rows, columns and carry
+---------------------------
+
+Block rows outside the tile's rows 0 to 31 belong to the stripes above and below and are dropped at the blend. Each
+stripe computes them for itself. Block columns of tile-relative column 32 to 37 belong to the next tile of the stripe
+and are added into its columns 0 to 5 (the carry). The last tile of a stripe drops them, and block column -1 of the
+first tile drops its columns below 0. Every output sample then has exactly one contribution from each grid.
+
+3.4 Window reads
+----------------
+
+Frame 0 of a block is read at the block's own position and frames 1 to 3 at the position moved by that frame's vector
+``(vx, vy)``, with ``vx`` from -8 to 8 and ``vy`` from -3 to 3. The stripe-relative sample at row ``r`` and column
+``n`` of frame ``f`` is at stripe row ``y0 + r + vy[f]`` and stripe column ``32j + x0 + n + vx[f]``. A block therefore
+reads stripe rows -9 to 40, and block column ``k`` of tile ``j`` reads stripe columns ``32j + 8k - 8`` to
+``32j + 8k + 21``.
+
+4 Pipeline
+==========
+
+4.1 Units
+---------
+
+The RTL has one module per file. The units are listed below.
+
+=================  ============================================================  ======================
+Module             Function                                                      Storage
+=================  ============================================================  ======================
+saltarello_dnr     Top level, reset pipeline, clock gates                         
+dnr_in_port        Input skid buffer and TUSER decode                            2 beats
+dnr_config         Configuration packet decode and one set for each tile held    3 sets
+dnr_window         Window write addressing, group counts, port arbitration       4 window memories
+dnr_vectors        Motion records, two tiles deep                                Vector memory
+dnr_sequencer      Tile and block order, issue rules, stripe edges
+dnr_fetch          Word pairs to aligned rows, vectors applied                   4 rows a frame
+dnr_dct_row        Forward row engine                                            Stage registers
+dnr_transpose      Transpose register array                                      1,024 flops
+dnr_dct_col        Forward column engine                                         Stage registers
+dnr_cube           Ping-pong coefficient cubes                                   2 two-port memories
+dnr_temporal       Temporal transforms, threshold, count, inverse time           Accumulators
+dnr_idct           Inverse spatial engine with its own transpose array           Stage registers, array
+dnr_blend          Weight and read-modify-write, clear after reset               2 blend memories
+dnr_drain          Division, rounding, clipping, output skid buffer              2 beats
+dnr_sram_*         Memory wrappers
+dnr_clock_gate     Clock gate wrapper
+=================  ============================================================  ======================
+
+4.2 Block schedule
+------------------
+
+An issued block runs through stages of fixed latency and never stalls. Its cycles are counted from ``t = 0``, the
+cycle in which row 0 of frame 0 enters the row engine. Blocks are issued at least 32 cycles apart, and issue may slip
+by any number of cycles, so the schedule of each block moves with its own ``t = 0``. The sequencer broadcasts
+``blk_start`` and the block's token (section 4.3) in cycle 0. The events of one block are listed below.
+
+==================================  ============================================  ================================
+Event                               Cycle                                         Unit
+==================================  ============================================  ================================
+Issue, vector record read           before -10                                    dnr_sequencer, dnr_vectors
+Window memory ``f`` reads           16 cycles within -10 + 8f to 5 + 8f          dnr_fetch
+Row ``r`` of frame ``f`` enters     ``8f + r``                                    dnr_fetch to dnr_dct_row
+Column ``c`` of frame ``f`` read    ``c`` cycles after row 7 is written, plus 1   dnr_transpose to dnr_dct_col
+Cube word ``(f, c)`` written        ``WC(f, c) = 8f + 8 + c + S``, ``S <= 10``    dnr_dct_col to dnr_cube
+Cube word ``(f, c)`` read           ``40 + 4c + f``                               dnr_temporal
+Column ``u`` of ``V`` delivered     ``52 + 4u``                                   dnr_temporal to dnr_idct
+Weight and token delivered          84                                            dnr_temporal to dnr_idct
+Row ``m`` of samples delivered      ``RB + 4m``, ``RB`` fixed, at most 88         dnr_idct to dnr_blend
+==================================  ============================================  ================================
+
+``S1`` is the row engine's latency and ``S`` the latency from a row entering the row engine to its column's cube
+write, less 8. The cube read of word ``(3, 0)`` at cycle 43 needs ``WC(3, 0) <= 42``, which allows ``S <= 10`` and
+covers engines of two or three stages each. Block ``n + 2`` writes the same cube from cycle ``72 + S``, after block
+``n``'s last read at cycle 71. Block ``n`` uses cube ``n mod 2``.
+
+The inverse engine takes column ``u`` at cycle ``52 + 4u`` into its own transpose array and reads row ``m`` back at a
+cycle of the other phase modulo 4, after column 7 is written and before block ``n + 1`` writes the same line. The
+array's direction alternates with every block. The rows of block ``n`` therefore pass the engine between the columns
+of block ``n + 1`` whatever the issue slip.
+
+The blend performs a read-modify-write of the 2 or 3 blend words that a block row covers (2 when ``x0`` is a multiple
+of 4, else 3). A word is read, added to and written within 4 cycles of its row's delivery. The updates of one word are
+more than 100 cycles apart, so no forwarding path is needed, and the testbench asserts that spacing.
+
+4.3 Block token
+---------------
+
+The token carries everything that a later unit needs of its block, so that every unit's copy of the configuration
+is the one of the block's own tile. Its fields are listed below (``dnr_pkg::blk_token_t``).
+
+=====================  =====  ================================================================
+Field                  Bits   Meaning
+=====================  =====  ================================================================
+grid                   2      Grid ``g``
+blk_row                3      Block row ``i``
+blk_col                3      Block column ``k + 1`` (0 for block column -1)
+tile_slot              1      Blend slot of the tile, the tile count modulo 2
+first_in_stripe        1      Tile is the first of its stripe
+last_in_stripe         1      Tile is the last of its stripe, carry dropped
+first_in_plane         1      Tile is the first of its plane
+last_of_tile           1      Block is the tile's last
+cube_sel               1      Cube buffer, block count modulo 2
+bypass                 1      Tile bypass
+noise                  8      Noise level of the block's record
+weights                32     Class weights 0 to 3 of the tile, class 0 in bits 7 to 0
+=====================  =====  ================================================================
+
+4.4 Issue rules
+---------------
+
+A block is issued when all of the following hold, at most once every 32 cycles.
+
+- Its tile's motion record packet has been received in full.
+- The window memories hold every column group up to the one holding stripe column ``32j + 8k + 21``.
+- The blend slot it writes holds no undrained tile. A block of block column 3 on grids 1 to 3 writes the carry into the
+  other slot, so it also waits until the previous tile has been drained. The first block of a tile waits until the
+  tile two before it has been drained.
+- The blend memories have been cleared after reset.
+
+4.5 Drain
+---------
+
+A tile is complete when its last block's last row has been blended. The drain then reads its 256 words in raster
+order, two words a beat (one from each bank), divides, rounds and clips eight samples, and writes each word back as
+zero. Blend read-modify-writes take priority over drain accesses. The drain keeps the tile flags (first of plane) of
+each of the two resident tiles in a set of its own, written when the tile's first block reaches the blend, so that a
+tile always leaves with its own flags.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The nine macros are the kit's and sit behind wrappers. Their use is listed below.
+
+=====================  ====================  ==========================================================
+Instance               Macro                 Content
+=====================  ====================  ==========================================================
+u_win_cur              fakeram_256x128       Current frame window, 5 column groups of 50 rows
+u_win_ref1 to 3        fakeram_256x128       Frames t-1 to t-3, same layout
+u_vec                  fakeram_256x64        Motion records, 128 a tile, two tiles
+u_cube_lo, u_cube_hi   fakeregfile_128x64    Side by side as 128-bit words, cubes A and B
+u_blend0, u_blend1     fakeram_256x128       Weighted sums of two tiles, banked
+=====================  ====================  ==========================================================
+
+5.2 Window memories
+-------------------
+
+A window word holds 12 samples of one row of one column group, sample ``j`` (stripe column ``-14 + 12g + j``) in bits
+``10j + 9`` to ``10j``. Group ``g`` of the stripe covers stripe columns ``-14 + 12g`` to ``-3 + 12g`` and is kept in
+ring slot ``g mod 5``. Stripe row ``y`` (-9 to 40) of slot ``s`` is at address ``50s + y + 9``, so 250 words are used.
+Frame ``f`` is kept in window memory ``f``. A stripe of ``width`` tiles uses groups 0 to
+``G - 1`` with ``G = (32 * width + 27) div 12 + 1``.
+
+A block column reads 30 columns, which lie in at most four groups, so the fifth slot can be loaded ahead. Group ``g``
+may be written once no block that is not yet fully fetched reads group ``g - 5``. The first group of a stripe may be
+written once every block of the previous stripe has been fetched. Fetch reads take priority over input writes, and the
+input is held off while its memory is read.
+
+5.3 Vector memory
+-----------------
+
+Record ``b`` of the tile in record slot ``p`` (the tile count modulo 2) is at address ``128p + b``. A tile's records
+stay until its last block has been issued.
+
+5.4 Cube memories
+-----------------
+
+Cube word ``(f, c)`` of cube ``q`` is at address ``32q + 8f + c`` of both register files. It holds ``Z[f][0..7][c]``,
+coefficient ``v`` in bits ``16v + 15`` to ``16v`` of the 128-bit word, ``u_cube_lo`` holding bits 63 to 0.
+
+5.5 Blend memories
+------------------
+
+A blend word holds four samples. Sample ``j`` has its weighted sum in bits ``32j + 21`` to ``32j`` and its weight sum
+in bits ``32j + 31`` to ``32j + 22``. Word column ``w`` (0 to 7) of tile row ``y`` of slot ``p`` lies in bank
+``(y + w) mod 2`` at address ``128p + 4y + (w div 2)``. Columns 32 to 37 of a tile are columns 0 to 5 of slot
+``1 - p``.
+
+6 Configuration
+===============
+
+The configuration holds the width and height in tiles, the bypass flag and four class weights. Its values after reset
+are listed below.
+
+==============  ===============
+Field           After reset
+==============  ===============
+width           120
+height          68
+bypass          0
+weights         0, 22, 22, 22
+==============  ===============
+
+A configuration packet takes effect after its last beat, for the first tile whose motion record packet starts after
+that beat. ``dnr_config`` copies the current set into the tile's record slot when the record packet's first beat
+arrives, so each tile keeps its own set while later packets arrive. The sequencer reads its tile's set, and the block
+token carries what the later units need. A packet that ends early, runs long, or gives a width or height of 0 is
+dropped, leaves the old set in force and sets ``status_error``. The geometry is meant to change only at a plane start.
+
+7 Reset, clock gating and scan
+==============================
+
+7.1 Reset
+---------
+
+``rst_n`` is active low and synchronous. It is registered at the port and passes two more stages, so the logic is
+reset from the third cycle after the port sees it, and leaves reset three cycles after the port sees it released.
+``s_axis_tready`` and ``m_axis_tvalid`` are the registered values gated by every stage of the reset pipeline, so no
+handshake completes from the cycle in which the port sees reset until the logic has left it.
+
+A reset returns every unit to its idle state: the skid buffers, window group counts, record slots, tile and block
+counters and configuration are cleared, and the configuration takes its reset values. On leaving reset the blend
+clears all 256 words of both blend memories in 256 cycles, and no block is issued until that is done. Input beats may
+be accepted during the clear. ``status_error`` is cleared.
+
+7.2 Clock gating
+----------------
+
+The transpose arrays, the engines' stage registers, the temporal accumulators and the fetch staging rows sit behind
+``dnr_clock_gate`` cells, one for each stage group. Each gate is enabled by its group's registered valid bits or by
+the internal reset, so every gated flop is clocked while reset is held. The test enable of every gate is ``scan_en``.
+
+7.3 Scan
+--------
+
+Scan is full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. The kit's scan flop has only QN, so a chain
+inverts every other bit. ``scan_out`` is driven low in the RTL. In the ``shift`` mode the clock runs at 4 ns and
+``scan_en`` is held at 1.
+
+8 Throughput
+============
+
+The rates at ``LANES = 8`` are derived below.
+
+=================================================  ==============================================
+Quantity                                           Value
+=================================================  ==============================================
+Cycles per block                                   32
+Blocks per tile                                    76, 91 in the first tile of a stripe
+Cycles per tile                                    2,432, 2,912 in the first tile of a stripe
+Output samples per cycle, mid-stripe               1024 / 2432 = 0.421
+Output samples per cycle, over a luma frame        0.417
+Needed for 4:2:0 at 30 frames per second           0.334 of emitted samples, padded tiles counted
+=================================================  ==============================================
+
+The testbench's workload counts emitted samples over a window that includes the first tile of a stripe, and must
+reach 0.335.

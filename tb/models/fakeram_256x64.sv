@@ -1,0 +1,28 @@
+// ============================================================
+// fakeram_256x64.sv
+// Simulation model of the kit's 256x64 memory
+// ============================================================
+
+// The kit's own model ORs a write into the old word, so local simulation uses this one. A read returns the
+// addressed word one cycle after the request and the old word when the same cycle writes it.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
