@@ -103,8 +103,8 @@ elsewhere. The count ``n`` is the number of non-zero ``W'`` among the 256 coeffi
 ----------
 
 The block weight is ``w = min(255, max(1, (512 + n) div (2n)))`` for ``n`` of 1 to 256, which is ``256 / n`` rounded
-half up and limited to 1 to 255, and 255 for ``n = 0``. Counts 1 to 256 map onto all 255 values, so textured blocks
-keep distinct weights.
+half up and limited to 1 to 255, and 255 for ``n = 0``. The table takes 31 distinct values and stays above 1 up to a
+count of 170, so blocks with counts above 43 keep weights of 2 to 6 against the weight 1 of fully textured blocks.
 
 2.4 Blend and output
 --------------------

@@ -1,0 +1,147 @@
+.. ============================================================
+.. design_review.rst
+.. Review findings and the tests that cover them
+.. ============================================================
+
+=======================================
+Saltarello-DNR design review findings
+=======================================
+
+1 Plan review
+=============
+
+The architecture plan was reviewed before design work by engineers who had no part in it. Each finding below gives
+the failing case, its severity, the fix that the design carries, and the test or run that covers it. A test named here
+is a run of the top-level testbench (``+test=NAME``) unless another check is named.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last tile of a luma stripe carries grid 1 to 3 block column 3 into columns 0 to 5 of the next stripe's
+       first tile, which also computes its own block column -1. Columns 0 and 1 collect seven contributions and the
+       weighted sum overflows.
+     - Serious
+     - The block token marks the last tile of a stripe and the blend drops its columns 32 to 37.
+     - ``edges``: two stripes whose right-edge padding differs from the next stripe's left edge, compared sample by
+       sample.
+   * - R2
+     - A reset in mid-tile leaves partial sums of two tiles in the blend memories, and power-up leaves random words,
+       so the first tiles after reset divide stale sums.
+     - Serious
+     - After reset the blend clears all 256 words of both memories in parallel, and issue waits until the clear is
+       done.
+     - ``reset_mid``, and gate-level runs from random starts (sign-off ``gatesim``).
+   * - R3
+     - Block 75 of tile T is thresholded while tile T+1 issues, and T drains while T+1 runs. One register set applied at
+       T+1's start gives T's late blocks and its drain the new weights, geometry or bypass.
+     - Serious
+     - Each tile takes its own configuration set when its record packet starts. The block token carries the set to
+       the later units. A packet cut short leaves the old set in force.
+     - ``config_switch``: weights and bypass changed between consecutive tiles and one packet cut short.
+   * - R4
+     - A clock gate enabled only by a valid bit that is 0 in reset gives its flops no edge, so the drain keeps old
+       pointers while the rest restarts.
+     - Serious
+     - Every gate is enabled by its registered enable or the internal reset.
+     - ``reset_idle``, the four-state reset simulation, gate-level runs from random starts.
+   * - R5
+     - With ready reset only by the third reset stage, a beat offered in the cycle in which reset reaches the logic
+       completes its handshake and is lost.
+     - Serious
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by every stage of the reset pipeline.
+     - ``reset_mid``: a beat offered in every cycle around assertion and release, no handshake while in reset, an
+       access in the first cycle after it.
+   * - R6
+     - With three-stage engines, cube word (frame 3, column 0) is written at cycle 36 or later, while a temporal stage
+       starting at cycle 32 reads it at cycle 35 and gets the data of block n-2.
+     - Serious
+     - Fixed cube schedule with the temporal stage reading from cycle 40 of each block, safe for writes landing from
+       cycle 22 to 42.
+     - The bit-exact bench on every block, and an assertion in ``dnr_cube`` on read and write order.
+   * - R7
+     - With weights round(64 / count) limited to 1 to 63, every count from 43 to 256 gets weight 1, so textured blocks
+       average plainly.
+     - Serious
+     - The inverse output is saturated to 12 bits, the weight is round(256 / count) limited to 1 to 255, and each
+       sample field holds a 22-bit weighted sum and a 10-bit weight sum.
+     - ``tests/test_model.py`` over every count 1 to 256, and ``textured`` with counts above 43.
+   * - R8
+     - At 7,000 um2 of cells the lower arm is 87.2 um, which leaves 3.2 um above an 84 um blend memory.
+     - Serious
+     - The outline is sized with scan flops and hold buffers counted, and the lower arm is at least 88 um.
+     - The floorplan check in CI fails on a lower arm under 88 um.
+   * - R9
+     - The plan allowed 80 ps for clock to output and setup. The kit's scan flop at the slow corner and OCV on the
+       clock branches leave 695 ps of logic, not 744.
+     - Serious
+     - The budget uses the kit's figures, and the engines and transpose selects are pipelined against about 690 ps.
+     - Placed timing at the slow corner with scan flops, clock gates, OCV and uncertainty, then sign-off.
+   * - R10
+     - The need of 0.335 counts padded tiles, while 0.421 is a mid-stripe rate and a frame averages 0.417.
+     - Minor
+     - Both bases are stated, and the workload counts emitted samples over a window that includes a stripe start.
+     - ``workload``: ``FIGURE samples_per_cycle`` against the goal of 0.335.
+   * - R11
+     - The macro views are typical only. A read may take about 305 ps at the slow corner, not the 240 ps that a 10%
+       derate gives.
+     - Minor
+     - Stages launched by a macro read are budgeted with 305 ps, and figures resting on the macro models are marked as
+       estimates.
+     - Macro-launched paths reported at placement.
+   * - R12
+     - The macros keep 50 ps of hold at the fast corner, so their 1,190 input pins may need about 2,400 hold buffers.
+     - Minor
+     - The cell count, the area estimate and the channel widths carry them.
+     - Fast-corner hold at sign-off and the placed cell count.
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan against the requirements gave the cases below. Each is entered with its outcome.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the packet order left open, a sender that sends a tile's samples before its motion records can fill the
+       window ring with groups that the tile's first block column still needs, while that block column waits for
+       records behind the blocked samples. ``s_axis_tready`` then stays low for ever.
+     - Serious
+     - One order for each tile: configuration if any, motion records, then the sample groups not yet sent (interface
+       specification, section 2.5).
+     - Every run follows the order, and the testbench asserts it on its stimulus.
+   * - S2
+     - A drain that loads its configuration when the tile's first beat reaches it can take the next tile's geometry or
+       bypass, because output back-pressure delays it past later loads.
+     - Serious
+     - The configuration travels with each block in its token, and the drain keeps the flags of each resident tile,
+       written when the tile's first block reaches the blend.
+     - ``config_switch`` under ``backpressure``-style output stalls.
+   * - S3
+     - Bypass was only stored. The transforms return a pattern of the basis row 83, 36 about 0.17% low, so samples
+       change by one code even in bypass.
+     - Serious
+     - Bypass is an exact copy. The three spatial engines and the temporal stage pass current-frame values unchanged,
+       and the weight is 1 on every grid.
+     - ``config_switch`` compares bypass tiles with their input, and ``tests/test_model.py`` checks bypass in the
+       model.
+   * - S4
+     - The plan states that the 1 to 256 counts map onto 255 weight values. ``round(256 / n)`` limited to 1 to 255
+       takes only 31 values, and every count from 171 to 256 gets weight 1.
+     - Minor
+     - None in the design: any rounded reciprocal merges high counts. The specification states the 31 values, and
+       counts of 44 to 170 keep weights of 2 to 6, which is the gain that R7 asked for.
+     - ``tests/test_model.py``: the check of 255 distinct values stays in as an expected failure and a listed miss.
