@@ -1,0 +1,519 @@
+// ============================================================
+// dnr_temporal.sv
+// Temporal transforms, threshold, count and weight
+// ============================================================
+
+module dnr_temporal
+  import dnr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         blk_start,
+  input  blk_token_t   blk_token,
+  output logic         cube_rd_en,
+  output logic [5:0]   cube_rd_addr,
+  input  logic [127:0] cube_rd_data,
+  output logic         tcol_valid,
+  output logic [127:0] tcol_data,
+  output logic         tblk_valid,
+  output blk_token_t   tblk_token,
+  output logic [7:0]   tblk_weight,
+  output logic         idle
+);
+
+  // ------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------
+
+  // block cycles from blk_start
+  localparam int READ_START  = 39;
+  localparam int STAGE_START = 46;
+
+  // chain taps from the cube read
+  localparam int CHAIN_DEPTH = 8;
+  localparam int STAGE_A     = 5;
+  localparam int STAGE_B     = 6;
+  localparam int STAGE_C     = 7;
+  localparam int STAGE_D     = 8;
+
+  localparam int SUM_BITS    = 25;
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] index;
+    logic       bypass;
+  } control_t;
+
+  function automatic logic [256:0][7:0] weight_table();
+    for (int count = 0; count <= 256; count++) begin
+      int quotient;
+      quotient = (count == 0) ? 255 : (512 + count) / (2 * count);
+      if (quotient > 255) begin
+        quotient = 255;
+      end
+      if (quotient < 1) begin
+        quotient = 1;
+      end
+      weight_table[count] = 8'(quotient);
+    end
+  endfunction
+
+  localparam logic [256:0][7:0] WEIGHT_TABLE = weight_table();
+
+  function automatic logic signed [15:0] saturate(input logic signed [SUM_BITS-1:0] value);
+    if (value > 32767) begin
+      saturate = 16'sh7fff;
+    end else if (value < -32768) begin
+      saturate = -16'sh8000;
+    end else begin
+      saturate = value[15:0];
+    end
+  endfunction
+
+  // Carry-save tree of up to nine terms, so each stage has a single carry-propagate adder.
+  function automatic logic [2*SUM_BITS-1:0] compress(
+    input logic [SUM_BITS-1:0] first,
+    input logic [SUM_BITS-1:0] second,
+    input logic [SUM_BITS-1:0] third
+  );
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    compress = {carry, sum};
+  endfunction
+
+  function automatic logic [2*SUM_BITS-1:0] reduce_terms(input logic [8:0][SUM_BITS-1:0] term);
+    logic [2*SUM_BITS-1:0] level1 [3];
+    logic [2*SUM_BITS-1:0] level2 [2];
+    logic [2*SUM_BITS-1:0] level3;
+    logic [2*SUM_BITS-1:0] level4;
+    for (int group = 0; group < 3; group++) begin
+      level1[group] = compress(term[3*group], term[3*group+1], term[3*group+2]);
+    end
+    level2[0] = compress(level1[0][SUM_BITS-1:0], level1[0][2*SUM_BITS-1:SUM_BITS], level1[1][SUM_BITS-1:0]);
+    level2[1] = compress(level1[1][2*SUM_BITS-1:SUM_BITS], level1[2][SUM_BITS-1:0], level1[2][2*SUM_BITS-1:SUM_BITS]);
+    level3 = compress(level2[0][SUM_BITS-1:0], level2[0][2*SUM_BITS-1:SUM_BITS], level2[1][SUM_BITS-1:0]);
+    level4 = compress(level3[SUM_BITS-1:0], level3[2*SUM_BITS-1:SUM_BITS], level2[1][2*SUM_BITS-1:SUM_BITS]);
+    reduce_terms = level4;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] add_terms(input logic [8:0][SUM_BITS-1:0] term);
+    logic [2*SUM_BITS-1:0] reduced;
+    reduced = reduce_terms(term);
+    add_terms = reduced[SUM_BITS-1:0] + reduced[2*SUM_BITS-1:SUM_BITS];
+  endfunction
+
+  // ------------------------------------------------------------
+  // Pending blocks
+  // ------------------------------------------------------------
+
+  blk_token_t pending_token [2];
+  logic [5:0] pending_time [2];
+  logic [1:0] pending_valid;
+  logic       write_pointer;
+  logic       head_pointer;
+  logic       read_begin;
+  logic       stage_begin;
+  blk_token_t head_token;
+
+  assign head_token = pending_token[head_pointer];
+  assign read_begin = pending_valid[head_pointer] && pending_time[head_pointer] == 6'(READ_START);
+  assign stage_begin = pending_valid[head_pointer] && pending_time[head_pointer] == 6'(STAGE_START);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= '0;
+      write_pointer <= 1'b0;
+      head_pointer <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (pending_valid[entry]) begin
+          pending_time[entry] <= pending_time[entry] + 6'd1;
+        end
+      end
+      if (stage_begin) begin
+        pending_valid[head_pointer] <= 1'b0;
+        head_pointer <= !head_pointer;
+      end
+      if (blk_start) begin
+        pending_token[write_pointer] <= blk_token;
+        pending_time[write_pointer] <= 6'd1;
+        pending_valid[write_pointer] <= 1'b1;
+        write_pointer <= !write_pointer;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Cube reads
+  // ------------------------------------------------------------
+
+  logic       read_active;
+  logic [4:0] read_index;
+  logic       read_cube;
+  logic       read_bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_index <= '0;
+    end else if (read_begin) begin
+      read_active <= 1'b1;
+      read_index <= '0;
+    end else if (read_active) begin
+      read_index <= read_index + 5'd1;
+      if (read_index == 5'd31) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_begin) begin
+      read_cube <= head_token.cube_sel;
+      read_bypass <= head_token.bypass;
+    end
+  end
+
+  assign cube_rd_en = read_active;
+  assign cube_rd_addr = {read_cube, read_index[1:0], read_index[4:2]};
+
+  // ------------------------------------------------------------
+  // Control chain
+  // ------------------------------------------------------------
+
+  control_t chain [1:CHAIN_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 1; stage <= CHAIN_DEPTH; stage++) begin
+        chain[stage].valid <= 1'b0;
+      end
+    end else begin
+      chain[1] <= '{valid: read_active, index: read_index, bypass: read_bypass};
+      for (int stage = 2; stage <= CHAIN_DEPTH; stage++) begin
+        chain[stage] <= chain[stage-1];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Block thresholds
+  // ------------------------------------------------------------
+
+  // The block's token and thresholds are taken at cycle 46, one cycle before its first threshold, because a
+  // block issued 32 cycles earlier uses the previous set until then.
+  blk_token_t         current_token;
+  logic signed [16:0] threshold_high [4];
+  logic signed [16:0] threshold_low [4];
+
+  always_ff @(posedge clk) begin
+    if (stage_begin) begin
+      current_token <= head_token;
+      for (int class_index = 0; class_index < 4; class_index++) begin
+        logic [15:0] product;
+        product = 16'(head_token.weights[8*class_index +: 8]) * 16'(head_token.noise);
+        threshold_high[class_index] <= 17'(product >> 2);
+        threshold_low[class_index] <= -17'(product >> 2);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Transpose array
+  // ------------------------------------------------------------
+
+  // A column is written along rows of the array and the next one along its columns, so the pair read in each
+  // cycle sits in the very cells that take the next word.
+  logic [3:0][3:0]       cell_enable;
+  logic [31:0]           cell_q [4][4];
+  logic [3:0][3:0]       cell_clk;
+  logic                  write_odd;
+
+  assign write_odd = chain[1].index[2];
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        cell_enable[row][column] <= rst || (read_active && (read_index[2] ? column == int'(read_index[1:0])
+                                                                          : row == int'(read_index[1:0])));
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      dnr_clock_gate u_cell_gate (
+        .clk         (clk),
+        .enable      (cell_enable[row][column]),
+        .test_enable (scan_en),
+        .gated_clk   (cell_clk[row][column])
+      );
+
+      logic [31:0] stored;
+
+      always_ff @(posedge cell_clk[row][column]) begin
+        stored <= write_odd ? cube_rd_data[32*row +: 32] : cube_rd_data[32*column +: 32];
+      end
+
+      assign cell_q[row][column] = stored;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stage A even time rows
+  // ------------------------------------------------------------
+
+  logic [1:0]         pair_a;
+  logic [3:0][31:0]   frame_pair;
+  logic signed [15:0] z_value [2][4];
+  logic signed [15:0] w0_a [2];
+  logic signed [15:0] w2_a [2];
+  logic signed [16:0] o0_a [2];
+  logic signed [16:0] o1_a [2];
+  logic               stage_a_clk;
+
+  assign pair_a = chain[STAGE_A].index[1:0];
+
+  always_comb begin
+    for (int frame = 0; frame < 4; frame++) begin
+      frame_pair[frame] = chain[STAGE_A].index[2] ? cell_q[pair_a][frame] : cell_q[frame][pair_a];
+      for (int lane = 0; lane < 2; lane++) begin
+        z_value[lane][frame] = frame_pair[frame][16*lane +: 16];
+      end
+    end
+  end
+
+  dnr_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (chain[STAGE_A].valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [SUM_BITS-1:0]        z0;
+      logic [SUM_BITS-1:0]        z1;
+      logic [SUM_BITS-1:0]        z2;
+      logic [SUM_BITS-1:0]        z3;
+      logic signed [SUM_BITS-1:0] even_sum;
+      logic signed [SUM_BITS-1:0] even_difference;
+      z0 = SUM_BITS'(z_value[lane][0]);
+      z1 = SUM_BITS'(z_value[lane][1]);
+      z2 = SUM_BITS'(z_value[lane][2]);
+      z3 = SUM_BITS'(z_value[lane][3]);
+      even_sum = add_terms({z0, z1, z2, z3, SUM_BITS'(2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0)});
+      even_difference = add_terms({z0, ~z1, ~z2, z3, SUM_BITS'(2 + 2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0),
+                                   SUM_BITS'(0)});
+      w0_a[lane] <= chain[STAGE_A].bypass ? z_value[lane][0] : saturate(even_sum >>> 2);
+      w2_a[lane] <= saturate(even_difference >>> 2);
+      o0_a[lane] <= 17'(z_value[lane][0]) - 17'(z_value[lane][3]);
+      o1_a[lane] <= 17'(z_value[lane][1]) - 17'(z_value[lane][2]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stage B odd time rows
+  // ------------------------------------------------------------
+
+  logic signed [15:0] w_b [2][4];
+  logic               stage_b_clk;
+
+  dnr_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (chain[STAGE_B].valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [SUM_BITS-1:0]        o0;
+      logic [SUM_BITS-1:0]        o1;
+      logic signed [SUM_BITS-1:0] odd_first;
+      logic signed [SUM_BITS-1:0] odd_second;
+      o0 = SUM_BITS'(o0_a[lane]);
+      o1 = SUM_BITS'(o1_a[lane]);
+
+      // 83*o0 + 36*o1 + 128
+      odd_first = add_terms({o0 << 6, o0 << 4, o0 << 1, o0, o1 << 5, o1 << 2, SUM_BITS'(128), SUM_BITS'(0),
+                             SUM_BITS'(0)});
+
+      // 36*o0 - 83*o1 + 128, each negated term taken as its complement plus one
+      odd_second = add_terms({o0 << 5, o0 << 2, ~(o1 << 6), ~(o1 << 4), ~(o1 << 1), ~o1, SUM_BITS'(128 + 4),
+                              SUM_BITS'(0), SUM_BITS'(0)});
+
+      w_b[lane][0] <= w0_a[lane];
+      w_b[lane][1] <= saturate(odd_first >>> 8);
+      w_b[lane][2] <= w2_a[lane];
+      w_b[lane][3] <= saturate(odd_second >>> 8);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stage C threshold and inverse
+  // ------------------------------------------------------------
+
+  logic [2:0]          column_c;
+  logic [SUM_BITS-1:0] sum_c [2];
+  logic [SUM_BITS-1:0] carry_c [2];
+  logic [7:0]          nonzero_c;
+  logic                stage_c_clk;
+
+  assign column_c = chain[STAGE_C].index[4:2];
+
+  dnr_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (chain[STAGE_C].valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0]                 row;
+      logic signed [15:0]         kept [4];
+      logic [SUM_BITS-1:0]        term [4];
+      logic [2*SUM_BITS-1:0]      reduced;
+      row = {1'b0, chain[STAGE_C].index[1:0], 1'(lane)};
+      for (int time_row = 0; time_row < 4; time_row++) begin
+        logic [1:0]         class_index;
+        if (time_row == 0) begin
+          class_index = (row == 4'd0 && column_c == 3'd0) ? 2'd0 : 2'd1;
+        end else begin
+          class_index = (row + 4'(column_c) < 4'd4) ? 2'd2 : 2'd3;
+        end
+        if (chain[STAGE_C].bypass || 17'(w_b[lane][time_row]) >= threshold_high[class_index]
+            || 17'(w_b[lane][time_row]) <= threshold_low[class_index]) begin
+          kept[time_row] = w_b[lane][time_row];
+        end else begin
+          kept[time_row] = '0;
+        end
+        nonzero_c[4*lane + time_row] <= kept[time_row] != 16'sd0;
+        term[time_row] = SUM_BITS'(kept[time_row]);
+      end
+
+      // 64*w0 + 83*w1 + 64*w2 + 36*w3 + 64
+      reduced = reduce_terms({term[0] << 6, term[2] << 6, term[1] << 6, term[1] << 4, term[1] << 1, term[1],
+                              term[3] << 5, term[3] << 2, SUM_BITS'(64)});
+      if (chain[STAGE_C].bypass) begin
+        sum_c[lane] <= SUM_BITS'(w_b[lane][0]) << 7;
+        carry_c[lane] <= '0;
+      end else begin
+        sum_c[lane] <= reduced[SUM_BITS-1:0];
+        carry_c[lane] <= reduced[2*SUM_BITS-1:SUM_BITS];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stage D column output
+  // ------------------------------------------------------------
+
+  logic [3:0]  pair_enable;
+  logic [3:0]  pair_clk;
+  logic [31:0] column_pair [4];
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_enable[pair] <= rst || (chain[STAGE_C].valid && chain[STAGE_C].index[1:0] == 2'(pair));
+    end
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    dnr_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_enable[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[pair])
+    );
+
+    logic [31:0] column_values;
+
+    always_ff @(posedge pair_clk[pair]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic signed [SUM_BITS-1:0] total;
+        total = sum_c[lane] + carry_c[lane];
+        column_values[16*lane +: 16] <= saturate(total >>> 7);
+      end
+    end
+
+    assign column_pair[pair] = column_values;
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      tcol_data[32*pair +: 32] = column_pair[pair];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tcol_valid <= 1'b0;
+    end else begin
+      tcol_valid <= chain[STAGE_D].valid && chain[STAGE_D].index[1:0] == 2'd3;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Count and weight
+  // ------------------------------------------------------------
+
+  logic [3:0] column_count;
+  logic [8:0] count;
+  logic [4:0] weight_delay;
+  logic       block_end;
+
+  assign block_end = chain[STAGE_D].valid && chain[STAGE_D].index == 5'd31;
+
+  always_comb begin
+    column_count = '0;
+    for (int flag = 0; flag < 8; flag++) begin
+      column_count = column_count + 4'(nonzero_c[flag]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain[STAGE_D].valid) begin
+      count <= (chain[STAGE_D].index == 5'd0 ? 9'd0 : count) + 9'(column_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_delay <= '0;
+    end else begin
+      weight_delay <= {weight_delay[3:0], block_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain[STAGE_C].valid && chain[STAGE_C].index == 5'd31) begin
+      tblk_token <= current_token;
+    end
+    if (weight_delay[0]) begin
+      tblk_weight <= tblk_token.bypass ? 8'd1 : WEIGHT_TABLE[count];
+    end
+  end
+
+  assign tblk_valid = weight_delay[4];
+
+  // ------------------------------------------------------------
+  // Status
+  // ------------------------------------------------------------
+
+  logic chain_busy;
+
+  always_comb begin
+    chain_busy = 1'b0;
+    for (int stage = 1; stage <= CHAIN_DEPTH; stage++) begin
+      chain_busy = chain_busy || chain[stage].valid;
+    end
+  end
+
+  assign idle = pending_valid == 2'b00 && !read_active && !chain_busy && weight_delay == '0;
+
+endmodule
