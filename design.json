@@ -51,7 +51,7 @@
       "+test=smoke",
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +case=config_switch",
       "+test=edges",
       "+test=reset_mid",
       "+test=reset_idle",
