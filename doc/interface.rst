@@ -117,7 +117,8 @@ for ever, because the window ring cannot free a group that an unissued block sti
 2.6 Malformed packets
 ---------------------
 
-A packet whose ``tlast`` comes before its length is completed with zero beats, during which ``s_axis_tready`` is 0. A
+A packet whose ``tlast`` comes before its length is completed with zero beats. At most one more beat is accepted
+after the short packet's last beat, and ``s_axis_tready`` is then 0 until the completion ends. A
 packet that runs past its length has its extra beats accepted and dropped up to its ``tlast``. Both set
 ``status_error``. A configuration packet is the exception: it is dropped whole and the old set stays in force. A
 reserved packet is accepted, dropped and sets ``status_error``.
@@ -127,7 +128,8 @@ reserved packet is accepted, dropped and sets ``status_error``.
 
 Each tile leaves as 128 beats in raster order: beat ``4y + b`` holds row ``y``, columns ``8b`` to ``8b + 7``, sample
 ``j`` in bits ``10j + 9`` to ``10j``. ``m_axis_tlast`` marks the tile's last beat and ``m_axis_tuser`` the first beat
-of the first tile of a plane. Tiles leave in input order.
+of the first tile of a plane. Tiles leave in input order. While ``m_axis_tvalid`` is 0, ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` hold the last beat sent since reset, so an idle output does not toggle.
 
 4 Status
 ========

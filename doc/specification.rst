@@ -79,7 +79,9 @@ Sample scale               ``s[m][n] = sat12(q[m][n])``, -2048 to 2047
 =========================  ==========================================================  =====
 
 The forward passes have a gain of 2 against an orthonormal transform and the inverse passes a gain of 1/2, so a
-static flat block is returned unchanged. The engines may use the partial butterfly, which gives the same sums exactly.
+static flat block is returned unchanged. The engines use the partial butterfly, which gives the same sums exactly.
+With 10-bit input the row pass stays within 0 to 32736 on lane 0 and within -16368 to 16368 on the others, and the
+column pass within the same bounds, so the saturation of the forward passes never acts and their engines leave it out.
 
 2.2 Threshold and count
 -----------------------
@@ -227,7 +229,8 @@ Row ``m`` of samples delivered      ``RB + 4m``, ``RB`` fixed, at most 88       
 ==================================  ============================================  ================================
 
 ``S1`` is the row engine's latency and ``S`` the latency from a row entering the row engine to its column's cube
-write, less 8. The cube read of word ``(3, 0)`` at cycle 43 needs ``WC(3, 0) <= 42``, which allows ``S <= 10`` and
+write, less 8. The engines have three forward stages and two inverse stages, which gives ``S = 5`` (word ``(f, c)``
+written at ``8f + 13 + c``) and ``RB = 86``. The cube read of word ``(3, 0)`` at cycle 43 needs ``WC(3, 0) <= 42``, which allows ``S <= 10`` and
 covers engines of two or three stages each. Block ``n + 2`` writes the same cube from cycle ``72 + S``, after block
 ``n``'s last read at cycle 71. Block ``n`` uses cube ``n mod 2``.
 

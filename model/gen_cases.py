@@ -368,9 +368,10 @@ def case_malformed(rng):
     plan.samples[(0, 1)] = short(137)
     plan.samples[(0, 6)] = long(4)
 
-    # long and zero-width configurations dropped, short record packet
+    # long, zero-width and zero-height configurations dropped, short record packet
     plan.before[2] = [(model.CONFIG_PACKET, config_words(rng, 1, 1, 1, (9, 9, 9, 9)) + [0]),
-                      (model.CONFIG_PACKET, config_words(rng, 0, 2, 1, (9, 9, 9, 9)))]
+                      (model.CONFIG_PACKET, config_words(rng, 0, 2, 1, (9, 9, 9, 9))),
+                      (model.CONFIG_PACKET, config_words(rng, 2, 0, 1, (9, 9, 9, 9)))]
     plan.records[2] = short(40)
     plan.samples[(2, 2)] = short(1)
     plan.after_group[(2, 3)] = [(model.RESERVED_PACKET, reserved[:1])]

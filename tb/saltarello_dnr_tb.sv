@@ -425,6 +425,10 @@ module saltarello_dnr_tb;
     if (packet_type != 2'd3) begin
       if (tlast && packet_beat < packet_length - 1) begin
         mark_bad("short packet");
+        if (packet_type != 2'd2) begin
+          fill_until   = edge_count + longint'(packet_length - 1 - packet_beat);
+          fill_accepts = 0;
+        end
       end else if (!tlast && packet_beat == packet_length - 1) begin
         mark_bad("long packet");
       end
@@ -456,6 +460,10 @@ module saltarello_dnr_tb;
   // ==========================================================
 
   bit           stall_seen     = 1'b0;
+  longint       fill_until     = 0;
+  bit           sent_seen      = 1'b0;
+  logic [81:0]  sent_beat;
+  int           fill_accepts   = 0;
   logic [81:0]  stall_beat;
   bit           error_high     = 1'b0;
   longint       busy_since     = Never;
@@ -508,6 +516,11 @@ module saltarello_dnr_tb;
         fail_check("an output beat is unknown");
       end
 
+      // idle output holds the last beat sent
+      if (sent_seen && m_axis_tvalid === 1'b0 && got !== sent_beat) begin
+        fail_check("the output stream ports changed while m_axis_tvalid was 0");
+      end
+
       // output beat holds while stalled
       if (stall_seen && (m_axis_tvalid !== 1'b1 || got !== stall_beat)) begin
         fail_check("output beat changed or was withdrawn before it was taken");
@@ -530,6 +543,12 @@ module saltarello_dnr_tb;
       error_high = status_error === 1'b1;
     end
     stall_seen = checking && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    if (quiet) begin
+      sent_seen = 1'b0;
+    end else if (out_accept) begin
+      sent_seen = 1'b1;
+      sent_beat = got;
+    end
     stall_beat = got;
 
     // output beats
@@ -556,6 +575,12 @@ module saltarello_dnr_tb;
       end
       window_end_edge = edge_count;
       window_end_time = $realtime;
+    end
+
+    // input held off during zero completion, beyond the two beats of the skid buffer
+    if (in_accept && edge_count <= fill_until) begin
+      fill_accepts++;
+      if (fill_accepts > 1) fail_check("a beat was accepted while a short packet was completed with zeros");
     end
 
     // input beats
