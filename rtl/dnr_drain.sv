@@ -380,16 +380,28 @@ module dnr_drain (
     end
   end
 
+  // the control outputs are reset, so that they are known before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_user <= 1'b0;
+      out_last <= 1'b0;
+    end else if (!out_valid || taken) begin
+      if (spare_valid) begin
+        out_user <= spare_user;
+        out_last <= spare_last;
+      end else if (push) begin
+        out_user <= control[STAGES].user;
+        out_last <= control[STAGES].last;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!out_valid || taken) begin
       if (spare_valid) begin
         out_data <= spare_data;
-        out_user <= spare_user;
-        out_last <= spare_last;
       end else if (push) begin
         out_data <= beat_data;
-        out_user <= control[STAGES].user;
-        out_last <= control[STAGES].last;
       end
     end
     if (push && (spare_valid || (out_valid && !taken))) begin
