@@ -1,0 +1,127 @@
+.. ==============================================================
+.. checks.rst
+.. Scan, reset and layout checks of the block
+.. ==============================================================
+
+======================
+Saltarello-DNR checks
+======================
+
+1 Checks
+========
+
+Saltarello-DNR is one flat ASAP7 block with 16 scan chains, a three-stage synchronous reset pipeline and an L-shaped
+floorplan in which the transpose arrays and engine stage registers are placed in bit slices. The sign-off command
+does not trace scan chains, look for unknown outputs after reset or measure the floorplan targets, so the project's
+own checks cover them. A clock report is added for use between layout stages. Every check is a make target run from
+the repository root, takes under two minutes on four threads, and exits non-zero on a miss or when it cannot run.
+
+The targets and their limits are listed below.
+
+================  ==========================================  ====================================  ==============
+Target            Measures                                    Limit                                 Input
+================  ==========================================  ====================================  ==============
+scan-check        Flush of all 16 chains in shift mode        Every bit out intact, at its cycle    place.v
+reset4            Unknown control outputs after reset         None from cycle 4 of reset on         RTL
+utilization       Cell and macro area over the L outline      54% at the floorplan, within 1 point  every stage
+slvt              SLVT share of the standard cells            At most 32%                           latest stage
+slices-check      Distance of scripted registers from sites   At most 1 um                          latest stage
+clock-report      Clock arrival at registers and macros       Every clock pin clocked               latest stage
+================  ==========================================  ====================================  ==============
+
+The layout targets read the latest of ``floorplan.def``, ``place.def``, ``cts.def``, ``route.def`` and ``final.def``
+in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
+
+2 Scan shift
+============
+
+The scan chains are described in the specification, section 7.3. The check traces each chain through the netlist
+from ``scan_out[i]`` back to ``scan_in[i]``, across scan flops and buffers or inverters only, and takes the chain's
+length and inversion parity from the trace. The trace fails when a chain ends anywhere but on its own ``scan_in``
+port, or when a scan flop lies on no chain or on two.
+
+The netlist is then simulated with cell models written from the kit's Liberty and the memory models of the
+testbench. The clock gate has no Liberty function, so it is modelled as a latch and an AND gate. ``scan_en`` is held
+at 1 and the clock runs at 4 ns. Every chain is fed its own pseudo-random sequence for its length plus 128 cycles,
+and each bit must leave ``scan_out[i]`` exactly its chain's length in cycles later, inverted when the parity is odd.
+At least 64 bits are compared on every chain. Because each chain has its own sequence, a chain that ends on another
+chain's port fails even when the lengths agree.
+
+3 Four-state reset
+==================
+
+The RTL is simulated in four states, with every register and memory unknown at the start. Reset is applied as the
+specification, section 7.1, describes. ``rst_n`` is held low for 16 cycles and then released. The stream inputs are
+idle for 400 cycles, one tile of input (the ``restart`` case) is sent, and the run continues until the block reports
+idle again after at least 400 more cycles. ``m_axis_tready`` is held high. The data inputs are unknown whenever
+``s_axis_tvalid`` is low.
+
+The control outputs below are sampled once a cycle from cycle 4 after ``rst_n`` is first low, when the reset has
+passed the three registers of the reset pipeline.
+
+===============  ==================================
+Output           Meaning
+===============  ==================================
+s_axis_tready    Input stream ready
+m_axis_tvalid    Output stream valid
+m_axis_tlast     Last beat of an output tile
+status_error     Sticky error flag
+status_idle      Block idle
+===============  ==================================
+
+The check fails if any of them is unknown in any sampled cycle, or if the tile is not accepted in full. The log gives
+the number of unknown cycles of each output in the reset, idle, burst and tail phases, and the first unknown cycle.
+
+4 Layout measurements
+=====================
+
+4.1 Utilization
+---------------
+
+Utilization is the area of the standard cells and macros over the area of the L outline, taken from the die polygon.
+Tap and filler cells are left out, because the floorplan was sized without them. The floorplan must be within one
+point of the starting 54%. Later stages are reported without a limit.
+
+4.2 SLVT share
+--------------
+
+The share is the number of SLVT cells over all standard cells, with taps, fillers and macros left out. It must not
+exceed 32%. A cell whose master names no known threshold voltage fails the check.
+
+4.3 Bit slices
+--------------
+
+The slicing step of the flow writes the site of every scripted register to ``build/flow/slices.txt``. The check
+compares each site with the register's placement point in the DEF and fails when any register is more than 1 um away
+or missing from the layout.
+
+4.4 Clock report
+----------------
+
+The report gives the minimum, mean and maximum clock arrival, the skew and the largest distance from the mean
+arrival, for registers, macro clock pins and port registers. Port registers take data from a stream, reset or status
+port. The limits on insertion delay and port-register skew are judged at sign-off, so the report judges only that
+every register and macro clock pin is reached by the clock.
+
+With a clock tree in the database, arrivals are propagated with the functional constraints, using ``CLOCK_SPEF=FILE``
+when given and parasitics estimated from placement otherwise. Without a tree the clock is ideal, every arrival is 0,
+and the report says so.
+
+5 Broken inputs
+===============
+
+Each check is seen to fail on a broken copy of its input, made at run time in ``build/checks`` by
+``scripts/scan_faults.py``, ``scripts/layout_faults.py`` or a one-line edit. ``make checks-bad`` runs all of them and
+passes only when every check fails with its own failure line. The inputs are listed below.
+
+================  ===================  ==============================================================================
+Check             Target               Broken input
+================  ===================  ==============================================================================
+scan-check        scan-check-bad       ``cut.v``, the middle scan input of chain 5 tied low
+scan-check        scan-check-bad       ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
+reset4            reset4-bad           Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
+utilization       utilization-bad      Floorplan with every x of the outline scaled to 90%
+slvt              slvt-bad             Placement with every LVT cell made SLVT
+slices-check      slices-check-bad     Placement with the first scripted register moved 2 um east
+clock-report      clock-report-bad     Placement with one register taken off the clock net
+================  ===================  ==============================================================================

@@ -1,0 +1,104 @@
+# ==============================================================
+# checks.mk
+# Layout measurements and the runs on broken inputs
+# ==============================================================
+
+FLOW_DIR      ?= build/flow
+CHECKS_DIR    ?= build/checks
+LAYOUT_DIR    := $(CHECKS_DIR)/layout
+OPENROAD_RUN  := timeout 120 openroad -threads 4 -no_init -exit
+
+# The latest layout of the flow is measured unless LAYOUT names another DEF.
+LAYOUT_STAGES := floorplan place cts route final
+LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
+SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
+CLOCK_SDC     ?= constraints/func.sdc
+CLOCK_SPEF    ?=
+
+UTILIZATION_TARGET    := 54
+UTILIZATION_TOLERANCE := 1
+SLVT_LIMIT            := 32
+SLICE_LIMIT_UM        := 1.0
+
+.PHONY: utilization slvt slices-check clock-report checks-bad \
+        utilization-bad slvt-bad slices-check-bad clock-report-bad
+
+# A run on a broken input passes when the check exits non-zero with its own failure line, so a crash does not
+# count as a catch. $(1) command, $(2) log, $(3) expected line.
+define expect_fail
+	@mkdir -p $(LAYOUT_DIR)
+	@if $(1) > $(2) 2>&1; then echo "$(2): passed a broken input"; exit 1; fi
+	@grep -E '$(3)' $(2) || (tail -5 $(2); echo "$(2): failed without the expected line"; exit 1)
+endef
+
+# --------------------------------------------------------------
+# Utilization over the L
+# --------------------------------------------------------------
+
+# The floorplan is held to the starting utilization, later stages are reported.
+utilization:
+	@mkdir -p $(LAYOUT_DIR)
+	@test -f $(FLOW_DIR)/floorplan.def || (echo "utilization: $(FLOW_DIR)/floorplan.def not found"; exit 1)
+	@for stage in $(LAYOUT_STAGES); do \
+	  layout=$(FLOW_DIR)/$$stage.def; test -f $$layout || continue; \
+	  if [ $$stage = floorplan ]; then \
+	    target="UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE)"; \
+	  else target=; fi; \
+	  env LAYOUT=$$layout $$target $(OPENROAD_RUN) scripts/utilization.tcl > $(LAYOUT_DIR)/utilization_$$stage.log 2>&1; \
+	  rc=$$?; grep '^utilization:' $(LAYOUT_DIR)/utilization_$$stage.log || tail -5 $(LAYOUT_DIR)/utilization_$$stage.log; \
+	  test $$rc -eq 0 || exit 1; \
+	done
+
+utilization-bad:
+	python3 scripts/layout_faults.py --def $(FLOW_DIR)/floorplan.def --fault narrow --out $(LAYOUT_DIR)/narrow.def
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/narrow.def UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(OPENROAD_RUN) scripts/utilization.tcl, \
+	    $(LAYOUT_DIR)/utilization_bad.log,^utilization: FAIL)
+
+# --------------------------------------------------------------
+# SLVT share
+# --------------------------------------------------------------
+
+slvt:
+	@mkdir -p $(LAYOUT_DIR)
+	@LAYOUT=$(LAYOUT) SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD_RUN) scripts/slvt_share.tcl > $(LAYOUT_DIR)/slvt.log 2>&1; \
+	  rc=$$?; grep '^slvt:' $(LAYOUT_DIR)/slvt.log || tail -5 $(LAYOUT_DIR)/slvt.log; test $$rc -eq 0
+
+slvt-bad:
+	python3 scripts/layout_faults.py --def $(FLOW_DIR)/place.def --fault slvt --out $(LAYOUT_DIR)/slvt.def
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/slvt.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD_RUN) scripts/slvt_share.tcl, \
+	    $(LAYOUT_DIR)/slvt_bad.log,^slvt: FAIL)
+
+# --------------------------------------------------------------
+# Bit-slice displacement
+# --------------------------------------------------------------
+
+slices-check:
+	python3 scripts/check_slices.py --sites $(SLICE_SITES) --def $(LAYOUT) --limit $(SLICE_LIMIT_UM)
+
+slices-check-bad:
+	python3 scripts/layout_faults.py --def $(FLOW_DIR)/place.def --fault moved --sites $(SLICE_SITES) \
+	    --out $(LAYOUT_DIR)/moved.def
+	$(call expect_fail,python3 scripts/check_slices.py --sites $(SLICE_SITES) --def $(LAYOUT_DIR)/moved.def \
+	    --limit $(SLICE_LIMIT_UM),$(LAYOUT_DIR)/slices_bad.log,^FAULT .* from its site)
+
+# --------------------------------------------------------------
+# Clock arrivals
+# --------------------------------------------------------------
+
+clock-report:
+	@mkdir -p $(LAYOUT_DIR)
+	@LAYOUT=$(LAYOUT) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_RUN) scripts/clock_report.tcl \
+	  > $(LAYOUT_DIR)/clock.log 2>&1; rc=$$?; grep '^clock:' $(LAYOUT_DIR)/clock.log || tail -5 $(LAYOUT_DIR)/clock.log; \
+	  test $$rc -eq 0
+
+clock-report-bad:
+	python3 scripts/layout_faults.py --def $(FLOW_DIR)/place.def --fault unclocked --out $(LAYOUT_DIR)/unclocked.def
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/unclocked.def CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_RUN) \
+	    scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_bad.log,^clock: FAIL)
+
+# --------------------------------------------------------------
+# Every check on its broken input
+# --------------------------------------------------------------
+
+checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad clock-report-bad
