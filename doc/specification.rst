@@ -409,3 +409,88 @@ Needed for 4:2:0 at 30 frames per second           0.334 of emitted samples, pad
 
 The testbench's workload counts emitted samples over a window that includes the first tile of a stripe, and must
 reach 0.335.
+
+9 Sizing
+========
+
+9.1 Transform width
+-------------------
+
+``LANES`` is 8. The first synthesis gave 45,139 cells (7,922 registers, 173 clock gates) and 51,460 cells after
+placement, within 3% of the 50,000 planned. A width of 4 would give 0.21 output samples per cycle, below the 0.335
+needed, so it is not an option whatever its size.
+
+9.2 Outline
+-----------
+
+The outline is sized from the synthesized netlist with every flop counted as a scan flop and 2,400 hold buffers at the
+macro inputs. The derivation for the first synthesis is listed below.
+
+=========================================================  ==================
+Item                                                       Value
+=========================================================  ==================
+Standard cells after synthesis                             6,359 um2
+Scan flops in place of plain flops, 7,922 x 0.073 um2      +578 um2
+Hold buffers, 2,400 x 0.073 um2                            +175 um2
+Macros                                                     9,691 um2
+L area at 54% utilization                                  31,115 um2
+Bounding box area, notch of 40% x 45% added back          37,946 um2
+Height at 1.5:1                                            159.1 um
+Lower arm at that height                                   87.5 um, under 88
+Height set so that the lower arm is 88 um, in whole rows   160.1 um
+Width                                                      237.2 um, ratio 1.48
+Notch                                                      94.8 x 71.8 um
+=========================================================  ==================
+
+The lower arm holds an 84 um blend memory, a 2 um halo and 2 um of rows, so it must be at least 88 um high. The outline
+is recomputed at each synthesis until RTL freeze, when it is fixed. Rounding to whole rows and sites gives an L of
+31,163 um2 and a planned utilization of 53.9%.
+
+10 Floorplan and clocking
+=========================
+
+The data enters on the west edge of the left arm and flows east, then turns the inner corner into the lower arm and
+leaves on the south edge. The placement of the macros and units is listed below.
+
+=========================  ==============================================================================
+Region                     Content
+=========================  ==============================================================================
+Left arm, north edge       The four window memories in mirrored pairs whose pins face two channels, with the
+                           fetch aligners in the channels, and the vector memory to their east
+Left arm, below            Input port by the input pins, sequencer, fetch staging, row engine, row transpose
+                           array and column engine, flowing east
+Inner corner               The two cube register files side by side
+Lower arm, west part       Temporal stage, inverse engine with its array, weight and blend logic
+Lower arm, east end        The two blend memories flush with the south and east edges, pins facing west
+Lower arm, south edge      Drain, divider and output buffer by the output pins
+=========================  ==============================================================================
+
+The macros stand upright (R0 or MY) with their pins on M4. The transpose arrays and the engines' stage registers are
+placed in bit slices by ``flow/slices.tcl``, and after detailed routing no scripted register may lie more than 1 um from
+its site. Signals and clocks route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 to M7 that cross the
+macros' M4 supply pins, and the chip grid on M8 and M9, whose M9 straps are the supply pins.
+
+The clock enters on the south edge. The tree is built on M5 and above with a double-width, double-spacing rule on its
+trunk. The macros' clock pins join the register tree, and the registers on port paths are kept within 30 ps of the
+mean arrival. The block is flat, so there is no timing across a hierarchy of hardened blocks.
+
+11 Timing budget
+================
+
+The setup budget of a register-to-register path at the slow corner is derived below.
+
+===================================================  ======
+Item                                                 ps
+===================================================  ======
+Period                                               889
+Setup uncertainty                                    25
+Clock to QN and setup of a scan flop at SS           120
+OCV, 5% of data path and clock branches              49
+Logic and wire                                       695
+===================================================  ======
+
+Inputs have 445 ps outside the block and outputs 356 ps, so every input goes to a register through at most a buffer
+and every output comes from a register. The macros' read time is 218 ps in a typical-only view. The kit's cells slow by
+about 1.4 from the typical to the slow corner, so stages launched by a macro read are budgeted with 305 ps, and every
+figure that rests on the macro views is an estimate. At the fast corner the macros keep 50 ps of hold, so their 1,190
+input pins need hold buffers, which the area estimate carries.
