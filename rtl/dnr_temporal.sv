@@ -45,8 +45,9 @@ module dnr_temporal
     logic       bypass;
   } control_t;
 
-  function automatic logic [256:0][7:0] weight_table();
-    for (int count = 0; count <= 256; count++) begin
+  // The count never passes 256, but the table covers every value of its 9 bits so that no read falls outside it.
+  function automatic logic [511:0][7:0] weight_table();
+    for (int count = 0; count <= 511; count++) begin
       int quotient;
       quotient = (count == 0) ? 255 : (512 + count) / (2 * count);
       if (quotient > 255) begin
@@ -59,7 +60,7 @@ module dnr_temporal
     end
   endfunction
 
-  localparam logic [256:0][7:0] WEIGHT_TABLE = weight_table();
+  localparam logic [511:0][7:0] WEIGHT_TABLE = weight_table();
 
   function automatic logic signed [15:0] saturate(input logic signed [SUM_BITS-1:0] value);
     if (value > 32767) begin
