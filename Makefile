@@ -1,0 +1,114 @@
+# ==============================================================
+# Makefile
+# Build targets of the saltarello_dnr block
+# ==============================================================
+
+FLOW_DIR := build/flow
+THREADS  := 8
+FILE_LIST ?= rtl/files.f
+TOP      := saltarello_dnr
+
+.PHONY: synth floorplan place eq early check-floorplan ci-flow ci model function picture clean-flow
+.DELETE_ON_ERROR:
+
+# --------------------------------------------------------------
+# Stage keys
+# --------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes: its key is a hash of those files and of the key
+# of the stage before it, and its stamp carries the key in its name.
+key = $(shell (echo $(2); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
+
+RTL_FILES      := $(shell sed -e 's://.*$$::' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
+SYNTH_KEY      := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/make.mk,)
+FLOORPLAN_KEY  := $(call key,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/make.mk,$(SYNTH_KEY))
+PLACE_KEY      := $(call key,flow/place.tcl flow/slices.tcl constraints/func.sdc,$(FLOORPLAN_KEY))
+EQ_KEY         := $(call key,tools/eq_job.py tools/make.mk,$(PLACE_KEY))
+
+STAMPS         := $(FLOW_DIR)/stamps
+SYNTH_DONE     := $(STAMPS)/synth.$(SYNTH_KEY)
+FLOORPLAN_DONE := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+PLACE_DONE     := $(STAMPS)/place.$(PLACE_KEY)
+EQ_DONE        := $(STAMPS)/eq.$(EQ_KEY)
+
+include tools/make.mk
+
+# --------------------------------------------------------------
+# Flow through placement
+# --------------------------------------------------------------
+
+synth: $(SYNTH_DONE)
+floorplan: $(FLOORPLAN_DONE)
+place: $(PLACE_DONE)
+eq: $(EQ_DONE)
+
+$(SYNTH_DONE): $(FILE_LIST)
+	@mkdir -p $(FLOW_DIR)/synth $(STAMPS)
+	@rm -f $(STAMPS)/synth.*
+	$(run_synth)
+	@touch $@
+
+$(FLOORPLAN_DONE): $(SYNTH_DONE)
+	@rm -f $(STAMPS)/floorplan.*
+	$(run_floorplan)
+	@touch $@
+
+$(PLACE_DONE): $(FLOORPLAN_DONE)
+	@rm -f $(STAMPS)/place.*
+	$(run_place)
+	@touch $@
+
+$(EQ_DONE): $(PLACE_DONE)
+	@rm -f $(STAMPS)/eq.*
+	$(run_eq)
+	@touch $@
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+early: $(PLACE_DONE)
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out build/signoff_early
+
+check-floorplan: $(PLACE_DONE)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --flow flow --chains 16
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --flow flow --chains 16 --expect-fail
+	python3 scripts/check_slices.py --sites $(FLOW_DIR)/slices.txt --def $(FLOW_DIR)/place.def
+	python3 scripts/check_slices.py --sites tests/cases/slices_bad.txt --def tests/cases/floorplan_bad.def --expect-fail
+
+# The place stage itself stops on an unconstrained endpoint, a constraint that names nothing, an illegal
+# placement or a supply net that is not joined.
+ci-flow: place eq early check-floorplan
+
+# The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
+CI_STEPS := model function ci-flow scan-check reset4 utilization slvt slices-check checks-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_function
+
+# The picture is drawn by the OpenROAD GUI without a display.
+picture: $(PLACE_DONE)
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
+
+# --------------------------------------------------------------
+# Simulation and own checks
+# --------------------------------------------------------------
+
+include tools/sim.mk tools/scan.mk tools/reset4.mk scripts/checks.mk
