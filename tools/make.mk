@@ -1,0 +1,63 @@
+# ==============================================================
+# make.mk
+# Tool command lines of the flow
+# ==============================================================
+
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(THREADS) \
+          FLOW_NETLIST=$(FLOW_DIR)/synth/synth.v
+
+# Warnings of the timer on a constraint that names nothing
+SDC_MISSES = WARNING STA-[0-9]+\].*not found|STA-0471\]
+
+# --------------------------------------------------------------
+# Synthesis (gatesyn)
+# --------------------------------------------------------------
+
+define run_synth
+	gatesyn tools/synth.tcl $(FLOW_DIR)/synth $(FILE_LIST) constraints/func.sdc $(THREADS) \
+	    > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; false)
+	@grep -E 'FLOW-040' $(FLOW_DIR)/synth/synth.log
+endef
+
+# --------------------------------------------------------------
+# Floorplan and placement (laypnr)
+# --------------------------------------------------------------
+
+define run_floorplan
+	$(PNR_ENV) laypnr -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/floorplan.log; false)
+	@grep -E '^floorplan:|^scan:' $(FLOW_DIR)/floorplan.log
+	@! grep -E '$(SDC_MISSES)|PSM-9098' $(FLOW_DIR)/floorplan.log
+endef
+
+define run_place
+	$(PNR_ENV) laypnr -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/place.log; false)
+	@grep -E '^slices:|^placed:' $(FLOW_DIR)/place.log
+	@! grep -E '$(SDC_MISSES)|PSM-9098' $(FLOW_DIR)/place.log
+endef
+
+# --------------------------------------------------------------
+# Equivalence (eqcheck)
+# --------------------------------------------------------------
+
+# eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below.
+EQ_DIR = $(realpath $(FLOW_DIR))/eq
+
+define run_eq
+	rm -rf $(FLOW_DIR)/eq && mkdir -p $(FLOW_DIR)/eq/in
+	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --blackbox fakeregfile_128x64 \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
+	    $(filter-out rtl/macros/%,$(RTL_FILES)) > $(FLOW_DIR)/eq/ref.log 2>&1 || (tail -20 $(FLOW_DIR)/eq/ref.log; false)
+	cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
+	python3 tools/eq_job.py --netlist $(FLOW_DIR)/place.v --out $(EQ_DIR) --top $(TOP) --threads $(THREADS) \
+	    --findings $(EQ_DIR)/in/findings.txt $(EQ_LIBS)
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eq.log 2>&1 || (tail -30 eq.log; false)
+	@tail -5 $(FLOW_DIR)/eq/eq.log
+endef
+
+EQ_LIBS = $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+              AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+          $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
