@@ -47,14 +47,14 @@ an output beat holds its data until it is taken. ``s_axis_tready`` may fall whil
 ``s_axis_tuser`` gives the type of the packet. It must be constant within a packet and is read on every beat. The
 types are listed below.
 
-=====  =====================  ===========================
+=====  =====================  ========================================
 TUSER  Packet                 Beats
-=====  =====================  ===========================
+=====  =====================  ========================================
 0      Sample group           200
 1      Motion records         38, or 46 for the first tile of a stripe
 2      Configuration          2
 3      Reserved               any, dropped
-=====  =====================  ===========================
+=====  =====================  ========================================
 
 2.2 Sample group
 ----------------
@@ -152,13 +152,13 @@ if it needs one, then the records of the first tile of a stripe.
 
 The outcome wherever two requests can meet on one address or resource is listed below.
 
-====================================================  ================================================================
+====================================================  =================================================================
 Requests                                              Outcome
-====================================================  ================================================================
+====================================================  =================================================================
 Window read by fetch and input write, one memory      The read is made and the input beat waits. Both never address
                                                       the same group, because a group is written only when no fetched
                                                       block reads it
-Blend read-modify-write and drain read or clear        The read-modify-write is made and the drain waits. They never
+Blend read-modify-write and drain read or clear       The read-modify-write is made and the drain waits. They never
                                                       address the same word, because a block is issued only into a
                                                       drained slot
 Cube read and cube write                              Fixed schedule. A word is read at least one cycle after its write
@@ -168,4 +168,4 @@ Configuration packet and tiles in flight              Order is fixed by the reco
 Record packet and a full vector memory                The packet waits until the tile two before it has issued its
                                                       last block
 Output back-pressure and blending                     Blending goes on. Issue stops when both slots are undrained
-====================================================  ================================================================
+====================================================  =================================================================

@@ -147,12 +147,12 @@ covers columns ``32j`` to ``32j + 31``.
 A block is identified by its grid ``g`` (offset ``d = 2g``), block row ``i`` and block column ``k``. Its top-left
 sample lies at tile-relative row ``y0`` and column ``x0``, listed below.
 
-======  ===============  ============  ==================  =========================
-Grid    Block rows       ``y0``        Block columns       ``x0``
-======  ===============  ============  ==================  =========================
-0       ``i`` = 0 to 3   ``8i``        ``k`` = 0 to 3      ``8k``
-1 to 3  ``i`` = 0 to 4   ``8i - 8 + d``  ``k`` = 0 to 3, and -1 in the first tile of a stripe   ``8k + d``
-======  ===============  ============  ==================  =========================
+======  ===============  ==============  ====================================================  =========================
+Grid    Block rows       ``y0``          Block columns                                         ``x0``
+======  ===============  ==============  ====================================================  =========================
+0       ``i`` = 0 to 3   ``8i``          ``k`` = 0 to 3                                        ``8k``
+1 to 3  ``i`` = 0 to 4   ``8i - 8 + d``  ``k`` = 0 to 3, and -1 in the first tile of a stripe  ``8k + d``
+======  ===============  ==============  ====================================================  =========================
 
 The sequencer issues blocks in column-major order. For each block column ``k`` in rising order it issues grid 0's
 blocks for ``i`` = 0 to 3, then grid 1's, grid 2's and grid 3's blocks for ``i`` = 0 to 4. Block column -1 has no grid
@@ -187,7 +187,7 @@ The RTL has one module per file. The units are listed below.
 =================  ============================================================  ======================
 Module             Function                                                      Storage
 =================  ============================================================  ======================
-saltarello_dnr     Top level, reset pipeline, clock gates                         
+saltarello_dnr     Top level, reset pipeline, clock gates
 dnr_in_port        Input skid buffer and TUSER decode                            2 beats
 dnr_config         Configuration packet decode and one set for each tile held    3 sets
 dnr_window         Window write addressing, group counts, port arbitration       4 window memories
@@ -218,7 +218,7 @@ by any number of cycles, so the schedule of each block moves with its own ``t = 
 Event                               Cycle                                         Unit
 ==================================  ============================================  ================================
 Issue, vector record read           before -10                                    dnr_sequencer, dnr_vectors
-Window memory ``f`` reads           16 cycles within -10 + 8f to 5 + 8f          dnr_fetch
+Window memory ``f`` reads           16 cycles within -10 + 8f to 5 + 8f           dnr_fetch
 Row ``r`` of frame ``f`` enters     ``8f + r``                                    dnr_fetch to dnr_dct_row
 Column ``c`` of frame ``f`` read    ``c`` cycles after row 7 is written, plus 1   dnr_transpose to dnr_dct_col
 Cube word ``(f, c)`` written        ``WC(f, c) = 8f + 8 + c + S``, ``S <= 10``    dnr_dct_col to dnr_cube
@@ -426,21 +426,21 @@ needed, so it is not an option whatever its size.
 The outline is sized from the synthesized netlist with every flop counted as a scan flop and 2,400 hold buffers at the
 macro inputs. The derivation for the first synthesis is listed below.
 
-=========================================================  ==================
+=========================================================  ====================
 Item                                                       Value
-=========================================================  ==================
+=========================================================  ====================
 Standard cells after synthesis                             6,359 um2
 Scan flops in place of plain flops, 7,922 x 0.073 um2      +578 um2
 Hold buffers, 2,400 x 0.073 um2                            +175 um2
 Macros                                                     9,691 um2
 L area at 54% utilization                                  31,115 um2
-Bounding box area, notch of 40% x 45% added back          37,946 um2
+Bounding box area, notch of 40% x 45% added back           37,946 um2
 Height at 1.5:1                                            159.1 um
 Lower arm at that height                                   87.5 um, under 88
 Height set so that the lower arm is 88 um, in whole rows   160.1 um
 Width                                                      237.2 um, ratio 1.48
 Notch                                                      94.8 x 71.8 um
-=========================================================  ==================
+=========================================================  ====================
 
 The lower arm holds an 84 um blend memory, a 2 um halo and 2 um of rows, so it must be at least 88 um high. The outline
 is recomputed at each synthesis until RTL freeze, when it is fixed. Rounding to whole rows and sites gives an L of
@@ -452,9 +452,9 @@ is recomputed at each synthesis until RTL freeze, when it is fixed. Rounding to 
 The data enters on the west edge of the left arm and flows east, then turns the inner corner into the lower arm and
 leaves on the south edge. The placement of the macros and units is listed below.
 
-=========================  ==============================================================================
+=========================  =================================================================================
 Region                     Content
-=========================  ==============================================================================
+=========================  =================================================================================
 Left arm, north edge       The four window memories in mirrored pairs whose pins face two channels, with the
                            fetch aligners in the channels, and the vector memory to their east
 Left arm, below            Input port by the input pins, sequencer, fetch staging, row engine, row transpose
@@ -463,7 +463,7 @@ Inner corner               The two cube register files side by side
 Lower arm, west part       Temporal stage, inverse engine with its array, weight and blend logic
 Lower arm, east end        The two blend memories flush with the south and east edges, pins facing west
 Lower arm, south edge      Drain, divider and output buffer by the output pins
-=========================  ==============================================================================
+=========================  =================================================================================
 
 The macros stand upright (R0 or MY) with their pins on M4. The transpose arrays and the engines' stage registers are
 placed in bit slices by ``flow/slices.tcl``, and after detailed routing no scripted register may lie more than 1 um from
