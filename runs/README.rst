@@ -26,12 +26,12 @@ that the stage did not produce the figure.
      - Cells
      - Record
    * - R01
-     - c0b5a6d
+     - 43c8179
      - Placement
-     - +13.4
+     - +11.8
      - 0
      - ``-``
      - ``-``
      - ``-``
-     - 45,139 / 51,460
+     - 44,699 / 51,338
      - ``r01_trial_netlist.rst``
