@@ -3,9 +3,9 @@
 .. Notes for placing saltarello_dnr in the SoC
 .. ============================================================
 
-===============================
+================================
 Saltarello-DNR integration notes
-===============================
+================================
 
 1 Block
 =======
