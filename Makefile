@@ -8,7 +8,7 @@ THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-.PHONY: synth floorplan place eq early check-floorplan ci-flow ci model function picture clean-flow
+.PHONY: synth floorplan place eq eq-final early check-floorplan ci-flow ci model function picture clean-flow
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -60,12 +60,16 @@ $(PLACE_DONE): $(FLOORPLAN_DONE)
 
 $(EQ_DONE): $(PLACE_DONE)
 	@rm -f $(STAMPS)/eq.*
-	$(run_eq)
+	$(call run_eq,$(FLOW_DIR)/place.v,eq)
 	@touch $@
 
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------
+
+# The routed netlist against the RTL, standing in for the sign-off rtl check (see signoff/pending).
+eq-final:
+	$(call run_eq,$(FLOW_DIR)/final.v,eq_final)
 
 early: $(PLACE_DONE)
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out build/signoff_early
