@@ -43,21 +43,21 @@ endef
 
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below.
-EQ_DIR = $(realpath $(FLOW_DIR))/eq
-
+# $(1) netlist, $(2) folder name under the flow folder
 define run_eq
-	rm -rf $(FLOW_DIR)/eq && mkdir -p $(FLOW_DIR)/eq/in
+	rm -rf $(FLOW_DIR)/$(2) && mkdir -p $(FLOW_DIR)/$(2)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --blackbox fakeregfile_128x64 \
-	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
-	    $(filter-out rtl/macros/%,$(RTL_FILES)) > $(FLOW_DIR)/eq/ref.log 2>&1 || (tail -20 $(FLOW_DIR)/eq/ref.log; false)
-	cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
-	python3 tools/eq_job.py --netlist $(FLOW_DIR)/place.v --out $(EQ_DIR) --top $(TOP) --threads $(THREADS) \
-	    --findings $(EQ_DIR)/in/findings.txt $(EQ_LIBS)
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eq.log 2>&1 || (tail -30 eq.log; false)
-	@tail -5 $(FLOW_DIR)/eq/eq.log
+	    --remove-port scan_out --findings $(realpath $(FLOW_DIR))/$(2)/in/findings.txt \
+	    -o $(realpath $(FLOW_DIR))/$(2)/in/ref.v \
+	    $(filter-out rtl/macros/%,$(RTL_FILES)) > $(FLOW_DIR)/$(2)/ref.log 2>&1 || (tail -20 $(FLOW_DIR)/$(2)/ref.log; false)
+	cp -r $(FLOW_DIR)/synth/stages $(realpath $(FLOW_DIR))/$(2)/in/stages
+	python3 tools/eq_job.py --netlist $(1) --out $(realpath $(FLOW_DIR))/$(2) --top $(TOP) --threads $(THREADS) \
+	    --findings $(realpath $(FLOW_DIR))/$(2)/in/findings.txt $(EQ_LIBS)
+	cd $(realpath $(FLOW_DIR))/$(2) && eqcheck --config job.yaml > eq.log 2>&1 || (tail -30 eq.log; false)
+	@tail -5 $(FLOW_DIR)/$(2)/eq.log
 endef
 
-EQ_LIBS = $(foreach vt,LVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
               AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
           $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
