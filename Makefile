@@ -115,4 +115,4 @@ clean-flow:
 # Simulation and own checks
 # --------------------------------------------------------------
 
-include tools/sim.mk tools/scan.mk tools/reset4.mk scripts/checks.mk
+include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk

@@ -9,7 +9,7 @@ LAYOUT_DIR    := $(CHECKS_DIR)/layout
 OPENROAD_RUN  := timeout 120 openroad -threads 4 -no_init -exit
 
 # The latest layout of the flow is measured unless LAYOUT names another DEF.
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := floorplan place cts route eco final
 LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
 SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
 CLOCK_SDC     ?= constraints/func.sdc

@@ -122,6 +122,14 @@ foreach pin $sinks {
 }
 set mean [expr {$total / [llength $sinks]}]
 
+# Port budgets count from the mean arrival at the registers, macros left out, so the port registers are
+# held to that mean.
+set total 0.0
+foreach pin $register_pins {
+    set total [expr {$total + [arrival $pin]}]
+}
+set register_mean [expr {[llength $register_pins] ? $total / [llength $register_pins] : 0.0}]
+
 puts "clock: $layout, $source, $tree_cells cells on the root net"
 puts [format "clock: %-20s %6s %9s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps" "to mean"]
 foreach name {registers macros "port registers" all} pins [list $register_pins $macro_pins $port_pins $sinks] {
@@ -144,4 +152,26 @@ if {$unclocked > 0} {
     puts "clock: FAIL, $unclocked of [llength $sinks] clock pins reached by no clock"
     exit 1
 }
+
+set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 30.0}]
+set port_worst 0.0
+set port_name  ""
+foreach pin $port_pins {
+    set gap [expr {abs([arrival $pin] - $register_mean)}]
+    if {$gap >= $port_worst} {
+        set port_worst $gap
+        set port_name  [get_full_name $pin]
+    }
+}
+if {$tree_cells > 0 && ![llength $port_pins]} {
+    puts "clock: FAIL, no port register found"
+    exit 1
+}
+if {$port_worst > $port_limit} {
+    puts [format "clock: FAIL, port register %s is %.1f ps from the register mean %.1f ps, limit %.0f ps" \
+              $port_name $port_worst $register_mean $port_limit]
+    exit 1
+}
+puts [format "clock: port registers within %.1f ps of the register mean %.1f ps, limit %.0f ps" \
+          $port_worst $register_mean $port_limit]
 puts "clock: done, [llength $sinks] clock pins, mean arrival [format %.1f $mean] ps"

@@ -1,0 +1,65 @@
+# ==============================================================
+# eco.tcl
+# Timing repair on the routed layout
+# ==============================================================
+
+set input_db $::env(FLOW_DIR)/route.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+
+# The router's own extraction options come from the make include.
+set extract_options [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : {}}]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+proc report_slack {step} {
+    puts "eco: $step, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
+          TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps,\
+          TNS [format %.1f [sta::total_negative_slack -min]] ps"
+}
+
+# --------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules {*}$extract_options
+write_spef $flow_dir/eco_routed.spef
+read_spef  $flow_dir/eco_routed.spef
+report_slack routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# The incremental session drops parasitics that are only extracted, so the repair times the routed
+# nets from the SPEF file just read.
+set setup_margin 5
+set hold_margin  5
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# --------------------------------------------------------------
+# Incremental route
+# --------------------------------------------------------------
+
+detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+
+extract_parasitics -ext_model_file $rules {*}$extract_options
+write_spef $flow_dir/eco.spef
+read_spef  $flow_dir/eco.spef
+report_slack rerouted
+puts "eco: [llength [$block getInsts]] cells"
+
+write_db  $flow_dir/eco.odb
+write_def $flow_dir/eco.def
