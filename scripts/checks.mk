@@ -20,7 +20,7 @@ UTILIZATION_TOLERANCE := 1
 SLVT_LIMIT            := 32
 SLICE_LIMIT_UM        := 1.0
 
-.PHONY: utilization slvt slices-check clock-report checks-bad \
+.PHONY: utilization slvt slices-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad clock-report-bad
 
 # A run on a broken input passes when the check exits non-zero with its own failure line, so a crash does not
@@ -100,5 +100,12 @@ clock-report-bad:
 # --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
+
+# A register on a port path clocked from the root, ahead of the tree, must break the 30 ps limit. The routed
+# layout and its parasitics are needed, so this run is part of the layout checks and not of checks-bad.
+clock-port-bad:
+	python3 scripts/layout_faults.py --def $(FLOW_DIR)/final.def --fault port_late --out $(LAYOUT_DIR)/port_late.def
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/port_late.def CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	    $(OPENROAD_RUN) scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL, port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad clock-report-bad

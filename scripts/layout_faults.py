@@ -51,7 +51,23 @@ def unclocked(text, args):
     raise SystemExit("layout_faults: no register on the clock net")
 
 
-FAULTS = {"narrow": narrow, "slvt": slvt, "moved": moved, "unclocked": unclocked}
+def port_late(text, args):
+    """The output valid register of the drain moved from its leaf clock net to the clock root, ahead of the tree."""
+    nets = text.index("\nNETS ")
+    pin = re.compile(r"\(\s*(u_drain\\/out_valid\S*)\s+CLK\s*\)")
+    match = pin.search(text, nets)
+    if match is None:
+        raise SystemExit("layout_faults: no clock pin of the drain's output valid register")
+    root = re.search(r"\n    - clk \( PIN clk \)", text[nets:])
+    if root is None:
+        raise SystemExit("layout_faults: no clock root net")
+    cut = text[:match.start()] + text[match.end():]
+    at = nets + root.end()
+    cut = cut[:at] + " " + match.group(0) + cut[at:]
+    return cut, "%s moved to the clock root" % match.group(1).replace("\\", "")
+
+
+FAULTS = {"narrow": narrow, "slvt": slvt, "moved": moved, "unclocked": unclocked, "port_late": port_late}
 
 
 def main():

@@ -48,6 +48,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
 
 # --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]",
+          "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "bits 127 to 120 of an input beat hold no field in any packet type (interface specification, section 2)"
+
+# --------------------------------------------------------------
 # Power
 # --------------------------------------------------------------
 
