@@ -104,7 +104,7 @@ layout-picture: $(GDS_DONE)
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: CLOCK_SPEF   = $(FLOW_DIR)/final.spef
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
-layout-checks: $(FINISH_DONE) utilization slvt slices-check clock-report scan-check reset4
+layout-checks: $(FINISH_DONE) utilization slvt slices-check clock-report clock-port-bad scan-check reset4 eq-final
 
 # The whole run takes about 20 minutes and up to 36 GB, so nothing else large runs beside it. Its exit
 # code is kept until the project's own checks have run too.
