@@ -35,3 +35,13 @@ that the stage did not produce the figure.
      - ``-``
      - 44,699 / 51,338
      - ``r01_trial_netlist.rst``
+   * - R02
+     - 43c8179
+     - Sign-off
+     - +23.7
+     - 0
+     - +9.8
+     - 0
+     - 2
+     - 44,690 / 52,272
+     - ``r02_first_signoff.rst``
