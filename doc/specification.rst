@@ -416,35 +416,51 @@ reach 0.335.
 9.1 Transform width
 -------------------
 
-``LANES`` is 8. The first synthesis gave 45,139 cells (7,922 registers, 173 clock gates) and 51,460 cells after
-placement, within 3% of the 50,000 planned. A width of 4 would give 0.21 output samples per cycle, below the 0.335
-needed, so it is not an option whatever its size.
+``LANES`` is 8. The netlist at RTL freeze has 44,690 cells (7,922 registers, 173 clock gates) and places at 52,272
+cells with scan, the clock tree and the repairs, within 5% of the 50,000 planned. A width of 4 would give 0.21 output
+samples per cycle, below the 0.335 needed, so it is not an option whatever its size.
 
 9.2 Outline
 -----------
 
 The outline is sized from the synthesized netlist with every flop counted as a scan flop and 2,400 hold buffers at the
-macro inputs. The derivation for the first synthesis is listed below.
+macro inputs. The derivation for the netlist at RTL freeze is listed below.
 
 =========================================================  ====================
 Item                                                       Value
 =========================================================  ====================
-Standard cells after synthesis                             6,359 um2
+Standard cells after synthesis                             6,317 um2
 Scan flops in place of plain flops, 7,922 x 0.073 um2      +578 um2
 Hold buffers, 2,400 x 0.073 um2                            +175 um2
 Macros                                                     9,691 um2
-L area at 54% utilization                                  31,115 um2
-Bounding box area, notch of 40% x 45% added back           37,946 um2
-Height at 1.5:1                                            159.1 um
-Lower arm at that height                                   87.5 um, under 88
-Height set so that the lower arm is 88 um, in whole rows   160.1 um
-Width                                                      237.2 um, ratio 1.48
-Notch                                                      94.8 x 71.8 um
+L area at 54% utilization                                  31,038 um2
+Bounding box area, notch of 40% x 45% added back           37,851 um2
+Height at 1.5:1                                            158.9 um
+Lower arm at that height                                   87.4 um, under 88
+Height set so that the lower arm is 88 um, in whole rows   160.11 um
+Width                                                      236.57 um, ratio 1.48
+Notch                                                      94.61 x 71.82 um
 =========================================================  ====================
 
-The lower arm holds an 84 um blend memory, a 2 um halo and 2 um of rows, so it must be at least 88 um high. The outline
-is recomputed at each synthesis until RTL freeze, when it is fixed. Rounding to whole rows and sites gives an L of
-31,163 um2 and a planned utilization of 53.9%.
+The lower arm holds an 84 um blend memory, a 2 um halo and 2 um of rows, so it must be at least 88 um high. Rounding
+to whole rows and sites gives the outline below, which is fixed from RTL freeze on.
+
+=================================  ==================================
+Outline                            Value
+=================================  ==================================
+Bounding box (die)                 236.574 x 160.110 um, 37,878 um2
+Lower arm                          236.574 x 88.29 um
+Left arm above it                  141.966 x 71.82 um
+Notch                              94.608 x 71.82 um
+L area                             31,083 um2
+Planned utilization                53.9%
+=================================  ==================================
+
+9.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 43c8179 with ``LANES = 8``, 44,690 cells after synthesis and the outline of section 9.2.
+A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
 10 Floorplan and clocking
 =========================

@@ -48,6 +48,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
 
 # --------------------------------------------------------------
+# Outline fixed at RTL freeze
+# --------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 236.5
+max    = 236.6
+
+[[goal]]
+figure = "die_height_um"
+min    = 160.1
+max    = 160.2
+
+# --------------------------------------------------------------
 # Structure
 # --------------------------------------------------------------
 
