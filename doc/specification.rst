@@ -486,8 +486,9 @@ placed in bit slices by ``flow/slices.tcl``, and after detailed routing no scrip
 its site. Signals and clocks route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 to M7 that cross the
 macros' M4 supply pins, and the chip grid on M8 and M9, whose M9 straps are the supply pins.
 
-The clock enters on the south edge. The tree is built on M5 and above with a double-width, double-spacing rule on its
-trunk. The macros' clock pins join the register tree, and the registers on port paths are kept within 30 ps of the
+The clock enters on the south edge. The tree is built on M5 and above with a double-spacing rule on its trunk whose
+width is at least double. The kit allows only discrete widths on M4 to M7, with none at twice the minimum, so the
+trunk takes the next legal width above it (0.12 um on M4 and M5, 0.16 um on M6 and M7). The macros' clock pins join the register tree, and the registers on port paths are kept within 30 ps of the
 mean arrival. The block is flat, so there is no timing across a hierarchy of hardened blocks.
 
 11 Timing budget
