@@ -26,11 +26,13 @@ reset4            Unknown control outputs after reset         None from cycle 4 
 utilization       Cell and macro area over the L outline      54% at the floorplan, within 1 point  every stage
 slvt              SLVT share of the standard cells            At most 32%                           latest stage
 slices-check      Distance of scripted registers from sites   At most 1 um                          latest stage
-clock-report      Clock arrival at registers and macros       Every clock pin clocked               latest stage
+clock-report      Clock arrival at registers and macros,      Every clock pin clocked, port         latest stage
+                  insertion delay and port-register skew      registers within 30 ps of the mean
+eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
 ================  ==========================================  ====================================  ==============
 
-The layout targets read the latest of ``floorplan.def``, ``place.def``, ``cts.def``, ``route.def`` and ``final.def``
-in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
+The layout targets read the latest of ``floorplan.def``, ``place.def``, ``cts.def``, ``route.def``, ``eco.def`` and
+``final.def`` in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
 
 2 Scan shift
 ============
@@ -100,8 +102,9 @@ or missing from the layout.
 
 The report gives the minimum, mean and maximum clock arrival, the skew and the largest distance from the mean
 arrival, for registers, macro clock pins and port registers. Port registers take data from a stream, reset or status
-port. The limits on insertion delay and port-register skew are judged at sign-off, so the report judges only that
-every register and macro clock pin is reached by the clock.
+port. The report fails when a register or macro clock pin is reached by no clock, or when a port register arrives
+more than 30 ps from the mean arrival of all registers (``CLOCK_PORT_LIMIT``). The sign-off command judges port
+registers by a bound of its own, so the 30 ps of the specification is held here as well.
 
 With a clock tree in the database, arrivals are propagated with the functional constraints, using ``CLOCK_SPEF=FILE``
 when given and parasitics estimated from placement otherwise. Without a tree the clock is ideal, every arrival is 0,
@@ -112,7 +115,8 @@ and the report says so.
 
 Each check is seen to fail on a broken copy of its input, made at run time in ``build/checks`` by
 ``scripts/scan_faults.py``, ``scripts/layout_faults.py`` or a one-line edit. ``make checks-bad`` runs all of them and
-passes only when every check fails with its own failure line. The inputs are listed below.
+passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
+parasitics, so it runs with the layout checks of ``make signoff``. The inputs are listed below.
 
 ================  ===================  ==============================================================================
 Check             Target               Broken input
@@ -124,4 +128,5 @@ utilization       utilization-bad      Floorplan with every x of the outline sca
 slvt              slvt-bad             Placement with every LVT cell made SLVT
 slices-check      slices-check-bad     Placement with the first scripted register moved 2 um east
 clock-report      clock-report-bad     Placement with one register taken off the clock net
+clock-report      clock-port-bad       Routed layout with the drain's output valid register moved to the clock root
 ================  ===================  ==============================================================================
