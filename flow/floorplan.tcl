@@ -168,6 +168,12 @@ foreach row $notch_rows {
     }
 }
 
+# --------------------------------------------------------------
+# Taps and grid
+# --------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+source [file dirname [info script]]/pdn.tcl
 
 # --------------------------------------------------------------
 # Pins
@@ -188,13 +194,6 @@ set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:0-$west_to
 set_io_pin_constraint -pin_names [port_names {clk rst_n m_axis_* status_* scan_*}] \
     -region bottom:0-[expr {$blend_west - $halo}]
 place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
-
-# --------------------------------------------------------------
-# Taps and grid
-# --------------------------------------------------------------
-
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
-source [file dirname [info script]]/pdn.tcl
 
 # --------------------------------------------------------------
 # Scan flops

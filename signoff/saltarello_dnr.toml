@@ -77,8 +77,8 @@ reason = "bits 127 to 120 of an input beat hold no field in any packet type (int
 
 [power]
 mode = "func"
-# Supply bumps sit on 16 um pads, 64 um apart along each M9 strap and staggered between neighbouring
-# straps of a rail. Each pad feeds its strap at three points.
+# Supply bumps sit on 16 um pads, 64 um apart along every second M9 strap of a rail (32 um apart) and
+# staggered between those straps. Each pad feeds its strap at three points.
 sources.VDD = [
     ["M9", 9.2, 4.0], ["M9", 9.2, 12.0], ["M9", 9.2, 20.0],
     ["M9", 9.2, 68.0], ["M9", 9.2, 76.0], ["M9", 9.2, 84.0],
