@@ -45,3 +45,23 @@ that the stage did not produce the figure.
      - 2
      - 44,690 / 52,272
      - ``r02_first_signoff.rst``
+   * - R03
+     - 43c8179
+     - Sign-off, selected checks
+     - +20.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 44,699 / 52,616
+     - ``r03_power_grid.rst``
+   * - R04
+     - 43c8179
+     - Sign-off, OPEN
+     - +20.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 44,690 / 52,616
+     - ``r04_signoff_open.rst``
