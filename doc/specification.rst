@@ -241,7 +241,8 @@ of block ``n + 1`` whatever the issue slip.
 
 The blend performs a read-modify-write of the 2 or 3 blend words that a block row covers (2 when ``x0`` is a multiple
 of 4, else 3). A word is read, added to and written within 4 cycles of its row's delivery. The updates of one word are
-more than 100 cycles apart, so no forwarding path is needed, and the testbench asserts that spacing.
+more than 100 cycles apart, so no forwarding path is needed. Assertions in ``dnr_blend`` check the spacing of rows
+(4 cycles) and blocks (32 cycles or more) and the block order, from which the spacing of the word updates follows.
 
 4.3 Block token
 ---------------
