@@ -144,7 +144,11 @@ held and no tile is blended or drained.
 Reset is taken at the ``rst_n`` port register and reaches the logic two cycles later (specification section 7.1).
 From the cycle in which the port register holds reset until the cycle in which the logic has left it,
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no beat is accepted or emitted. A beat offered in the first cycle
-after that is accepted normally. A tile that was in flight is lost, and the sender starts again with a configuration
+after that is accepted normally.
+
+Counted in rising edges of ``clk``, with edge 1 the first edge at which the port register samples the new level of
+``rst_n``: after ``rst_n`` falls, no handshake completes from edge 2 on; after it rises, none completes up to edge 3,
+and a beat offered from then on is accepted at edge 4. A tile that was in flight is lost, and the sender starts again with a configuration
 if it needs one, then the records of the first tile of a stripe.
 
 6 Requests that meet

@@ -275,7 +275,8 @@ A block is issued when all of the following hold, at most once every 32 cycles.
 - Its tile's motion record packet has been received in full.
 - The window memories hold every column group up to the one holding stripe column ``32j + 8k + 21``.
 - The blend slot it writes holds no undrained tile. A block of block column 3 on grids 1 to 3 writes the carry into the
-  other slot, so it also waits until the previous tile has been drained. The first block of a tile waits until the
+  other slot, so it also waits until the previous tile has been drained, unless its tile is the last of its stripe,
+  whose carry is dropped. The first block of a tile waits until the
   tile two before it has been drained.
 - The blend memories have been cleared after reset.
 
