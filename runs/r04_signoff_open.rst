@@ -62,7 +62,15 @@ The own clock report reads later arrivals and a larger spread than sign-off (a m
 30.6 ps of skew against 19.7). It times the flow's own SPEF with its own set-up, while sign-off extracts the layout
 afresh. The cause of the difference was not analysed. Both keep the port registers within 30 ps of the mean.
 
-3 Not checked
+3 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was run again in a fresh clone of commit 62d9304 with an empty build folder. It rebuilt the block
+from synthesis to GDS in about 8 minutes and ended SIGNOFF OPEN with 28 checks passed (the figures within 2% of
+``runs/signoff.csv``, so the record check passed too) and the same open rtl item, then passed every own check, in
+42 minutes in all. The netlist and layout came out the same (52,616 cells, 53.4% at the floorplan).
+
+4 Not checked
 =============
 
 The memory macros have typical views only, so their timing, power and IR figures are estimates. The DRC deck ran on
