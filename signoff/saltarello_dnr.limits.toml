@@ -51,3 +51,7 @@ load_ff = 5.0
 [[goal]]                       # one 4K 4:2:0 10-bit stream at 30 fps per instance
 figure = "bench_samples_per_cycle"
 min = 0.335
+
+[[goal]]                       # L outline fixed at RTL freeze: 236.574 x 160.110 um box at 54%
+figure = "die_area_um2"
+max = 37878.0
