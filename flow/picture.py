@@ -1,49 +1,464 @@
 #!/usr/bin/env python3
 # ==============================================================
 # picture.py
-# Layout picture from the final GDS
+# Floorplan picture of the final layout
 # ==============================================================
 
 import argparse
+import fnmatch
+import glob
+import os
+import re
+import struct
+import sys
+import zlib
 
 import klayout.db as kdb
 import klayout.lay as lay
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--gds", required=True)
+parser.add_argument("flow", help="flow folder with final.def and slices.txt")
 parser.add_argument("--out", required=True)
-parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--width", type=int, default=1200, help="pixels")
+parser.add_argument("--run", help="run name for the title")
+parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf")
+parser.add_argument("--slices", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "slices.tcl"))
 args = parser.parse_args()
 
+
+def fail(message):
+    sys.exit(f"picture: {message}")
+
+
+# --------------------------------------------------------------
+# Glyph outlines
+# --------------------------------------------------------------
+
+class Font:
+    def __init__(self, path):
+        data = open(path, "rb").read()
+        count = struct.unpack_from(">H", data, 4)[0]
+        tables = {}
+        for index in range(count):
+            tag, _, offset, _ = struct.unpack_from(">4sIII", data, 12 + 16 * index)
+            tables[tag.decode()] = offset
+        self.data = data
+        self.glyf = tables["glyf"]
+        self.em = struct.unpack_from(">H", data, tables["head"] + 18)[0]
+        long_offsets = struct.unpack_from(">h", data, tables["head"] + 50)[0]
+        glyphs = struct.unpack_from(">H", data, tables["maxp"] + 4)[0]
+        if long_offsets:
+            self.loca = struct.unpack_from(f">{glyphs + 1}I", data, tables["loca"])
+        else:
+            self.loca = [2 * value for value in struct.unpack_from(f">{glyphs + 1}H", data, tables["loca"])]
+        metrics = struct.unpack_from(">H", data, tables["hhea"] + 34)[0]
+        advances = [struct.unpack_from(">H", data, tables["hmtx"] + 4 * index)[0] for index in range(metrics)]
+        self.advances = advances + [advances[-1]] * (glyphs - metrics)
+        self.map = self.read_cmap(tables["cmap"])
+        self.cache = {}
+
+    def read_cmap(self, start):
+        data = self.data
+        count = struct.unpack_from(">H", data, start + 2)[0]
+        for index in range(count):
+            platform, encoding, offset = struct.unpack_from(">HHI", data, start + 4 + 8 * index)
+            table = start + offset
+            if (platform, encoding) in ((3, 1), (0, 3)) and struct.unpack_from(">H", data, table)[0] == 4:
+                break
+        else:
+            raise ValueError("font has no Unicode character map")
+        segments = struct.unpack_from(">H", data, table + 6)[0] // 2
+        ends = struct.unpack_from(f">{segments}H", data, table + 14)
+        starts = struct.unpack_from(f">{segments}H", data, table + 16 + 2 * segments)
+        deltas = struct.unpack_from(f">{segments}h", data, table + 16 + 4 * segments)
+        range_base = table + 16 + 6 * segments
+        ranges = struct.unpack_from(f">{segments}H", data, range_base)
+        mapping = {}
+        for segment in range(segments):
+            for code in range(starts[segment], min(ends[segment], 0x7f) + 1):
+                if ranges[segment] == 0:
+                    glyph = (code + deltas[segment]) & 0xffff
+                else:
+                    where = range_base + 2 * segment + ranges[segment] + 2 * (code - starts[segment])
+                    glyph = struct.unpack_from(">H", data, where)[0]
+                    glyph = (glyph + deltas[segment]) & 0xffff if glyph else 0
+                mapping[chr(code)] = glyph
+        return mapping
+
+    def contours(self, glyph):
+        data = self.data
+        start, end = self.glyf + self.loca[glyph], self.glyf + self.loca[glyph + 1]
+        if start == end:
+            return []
+        count = struct.unpack_from(">h", data, start)[0]
+        if count < 0:
+            return self.composite(start + 10)
+        ends = struct.unpack_from(f">{count}H", data, start + 10)
+        points = ends[-1] + 1
+        where = start + 10 + 2 * count
+        where += 2 + struct.unpack_from(">H", data, where)[0]
+        flags = []
+        while len(flags) < points:
+            flag = data[where]
+            where += 1
+            repeat = 0
+            if flag & 8:
+                repeat = data[where]
+                where += 1
+            flags += [flag] * (repeat + 1)
+        coordinates = []
+        for short, same in ((2, 16), (4, 32)):
+            value, values = 0, []
+            for flag in flags:
+                if flag & short:
+                    step = data[where]
+                    where += 1
+                    value += step if flag & same else -step
+                elif not flag & same:
+                    value += struct.unpack_from(">h", data, where)[0]
+                    where += 2
+                values.append(value)
+            coordinates.append(values)
+        result, first = [], 0
+        for last in ends:
+            result.append([(coordinates[0][index], coordinates[1][index], flags[index] & 1)
+                           for index in range(first, last + 1)])
+            first = last + 1
+        return result
+
+    def composite(self, where):
+        data = self.data
+        result = []
+        while True:
+            flags, glyph = struct.unpack_from(">HH", data, where)
+            where += 4
+            if flags & 1:
+                dx, dy = struct.unpack_from(">hh", data, where)
+                where += 4
+            else:
+                dx, dy = struct.unpack_from(">bb", data, where)
+                where += 2
+            if not flags & 2:
+                raise ValueError("composite glyph placed by points")
+            scale = (1.0, 0.0, 0.0, 1.0)
+            if flags & 8:
+                value = struct.unpack_from(">h", data, where)[0] / 16384
+                scale = (value, 0.0, 0.0, value)
+                where += 2
+            elif flags & 0x40:
+                sx, sy = struct.unpack_from(">hh", data, where)
+                scale = (sx / 16384, 0.0, 0.0, sy / 16384)
+                where += 4
+            elif flags & 0x80:
+                scale = tuple(value / 16384 for value in struct.unpack_from(">hhhh", data, where))
+                where += 8
+            for contour in self.contours(glyph):
+                result.append([(scale[0] * x + scale[2] * y + dx, scale[1] * x + scale[3] * y + dy, on)
+                               for x, y, on in contour])
+            if not flags & 0x20:
+                return result
+
+    def outline(self, character):
+        if character in self.cache:
+            return self.cache[character]
+        region = kdb.Region()
+        for contour in self.contours(self.map.get(character, 0)):
+            points = []
+            size = len(contour)
+            for index, (x, y, on) in enumerate(contour):
+                if on:
+                    points.append((x, y))
+                    continue
+                before, after = contour[index - 1], contour[(index + 1) % size]
+                begin = (x + before[0]) / 2, (y + before[1]) / 2
+                if before[2]:
+                    begin = before[:2]
+                finish = (x + after[0]) / 2, (y + after[1]) / 2
+                if after[2]:
+                    finish = after[:2]
+                for step in range(1, 5):
+                    t = step / 4
+                    points.append(((1 - t) ** 2 * begin[0] + 2 * t * (1 - t) * x + t * t * finish[0],
+                                   (1 - t) ** 2 * begin[1] + 2 * t * (1 - t) * y + t * t * finish[1]))
+            if len(points) >= 3:
+                region ^= kdb.Region(kdb.Polygon([kdb.Point(round(x), round(y)) for x, y in points]))
+        self.cache[character] = region
+        return region
+
+    def length(self, string):
+        return sum(self.advances[self.map.get(character, 0)] for character in string) / self.em
+
+    def text(self, string, size):
+        result, x = kdb.Region(), 0
+        for character in string:
+            glyph = self.outline(character).moved(x, 0)
+            result += glyph
+            x += self.advances[self.map.get(character, 0)]
+        return result.transformed(kdb.ICplxTrans(size / self.em))
+
+
+# --------------------------------------------------------------
+# Cell sizes
+# --------------------------------------------------------------
+
+sizes = {}
+blocks = set()
+lef_files = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
+if not lef_files:
+    fail(f"no LEF files in {args.lef_dir}")
+for path in lef_files:
+    master = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            master = words[1]
+        elif master and len(words) >= 4 and words[0] == "SIZE":
+            sizes[master] = (float(words[1]), float(words[3]))
+        elif master and words[:2] == ["CLASS", "BLOCK"]:
+            blocks.add(master)
+
+# --------------------------------------------------------------
+# Outline and components
+# --------------------------------------------------------------
+
+def_path = os.path.join(args.flow, "final.def")
+design = None
+unit = None
+outline = None
+components = []
+with open(def_path) as layout_file:
+    for line in layout_file:
+        if line.startswith("DESIGN "):
+            design = line.split()[1]
+        elif line.startswith("UNITS DISTANCE MICRONS"):
+            unit = int(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+            if len(points) == 2:
+                (x1, y1), (x2, y2) = points
+                points = [(x1, y1), (x1, y2), (x2, y2), (x2, y1)]
+            outline = kdb.Polygon([kdb.Point(x, y) for x, y in points])
+        elif line.startswith("COMPONENTS"):
+            break
+    statement = ""
+    for line in layout_file:
+        if line.startswith("END COMPONENTS"):
+            break
+        statement += line
+        if not line.rstrip().endswith(";"):
+            continue
+        words = statement.split()
+        statement = ""
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                          " ".join(words))
+        if not place:
+            fail(f"{words[1]} is not placed")
+        components.append((words[1], words[2], int(place.group(1)), int(place.group(2)), place.group(3)))
+
+if unit is None or outline is None or not components:
+    fail(f"{def_path} has no units, outline or components")
+
+# --------------------------------------------------------------
+# Bit-slice groups
+# --------------------------------------------------------------
+
+text = open(args.slices).read()
+groups_text = re.search(r"set slice_groups \{(.*?)\}", text, re.S)
+if not groups_text:
+    fail(f"no slice_groups in {args.slices}")
+patterns = [line.split()[1] for line in groups_text.group(1).splitlines()
+            if line.split() and not line.lstrip().startswith("#")]
+
+slice_group = {}
+for line in open(os.path.join(args.flow, "slices.txt")):
+    name = line.split()[0]
+    matches = [index for index, pattern in enumerate(patterns) if fnmatch.fnmatchcase(name, pattern)]
+    if not matches:
+        fail(f"{name} matches no slice pattern")
+    slice_group[name] = matches[0]
+if not slice_group:
+    fail("slices.txt lists no registers")
+
+# --------------------------------------------------------------
+# Shapes
+# --------------------------------------------------------------
+
+layout = kdb.Layout()
+layout.dbu = 1.0 / unit
+top = layout.create_cell(design or "top")
+
+# Layer number, fill and frame, drawn in this order
+slice_colours = [0xd62728, 0xff7f0e, 0x2ca02c, 0x9467bd, 0xe377c2, 0x8c564b, 0x17becf]
+if len(patterns) > len(slice_colours):
+    fail("more slice groups than colours")
+styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4)}
+for index in range(len(patterns)):
+    styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
+styles.update({
+    "macro":   (2, 0x5b7fa6, 0x23384f),
+    "label":   (3, 0xffffff, 0xffffff),
+    "outline": (4, None,     0x000000),
+    "legend":  (5, 0x000000, 0x000000),
+})
+layers = {name: layout.layer(number, 0) for name, (number, _, _) in styles.items()}
+
+# KLayout's own text generator has capitals only, which would misspell the instance names, so the text is
+# drawn from the outlines of a TrueType font.
+font = Font(args.font)
+
+
+# Size is the em height (um). Vertical text reads upwards, with its ascent towards -x.
+def write(string, x, y, size, layer, vertical=False):
+    region = font.text(string, size * unit)
+    if vertical:
+        region.transform(kdb.Trans(kdb.Trans.R90))
+    top.shapes(layer).insert(region.moved(int(round(x * unit)), int(round(y * unit))))
+
+
+# Fill and tap cells are left out, as is the supply grid, so the cells show where the logic lies.
+counts = {}
+macros = []
+for name, master, x, y, orient in components:
+    if master.startswith(("FILLER", "TAPCELL")):
+        continue
+    if master not in sizes:
+        fail(f"no LEF size for {master}")
+    width, height = (int(round(value * unit)) for value in sizes[master])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = kdb.Box(x, y, x + width, y + height)
+    if master in blocks:
+        kind = "macro"
+        macros.append((name.replace("\\", ""), box))
+    elif name in slice_group:
+        kind = f"slice{slice_group[name]}"
+    else:
+        kind = "cells"
+    top.shapes(layers[kind]).insert(box)
+    counts[kind] = counts.get(kind, 0) + 1
+
+missing = len(slice_group) - sum(counts.get(f"slice{index}", 0) for index in range(len(patterns)))
+if missing:
+    fail(f"{missing} registers of slices.txt are not in {def_path}")
+if not macros:
+    fail("no macros in the layout")
+
+top.shapes(layers["outline"]).insert(outline)
+
+# --------------------------------------------------------------
+# Macro labels
+# --------------------------------------------------------------
+
+# Each name runs along the long side of its macro, broken at the hierarchy separators where that gives
+# larger text.
+ascent, pitch = 0.76, 1.25
+for name, box in macros:
+    vertical = box.height() > box.width()
+    along = (box.height() if vertical else box.width()) / unit - 2.0
+    across = (box.width() if vertical else box.height()) / unit - 0.8
+    parts = name.split("/")
+    best = None
+    for count in range(1, len(parts) + 1):
+        per_line = -(-len(parts) // count)
+        lines = ["/".join(parts[start:start + per_line]) + ("/" if start + per_line < len(parts) else "")
+                 for start in range(0, len(parts), per_line)]
+        longest = max(font.length(line) for line in lines)
+        fit = min(across / ((len(lines) - 1) * pitch + 1), along / longest, 5.0)
+        if not best or fit > best[0]:
+            best = (fit, lines)
+    size, lines = best
+    extent = (len(lines) - 1) * pitch * size + size
+    centre = box.center()
+    for number, line in enumerate(lines):
+        length = font.length(line) * size
+        if vertical:
+            x = centre.x / unit - extent / 2 + number * pitch * size + ascent * size
+            write(line, x, centre.y / unit - length / 2, size, layers["label"], True)
+        else:
+            y = centre.y / unit + extent / 2 - number * pitch * size - ascent * size
+            write(line, centre.x / unit - length / 2, y, size, layers["label"])
+
+# --------------------------------------------------------------
+# Legend
+# --------------------------------------------------------------
+
+# The legend goes into the largest corner that the outline leaves free, or right of a rectangular die.
+die = outline.bbox()
+free = sorted((kdb.Region(die) - kdb.Region(outline)).each(), key=lambda polygon: polygon.area())
+if free and free[-1].area() > 0.15 * die.area():
+    space = free[-1].bbox()
+else:
+    space = kdb.Box(die.right, die.bottom, die.right + die.width() // 2, die.top)
+title = design or "layout"
+if args.run:
+    title += f", run {args.run}"
+rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height() / unit:.3f} um"), ("gap", ""),
+        ("macro", "macro, named by instance"), ("cells", f"standard cells ({counts.get('cells', 0)})"),
+        ("text", "bit-slice registers")]
+rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
+         for index, pattern in enumerate(patterns)]
+rows += [("gap", ""), ("text", "no fill, taps or supply grid")]
+
+# Sized so that the widest line and all the lines fit the space
+line_pitch = 1.35
+scales = {"title": 1.15, "text": 1.0, "gap": 0.0}
+widest = max(font.length(label) * scales.get(kind, 1.0) + (0.0 if kind in scales else 2.0) for kind, label in rows)
+lines = sum(0.5 if kind == "gap" else 1.0 for kind, _ in rows)
+size = min(0.88 * space.width() / unit / widest, 0.88 * space.height() / unit / (lines * line_pitch), 4.5)
+left = space.left / unit + 0.06 * space.width() / unit
+cursor = space.top / unit - 0.06 * space.height() / unit - ascent * size
+
+for kind, label in rows:
+    if kind == "gap":
+        cursor += 0.5 * line_pitch * size
+    elif kind in ("title", "text"):
+        write(label, left, cursor, scales[kind] * size, layers["legend"])
+    else:
+        swatch = kdb.DBox(left, cursor - 0.05 * size, left + 1.4 * size, cursor + 0.75 * size)
+        top.shapes(layers[kind]).insert(swatch.to_itype(layout.dbu))
+        write(label, left + 2.0 * size, cursor, size, layers["legend"])
+    cursor -= line_pitch * size
+
+# --------------------------------------------------------------
+# Image
+# --------------------------------------------------------------
+
 view = lay.LayoutView()
-view.load_layout(args.gds, True)
-view.max_hier()
-view.zoom_fit()
-
-# Only M3 to M7, the M9 straps and the outline are drawn, each in a colour of its own, so the picture
-# reads at a small size.
-colours = [
-    (30, 0xb0b0b0), (40, 0x4a90d9), (50, 0x50b050), (60, 0xd9a441), (70, 0xc05050), (90, 0x7a4fb0),
-    (235, 0x000000),
-]
-view.clear_layers()
-for layer, colour in colours:
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layer}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0 if layer == 90 else 1
-    node.transparent = layer != 235
-    view.insert_layer(view.end_layers(), node)
-
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.set_config("ghost-cells-visible", "false")
+view.set_config("grid-show-ruler", "false")
+index = view.show_layout(layout, False)
+view.max_hier()
+view.clear_layers()
 
-box = view.active_cellview().layout().top_cell().dbbox()
-height = int(args.width * box.height() / box.width())
-view.save_image(args.out, args.width, height)
-print(f"picture: {args.out}, {args.width} x {height} pixels")
+for name, (number, fill, frame) in styles.items():
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@{index + 1}"
+    node.frame_color = frame
+    node.width = 2 if name == "outline" else 1
+    if fill is None:
+        node.dither_pattern = 1
+    else:
+        node.fill_color = fill
+        node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
+frame = die + space
+frame = frame.enlarged(int(0.02 * frame.width()), int(0.02 * frame.width()))
+height = int(round(args.width * frame.height() / frame.width()))
+view.save_image_with_options(args.out, args.width, height, 0, 2, 0, frame.to_dtype(layout.dbu), False)
+
+# Generator note
+note = "Generated by flow/picture.py from final.def and slices.txt" + (f" of run {args.run}" if args.run else "")
+chunk = b"tEXt" + b"Comment\0" + note.encode()
+image = open(args.out, "rb").read()
+header_end = 8 + 8 + struct.unpack_from(">I", image, 8)[0] + 4
+image = (image[:header_end] + struct.pack(">I", len(chunk) - 4) + chunk
+         + struct.pack(">I", zlib.crc32(chunk) & 0xffffffff) + image[header_end:])
+open(args.out, "wb").write(image)
+print(f"picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros, "
+      f"{counts.get('cells', 0)} standard cells, {len(slice_group)} slice registers in {len(patterns)} groups")
