@@ -92,8 +92,12 @@ $(VIEWS_DONE): $(GDS_DONE)
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	@touch $@
 
-layout-picture: $(GDS_DONE)
-	python3 flow/picture.py --gds $(FLOW_DIR)/final.gds --out doc/layout.png
+# Floorplan picture from the final DEF and the bit-slice sites, for the README. RUN names the run in its
+# title (make layout-picture RUN=R05).
+PYTHON_EXE ?= python3
+
+layout-picture: $(FINISH_DONE)
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR) --out doc/layout.png $(if $(RUN),--run $(RUN))
 
 # --------------------------------------------------------------
 # Sign-off
