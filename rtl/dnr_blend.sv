@@ -3,26 +3,24 @@
 // Weighted read-modify-write of the blend memories
 // ============================================================
 
-module dnr_blend
-  import dnr_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
-  input  logic                  irow_valid,
-  input  logic [2:0]            irow_index,
-  input  logic [95:0]           irow_data,
-  input  blk_token_t            irow_token,
-  input  logic [7:0]            irow_weight,
-  output logic                  blend_ready,
-  output logic [1:0]            tile_done,
-  output logic [1:0]            slot_first_in_plane,
-  input  logic [1:0]            drain_enable,
-  input  logic [1:0]            drain_write,
-  input  logic [1:0][7:0]       drain_address,
-  output logic [1:0]            drain_grant,
-  output logic [1:0][127:0]     drain_read_data,
-  output logic                  idle
+module dnr_blend (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                irow_valid,
+  input  logic [2:0]          irow_index,
+  input  logic [95:0]         irow_data,
+  input  dnr_pkg::blk_token_t irow_token,
+  input  logic [7:0]          irow_weight,
+  output logic                blend_ready,
+  output logic [1:0]          tile_done,
+  output logic [1:0]          slot_first_in_plane,
+  input  logic [1:0]          drain_enable,
+  input  logic [1:0]          drain_write,
+  input  logic [1:0][7:0]     drain_address,
+  output logic [1:0]          drain_grant,
+  output logic [1:0][127:0]   drain_read_data,
+  output logic                idle
 );
 
   // ------------------------------------------------------------

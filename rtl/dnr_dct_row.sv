@@ -3,30 +3,28 @@
 // Forward row engine feeding the transpose array
 // ============================================================
 
-module dnr_dct_row
-  import dnr_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+module dnr_dct_row (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
 
-  input  logic         blk_start,
-  input  blk_token_t   blk_token,
-  input  logic         row_valid,
-  input  logic [79:0]  row_data,
+  input  logic                blk_start,
+  input  dnr_pkg::blk_token_t blk_token,
+  input  logic                row_valid,
+  input  logic [79:0]         row_data,
 
-  output logic         tr_wr_en,
-  output logic [2:0]   tr_wr_line,
-  output logic         tr_wr_dir,
-  output logic [127:0] tr_wr_data,
-  output logic [1:0]   tr_frame,
-  output logic         tr_bypass,
-  output logic         tr_cube_sel,
+  output logic                tr_wr_en,
+  output logic [2:0]          tr_wr_line,
+  output logic                tr_wr_dir,
+  output logic [127:0]        tr_wr_data,
+  output logic [1:0]          tr_frame,
+  output logic                tr_bypass,
+  output logic                tr_cube_sel,
 
-  output logic         idle
+  output logic                idle
 );
 
-  localparam int IN_BITS  = SAMPLE_BITS + 1;
+  localparam int IN_BITS  = dnr_pkg::SAMPLE_BITS + 1;
   localparam int TAG_BITS = 6;
 
   // ----------------------------------------------------------
@@ -72,8 +70,8 @@ module dnr_dct_row
   logic [7:0][15:0]        out_lane;
 
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      samples[n] = IN_BITS'(row_data[SAMPLE_BITS*n +: SAMPLE_BITS]);
+    for (int n = 0; n < dnr_pkg::LANES; n++) begin
+      samples[n] = IN_BITS'(row_data[dnr_pkg::SAMPLE_BITS*n +: dnr_pkg::SAMPLE_BITS]);
     end
   end
 

@@ -3,29 +3,27 @@
 // Inverse spatial engine with its own transpose array
 // ============================================================
 
-module dnr_idct
-  import dnr_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+module dnr_idct (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
 
-  input  logic         blk_start,
-  input  blk_token_t   blk_token,
+  input  logic                blk_start,
+  input  dnr_pkg::blk_token_t blk_token,
 
-  input  logic         tcol_valid,
-  input  logic [127:0] tcol_data,
-  input  logic         tblk_valid,
-  input  blk_token_t   tblk_token,
-  input  logic [7:0]   tblk_weight,
+  input  logic                tcol_valid,
+  input  logic [127:0]        tcol_data,
+  input  logic                tblk_valid,
+  input  dnr_pkg::blk_token_t tblk_token,
+  input  logic [7:0]          tblk_weight,
 
-  output logic         irow_valid,
-  output logic [2:0]   irow_index,
-  output logic [95:0]  irow_data,
-  output blk_token_t   irow_token,
-  output logic [7:0]   irow_weight,
+  output logic                irow_valid,
+  output logic [2:0]          irow_index,
+  output logic [95:0]         irow_data,
+  output dnr_pkg::blk_token_t irow_token,
+  output logic [7:0]          irow_weight,
 
-  output logic         idle
+  output logic                idle
 );
 
   // ----------------------------------------------------------
@@ -214,12 +212,12 @@ module dnr_idct
   // Row output
   // ----------------------------------------------------------
 
-  logic        out_clk;
-  logic [3:0]  irow_delay_q;
-  logic [2:0]  irow_index_q;
-  logic [95:0] irow_data_q;
-  blk_token_t  token_q;
-  logic [7:0]  weight_q;
+  logic                out_clk;
+  logic [3:0]          irow_delay_q;
+  logic [2:0]          irow_index_q;
+  logic [95:0]         irow_data_q;
+  dnr_pkg::blk_token_t token_q;
+  logic [7:0]          weight_q;
 
   dnr_clock_gate u_out_gate (
     .clk         (clk),

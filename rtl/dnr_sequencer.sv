@@ -3,37 +3,35 @@
 // Tile and block order with issue rules
 // ============================================================
 
-module dnr_sequencer
-  import dnr_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [1:0]       slot_held,
-  input  logic [1:0]       slot_loaded,
-  input  logic [1:0]       slot_first_in_stripe,
-  input  logic [1:0]       slot_last_in_stripe,
-  input  logic [1:0]       slot_first_in_plane,
-  input  logic [1:0]       slot_bypass,
-  input  logic [1:0][31:0] slot_weights,
-  input  logic [9:0]       groups_loaded,
-  input  logic             window_parity,
-  input  logic             blend_ready,
-  input  logic [1:0]       slot_drained,
-  output logic             read,
-  output logic [7:0]       read_address,
-  input  logic [7:0]       read_noise,
-  output logic             release_tile,
-  output logic             release_slot,
-  output logic             fetch_start,
-  output logic [1:0]       fetch_grid,
-  output logic [2:0]       fetch_row,
-  output logic [2:0]       fetch_group,
-  output logic [3:0]       fetch_offset,
-  output logic             fetch_column_end,
-  output logic             fetch_stripe_end,
-  output logic             blk_start,
-  output blk_token_t       blk_token,
-  output logic             idle
+module dnr_sequencer (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [1:0]          slot_held,
+  input  logic [1:0]          slot_loaded,
+  input  logic [1:0]          slot_first_in_stripe,
+  input  logic [1:0]          slot_last_in_stripe,
+  input  logic [1:0]          slot_first_in_plane,
+  input  logic [1:0]          slot_bypass,
+  input  logic [1:0][31:0]    slot_weights,
+  input  logic [9:0]          groups_loaded,
+  input  logic                window_parity,
+  input  logic                blend_ready,
+  input  logic [1:0]          slot_drained,
+  output logic                read,
+  output logic [7:0]          read_address,
+  input  logic [7:0]          read_noise,
+  output logic                release_tile,
+  output logic                release_slot,
+  output logic                fetch_start,
+  output logic [1:0]          fetch_grid,
+  output logic [2:0]          fetch_row,
+  output logic [2:0]          fetch_group,
+  output logic [3:0]          fetch_offset,
+  output logic                fetch_column_end,
+  output logic                fetch_stripe_end,
+  output logic                blk_start,
+  output dnr_pkg::blk_token_t blk_token,
+  output logic                idle
 );
 
   // Cycles from the vector read to t = 0, matched by the read schedule of the fetch.

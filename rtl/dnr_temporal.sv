@@ -3,23 +3,21 @@
 // Temporal transforms, threshold, count and weight
 // ============================================================
 
-module dnr_temporal
-  import dnr_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         blk_start,
-  input  blk_token_t   blk_token,
-  output logic         cube_rd_en,
-  output logic [5:0]   cube_rd_addr,
-  input  logic [127:0] cube_rd_data,
-  output logic         tcol_valid,
-  output logic [127:0] tcol_data,
-  output logic         tblk_valid,
-  output blk_token_t   tblk_token,
-  output logic [7:0]   tblk_weight,
-  output logic         idle
+module dnr_temporal (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                blk_start,
+  input  dnr_pkg::blk_token_t blk_token,
+  output logic                cube_rd_en,
+  output logic [5:0]          cube_rd_addr,
+  input  logic [127:0]        cube_rd_data,
+  output logic                tcol_valid,
+  output logic [127:0]        tcol_data,
+  output logic                tblk_valid,
+  output dnr_pkg::blk_token_t tblk_token,
+  output logic [7:0]          tblk_weight,
+  output logic                idle
 );
 
   // ------------------------------------------------------------
@@ -110,14 +108,14 @@ module dnr_temporal
   // Pending blocks
   // ------------------------------------------------------------
 
-  blk_token_t pending_token [2];
-  logic [5:0] pending_time [2];
-  logic [1:0] pending_valid;
-  logic       write_pointer;
-  logic       head_pointer;
-  logic       read_begin;
-  logic       stage_begin;
-  blk_token_t head_token;
+  dnr_pkg::blk_token_t pending_token [2];
+  logic [5:0]          pending_time [2];
+  logic [1:0]          pending_valid;
+  logic                write_pointer;
+  logic                head_pointer;
+  logic                read_begin;
+  logic                stage_begin;
+  dnr_pkg::blk_token_t head_token;
 
   assign head_token = pending_token[head_pointer];
   assign read_begin = pending_valid[head_pointer] && pending_time[head_pointer] == 6'(READ_START);
@@ -206,9 +204,9 @@ module dnr_temporal
 
   // The block's token and thresholds are taken at cycle 46, one cycle before its first threshold, because a
   // block issued 32 cycles earlier uses the previous set until then.
-  blk_token_t         current_token;
-  logic signed [16:0] threshold_high [4];
-  logic signed [16:0] threshold_low [4];
+  dnr_pkg::blk_token_t current_token;
+  logic signed [16:0]  threshold_high [4];
+  logic signed [16:0]  threshold_low [4];
 
   always_ff @(posedge clk) begin
     if (stage_begin) begin

@@ -21,10 +21,9 @@ module dnr_transpose (
   // A line is a row of cells when the direction is 0 and a column when it is 1. Data written in one direction
   // is read back in the crossing direction, so a line can be read and rewritten in the same cycle.
 
-  // Every cell has its own clock gate, so the array is written from 64 gated clocks.
-  // verilator lint_off MULTIDRIVEN
-  logic [15:0] cell_q [8][8];
-  // verilator lint_on MULTIDRIVEN
+  // Every cell has its own clock gate, so each cell is a register of its own. An unpacked array written
+  // from 64 gated clocks would be read as a memory by equivalence tools.
+  logic [63:0][15:0] cells;
 
   // ----------------------------------------------------------
   // Cell writes
@@ -44,9 +43,13 @@ module dnr_transpose (
         .gated_clk   (cell_clk)
       );
 
+      logic [15:0] cell_q;
+
       always_ff @(posedge cell_clk) begin
-        cell_q[i][j] <= wr_dir ? wr_data[16*i +: 16] : wr_data[16*j +: 16];
+        cell_q <= wr_dir ? wr_data[16*i +: 16] : wr_data[16*j +: 16];
       end
+
+      assign cells[8*i + j] = cell_q;
     end
   end
 
@@ -56,7 +59,7 @@ module dnr_transpose (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      rd_data[16*k +: 16] = rd_dir ? cell_q[rd_line][k] : cell_q[k][rd_line];
+      rd_data[16*k +: 16] = rd_dir ? cells[8*rd_line + k] : cells[8*k + rd_line];
     end
   end
 

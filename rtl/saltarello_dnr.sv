@@ -3,9 +3,7 @@
 // Top level of the 3D-DCT denoising prefilter
 // ============================================================
 
-module saltarello_dnr
-  import dnr_pkg::*;
-(
+module saltarello_dnr (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [127:0] s_axis_tdata,
@@ -101,20 +99,20 @@ module saltarello_dnr
   logic              fetched_stripe_end;
 
   // block pipeline
-  logic         blk_start;
-  blk_token_t   blk_token;
-  logic         row_valid;
-  logic [79:0]  row_data;
-  logic         cube_rd_en;
-  logic [5:0]   cube_rd_addr;
-  logic [127:0] cube_rd_data;
-  logic         tcol_valid;
-  logic [127:0] tcol_data;
-  logic         tblk_valid;
-  blk_token_t   tblk_token;
-  logic [7:0]   tblk_weight;
-  logic         blend_ready;
-  logic [1:0]   slot_drained;
+  logic                blk_start;
+  dnr_pkg::blk_token_t blk_token;
+  logic                row_valid;
+  logic [79:0]         row_data;
+  logic                cube_rd_en;
+  logic [5:0]          cube_rd_addr;
+  logic [127:0]        cube_rd_data;
+  logic                tcol_valid;
+  logic [127:0]        tcol_data;
+  logic                tblk_valid;
+  dnr_pkg::blk_token_t tblk_token;
+  logic [7:0]          tblk_weight;
+  logic                blend_ready;
+  logic [1:0]          slot_drained;
 
   // output stream
   logic         out_valid;
@@ -287,27 +285,27 @@ module saltarello_dnr
   // Spatial engines
   // ------------------------------------------------------------
 
-  logic         row_tr_wr_en;
-  logic [2:0]   row_tr_wr_line;
-  logic         row_tr_wr_dir;
-  logic [127:0] row_tr_wr_data;
-  logic [1:0]   row_tr_frame;
-  logic         row_tr_bypass;
-  logic         row_tr_cube_sel;
-  logic [2:0]   row_tr_rd_line;
-  logic         row_tr_rd_dir;
-  logic [127:0] row_tr_rd_data;
-  logic         cube_wr_en;
-  logic [5:0]   cube_wr_addr;
-  logic [127:0] cube_wr_data;
-  logic         irow_valid;
-  logic [2:0]   irow_index;
-  logic [95:0]  irow_data;
-  blk_token_t   irow_token;
-  logic [7:0]   irow_weight;
-  logic         dct_row_idle;
-  logic         dct_col_idle;
-  logic         idct_idle;
+  logic                row_tr_wr_en;
+  logic [2:0]          row_tr_wr_line;
+  logic                row_tr_wr_dir;
+  logic [127:0]        row_tr_wr_data;
+  logic [1:0]          row_tr_frame;
+  logic                row_tr_bypass;
+  logic                row_tr_cube_sel;
+  logic [2:0]          row_tr_rd_line;
+  logic                row_tr_rd_dir;
+  logic [127:0]        row_tr_rd_data;
+  logic                cube_wr_en;
+  logic [5:0]          cube_wr_addr;
+  logic [127:0]        cube_wr_data;
+  logic                irow_valid;
+  logic [2:0]          irow_index;
+  logic [95:0]         irow_data;
+  dnr_pkg::blk_token_t irow_token;
+  logic [7:0]          irow_weight;
+  logic                dct_row_idle;
+  logic                dct_col_idle;
+  logic                idct_idle;
 
   dnr_dct_row u_dct_row (
     .clk         (clk),
