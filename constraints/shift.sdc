@@ -65,7 +65,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The memory macros have a typical view only, so their arcs get 10% to either side.
+# The memory macros have a typical view only. Their arcs take the kit's own spread from TT to the slow and
+# fast corners (the specification's timing budget), and their setup checks take the slow factor too.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $typical_only
-set_timing_derate -late  1.10 -cell_delay $typical_only
+set_timing_derate -early 0.69 -cell_delay $typical_only
+set_timing_derate -late  1.53 -cell_delay $typical_only
+set_timing_derate -late  1.53 -cell_check $typical_only

@@ -102,9 +102,11 @@ puts "cts: [llength $trunk_nets] trunk nets on clock_trunk, [llength $leaf_nets]
 # Macro clock pins on the register tree
 # --------------------------------------------------------------
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
-# buffer of ungated registers, so that it stands in for a leaf buffer and is clocked with the registers.
-# The memory clock pins load 25 fF each, so the buffer is a strong one.
+# Each macro gets a buffer of its own beside its clock pins, fed from the nearest net two levels above the
+# registers' usual leaf nets. The buffer stands in for a leaf buffer a level early, so the macro is clocked
+# about one buffer delay ahead of the registers. That moves slack from the paths into the macros, which have
+# more than 100 ps to spare at SS and gain hold at FF, to the read paths out of them, whose typical-only arc
+# is derated to 334 ps. The memory clock pins load 25 fF each, so the buffer is a strong one.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 proc pin_center {iterm} {
@@ -112,13 +114,37 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set leaf_inputs {}
-foreach net $leaf_nets {
+# Depth of every tree net below the port, and the most common depth of the nets that drive registers
+array set depth [list [$clock_net getId] 0]
+set todo [list $clock_net]
+while {[llength $todo]} {
+    set net  [lindex $todo 0]
+    set todo [lrange $todo 1 end]
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        foreach input [[$iterm getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend leaf_inputs $input }
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set depth([[$output getNet] getId]) [expr {$depth([$net getId]) + 1}]
+                lappend todo [$output getNet]
+            }
         }
+    }
+}
+set depth_count [dict create]
+foreach net $leaf_nets {
+    dict incr depth_count $depth([$net getId])
+}
+set leaf_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+if {$leaf_depth < 2} {
+    puts "cts: FAIL registers' leaf nets at depth $leaf_depth, too shallow for the macro feed"
+    exit 1
+}
+set feed_pins {}
+foreach net [clock_network_nets $clock_net] {
+    if {$depth([$net getId]) != $leaf_depth - 2} continue
+    foreach iterm [$net getITerms] {
+        lappend feed_pins $iterm
     }
 }
 
@@ -131,16 +157,16 @@ foreach inst $macro_insts {
     }
     lassign [pin_center [lindex $pins 0]] x y
     set best ""
-    foreach input $leaf_inputs {
-        lassign [pin_center $input] lx ly
-        set dist [expr {abs($lx - $x) + abs($ly - $y)}]
+    foreach pin $feed_pins {
+        lassign [pin_center $pin] px py
+        set dist [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $dist < $best_dist} {
-            set best      $input
+            set best      $pin
             set best_dist $dist
         }
     }
-    set feed   [$best getNet]
-    set names  {}
+    set feed  [$best getNet]
+    set names {}
     foreach iterm $pins {
         $iterm connect $feed
         lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -148,8 +174,8 @@ foreach inst $macro_insts {
     set name [string map {\\ {} / _} [$inst getName]]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins $names -buffer_name ${name}_clock \
         -net_name ${name}_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "cts: [$inst getName] on [$feed getName],\
-          [format %.1f [expr {double($best_dist) / $dbu}]] um from the leaf buffer"
+    puts "cts: [$inst getName] on [$feed getName] at depth [expr {$leaf_depth - 2}],\
+          [format %.1f [expr {double($best_dist) / $dbu}]] um from its nearest pin"
 }
 detailed_placement
 
