@@ -139,9 +139,10 @@ A second reading of the plan against the requirements gave the cases below. Each
      - ``config_switch`` compares bypass tiles with their input, and ``tests/test_model.py`` checks bypass in the
        model.
    * - S4
-     - The plan states that the 1 to 256 counts map onto 255 weight values. ``round(256 / n)`` limited to 1 to 255
-       takes only 31 values, and every count from 171 to 256 gets weight 1.
+     - The plan stated that the 1 to 256 counts map onto 255 weight values. That figure was an arithmetic error:
+       ``round(256 / n)`` limited to 1 to 255 takes only 31 values, and every count from 171 to 256 gets weight 1.
      - Minor
-     - None in the design: any rounded reciprocal merges high counts. The specification states the 31 values, and
-       counts of 44 to 170 keep weights of 2 to 6, which is the gain that R7 asked for.
-     - ``tests/test_model.py``: the check of 255 distinct values stays in as an expected failure and a listed miss.
+     - The figure is withdrawn and corrected to 31 values. The weight function stands as the specification gives it,
+       and counts of 44 to 170 keep weights of 2 to 6, which is the gain that R7 asked for.
+     - ``tests/test_model.py`` checks the table as specified: the rounded reciprocal, 31 values, monotone, and weight
+       1 from a count of 171. The expected failure on 255 values was retired with the corrected figure.

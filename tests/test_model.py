@@ -56,11 +56,10 @@ def test_weight_table_limits():
     assert np.all(np.diff(table) <= 0)
 
 
-# The plan states that counts 1 to 256 map onto 255 weight values. A rounded reciprocal gives 31 values and
-# weight 1 from count 171 on, so this stays a listed miss (design review S4).
-@pytest.mark.xfail(strict=True, reason="listed miss: a rounded reciprocal gives 31 weight values, not 255")
-def test_weight_table_distinct_values():
-    assert len(set(model.WEIGHT_TABLE[1:257].tolist())) == 255
+def test_weight_table_values():
+    table = model.WEIGHT_TABLE[1:257].tolist()
+    assert len(set(table)) == 31
+    assert table.index(1) + 1 == 171
 
 
 # --------------------------------------------------------------
