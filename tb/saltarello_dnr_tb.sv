@@ -11,19 +11,24 @@ module saltarello_dnr_tb;
   // Limits
   // ==========================================================
 
-  localparam int  MaxInBeats     = 65536;
-  localparam int  MaxOutBeats    = 8192;
-  localparam int  InfoWords      = 64;
-  localparam int  TileBeats      = 128;
-  localparam longint StallCycles = 20000;
-  localparam int  IdleWait       = 5000;
-  localparam int  IdleHold       = 64;
-  localparam int  ResetCycles    = 8;
-  localparam longint IdleLag     = 3;
-  localparam int  ErrorsShown    = 20;
-  localparam int  ErrorsToStop   = 50;
-  localparam real MinRate        = 0.335;
-  localparam longint Never       = 64'd1 << 60;
+  localparam int     MaxInBeats    = 65536;
+  localparam int     MaxOutBeats   = 8192;
+  localparam int     InfoWords     = 64;
+  localparam int     TileBeats     = 128;
+  localparam longint StallCycles   = 20000;
+  localparam int     IdleWait      = 5000;
+  localparam int     IdleHold      = 64;
+  localparam int     ResetCycles   = 8;
+  localparam longint IdleLag       = 3;
+  localparam longint IdleAfterOut  = 1;
+  localparam longint IdleAfterIn   = 2;
+  localparam longint IdleFallIn    = 1;
+  localparam longint IdleResetFall = 4;
+  localparam longint IdleResetRise = 260;
+  localparam int     ErrorsShown   = 20;
+  localparam int     ErrorsToStop  = 50;
+  localparam real    MinRate       = 0.335;
+  localparam longint Never         = 64'd1 << 60;
 
   // ==========================================================
   // Clock
@@ -468,6 +473,11 @@ module saltarello_dnr_tb;
   bit           error_high     = 1'b0;
   longint       busy_since     = Never;
   longint       last_out_edge  = 0;
+  longint       taken_in_edge  = -Never;
+  longint       taken_out_edge = -Never;
+  longint       idle_rise_edge = Never;
+  longint       idle_fall_edge = Never;
+  string        idle_rise_rule = "";
   longint       window_start_edge;
   longint       window_end_edge;
   realtime      window_start_time;
@@ -494,9 +504,14 @@ module saltarello_dnr_tb;
     if (quiet) begin
       if (s_axis_tready !== 1'b0) fail_check("s_axis_tready is not 0 while reset is in effect");
       if (m_axis_tvalid !== 1'b0) fail_check("m_axis_tvalid is not 0 while reset is in effect");
-      stall_seen = 1'b0;
-      error_high = 1'b0;
-      busy_since = Never;
+      stall_seen     = 1'b0;
+      error_high     = 1'b0;
+      busy_since     = Never;
+      taken_in_edge  = -Never;
+      taken_out_edge = -Never;
+      idle_fall_edge = Never;
+      idle_rise_edge = (reset_release_edge == Never) ? Never : reset_release_edge + IdleResetRise + 1;
+      idle_rise_rule = "after reset";
     end
     if (reset_release_edge != Never && !release_taken) begin
       if (in_accept && edge_count > reset_release_edge + 3) begin
@@ -541,7 +556,20 @@ module saltarello_dnr_tb;
                              tiles_in - tiles_out, packet_beat));
       end
       error_high = status_error === 1'b1;
+
+      // exact edges of status_idle, read one edge after the edge that launches them
+      if (edge_count == idle_rise_edge - 1 && status_idle !== 1'b0) begin
+        fail_check("status_idle rose one cycle before its edge (interface section 4)");
+      end
+      if (edge_count == idle_rise_edge && status_idle !== 1'b1) begin
+        fail_check($sformatf("status_idle did not rise at the edge due %s (interface section 4)", idle_rise_rule));
+      end
+      if (edge_count == idle_fall_edge && status_idle !== 1'b0) begin
+        fail_check("status_idle did not fall at the edge after the first input beat (interface section 4)");
+      end
     end
+    if (edge_count >= idle_rise_edge) idle_rise_edge = Never;
+    if (edge_count >= idle_fall_edge) idle_fall_edge = Never;
     stall_seen = checking && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
     if (quiet) begin
       sent_seen = 1'b0;
@@ -588,6 +616,30 @@ module saltarello_dnr_tb;
       in_taken = 1'b1;
       if (case_active && !finishing) begin
         track_beat(s_axis_tuser, s_axis_tlast, s_axis_tdata);
+      end
+    end
+
+    // the edge that status_idle rises at once nothing is held
+    if (in_accept && !quiet) begin
+      if (status_idle === 1'b1) idle_fall_edge = edge_count + IdleFallIn + 1;
+      taken_in_edge = edge_count;
+    end
+    if (out_accept && !quiet) taken_out_edge = edge_count;
+    if ((in_accept || out_accept) && !quiet) begin
+      if (case_active && !finishing && tiles_in == tiles_out && packet_beat == 0 && edge_count > fill_until) begin
+        idle_rise_edge = reset_release_edge + IdleResetRise;
+        idle_rise_rule = "after reset";
+        if (taken_out_edge + IdleAfterOut > idle_rise_edge) begin
+          idle_rise_edge = taken_out_edge + IdleAfterOut;
+          idle_rise_rule = "after the last output beat";
+        end
+        if (taken_in_edge + IdleAfterIn > idle_rise_edge) begin
+          idle_rise_edge = taken_in_edge + IdleAfterIn;
+          idle_rise_rule = "after the last input beat";
+        end
+        idle_rise_edge++;
+      end else begin
+        idle_rise_edge = Never;
       end
     end
 
@@ -734,23 +786,46 @@ module saltarello_dnr_tb;
     finish_case();
   endtask
 
+  // plays the beats placed in in_mem, which hold no tile, into an idle block
+  task automatic play_packets(input string name);
+    out_beats = 0;
+    case_name = name;
+    start_case(0);
+    while (in_next < in_beats) @(negedge clk);
+    repeat (IdleHold) @(negedge clk);
+    if (status_idle !== 1'b1) fail_check($sformatf("status_idle is not 1 after the %s packet", name));
+    case_active = 1'b0;
+    in_enable   = 1'b0;
+  endtask
+
   task automatic test_reset_idle();
     reset_strict = 1'b1;
     run_case("smoke", 4000);
 
+    // configuration packet with the reset values, so idle timing after an input beat is seen alone
+    in_mem[0] = 132'd2;
+    in_mem[1] = {1'b0, 1'b0, 2'd2, 96'd0, 32'h0000_4478};
+    in_mem[2] = {1'b0, 1'b1, 2'd2, 96'd0, 32'h1616_1600};
+    in_beats  = 2;
+    play_packets("configuration");
+
+    // reset of the idle block with no stream behind it
+    drive_reset(1'b0);
+    repeat (IdleResetFall - 1) @(negedge clk);
+    if (status_idle !== 1'b1) fail_check("status_idle fell before reset reached the logic");
+    @(negedge clk);
+    if (status_idle !== 1'b0) fail_check($sformatf("status_idle did not fall at edge %0d of the reset", IdleResetFall));
+    repeat (ResetCycles) @(negedge clk);
+    drive_reset(1'b1);
+    repeat (IdleResetRise + IdleHold) @(negedge clk);
+    if (status_idle !== 1'b1) fail_check("status_idle is not 1 after a reset with no stream");
+
     // a reserved packet leaves status_error set for the reset to clear
-    in_mem[0]   = 132'd1;
-    in_mem[1]   = {1'b0, 1'b1, 2'd3, 128'd0};
-    in_beats    = 1;
-    out_beats   = 0;
-    case_name   = "reserved";
-    start_case(0);
-    while (in_next < in_beats) @(negedge clk);
-    repeat (IdleHold) @(negedge clk);
+    in_mem[0] = 132'd1;
+    in_mem[1] = {1'b0, 1'b1, 2'd3, 128'd0};
+    in_beats  = 1;
+    play_packets("reserved");
     if (status_error !== 1'b1) fail_check("a reserved packet did not set status_error");
-    if (status_idle !== 1'b1) fail_check("status_idle is not 1 after a reserved packet");
-    case_active = 1'b0;
-    in_enable   = 1'b0;
 
     drive_reset(1'b0);
     repeat (ResetCycles) @(negedge clk);
