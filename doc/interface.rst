@@ -138,6 +138,24 @@ of the first tile of a plane. Tiles leave in input order. While ``m_axis_tvalid`
 skid buffers are empty, no record, sample group or configuration packet is partly received, no tile's records are
 held and no tile is blended or drained.
 
+``status_idle`` is registered, so it shows the state of the previous cycle. Its edges are listed below. For a beat,
+edge 0 is the edge at which the beat is transferred. For ``rst_n``, edges are counted as in section 5. A rise happens
+only when no packet is partly received and no tile is held after the beat, and never before edge 260 after the release
+of a reset. When the rules for the last output beat and the last input beat both apply, the later edge holds.
+
+===========================================================  ======  ====
+Event                                                        Change  Edge
+===========================================================  ======  ====
+Input beat accepted while ``status_idle`` is 1               Falls   1
+Last output beat of the last tile held is taken              Rises   1
+Last beat of a configuration or reserved packet is accepted  Rises   2
+``rst_n`` falls while ``status_idle`` is 1                   Falls   4
+``rst_n`` rises and no beat is accepted before the rise      Rises   260
+===========================================================  ======  ====
+
+The rise after reset waits for the clear of the blend memories (specification section 7.1). A packet that is completed
+with zero beats (section 2.6) holds ``status_idle`` at 0 until the completion ends, and no edge is given for that rise.
+
 5 Reset at the ports
 ====================
 
