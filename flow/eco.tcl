@@ -43,7 +43,13 @@ set setup_margin 5
 set hold_margin  5
 
 global_route -start_incremental
+
+# The scan enable's tree is a constant under the constraints, so its case is lifted for the design-rule
+# repair (as in the routing stage).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -63,7 +63,13 @@ set setup_margin 5
 set hold_margin  10
 
 global_route -start_incremental
+
+# Under the constraints' case analysis the timer checks no slew on the scan enable's buffer tree, which
+# sign-off checks in both modes, so the case is lifted for the design-rule repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
