@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--findings")
+    parser.add_argument("--no-hints", action="store_true")
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()
 
@@ -57,7 +58,10 @@ def main():
         "golden_x: %s" % golden_x,
         "coarse_cells: true",
         "clock: ['clk']",
-        "hints: ['in/stages']",
+    ]
+    if not args.no_hints:
+        job.append("hints: ['in/stages']")
+    job += [
         "constants: {scan_en: 0}",
         "reset: {rst_n: 0}",
         "reset_cycles: 6",

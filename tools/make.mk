@@ -61,3 +61,29 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.
               AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
           $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# --------------------------------------------------------------
+# Synthesized netlist against the one of the RTL freeze (gatesyn, eqcheck)
+# --------------------------------------------------------------
+
+# The freeze's RTL is taken from git and synthesized with today's script and constraints. Its netlist is the
+# reference, so the proof pairs registers freely (no stage hints) and checks that the RTL changes since the
+# freeze left the function alone.
+FREEZE_COMMIT ?= 43c8179
+FREEZE_DIR     = $(FLOW_DIR)/freeze
+
+define run_eq_freeze
+	rm -rf $(FREEZE_DIR) && mkdir -p $(FREEZE_DIR)/synth $(FREEZE_DIR)/eq/in
+	git archive $(FREEZE_COMMIT) rtl | tar -x -C $(FREEZE_DIR)
+	sed 's:^rtl/:$(FREEZE_DIR)/rtl/:' $(FREEZE_DIR)/rtl/files.f > $(FREEZE_DIR)/files.f
+	gatesyn tools/synth.tcl $(FREEZE_DIR)/synth $(FREEZE_DIR)/files.f constraints/func.sdc $(THREADS) \
+	    > $(FREEZE_DIR)/synth/synth.log 2>&1 || (tail -20 $(FREEZE_DIR)/synth/synth.log; false)
+	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --blackbox fakeregfile_128x64 \
+	    --remove-port scan_out --findings $$(realpath $(FREEZE_DIR))/eq/in/findings.txt \
+	    -o $$(realpath $(FREEZE_DIR))/eq/in/ref.v $(FREEZE_DIR)/synth/synth.v \
+	    > $(FREEZE_DIR)/eq/ref.log 2>&1 || (tail -20 $(FREEZE_DIR)/eq/ref.log; false)
+	python3 tools/eq_job.py --netlist $(1) --out $$(realpath $(FREEZE_DIR))/eq --top $(TOP) --threads $(THREADS) \
+	    --findings $$(realpath $(FREEZE_DIR))/eq/in/findings.txt --no-hints $(EQ_LIBS)
+	cd $$(realpath $(FREEZE_DIR))/eq && eqcheck --config job.yaml > eq.log 2>&1 || (tail -30 eq.log; false)
+	@grep -o 'Verdict: [A-Z-]*' $(FREEZE_DIR)/eq/eq.log
+endef
