@@ -8,7 +8,7 @@ THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-.PHONY: synth floorplan place eq eq-final early check-floorplan ci-flow ci model function picture clean-flow
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function picture clean-flow
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -70,6 +70,10 @@ $(EQ_DONE): $(PLACE_DONE)
 # The routed netlist against the RTL, standing in for the sign-off rtl check (see signoff/pending).
 eq-final:
 	$(call run_eq,$(FLOW_DIR)/final.v,eq_final)
+
+# The synthesized netlist against that of the RTL freeze, after RTL changes that keep the function.
+eq-freeze: $(SYNTH_DONE)
+	$(call run_eq_freeze,$(FLOW_DIR)/synth/synth.v)
 
 early: $(PLACE_DONE)
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out build/signoff_early

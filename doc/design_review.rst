@@ -92,9 +92,10 @@ is a run of the top-level testbench (``+test=NAME``) unless another check is nam
      - The macro views are typical only. A read may take about 305 ps at the slow corner, not the 240 ps that a 10%
        derate gives.
      - Minor
-     - Stages launched by a macro read are budgeted with 305 ps, and figures resting on the macro models are marked as
-       estimates.
-     - Macro-launched paths reported at placement.
+     - The macro arcs take the kit's own corner spread, 1.53 late and 0.69 early (specification, section 11), so a
+       read is timed at 334 ps at SS, and the macros are clocked one buffer delay early. Figures resting on the macro
+       models are marked as estimates.
+     - Worst macro-launched and macro-captured paths at SS and FF after routing (``scripts/macro_paths.tcl``).
    * - R12
      - The macros keep 50 ps of hold at the fast corner, so their 1,190 input pins may need about 2,400 hold buffers.
      - Minor

@@ -464,6 +464,12 @@ Planned utilization                53.9%
 The RTL is frozen at commit 43c8179 with ``LANES = 8``, 44,690 cells after synthesis and the outline of section 9.2.
 A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
+One change followed, at commit 71cbfe9, for a sign-off report. The sign-off RTL check read the two transpose arrays
+(``u_row_tr`` and ``u_idct.u_tr``) as memory cells that it cannot map, and its second reader stops at a package import
+in a module header. Each transpose cell is now a register of its own, still named ``cell_q``, and the package's names
+are qualified where they are used. The function is unchanged: the synthesized netlist was proved equal to that of the
+freeze (``make eq-freeze``, run R05).
+
 10 Floorplan and clocking
 =========================
 
@@ -490,8 +496,10 @@ macros' M4 supply pins, and the chip grid on M8 and M9, whose M9 straps are the 
 
 The clock enters on the south edge. The tree is built on M5 and above with a double-spacing rule on its trunk whose
 width is at least double. The kit allows only discrete widths on M4 to M7, with none at twice the minimum, so the
-trunk takes the next legal width above it (0.12 um on M4 and M5, 0.16 um on M6 and M7). The macros' clock pins join the register tree, and the registers on port paths are kept within 30 ps of the
-mean arrival. The block is flat, so there is no timing across a hierarchy of hardened blocks.
+trunk takes the next legal width above it (0.12 um on M4 and M5, 0.16 um on M6 and M7). The macros' clock pins join the register tree through a buffer each, fed from the
+tree two levels above the registers' leaf nets, so the macros are clocked about one buffer delay before the registers.
+That gives the read paths out of the macros the time that the paths into them do not need (section 11). The
+registers on port paths are kept within 30 ps of the mean arrival. The block is flat, so there is no timing across a hierarchy of hardened blocks.
 
 11 Timing budget
 ================
@@ -509,7 +517,21 @@ Logic and wire                                       695
 ===================================================  ======
 
 Inputs have 445 ps outside the block and outputs 356 ps, so every input goes to a register through at most a buffer
-and every output comes from a register. The macros' read time is 218 ps in a typical-only view. The kit's cells slow by
-about 1.4 from the typical to the slow corner, so stages launched by a macro read are budgeted with 305 ps, and every
-figure that rests on the macro views is an estimate. At the fast corner the macros keep 50 ps of hold, so their 1,190
-input pins need hold buffers, which the area estimate carries.
+and every output comes from a register.
+
+The macros have a typical view only, so their arcs are derated by the spread that the kit's own cells show between
+corners. The rise delay of ``BUFx2_ASAP7_75t_L`` over its whole table of input slew and load, taken from the kit's LVT
+Liberty files by ``scripts/derate_factors.py``, gives the factors below. The outer bounds are applied to every macro
+arc in both modes, late in every corner and early in every corner, and the late factor also to the macros' setup
+checks. Their hold checks keep the typical 50 ps, which is above what the fast factor would give.
+
+=====================  ==============  =================  ====================================
+Corner against TT      Kit range       Macro derate       Macro read (typical 218 ps)
+=====================  ==============  =================  ====================================
+SS, late               1.314 to 1.525  1.53               334 ps
+FF, early              0.697 to 0.785  0.69               150 ps
+=====================  ==============  =================  ====================================
+
+A stage launched by a macro read thus has 334 ps of its 889 ps taken before any logic, and the macros are clocked one
+buffer delay early to give it back (section 10). Every figure that rests on the macro views is an estimate. At the fast
+corner the macros keep 50 ps of hold, so their 1,190 input pins need hold buffers, which the area estimate carries.
