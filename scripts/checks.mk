@@ -7,13 +7,13 @@ FLOW_DIR      ?= build/flow
 CHECKS_DIR    ?= build/checks
 LAYOUT_DIR    := $(CHECKS_DIR)/layout
 OPENROAD_RUN  := timeout 120 openroad -threads 4 -no_init -exit
+CLOCK_RUN     := timeout 300 openroad -threads 4 -no_init -exit
 
 # The latest layout of the flow is measured unless LAYOUT names another DEF.
 LAYOUT_STAGES := floorplan place cts route eco final
 LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
 SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
 CLOCK_SDC     ?= constraints/func.sdc
-CLOCK_SPEF    ?=
 
 UTILIZATION_TARGET    := 54
 UTILIZATION_TOLERANCE := 1
@@ -22,6 +22,8 @@ SLICE_LIMIT_UM        := 1.0
 
 .PHONY: utilization slvt slices-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad clock-report-bad
+
+comma := ,
 
 # A run on a broken input passes when the check exits non-zero with its own failure line, so a crash does not
 # count as a catch. $(1) command, $(2) log, $(3) expected line.
@@ -86,15 +88,16 @@ slices-check-bad:
 # Clock arrivals
 # --------------------------------------------------------------
 
+# A routed layout is extracted afresh, which takes about a minute and a half.
 clock-report:
 	@mkdir -p $(LAYOUT_DIR)
-	@LAYOUT=$(LAYOUT) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_RUN) scripts/clock_report.tcl \
-	  > $(LAYOUT_DIR)/clock.log 2>&1; rc=$$?; grep '^clock:' $(LAYOUT_DIR)/clock.log || tail -5 $(LAYOUT_DIR)/clock.log; \
-	  test $$rc -eq 0
+	@LAYOUT=$(LAYOUT) CLOCK_SDC=$(CLOCK_SDC) CLOCK_EXTRACTED=$(LAYOUT_DIR)/clock.spef $(CLOCK_RUN) \
+	  scripts/clock_report.tcl > $(LAYOUT_DIR)/clock.log 2>&1; rc=$$?; \
+	  grep '^clock:' $(LAYOUT_DIR)/clock.log || tail -5 $(LAYOUT_DIR)/clock.log; test $$rc -eq 0
 
 clock-report-bad:
 	python3 scripts/layout_faults.py --def $(FLOW_DIR)/place.def --fault unclocked --out $(LAYOUT_DIR)/unclocked.def
-	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/unclocked.def CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_RUN) \
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/unclocked.def CLOCK_SDC=$(CLOCK_SDC) $(CLOCK_RUN) \
 	    scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_bad.log,^clock: FAIL)
 
 # --------------------------------------------------------------
@@ -105,7 +108,8 @@ clock-report-bad:
 # layout and its parasitics are needed, so this run is part of the layout checks and not of checks-bad.
 clock-port-bad:
 	python3 scripts/layout_faults.py --def $(FLOW_DIR)/final.def --fault port_late --out $(LAYOUT_DIR)/port_late.def
-	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/port_late.def CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(FLOW_DIR)/final.spef \
-	    $(OPENROAD_RUN) scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL, port register)
+	$(call expect_fail,env LAYOUT=$(LAYOUT_DIR)/port_late.def CLOCK_SDC=$(CLOCK_SDC) \
+	    CLOCK_EXTRACTED=$(LAYOUT_DIR)/port_late.spef $(CLOCK_RUN) scripts/clock_report.tcl, \
+	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad clock-report-bad
