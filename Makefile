@@ -67,7 +67,7 @@ $(EQ_DONE): $(PLACE_DONE)
 # Checks
 # --------------------------------------------------------------
 
-# The routed netlist against the RTL, standing in for the sign-off rtl check (see signoff/pending).
+# The routed netlist against the RTL, beside the sign-off rtl check, which compares the synthesized netlist.
 eq-final:
 	$(call run_eq,$(FLOW_DIR)/final.v,eq_final)
 
