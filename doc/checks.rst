@@ -101,14 +101,16 @@ or missing from the layout.
 ----------------
 
 The report gives the minimum, mean and maximum clock arrival, the skew and the largest distance from the mean
-arrival, for registers, macro clock pins and port registers. Port registers take data from a stream, reset or status
-port. The report fails when a register or macro clock pin is reached by no clock, or when a port register arrives
-more than 30 ps from the mean arrival of all registers (``CLOCK_PORT_LIMIT``). The sign-off command judges port
-registers by a bound of its own, so the 30 ps of the specification is held here as well.
+arrival, for registers, macro clock pins and port registers. Port registers capture data from any data input or lie in
+the fan-in of any output, scan ports included. The report fails when a register or macro clock pin is reached by no
+clock, when a clock net of a routed layout has no or partial parasitics, or when a port register arrives more than
+30 ps from the insertion delay (``CLOCK_PORT_LIMIT``). The sign-off command judges port registers by a bound of its
+own, so the 30 ps of the specification is held here as well.
 
-With a clock tree in the database, arrivals are propagated with the functional constraints, using ``CLOCK_SPEF=FILE``
-when given and parasitics estimated from placement otherwise. Without a tree the clock is ideal, every arrival is 0,
-and the report says so.
+A routed layout is extracted with the kit's rules, as at sign-off, and each arrival is taken midway between the early
+and late arrival. A layout with a tree but no routing uses parasitics estimated from placement. Without a tree the
+clock is ideal, every arrival is 0, and the report says so. On the layout of run R04 the report and sign-off agree to
+0.1 ps on the insertion delay, the skew and the worst port register (run R06).
 
 5 Broken inputs
 ===============

@@ -498,8 +498,13 @@ The clock enters on the south edge. The tree is built on M5 and above with a dou
 width is at least double. The kit allows only discrete widths on M4 to M7, with none at twice the minimum, so the
 trunk takes the next legal width above it (0.12 um on M4 and M5, 0.16 um on M6 and M7). The macros' clock pins join the register tree through a buffer each, fed from the
 tree two levels above the registers' leaf nets, so the macros are clocked about one buffer delay before the registers.
-That gives the read paths out of the macros the time that the paths into them do not need (section 11). The
-registers on port paths are kept within 30 ps of the mean arrival. The block is flat, so there is no timing across a hierarchy of hardened blocks.
+That gives the read paths out of the macros the time that the paths into them do not need (section 11).
+
+The insertion delay is the mean clock arrival at the registers, macros and clock gates left out. Each register's
+arrival is taken midway between its early and late arrival with the derates of section 11, on parasitics extracted
+from the routed layout with the kit's rules. A port register captures data from an input port or lies in the fan-in of
+an output port, scan ports included. At every corner, every port register arrives within 30 ps of the insertion
+delay. The block is flat, so there is no timing across a hierarchy of hardened blocks.
 
 11 Timing budget
 ================
