@@ -8,7 +8,7 @@ THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function picture clean-flow
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -106,11 +106,6 @@ model:
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_function
-
-# The picture is drawn by the OpenROAD GUI without a display.
-picture: $(PLACE_DONE)
-	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
