@@ -1,8 +1,10 @@
 # ==============================================================
 # views.tcl
-# Hand-off views of the final layout
+# Timing model and netlist of the final layout
 # ==============================================================
 
+# The constraints choose their reference register from the tree, so the tree is marked built first.
+set ::clock_tree_built 1
 set input_db $::env(FLOW_DIR)/final.odb
 source [file dirname [info script]]/setup.tcl
 
@@ -33,28 +35,17 @@ foreach macro $macros {
 }
 define_scene $corner -liberty $corner_libs
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {$corner eq "SS"} {
-    write_sdc -map_hpins $views_dir/$top.sdc
-}
-
-# The timing model would count the driving cell of the clock port into every arc, so the ports are
-# driven ideally here.
-set_drive 0 [all_inputs]
-
-read_spef $flow_dir/final.spef
+read_spef $::env(VIEWS_SPEF)
 
 # --------------------------------------------------------------
 # Views
 # --------------------------------------------------------------
 
+# The constraints come without set_driving_cell, which the model would count into every arc of the clock.
 write_timing_model -scene $corner -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 
 if {$corner eq "SS"} {
-    write_abstract_lef $views_dir/$top.lef
-    write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/$top.v
-    file copy -force $flow_dir/final.spef $views_dir/$top.spef
+    write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $views_dir/$top.v
 }
 puts "views: $corner written to $views_dir"
