@@ -10,30 +10,124 @@ Saltarello-DNR integration notes
 1 Block
 =======
 
-``saltarello_dnr`` is a flat hard block with one clock, one synchronous reset and one supply pair. The SoC places four
-copies, one for each encode pipe. The ports, packets and stream rules are given in the interface specification, and
-the function, schedule and floorplan in the block specification.
+``saltarello_dnr`` is a flat hard block in an L outline with one clock, one synchronous reset and one supply pair. The
+SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
+given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-2 Outline and pins
+Figures marked "run R04" were taken from the routed layout of run R04 with the constraints of the current tree, and
+will be regenerated from the release run by the scripts named beside them.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views from the layout in the flow folder into ``build/views``, and
+``make views-layout FLOW_DIR=... VIEWS_DIR=...`` does the same for any routed layout without its earlier stages. Every
+timing session holds one corner. The views are listed below.
+
+=============================  =========  ============================================  ==========================================
+File                           Corner     Made by                                       Checked against
+=============================  =========  ============================================  ==========================================
+``saltarello_dnr.gds``         n/a        Copy of the final GDS merge                   Sign-off reads the same file
+``saltarello_dnr.lef``         n/a        ``scripts/abstract_lef.py`` from the DEF      ``scripts/check_lef.py``, against the DEF
+``saltarello_dnr_overlap.lef`` n/a        The same, with the L on an OVERLAP layer      ``scripts/check_lef.py``
+``saltarello_dnr_SS.lib``      SS         Timing model of the layout, own session       ``scripts/check_view_arcs.py``, 3 ps
+``saltarello_dnr_TT.lib``      TT         Timing model of the layout, own session       Not compared
+``saltarello_dnr_FF.lib``      FF         Timing model of the layout, own session       ``scripts/check_view_arcs.py``, 3 ps
+``saltarello_dnr.v``           n/a        Netlist without fillers, taps and decaps      No physical-only cell left
+``saltarello_dnr.spef``        n/a        Copy of the flow's final extraction           Used by every timing session
+``saltarello_dnr_func.sdc``    SS         Constraints of the func mode as timed         Written by the SS timing session
+``saltarello_dnr_shift.sdc``   SS         Constraints of the shift mode as timed        Written by the SS timing session
+``timing_*.txt``, ``*.rpt``    SS, FF     ``scripts/view_timing.tcl``, one mode each    Summary of section 4
+``slices.tcl``, ``slices.txt`` n/a        The bit-slice script and the sites it wrote   Placement check of the flow
+``pins.rst``                   n/a        ``scripts/pin_table.py`` from the DEF         Tables of section 3
+=============================  =========  ============================================  ==========================================
+
+The abstract writer of the router cannot express the L. With its default it blocks every layer from the implants to
+M9 and fills the notch, and with ``-bloat_occupied_layers`` it blocks the whole bounding box on every layer, so the
+neighbour in the notch could not be placed or routed. Both also give the supply pins shapes on M1 to M7. The abstract
+is therefore written by ``scripts/abstract_lef.py`` from the final DEF. Its obstructions cover the two arms on M1 to
+M7 and stand back one track pitch from each signal pin on the pin's layer, the signal pins are the DEF's pin shapes,
+and the supply pins are the M9 straps, with the M8 straps under them as further shapes of the same pin so that no
+chip wire on M8 can short them. LEF gives a macro a rectangular SIZE only, so a placer sees the L only through an
+OVERLAP layer, which the kit's technology LEF leaves out. ``saltarello_dnr_overlap.lef`` carries that outline for a
+technology LEF that declares the layer (``TYPE OVERLAP``). Read with the kit's own technology LEF, that file loses
+every obstruction, so ``saltarello_dnr.lef`` is the default.
+
+``scripts/check_lef.py`` fails the abstract if any obstruction lies on another layer, in the notch or outside the die,
+if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
+layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
+``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
+supply pin differs from the straps of its net. On run R04 both abstracts pass. The writer's two abstracts fail it
+with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
+
+The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
+the clock port's driving cell into every arc. ``scripts/check_view_arcs.py`` compares each model with the layout at
+its own corner. OpenSTA times the layout with the SPEF, and then the model as a single cell, both with the clock port
+as the reference, no uncertainty, ideal input edges and 5 fF on every output. The model's delay arcs are nominal and
+its checks include the block's derates, so the model session applies the mode's global derates to the cell as the
+top will. The input setup and hold constraints and the earliest and latest clock to output of every port must agree
+within 3 ps, which covers table interpolation at the model's load and slew points. Where the model is more pessimistic
+than the layout, up to 15 ps more is listed but allowed, because the model takes one constraint for a port whose
+fanout reaches registers on several clock branches. The check fails on ``tests/cases/view_arcs/model_bad.txt``, a
+model whose clock-to-output arcs lack the derate.
+
+3 Outline and pins
 ==================
 
-The block is an L. Its bounding box and the notch at the upper right, which belongs to the lookahead motion-estimation
-block, are given in the block specification, section 9.2. No row, cell, pin or signal wire of the block lies in the
-notch, so the neighbour may be placed into it up to the notch edges. The pins lie on two edges, listed below.
+The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
+or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R04.
 
-==========  =====================================================================================
-Edge        Pins
-==========  =====================================================================================
-West        ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-South       ``clk``, ``rst_n``, the ``m_axis_*`` output stream, ``status_error``, ``status_idle``,
-            ``scan_en``, ``scan_in``, ``scan_out``
-==========  =====================================================================================
+============  ===============  ================
+Shape         Lower left (um)  Upper right (um)
+============  ===============  ================
+Bounding box  0.000, 0.000     236.574, 160.110
+Lower arm     0.000, 0.000     236.574, 88.290
+Left arm      0.000, 88.290    141.966, 160.110
+Notch         141.966, 88.290  236.574, 160.110
+============  ===============  ================
 
-Signals of the block use M1 to M7. The chip grid runs on M8 and M9, and the block's supply pins are its M9 straps, so
-the chip grid connects to the block from above.
+The signal pins are listed below. The position is the pin centre along its edge, from the lower left corner.
 
-3 Timing budgets
-================
+=================  ======  ====  =====  =====  ==========================
+Pin                Dir     Bits  Edge   Layer  Centre along the edge (um)
+=================  ======  ====  =====  =====  ==========================
+``scan_in``        input   16    South  M5     0.780 to 181.068
+``status_error``   output  1     South  M5     80.076
+``rst_n``          input   1     South  M5     86.892
+``clk``            input   1     South  M5     95.148
+``scan_en``        input   1     South  M5     107.724
+``scan_out``       output  16    South  M5     113.676 to 122.412
+``m_axis_tvalid``  output  1     South  M5     119.916
+``m_axis_tready``  input   1     South  M5     132.588
+``status_idle``    output  1     South  M5     132.972
+``m_axis_tdata``   output  80    South  M5     138.828 to 161.676
+``m_axis_tlast``   output  1     South  M5     144.492
+``m_axis_tuser``   output  1     South  M5     144.588
+``s_axis_tdata``   input   128   West   M4     0.780 to 72.108
+``s_axis_tvalid``  input   1     West   M4     60.204
+``s_axis_tuser``   input   2     West   M4     60.300 to 60.396
+``s_axis_tready``  output  1     West   M4     60.492
+``s_axis_tlast``   input   1     West   M4     60.588
+=================  ======  ====  =====  =====  ==========================
+
+Signals of the block use M1 to M7. The supply pins are the M9 straps listed below, which run the full height of
+each arm. The M8 straps belong to the block's own grid, so the chip grid must cross the block on M9 only.
+
+===  =====  ======  ==========  ================  ==========
+Net  Layer  Straps  Width (um)  Centres (um)      Pitch (um)
+===  =====  ======  ==========  ================  ==========
+VDD  M9     15      1.600       9.200 to 233.200  16.000
+VDD  M8     20      1.600       6.200 to 158.200  8.000
+VSS  M9     15      1.600       6.000 to 230.000  16.000
+VSS  M8     20      1.600       3.000 to 155.000  8.000
+===  =====  ======  ==========  ================  ==========
+
+4 Timing
+========
+
+4.1 Budgets
+-----------
 
 The block is closed against the budgets below, counted from the mean clock arrival at its registers. The SoC must
 meet the other side of each budget.
@@ -51,29 +145,88 @@ Shift mode, all ports                  50% in, 60% out of 4 ns   50% in, 40% out
 Every input goes to a register and every output comes from a register, through at most a buffer. Inputs are modelled
 as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 
-4 Clock, reset and test
-=======================
+4.2 Results
+-----------
 
-``clk`` runs at 1.125 GHz in functional mode and 250 MHz in scan shift. Hold is closed at the fast corner with 8 ps of
-uncertainty. ``rst_n`` is synchronous to ``clk``, so the SoC must drive it from a reset synchronizer of the ``clk``
-domain. Each copy is reset on its own. A reset of one copy loses the tile in flight in that copy, and its sender must
-start again with the records of the first tile of a stripe (interface specification, section 5).
+OpenSTA timed the R04 layout with the flow's SPEF, setup at SS and hold at FF, one corner and mode a session, with
+the constraints of the current tree. Each path group is summarized below as worst slack, total negative slack and
+failing endpoints (``scripts/view_timing.tcl``, run R04).
 
-``scan_en`` must be 0 in functional mode. In shift mode it is 1 and the 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``, about 495 flops each. The chains invert every other bit, because the kit's scan flop has only an
-inverted output.
+=====  ==========  =======  ===========  ===========  ==========  ===========
+Mode   Check       Input    Output       Reg to reg   Macro       All
+=====  ==========  =======  ===========  ===========  ==========  ===========
+func   Setup, SS   +26.4    +145.6       +10.6        -30.7       -30.7, -159.9, 13
+shift  Setup, SS   +1582.6  +2012.3      +3141.6      +3214.9     +1582.6, 0, 0
+func   Hold, FF    +16.5    +49.5        +10.1        +17.8       +10.1, 0, 0
+shift  Hold, FF    +17.9    +56.3        +11.5        +17.8       +11.5, 0, 0
+=====  ==========  =======  ===========  ===========  ==========  ===========
+
+The 13 failing endpoints are memory reads of the blend that meet with the macros' former 10% derate and miss with the
+derate of 1.53 from the kit's own corner spread, which the constraints now carry. The layout must be rebuilt for it
+before release. The kit's clock gate passes no edge in OpenSTA while its test enable is held at 1, so in the shift
+mode the registers behind the gates are not timed by these reports. Sign-off times them.
+
+4.3 Clock latency and hold at the top
+-------------------------------------
+
+The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
+against the block (``scripts/view_timing.tcl``, run R04, func mode, with the modelled clock driver).
+
+======  ==============================  ==============================  ===================
+Corner  Port registers, min to max      Port registers, mean            All registers, mean
+======  ==============================  ==============================  ===================
+SS      233.5 to 265.1 ps               247.6 ps                        248.0 ps
+FF      136.5 to 148.5 ps               142.9 ps                        144.2 ps
+======  ==============================  ==============================  ===================
+
+The timing models carry the same tree as their min and max clock tree path. Hold inside a block was seen 4 to 6 ps
+worse in flat timing than alone, so the block keeps at least 6 ps of hold slack at FF for flat timing at the top. On
+run R04 its worst hold slack is +10.1 ps, which leaves 4.1 ps after that margin. A top that balances to the models
+must keep the SoC's clock at the ``clk`` pin within the skew that this leaves.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS. Its static IR drop is held to 3% per rail with 3.0 mW for each 256x128 memory
-and 1.5 mW for each other memory, fed at its M9 straps. The drop of the chip grid above the block adds to the block's
-own, so the SoC must share the SoC's IR limit between the chip grid and the blocks.
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R04 gives the figures below for the
+workload run at TT (``scripts/power_summary.py``, ``make views-power``). The memory macros have typical views only,
+so the power is an estimate.
 
-6 Views
+========================================================  ============
+Item                                                      Value
+========================================================  ============
+Total power                                               80.6 mW
+Macros, as counted by sign-off                            57.5 mW
+Macros in the instance table (six 256x128 at 3.22 mW,     35.0 mW
+one 256x64 at 3.16 mW, two register files at 6.24 mW)
+Current per rail                                          115 mA
+Own static drop, VDD and VSS                              10.3 mV (1.47%), 9.1 mV (1.29%)
+Drop left to the chip grid at the M9 straps, VDD and VSS  10.7 mV (1.53%), 12.0 mV (1.71%)
+========================================================  ============
+
+The macro figure of sign-off exceeds the instance table by 22.5 mW, which is 3.0 mW for each 256x128 memory and
+1.5 mW for each other memory. The block's own drop was analyzed with the supply fed at three points under each
+16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.7 mV of
+the supply, and VSS within 12.0 mV of ground, while it delivers 115 mA, so that each rail stays within 3%.
+
+6 Scan
+======
+
+``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
+run from ``scan_in[i]`` to ``scan_out[i]``. Chains 1 and 9 hold 496 flops and the other 14 hold 495, 7,922 in all
+(the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R04). The chains invert every other bit,
+because the kit's scan flop has only an inverted output, so a chain of odd length inverts its data end to end.
+``scan_en`` also drives the test enable of every clock gate, so every flop is clocked while it is 1.
+
+7 Reset
 =======
 
-``make views`` writes the hand-off views into ``build/views``: the GDS, the abstract LEF, Liberty timing views at the
-slow and fast corners (each written in a session of its own, from constraints without the driving cell, so that no
-corner takes another's delays), the netlist, the SPEF of each corner and the SDC of each mode. The memory macros have
-typical views only, so every figure that rests on them is an estimate.
+``rst_n`` is active low and synchronous to ``clk``, so the SoC must drive it from a reset synchronizer of the ``clk``
+domain with its release timed by the input budget. The clock must run while reset is held, for at least three cycles.
+The logic is reset from the third cycle after the port sees ``rst_n`` low and leaves reset three cycles after the port
+sees it high. After release the blend clears its memories for 256 cycles, during which input beats are accepted but
+no tile is issued. From edge 2 after ``rst_n`` falls until edge 3 after it rises, ``s_axis_tready`` and
+``m_axis_tvalid`` are 0 (interface specification, section 5).
+
+Each copy is reset on its own. A reset of one copy loses the tile in flight in that copy only, and its sender must
+start again with a configuration if needed and the records of the first tile of a stripe. The other copies go on
+unaffected, since the copies share no signal.
