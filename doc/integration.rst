@@ -179,8 +179,9 @@ SS      233.5 to 265.1 ps               247.6 ps                        248.0 ps
 FF      136.5 to 148.5 ps               142.9 ps                        144.2 ps
 ======  ==============================  ==============================  ===================
 
-The timing models carry the same tree as their min and max clock tree path. Hold inside a block was seen 4 to 6 ps
-worse in flat timing than alone, so the block keeps at least 6 ps of hold slack at FF for flat timing at the top. On
+The timing models carry the same tree as their min and max clock tree path. Flat timing at the top is expected to
+read hold inside the block 4 to 6 ps worse than the block's own timing, so the block keeps at least 6 ps of hold
+slack at FF. On
 run R04 its worst hold slack is +10.1 ps, which leaves 4.1 ps after that margin. A top that balances to the models
 must keep the SoC's clock at the ``clk`` pin within the skew that this leaves.
 
