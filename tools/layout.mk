@@ -191,7 +191,6 @@ layout-picture: $(FINISH_DONE)
 # The project's own checks on the final layout and netlist. The variables below reach the checks' own
 # targets, which run as prerequisites.
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
-layout-checks: CLOCK_SPEF   = $(FLOW_DIR)/final.spef
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check clock-report clock-port-bad scan-check reset4 eq-final
 
