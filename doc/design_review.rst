@@ -93,7 +93,7 @@ is a run of the top-level testbench (``+test=NAME``) unless another check is nam
        derate gives.
      - Minor
      - The macro arcs take the kit's own corner spread, 1.53 late and 0.69 early (specification, section 11), so a
-       read is timed at 334 ps at SS, and the macros are clocked one buffer delay early. Figures resting on the macro
+       read is timed at 334 ps at SS, and no macro is clocked after the registers. Figures resting on the macro
        models are marked as estimates.
      - Worst macro-launched and macro-captured paths at SS and FF after routing (``scripts/macro_paths.tcl``).
    * - R12

@@ -497,8 +497,8 @@ macros' M4 supply pins, and the chip grid on M8 and M9, whose M9 straps are the 
 The clock enters on the south edge. The tree is built on M5 and above with a double-spacing rule on its trunk whose
 width is at least double. The kit allows only discrete widths on M4 to M7, with none at twice the minimum, so the
 trunk takes the next legal width above it (0.12 um on M4 and M5, 0.16 um on M6 and M7). The macros' clock pins join the register tree through a buffer each, fed from the
-tree two levels above the registers' leaf nets, so the macros are clocked about one buffer delay before the registers.
-That gives the read paths out of the macros the time that the paths into them do not need (section 11).
+tree two levels above the registers' leaf nets, so that no macro is clocked after the registers that its read paths
+reach (section 11).
 
 The insertion delay is the mean clock arrival at the registers, macros and clock gates left out. Each register's
 arrival is taken midway between its early and late arrival with the derates of section 11, on parasitics extracted
@@ -537,6 +537,6 @@ SS, late               1.314 to 1.525  1.53               334 ps
 FF, early              0.697 to 0.785  0.69               150 ps
 =====================  ==============  =================  ====================================
 
-A stage launched by a macro read thus has 334 ps of its 889 ps taken before any logic, and the macros are clocked one
-buffer delay early to give it back (section 10). Every figure that rests on the macro views is an estimate. At the fast
+A stage launched by a macro read thus has 334 ps of its 889 ps taken before any logic, so its macro must not be
+clocked after the registers (section 10). Every figure that rests on the macro views is an estimate. At the fast
 corner the macros keep 50 ps of hold, so their 1,190 input pins need hold buffers, which the area estimate carries.

@@ -103,10 +103,9 @@ puts "cts: [llength $trunk_nets] trunk nets on clock_trunk, [llength $leaf_nets]
 # --------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the nearest net two levels above the
-# registers' usual leaf nets. The buffer stands in for a leaf buffer a level early, so the macro is clocked
-# about one buffer delay ahead of the registers. That moves slack from the paths into the macros, which have
-# more than 100 ps to spare at SS and gain hold at FF, to the read paths out of them, whose typical-only arc
-# is derated to 334 ps. The memory clock pins load 25 fF each, so the buffer is a strong one.
+# registers' usual leaf nets, so that the buffer stands in for a leaf buffer and no macro hangs below a clock
+# gate's branch, where it would be clocked after the registers that its read paths reach. The memory clock
+# pins load 25 fF each, so the buffer is a strong one.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 proc pin_center {iterm} {
