@@ -89,7 +89,7 @@ check-floorplan: $(PLACE_DONE)
 ci-flow: place eq early check-floorplan
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model function ci-flow scan-check reset4 utilization slvt slices-check checks-bad
+CI_STEPS := model function ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
 
 ci:
 	@passed=0; failed=0; \
