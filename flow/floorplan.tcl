@@ -43,30 +43,15 @@ set planned_area [expr {$cell_area + $scan_growth + $hold_area}]
 # Outline
 # --------------------------------------------------------------
 
-set utilization  0.54
-set notch_width  0.40
-set notch_height 0.45
-set aspect       1.5
-set least_aspect 1.4
-set least_arm    88.0
-set site_width   0.054
-set row_height   0.270
+# The outline was derived from the netlist at RTL freeze (specification, section 9.2) and is fixed from then
+# on in whole sites and rows, so that a later netlist of another size keeps the block's footprint.
+set site_width 0.054
+set row_height 0.270
+set sites      4381
+set rows       593
+set arm_sites  2629
+set arm_rows   327
 
-set l_area   [expr {($planned_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
-set height   [expr {sqrt($box_area / $aspect)}]
-set width    [expr {$aspect * $height}]
-
-# A short lower arm cannot hold the blend memories, so the height is raised and the ratio lowered.
-if {(1.0 - $notch_height) * $height < $least_arm} {
-    set height [expr {$least_arm / (1.0 - $notch_height)}]
-    set width  [expr {max($box_area / $height, $least_aspect * $height)}]
-}
-
-set rows       [expr {int(ceil($height / $row_height))}]
-set sites      [expr {int(ceil($width / $site_width))}]
-set arm_rows   [expr {int(ceil((1.0 - $notch_height) * $rows))}]
-set arm_sites  [expr {int(ceil((1.0 - $notch_width) * $sites))}]
 set height     [expr {$rows * $row_height}]
 set width      [expr {$sites * $site_width}]
 set arm_height [expr {$arm_rows * $row_height}]
