@@ -128,8 +128,12 @@ define run_views
 	    || { tail -20 $(VIEWS_WORK)/timing_$${corner}_$$mode.log; exit 1; }; \
 	  grep -E '^(timing|latency):' $(VIEWS_WORK)/timing_$${corner}_$$mode.log; \
 	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
+	cp flow/slices.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
+	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --run '$(VIEWS_RUN)' --out $(VIEWS_DIR)/pins.rst
 	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --out $(VIEWS_WORK)/wrapper.v
-	for corner in SS FF; do \
+	failed=; for corner in SS FF; do \
 	  VIEW_CORNER=$$corner VIEW_JOB=layout_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_layout \
 	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) \
 	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_layout_$$corner.log 2>&1 \
@@ -141,12 +145,9 @@ define run_views
 	  python3 scripts/check_view_arcs.py --model $(VIEWS_WORK)/arcs_$${corner}_model.txt \
 	    --layout $(VIEWS_WORK)/arcs_$${corner}_layout.txt --tolerance $(ARC_TOLERANCE) \
 	    --pessimism $(ARC_PESSIMISM) --label $$corner > $(VIEWS_WORK)/arcs_$$corner.log 2>&1; rc=$$?; \
-	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/arcs_$$corner.log | head -40; test $$rc -eq 0 || exit 1; \
-	done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
-	cp flow/slices.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
-	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --run '$(VIEWS_RUN)' --out $(VIEWS_DIR)/pins.rst
+	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/arcs_$$corner.log | head -40; test $$rc -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: port arcs FAIL at$$failed"; exit 1; fi
 endef
 
 $(VIEWS_DONE): $(GDS_DONE)
