@@ -65,3 +65,43 @@ that the stage did not produce the figure.
      - 0
      - 44,690 / 52,616
      - ``r04_signoff_open.rst``
+   * - R05
+     - 71cbfe9
+     - Sign-off rtl check
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 44,437 / ``-``
+     - ``r05_rtl_check.rst``
+   * - R06
+     - 43c8179
+     - Own clock report on the R04 layout
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``r06_clock_report.rst``
+   * - R07
+     - 71cbfe9
+     - Sign-off, slack, electrical and clocks
+     - +10.5
+     - 0
+     - +11.0
+     - 0
+     - ``-``
+     - 44,437 / 52,526
+     - ``r07_macro_derate.rst``
+   * - R08
+     - 71cbfe9
+     - Sign-off, FAIL on the die-width goal
+     - +10.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 44,437 / 52,526
+     - ``r08_closure.rst``
