@@ -42,6 +42,12 @@ read_spef $::env(VIEWS_SPEF)
 # Views
 # --------------------------------------------------------------
 
+# The timer's own settings for the model, if any. The port-arc check writes a second model of each corner
+# with gate inputs that share a net timed one at a time, as the Liberty tables and the layout's timing have them.
+if {[info exists ::env(MODEL_SETTINGS)]} {
+    eval $::env(MODEL_SETTINGS)
+}
+
 # The constraints come without set_driving_cell, which the model would count into every arc of the clock.
 write_timing_model -scene $corner -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 
