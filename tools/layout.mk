@@ -100,8 +100,13 @@ TECH_LEF        = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 WEST_PINS       = s_axis_*
 STA_RUN         = sta -threads $(VIEWS_THREADS) -no_splash -no_init -exit scripts/view_timing.tcl
 
+# laypnr times the inputs of a gate that share one net as switching together, which the Liberty tables and
+# OpenSTA leave out. The SS and FF models are written once more with them one at a time, and each arc may
+# exceed the layout's by the difference between the two.
+TABLES_MODEL    = set_joint_inputs 0
+
 define run_views
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)/tables
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
 	@! grep -q set_driving_cell $(VIEWS_WORK)/func_model.sdc
 	for corner in SS TT FF; do \
@@ -109,6 +114,13 @@ define run_views
 	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF) laypnr -exit flow/views.tcl \
 	    > $(VIEWS_WORK)/model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
 	  grep '^views:' $(VIEWS_WORK)/model_$$corner.log; \
+	done
+	for corner in SS FF; do \
+	  $(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=$$corner \
+	    MODEL_SETTINGS='$(TABLES_MODEL)' VIEWS_DIR=$(VIEWS_WORK)/tables VIEWS_SPEF=$(VIEWS_SPEF) \
+	    laypnr -exit flow/views.tcl > $(VIEWS_WORK)/tables_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/tables_$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_WORK)/tables_$$corner.log; \
 	done
 	@! grep -q -E '^ *(FILLER|TAPCELL|DECAP)' $(VIEWS_DIR)/$(TOP).v || (echo "views: physical-only cells in the netlist"; false)
 	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/final.def --tech $(TECH_LEF) --source '$(VIEWS_RUN)' \
@@ -142,9 +154,14 @@ define run_views
 	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
 	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_model_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/arcs_model_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_tables \
+	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_WORK)/tables/$(TOP)_$$corner.lib \
+	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_tables_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/arcs_tables_$$corner.log; exit 1; }; \
 	  python3 scripts/check_view_arcs.py --model $(VIEWS_WORK)/arcs_$${corner}_model.txt \
-	    --layout $(VIEWS_WORK)/arcs_$${corner}_layout.txt --tolerance $(ARC_TOLERANCE) \
-	    --pessimism $(ARC_PESSIMISM) --label $$corner > $(VIEWS_WORK)/arcs_$$corner.log 2>&1; rc=$$?; \
+	    --tables $(VIEWS_WORK)/arcs_$${corner}_tables.txt --layout $(VIEWS_WORK)/arcs_$${corner}_layout.txt \
+	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM) --label $$corner \
+	    > $(VIEWS_WORK)/arcs_$$corner.log 2>&1; rc=$$?; \
 	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/arcs_$$corner.log | head -40; test $$rc -eq 0 || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views: port arcs FAIL at$$failed"; exit 1; fi
@@ -177,6 +194,13 @@ views-checks-bad:
 	$(call expect_fail,python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_bad.txt \
 	    --layout tests/cases/view_arcs/layout.txt --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM), \
 	    $(VIEWS_WORK)/arcs_bad.log,^FAULT m_axis_tvalid clock_to_out_min)
+	python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_shared.txt \
+	    --tables tests/cases/view_arcs/tables.txt --layout tests/cases/view_arcs/layout.txt \
+	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM)
+	$(call expect_fail,python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_shared.txt \
+	    --tables tests/cases/view_arcs/tables_bad.txt --layout tests/cases/view_arcs/layout.txt \
+	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM), \
+	    $(VIEWS_WORK)/arcs_tables_bad.log,^FAULT s_axis_tvalid setup model by the tables)
 
 # Floorplan picture from the final DEF and the bit-slice sites, for the README. RUN names the run in its
 # title (make layout-picture RUN=R05).
