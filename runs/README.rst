@@ -105,3 +105,24 @@ that the stage did not produce the figure.
      - 0
      - 44,437 / 52,526
      - ``r08_closure.rst``
+   * - R09
+     - 71cbfe9
+     - Sign-off, PASS (own checks not run)
+     - +14.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 44,428 / 51,972
+     - ``r09_closure.rst``
+   * - R10
+     - 71cbfe9
+     - Views of the R09 layout, port arcs
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``r10_view_arcs.rst``
+
