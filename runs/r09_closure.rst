@@ -39,7 +39,7 @@ Figure                                 R08                     R09              
 Die                                    236.358 x 160.110 um    236.574 x 160.110 um    37,878 um2
 Setup slack, func, SS                  +10.5 ps                +14.0 ps                0 or more
 Hold slack, func, FF                   +11.0 ps                +8.1 ps                 0 or more
-Setup slack, shift, SS                 +1,606 ps               +1,612 ps               0 or more
+Setup slack, shift, SS                 +1,609 ps               +1,612 ps               0 or more
 Insertion delay, skew (sign-off)       216 ps, 22.1 ps         230 ps, 18.6 ps
 Port registers against the mean        8.9 ps                  12.9 ps                 44.5 ps (30 ps
                                                                                        own)
