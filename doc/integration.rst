@@ -14,8 +14,8 @@ Saltarello-DNR integration notes
 SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-The figures in these notes come from run R08, the release build of commit 0adb3da, and from its sign-off. Each names
-the script that produced it.
+The figures in these notes come from run R11, the release build of commit bb0a518, and from its sign-off. Each names
+the script or report that produced it.
 
 2 Views
 =======
@@ -30,9 +30,9 @@ File                            Corner  Made by                                 
 ``saltarello_dnr.gds``          n/a     Copy of the final GDS merge                  Sign-off reads the same file
 ``saltarello_dnr.lef``          n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the DEF
 ``saltarello_dnr_overlap.lef``  n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
-``saltarello_dnr_SS.lib``       SS      Timing model of the layout, own session      ``scripts/check_view_arcs.py``, 3 ps
+``saltarello_dnr_SS.lib``       SS      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
 ``saltarello_dnr_TT.lib``       TT      Timing model of the layout, own session      Not compared
-``saltarello_dnr_FF.lib``       FF      Timing model of the layout, own session      ``scripts/check_view_arcs.py``, 3 ps
+``saltarello_dnr_FF.lib``       FF      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
 ``saltarello_dnr.v``            n/a     Netlist without fillers, taps and decaps     No physical-only cell left
 ``saltarello_dnr.spef``         n/a     Copy of the flow's final extraction          Used by every timing session
 ``saltarello_dnr_func.sdc``     SS      Constraints of the func mode as timed        Written by the SS timing session
@@ -57,8 +57,8 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R08 both abstracts pass. The writer's two abstracts fail it
-with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
+supply pin differs from the straps of its net. On run R11 both abstracts pass. On run R04 the writer's two abstracts
+failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
 the clock port's driving cell into every arc. ``scripts/check_view_arcs.py`` compares each model with the layout at
@@ -66,40 +66,48 @@ its own corner. OpenSTA times the layout with the SPEF, and then the model as a 
 as the reference, no uncertainty, ideal input edges and 5 fF on every output. The model's delay arcs are nominal and
 its checks include the block's derates, so the model session applies the mode's global derates to the cell as the top
 will. The input setup and hold constraints and the earliest and latest clock to output of every port must agree within
-3 ps, which covers table interpolation at the model's load and slew points. Where the model is more pessimistic than
-the layout, up to 15 ps more is listed but allowed, because the model takes one constraint for a port whose fanout
-reaches registers on several clock branches. This allowance was set after the results of run R04 had been seen. The
-check fails on ``tests/cases/view_arcs/model_bad.txt``, a model whose clock-to-output arcs lack the derate.
+3 ps, which covers table interpolation at the model's load and slew points.
 
-The results of the check on run R08 are listed below. The FF model passes. The SS model fails on one arc, the setup
-constraint of ``s_axis_tdata[15]``, which the model gives as 89.23 ps against 65.14 ps on the layout. That arc is
-24.09 ps pessimistic, beyond the allowance, and its cause has not been found. A top timed with the SS model therefore
-sees 24 ps less setup margin at that input than the layout has. Because the views target stops at the first failing
-check, the FF comparison and the pin tables of section 3 were run on their own for run R08.
+The model writer times a gate whose inputs share one net as if those inputs switch together. A series stack then
+turns on later, and a parallel stack sooner, than the Liberty tables give for one input switching against steady
+ones. The block's own timing and sign-off take one input at a time. Run R10 traced every arc on which the models are
+more pessimistic than the layout to such gates. The shipped models keep the writer's reading, because it only ever
+moves them to the safe side. For SS and FF the views target also writes a second model with shared inputs taken one
+at a time (``build/views/work/tables``), and the difference between the two models is the shared-input share of each
+arc. An arc passes when the second model agrees with the layout within 3 ps, its share lies no more than 3 ps on the
+unsafe side, and the shipped model agrees with the layout within 3 ps plus that arc's own share. No other allowance
+is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/model_bad.txt``, a model whose
+clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
+the second model under a share.
 
-======  ====  ===========  ====================  ========================  ======
-Corner  Arcs  Within 3 ps  Pessimistic, allowed  Beyond the allowance      Result
-======  ====  ===========  ====================  ========================  ======
-SS      488   424          63                    1 (``s_axis_tdata[15]``)  Fail
-FF      488   423          65                    0                         Pass
-======  ====  ===========  ====================  ========================  ======
+The results of the check on run R11 are listed below, from the ``arcs:`` lines of the views log. Both corners pass. At
+SS the shipped model gives the setup constraint of ``s_axis_tdata[15]`` 21.07 ps above the layout and the hold
+constraint of ``s_axis_tlast`` 15.96 ps above it, which their shares of 21.03 ps and 16.05 ps cover. The second model
+agrees with the layout within 0.17 ps at SS and 0.11 ps at FF on every input arc, and the clock-to-output arcs of the
+shipped models agree within 0.60 ps. A top timed with the shipped SS model therefore sees up to 21 ps less setup
+margin and 16 ps less hold margin at an input than the layout has.
+
+======  ====  ===========  ============  ======  ===============================  ===========================  ======
+Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share           Result
+======  ====  ===========  ============  ======  ===============================  ===========================  ======
+SS      488   437          51            0       21.03 ps (``s_axis_tdata[15]``)  16.05 ps (``s_axis_tlast``)  Pass
+FF      488   430          58            0       6.16 ps (``s_axis_tdata[15]``)   8.85 ps (``s_axis_tlast``)   Pass
+======  ====  ===========  ============  ======  ===============================  ===========================  ======
 
 3 Outline and pins
 ==================
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R08. That outline is 236.358 um
-wide, narrower than the 236.574 um of the block specification, and sign-off of run R08 fails its die-width goal of
-236.5 to 236.6 um for this reason.
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R11.
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
 ============  ===============  ================
-Bounding box  0.000, 0.000     236.358, 160.110
-Lower arm     0.000, 0.000     236.358, 88.290
-Left arm      0.000, 88.290    141.858, 160.110
-Notch         141.858, 88.290  236.358, 160.110
+Bounding box  0.000, 0.000     236.574, 160.110
+Lower arm     0.000, 0.000     236.574, 88.290
+Left arm      0.000, 88.290    141.966, 160.110
+Notch         141.966, 88.290  236.574, 160.110
 ============  ===============  ================
 
 The signal pins are listed below. The position is the pin centre along its edge, from the lower left corner.
@@ -107,18 +115,18 @@ The signal pins are listed below. The position is the pin centre along its edge,
 =================  ======  ====  =====  =====  ==========================
 Pin                Dir     Bits  Edge   Layer  Centre along the edge (um)
 =================  ======  ====  =====  =====  ==========================
-``scan_in``        input   16    South  M5     0.780 to 180.108
-``rst_n``          input   1     South  M5     81.516
+``scan_in``        input   16    South  M5     0.780 to 181.068
+``rst_n``          input   1     South  M5     80.460
 ``status_error``   output  1     South  M5     82.764
-``clk``            input   1     South  M5     93.996
-``scan_en``        input   1     South  M5     105.420
-``m_axis_tvalid``  output  1     South  M5     107.628
-``scan_out``       output  16    South  M5     112.620 to 121.548
-``status_idle``    output  1     South  M5     117.132
-``m_axis_tready``  input   1     South  M5     119.820
-``m_axis_tdata``   output  80    South  M5     126.348 to 151.212
-``m_axis_tlast``   output  1     South  M5     127.020
-``m_axis_tuser``   output  1     South  M5     127.788
+``clk``            input   1     South  M5     94.380
+``scan_en``        input   1     South  M5     105.612
+``m_axis_tvalid``  output  1     South  M5     108.396
+``scan_out``       output  16    South  M5     112.524 to 121.644
+``status_idle``    output  1     South  M5     117.708
+``m_axis_tready``  input   1     South  M5     121.260
+``m_axis_tdata``   output  80    South  M5     126.252 to 151.404
+``m_axis_tlast``   output  1     South  M5     127.692
+``m_axis_tuser``   output  1     South  M5     128.460
 ``s_axis_tdata``   input   128   West   M4     0.780 to 72.108
 ``s_axis_tvalid``  input   1     West   M4     60.204
 ``s_axis_tuser``   input   2     West   M4     60.300 to 60.396
@@ -163,25 +171,24 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the R08 layout with the router's SPEF, setup at SS and hold at FF, one corner and mode a session, with
-the constraints of commit 0adb3da. Each path group is summarized below as worst slack, total negative slack and
-failing endpoints in ps (``scripts/view_timing.tcl``, run R08).
+OpenSTA timed the R11 layout with the router's SPEF, setup at SS and hold at FF, one corner and mode a session, with
+the constraints of commit bb0a518. Each path group is summarized below as worst slack, total negative slack and
+failing endpoints in ps (``scripts/view_timing.tcl``, run R11).
 
-=====  ==========  =======  ===========  ===========  ==========  ===================
-Mode   Check       Input    Output       Reg to reg   Macro       All
-=====  ==========  =======  ===========  ===========  ==========  ===================
-func   Setup, SS   +54.4    +140.8       -4.9         +15.3       -4.9, -23.0, 13
-shift  Setup, SS   +1606.1  +2012.1      +3122.2      +3224.9     +1606.1, 0, 0
-func   Hold, FF    +9.3     +54.2        +11.4        +19.4       +9.3, 0, 0
-shift  Hold, FF    +13.2    +59.0        +11.9        +19.4       +11.9, 0, 0
-=====  ==========  =======  ===========  ===========  ==========  ===================
+=====  =========  =======  =======  ==========  =======  =============
+Mode   Check      Input    Output   Reg to reg  Macro    All
+=====  =========  =======  =======  ==========  =======  =============
+func   Setup, SS  +53.6    +151.5   +9.0        +26.7    +9.0, 0, 0
+shift  Setup, SS  +1605.2  +2023.0  +3134.6     +3255.7  +1605.2, 0, 0
+func   Hold, FF   +17.2    +47.9    +10.3       +19.8    +10.3, 0, 0
+shift  Hold, FF   +19.4    +64.7    +11.1       +23.8    +11.1, 0, 0
+=====  =========  =======  =======  ==========  =======  =============
 
-The 13 failing endpoints are register-to-register paths of the func mode at SS, with slacks from -4.91 to -0.01 ps.
-Two are sums of the temporal filter (``u_temporal/sum_c``), nine are registers of the inverse transform's
-transposition (``u_idct/u_tr``) and two belong to the second stage of the column transform (``u_dct_col``). Sign-off
-of run R08, which extracts the layout itself, reports a worst setup slack of +10.5 ps at SS in the func mode and
-passes its slack check. The reports above, like the timing models, use the router's extraction instead. Whether the
-parasitics account for the whole difference of 15 ps has not been checked.
+No endpoint fails in either mode. Sign-off of run R11 extracts the layout itself, and its slacks are the ones the
+block is signed off with. It reports a worst setup slack of +14.0 ps at SS and a worst hold slack of +8.1 ps at FF,
+both in the func mode (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
+like the timing models, use the router's extraction instead, which reads setup about 5 ps worse and hold about 2 ps
+better. Whether the parasitics account for the whole difference has not been checked.
 
 The kit's clock gate passes no edge in OpenSTA while its test enable is held at 1, so in the shift mode the registers
 behind the gates are not timed by these reports. Sign-off times them.
@@ -190,51 +197,52 @@ behind the gates are not timed by these reports. Sign-off times them.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R08, func mode, with the modelled clock driver).
+against the block (``scripts/view_timing.tcl``, run R11, func mode, with the modelled clock driver).
 
-======  ==============================  ==============================  ===================
-Corner  Port registers, min to max      Port registers, mean            All registers, mean
-======  ==============================  ==============================  ===================
-SS      224.2 to 245.7 ps               234.0 ps                        231.6 ps
-FF      131.3 to 142.9 ps               138.1 ps                        136.1 ps
-======  ==============================  ==============================  ===================
+======  ==========================  ====================  ===================
+Corner  Port registers, min to max  Port registers, mean  All registers, mean
+======  ==========================  ====================  ===================
+SS      238.2 to 259.9 ps           247.7 ps              244.6 ps
+FF      139.2 to 150.3 ps           145.3 ps              144.0 ps
+======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. Flat timing at the top is expected to read
 hold inside the block 4 to 6 ps worse than the block's own timing, so the block keeps at least 6 ps of hold slack at
-FF. On run R08 its worst hold slack is +9.3 ps, from ``s_axis_tdata[5]`` to its input register in the func mode, which
-leaves 3.3 ps after that margin. A top that balances to the models must keep the SoC's clock at the ``clk`` pin within
-the skew that this leaves.
+FF. On run R11 the worst hold slack at FF in the func mode is +10.3 ps with the router's extraction, from
+``u_temporal/o0_a[1][9]`` to ``u_temporal/o1_a[1][14]``, and +8.1 ps in sign-off, from ``u_blend/phase1`` to the scan
+input of ``u_blend/row_placement[5]``. After that margin 4.3 ps and 2.1 ps are left. A top that balances to the models
+must keep the SoC's clock at the ``clk`` pin within the skew that the smaller figure leaves, 2.1 ps.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R08 gives the figures below for the
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R11 gives the figures below for the
 workload run at TT (``scripts/power_summary.py``, ``make views-power``). The memory macros have typical views only,
 so the power is an estimate.
 
-========================================================  ==============================
+========================================================  ================================
 Item                                                      Value
-========================================================  ==============================
-Total power                                               80.8 mW
+========================================================  ================================
+Total power                                               81.5 mW
 Macros, as counted by sign-off                            57.5 mW
 Macros in the instance table (six 256x128 at 3.22 mW,     35.0 mW
 one 256x64 at 3.16 mW, two register files at 6.24 mW)
-Current per rail                                          115.5 mA
-Own static drop, VDD and VSS                              10.1 mV (1.44%), 11.2 mV (1.60%)
-Drop left to the chip grid at the M9 straps, VDD and VSS  10.9 mV (1.56%), 9.8 mV (1.40%)
-========================================================  ==============================
+Current per rail                                          116.4 mA
+Own static drop, VDD and VSS                              10.4 mV (1.49%), 10.7 mV (1.53%)
+Drop left to the chip grid at the M9 straps, VDD and VSS  10.6 mV (1.51%), 10.3 mV (1.47%)
+========================================================  ================================
 
 The macro figure of sign-off exceeds the instance table by 22.5 mW, which is 3.0 mW for each 256x128 memory and
 1.5 mW for each other memory. The block's own drop was analyzed with the supply fed at three points under each
-16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.9 mV of
-the supply, and VSS within 9.8 mV of ground, while it delivers 115.5 mA, so that each rail stays within 3%.
+16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.6 mV of
+the supply, and VSS within 10.3 mV of ground, while it delivers 116.4 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
 
 ``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 1 and 9 hold 496 flops and the other 14 hold 495, 7,922 in all (the
-chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R08, ``make scan-check``, whose shift
+chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R11, ``make scan-check``, whose shift
 simulation of every chain also passes). The chains invert every other bit, because the kit's scan flop has only an
 inverted output, so a chain of odd length inverts its data end to end. ``scan_en`` also drives the test enable of
 every clock gate, so every flop is clocked while it is 1.
