@@ -125,4 +125,13 @@ that the stage did not produce the figure.
      - ``-``
      - ``-``
      - ``r10_view_arcs.rst``
-
+   * - R11
+     - 71cbfe9
+     - Sign-off PASS, views, release
+     - +14.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 44,428 / 51,972
+     - ``r11_release.rst``
