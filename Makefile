@@ -89,15 +89,22 @@ check-floorplan: $(PLACE_DONE)
 ci-flow: place eq early check-floorplan
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model function ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
+CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
 
+# The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
+# whose flow is on its own cores. Their output follows at the end.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build; passed=0; failed=0; \
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
+	echo "== function"; \
+	if wait $$function_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat build/ci_function.log; \
+	grep -q '^SIGNOFF' build/ci_function.log || echo "== function gave no verdict"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -105,7 +112,7 @@ model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
