@@ -100,6 +100,6 @@ Output samples per cycle               0.389                   at least 0.335
 The memory macros have typical views only, so every figure that touches them is an estimate. Six mutants survive and
 are explained in ``tb/README.rst``. The sign-off rtl check rests on random cycles for 1,964 compare points, which
 ``make eq-final`` proves in full. Sign-off reads gates whose inputs share one net by their tables, one input at a time
-(run R10). The timing views were checked at SS and FF only; the TT model is written but not compared. The DRC deck ran on 82
-of the die's 408 windows, as sign-off draws them, and 73,670 markers in 16 rules that stock blocks break too were not
-judged by it. The macros are black boxes to DRC and LVS, taken as their LEF pins.
+(run R10). The timing views were checked at SS and FF only, and the TT model is written but not compared. The DRC
+deck ran on 82 of the die's 408 windows, as sign-off draws them, and 73,670 markers in 16 rules that stock blocks
+break too were not judged by it. The macros are black boxes to DRC and LVS, taken as their LEF pins.
