@@ -160,6 +160,36 @@ foreach row $notch_rows {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 source [file dirname [info script]]/pdn.tcl
 
+# The M2 rail on the notch edge ends 18 nm short of the inner corner, so its end-of-line keep-out reaches
+# into the area outside the die, which the router's final check reports. It is cut back to its last via.
+set corner_x [expr {round($arm_width * $dbu)}]
+set corner_y [expr {round($arm_height * $dbu)}]
+set rails_cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set rails {}
+        set via_ends {}
+        foreach box [$swire getWires] {
+            if {[$box xMax] < $corner_x - 100 || [$box xMax] >= $corner_x} continue
+            if {[$box yMin] >= $corner_y || [$box yMax] <= $corner_y} continue
+            if {[$box isVia]} {
+                lappend via_ends [$box xMax]
+            } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                lappend rails $box
+            }
+        }
+        if {![llength $via_ends]} continue
+        foreach box $rails {
+            set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [tcl::mathfunc::max {*}$via_ends] [$box yMax]]
+            set type  [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire {*}$shape $type
+            incr rails_cut
+        }
+    }
+}
+puts "floorplan: rails cut at the corner  [format %9d $rails_cut]"
+
 # --------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------
