@@ -42,7 +42,7 @@ floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
 eq: $(EQ_DONE)
 
-$(SYNTH_DONE): $(FILE_LIST)
+$(SYNTH_DONE):
 	@mkdir -p $(FLOW_DIR)/synth $(STAMPS)
 	@rm -f $(STAMPS)/synth.*
 	$(run_synth)
