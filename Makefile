@@ -85,8 +85,8 @@ check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_slices.py --sites tests/cases/slices_bad.txt --def tests/cases/floorplan_bad.def --expect-fail
 
 # The place stage itself stops on an unconstrained endpoint, a constraint that names nothing, an illegal
-# placement or a supply net that is not joined.
-ci-flow: place eq early check-floorplan
+# placement or a supply net that is not joined. The spare islands are placed and checked as well.
+ci-flow: place spares eq early check-floorplan spares-check
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
 CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad

@@ -28,6 +28,8 @@ slvt              SLVT share of the standard cells            At most 32%       
 slices-check      Distance of scripted registers from sites   At most 1 um                          latest stage
 clock-report      Clock arrival at registers and macros,      Every clock pin clocked, port         latest stage
                   insertion delay and port-register skew      registers within 30 ps of the mean
+spares-check      Spare islands, their ties and reach         Inputs tied, outputs free, every row  latest stage
+                                                              position within 20 um of an island
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
 ================  ==========================================  ====================================  ==============
 
@@ -42,8 +44,8 @@ from ``scan_out[i]`` back to ``scan_in[i]``, across scan flops and buffers or in
 length and inversion parity from the trace. The trace fails when a chain ends anywhere but on its own ``scan_in``
 port, or when a scan flop lies on no chain or on two.
 
-The netlist is then simulated with cell models written from the kit's Liberty and the memory models of the
-testbench. The clock gate has no Liberty function, so it is modelled as a latch and an AND gate. ``scan_en`` is held
+The netlist is then simulated in four states from unknown, with the kit's own cell models and the memory models of
+the testbench. ``scan_en`` is held
 at 1 and the clock runs at 4 ns. Every chain is fed its own pseudo-random sequence for its length plus 128 cycles,
 and each bit must leave ``scan_out[i]`` exactly its chain's length in cycles later, inverted when the parity is odd.
 At least 64 bits are compared on every chain. Because each chain has its own sequence, a chain that ends on another
@@ -112,6 +114,23 @@ and late arrival. A layout with a tree but no routing uses parasitics estimated 
 clock is ideal, every arrival is 0, and the report says so. On the layout of run R04 the report and sign-off agree to
 0.1 ps on the insertion delay, the skew and the worst port register (run R06).
 
+4.5 Spare cells
+---------------
+
+The spare cells are described in the specification, section 9.4. The check reads the DEF and groups every instance
+named ``spare_NN_...`` into island NN. It fails when an island has no scan flop or no tie cell, when a spare input (clock pins included)
+is not driven by a tie cell, when a spare output drives anything, or when a tie net of an island drives a pin outside
+the spare cells. It then samples every row at 1 um steps and fails when any sample is more than 20 um from the centre
+of the nearest island (``SPARE_REACH_UM``). The island list goes to ``build/checks/layout/spares.txt``.
+
+4.6 Worst paths
+---------------
+
+``scripts/worst_paths.py`` lists the worst paths of each path group from the timing reports of a sign-off run, setup
+at the slow corner and hold at the fast corner in every mode, with start, end and slack, and with an excerpt of each
+path when asked. It checks every slack that it reads against the run's ``report.json`` and fails on a report that it
+cannot read to the end. The run records take their path tables from it.
+
 5 Broken inputs
 ===============
 
@@ -131,4 +150,7 @@ slvt              slvt-bad             Placement with every LVT cell made SLVT
 slices-check      slices-check-bad     Placement with the first scripted register moved 2 um east
 clock-report      clock-report-bad     Placement with one register taken off the clock net
 clock-report      clock-port-bad       Routed layout with the drain's output valid register moved to the clock root
+spares-check      spares-check-bad     ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
+                                       clock net, one spare output loaded and a row 46 um from the nearest island
+worst paths       worst-paths-bad      ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
 ================  ===================  ==============================================================================

@@ -447,16 +447,19 @@ Notch                                                      94.61 x 71.82 um
 The lower arm holds an 84 um blend memory, a 2 um halo and 2 um of rows, so it must be at least 88 um high. Rounding
 to whole rows and sites gives the outline below, which is fixed from RTL freeze on.
 
-=================================  ==================================
+=================================  ==================================================
 Outline                            Value
-=================================  ==================================
+=================================  ==================================================
 Bounding box (die)                 236.574 x 160.110 um, 37,878 um2
 Lower arm                          236.574 x 88.29 um
 Left arm above it                  141.966 x 71.82 um
 Notch                              94.608 x 71.82 um
 L area                             31,083 um2
-Planned utilization                53.9%
-=================================  ==================================
+Planned utilization                53.9%, 54.4% with the spare cells
+=================================  ==================================================
+
+The spare cells of section 9.4 were added after RTL freeze. Their 79 islands take 141 um2 more, which raises the
+planned utilization from 53.9% to 54.4% in the same outline.
 
 9.3 RTL freeze
 --------------
@@ -469,6 +472,60 @@ One change followed, at commit 71cbfe9, for a sign-off report. The sign-off RTL 
 in a module header. Each transpose cell is now a register of its own, still named ``cell_q``, and the package's names
 are qualified where they are used. The function is unchanged: the synthesized netlist was proved equal to that of the
 freeze (``make eq-freeze``, run R05).
+
+9.4 Spare cells
+---------------
+
+A late change in metal only takes its gates from spare cells that are placed in the base layers. The block carries
+them in islands of one row, each made of the kit's LVT cells listed below, for changes such as a register's reset
+value, a term of a control decode, an enable or a status bit.
+
+=========  =====  ===========  ==========================================
+Cell       Count  Area (um2)   Use
+=========  =====  ===========  ==========================================
+SDFHx1     2      0.729        New register or status bit
+NAND2x1    2      0.175        Decode terms
+NOR2x1     2      0.175        Decode terms
+AOI21x1    1      0.117        Enable or clear term
+OAI21x1    1      0.117        Enable or set term
+XOR2x2     1      0.160        Polarity or compare
+INVx2      2      0.117        Polarity
+BUFx4      1      0.102        Drive or delay
+TIELOx1    1      0.044        Ties every input of the island
+TIEHIx1    1      0.044        Spare constant 1, output free
+Island     14     1.779        6.588 um wide, one row
+=========  =====  ===========  ==========================================
+
+The count follows from the standard-cell area of about 7,800 um2 after the clock tree and repairs, of which the spare
+cells should be 1.5% to 2%. The derivation is listed below.
+
+=========================================================  ====================
+Item                                                       Value
+=========================================================  ====================
+1.5% to 2% of 7,800 um2                                    117 to 156 um2
+Islands of 1.779 um2                                       66 to 88
+Largest distance allowed from a row position to an island  20 um
+Square grid over the L, pitch                              17 um
+Grid points, lower arm and left arm                        70 + 36 = 106
+Grid points without a legal spot within 8 um (macros)      31
+Islands added where a row position is over 16 um away      4
+Islands                                                    79
+Cells, area                                                1,106, 141 um2
+Farthest row position from an island's centre              16.7 um
+=========================================================  ====================
+
+A grid point is left without an island where no legal spot for a whole island lies within 8 um of it. An island keeps
+2.5 um from every macro, 1 um in x from every bit-slice register, 4 um from the west and south edges, which hold the
+pins, and 0.5 um from the other edges. Islands are placed after global placement and before the clock tree by
+``flow/spares.tcl``, so that placement of the logic comes first and the repairs of the later stages work around them.
+
+Every input of an island, the flops' clock pins included, is tied low through the island's own TIELOx1, every output
+is left unconnected, and every instance name starts with ``spare_``, followed by the island number. The spare cells
+and their tie nets are held against repair and resizing, and the flops are not scan-stitched. With their clock pins
+on the tree, the 158 spare flops raised the insertion delay by 12 ps and cost about 7 ps of setup slack at SS on the
+same placement (run R12), for no use in the base layers. A change that takes a spare flop therefore moves its clock
+pin from the tie to the leaf net of the nearest register, which is at most 31 um away, and signs off the timing of
+that flop and leaf with the change. The clock power of one flop is left to the change that uses it.
 
 10 Floorplan and clocking
 =========================

@@ -3,7 +3,7 @@
 # Clock tree, macro clock pins and timing repair
 # ==============================================================
 
-set input_db $::env(FLOW_DIR)/place.odb
+set input_db $::env(FLOW_DIR)/spares.odb
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 

@@ -37,7 +37,11 @@ foreach inst [$block getInsts] {
 set scan_growth  [expr {$flop_count * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
 set hold_buffers 2400
 set hold_area    [expr {$hold_buffers * [master_area BUFx2_ASAP7_75t_L]}]
-set planned_area [expr {$cell_area + $scan_growth + $hold_area}]
+
+# Spare cell islands, placed after global placement (specification, section 9.4)
+set spare_islands 79
+set spare_area    [expr {$spare_islands * 1.779}]
+set planned_area  [expr {$cell_area + $scan_growth + $hold_area + $spare_area}]
 
 # --------------------------------------------------------------
 # Outline
@@ -62,6 +66,7 @@ set l_area     [expr {$width * $height - ($width - $arm_width) * ($height - $arm
 puts "floorplan: standard cells         [format %9.1f $cell_area] um2"
 puts "floorplan: flops counted as scan  [format %9d $flop_count], +[format %.1f $scan_growth] um2"
 puts "floorplan: hold buffers           [format %9d $hold_buffers], +[format %.1f $hold_area] um2"
+puts "floorplan: spare islands        [format %9d $spare_islands], +[format %.1f $spare_area] um2"
 puts "floorplan: macros                 [format %9.1f $macro_area] um2"
 puts "floorplan: bounding box           [format %.2f $width] x [format %.2f $height] um, ratio [format %.3f [expr {$width / $height}]]"
 puts "floorplan: notch                  [format %.2f [expr {$width - $arm_width}]] x [format %.2f [expr {$height - $arm_height}]] um"

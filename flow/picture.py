@@ -297,6 +297,7 @@ styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4)}
 for index in range(len(patterns)):
     styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
 styles.update({
+    "spare":   (6, 0x111111, 0x111111),
     "macro":   (2, 0x5b7fa6, 0x23384f),
     "label":   (3, 0xffffff, 0xffffff),
     "outline": (4, None,     0x000000),
@@ -320,6 +321,7 @@ def write(string, x, y, size, layer, vertical=False):
 # Fill and tap cells are left out, as is the supply grid, so the cells show where the logic lies.
 counts = {}
 macros = []
+islands = {}
 for name, master, x, y, orient in components:
     if master.startswith(("FILLER", "TAPCELL")):
         continue
@@ -334,10 +336,19 @@ for name, master, x, y, orient in components:
         macros.append((name.replace("\\", ""), box))
     elif name in slice_group:
         kind = f"slice{slice_group[name]}"
+    elif name.startswith("spare_"):
+        island = name.split("_")[1]
+        islands[island] = islands.get(island, kdb.Box()) + box
+        counts["spare"] = counts.get("spare", 0) + 1
+        continue
     else:
         kind = "cells"
     top.shapes(layers[kind]).insert(box)
     counts[kind] = counts.get(kind, 0) + 1
+
+# An island is one row a few microns long, so it is drawn with a frame of 0.6 um to be seen.
+for box in islands.values():
+    top.shapes(layers["spare"]).insert(box.enlarged(int(0.6 * unit), int(0.6 * unit)))
 
 missing = len(slice_group) - sum(counts.get(f"slice{index}", 0) for index in range(len(patterns)))
 if missing:
@@ -399,6 +410,7 @@ rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height(
         ("text", "bit-slice registers")]
 rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
          for index, pattern in enumerate(patterns)]
+rows += [("spare", f"spare cells, {len(islands)} islands ({counts.get('spare', 0)})")]
 rows += [("gap", ""), ("text", "no fill, taps or supply grid")]
 
 # Sized so that the widest line and all the lines fit the space
@@ -461,4 +473,5 @@ image = (image[:header_end] + struct.pack(">I", len(chunk) - 4) + chunk
          + struct.pack(">I", zlib.crc32(chunk) & 0xffffffff) + image[header_end:])
 open(args.out, "wb").write(image)
 print(f"picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros, "
-      f"{counts.get('cells', 0)} standard cells, {len(slice_group)} slice registers in {len(patterns)} groups")
+      f"{counts.get('cells', 0)} standard cells, {len(slice_group)} slice registers in {len(patterns)} groups, "
+      f"{len(islands)} spare islands")

@@ -10,7 +10,7 @@ OPENROAD_RUN  := timeout 120 openroad -threads 4 -no_init -exit
 CLOCK_RUN     := timeout 300 openroad -threads 4 -no_init -exit
 
 # The latest layout of the flow is measured unless LAYOUT names another DEF.
-LAYOUT_STAGES := floorplan place cts route eco final
+LAYOUT_STAGES := floorplan place spares cts route eco final
 LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
 SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
 CLOCK_SDC     ?= constraints/func.sdc
@@ -19,9 +19,10 @@ UTILIZATION_TARGET    := 54
 UTILIZATION_TOLERANCE := 1
 SLVT_LIMIT            := 32
 SLICE_LIMIT_UM        := 1.0
+SPARE_REACH_UM        := 20.0
 
-.PHONY: utilization slvt slices-check clock-report checks-bad clock-port-bad \
-        utilization-bad slvt-bad slices-check-bad clock-report-bad
+.PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
+        utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad
 
 comma := ,
 
@@ -72,6 +73,30 @@ slvt-bad:
 	    $(LAYOUT_DIR)/slvt_bad.log,^slvt: FAIL)
 
 # --------------------------------------------------------------
+# Spare islands
+# --------------------------------------------------------------
+
+spares-check:
+	@mkdir -p $(LAYOUT_DIR)
+	python3 scripts/check_spares.py --def $(LAYOUT) --limit $(SPARE_REACH_UM) --list $(LAYOUT_DIR)/spares.txt
+
+# One input left open, one flop on the clock net, one output loaded and a row end far from both islands
+spares-check-bad:
+	$(call expect_fail,python3 scripts/check_spares.py --def tests/cases/spares/bad.def --limit $(SPARE_REACH_UM), \
+	    $(LAYOUT_DIR)/spares_bad.log,^FAULT spare_00_nand_a/B is not tied)
+	@grep -q '^FAULT spare_01_flop_a/CLK is not tied' $(LAYOUT_DIR)/spares_bad.log
+	@grep -q '^FAULT spare_01_inv_a/Y is loaded' $(LAYOUT_DIR)/spares_bad.log
+	@grep -q '^FAULT row position .* from the nearest island' $(LAYOUT_DIR)/spares_bad.log
+
+# --------------------------------------------------------------
+# Worst paths of a sign-off run
+# --------------------------------------------------------------
+
+worst-paths-bad:
+	$(call expect_fail,python3 scripts/worst_paths.py --signoff tests/cases/worst_paths/truncated, \
+	    $(LAYOUT_DIR)/worst_paths_bad.log,^worst_paths: FAIL.*report ends)
+
+# --------------------------------------------------------------
 # Bit-slice displacement
 # --------------------------------------------------------------
 
@@ -112,4 +137,5 @@ clock-port-bad:
 	    CLOCK_EXTRACTED=$(LAYOUT_DIR)/port_late.spef $(CLOCK_RUN) scripts/clock_report.tcl, \
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
-checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad clock-report-bad
+checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
+            worst-paths-bad

@@ -129,7 +129,12 @@ def main():
             if flop in owner:
                 faults.append("%s is on chains %d and %d" % (flop, owner[flop], chain["index"]))
             owner[flop] = chain["index"]
-    scan_flops = [name for name, master in netlist.masters.items() if master.startswith("SDF")]
+    # Spare flops hold no function and stay off the chains; their ties are checked with the spare islands.
+    scan_flops = [name for name, master in netlist.masters.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")]
+    spares = sorted(set(owner) & {name for name in netlist.masters if name.startswith("spare_")})
+    if spares:
+        faults.append("spare flop %s is on a chain" % spares[0])
     stray = sorted(set(scan_flops) - set(owner))
     if stray:
         faults.append("%d scan flops on no chain, first %s" % (len(stray), stray[0]))
