@@ -1,6 +1,6 @@
 # ==============================================================
 # layout.mk
-# Clock tree to GDS, views and sign-off run
+# Spare cells to GDS, views and sign-off run
 # ==============================================================
 
 PLATFORM    = $(FLOW_HOME)/platforms/asap7
@@ -13,7 +13,7 @@ MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 CTS_ARGS     = -max_skew 20
 EXTRACT_ARGS = -allow_connection_faults
 
-.PHONY: cts route eco finish gds views views-layout views-checks-bad views-power signoff signoff-run layout-picture layout-checks
+.PHONY: spares cts route eco finish gds views views-layout views-checks-bad views-power signoff signoff-run layout-picture layout-checks
 
 # --------------------------------------------------------------
 # Stage keys
@@ -21,7 +21,8 @@ EXTRACT_ARGS = -allow_connection_faults
 
 # The same scheme as the stages through placement: each key hashes the stage's own files and the key
 # of the stage before it.
-CTS_KEY    := $(call key,flow/cts.tcl flow/corners.tcl constraints/func.sdc tools/layout.mk,$(PLACE_KEY))
+SPARES_KEY := $(call key,flow/spares.tcl,$(PLACE_KEY))
+CTS_KEY    := $(call key,flow/cts.tcl flow/corners.tcl constraints/func.sdc tools/layout.mk,$(SPARES_KEY))
 ROUTE_KEY  := $(call key,flow/route.tcl,$(CTS_KEY))
 ECO_KEY    := $(call key,flow/eco.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
@@ -29,6 +30,7 @@ GDS_KEY    := $(call key,flow/gds.py,$(FINISH_KEY))
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py,$(GDS_KEY))
 
+SPARES_DONE := $(STAMPS)/spares.$(SPARES_KEY)
 CTS_DONE    := $(STAMPS)/cts.$(CTS_KEY)
 ROUTE_DONE  := $(STAMPS)/route.$(ROUTE_KEY)
 ECO_DONE    := $(STAMPS)/eco.$(ECO_KEY)
@@ -36,6 +38,7 @@ FINISH_DONE := $(STAMPS)/finish.$(FINISH_KEY)
 GDS_DONE    := $(STAMPS)/gds.$(GDS_KEY)
 VIEWS_DONE  := $(STAMPS)/views.$(VIEWS_KEY)
 
+spares: $(SPARES_DONE)
 cts: $(CTS_DONE)
 route: $(ROUTE_DONE)
 eco: $(ECO_DONE)
@@ -56,7 +59,10 @@ define run_layout
 	@touch $@
 endef
 
-$(CTS_DONE): $(PLACE_DONE)
+$(SPARES_DONE): $(PLACE_DONE)
+	$(call run_layout,spares)
+
+$(CTS_DONE): $(SPARES_DONE)
 	$(call run_layout,cts)
 
 $(ROUTE_DONE): $(CTS_DONE)
@@ -217,7 +223,8 @@ layout-picture: $(FINISH_DONE)
 # targets, which run as prerequisites.
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
-layout-checks: $(FINISH_DONE) utilization slvt slices-check clock-report clock-port-bad scan-check reset4 eq-final
+layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
+               eq-final
 
 # The whole run takes about 20 minutes and up to 36 GB, so nothing else large runs beside it. Its exit
 # code is kept until the project's own checks have run too.
