@@ -197,9 +197,10 @@ report_clock_skew -digits 1
 # --------------------------------------------------------------
 
 # Routing costs a few picoseconds of setup slack and the extraction moves hold by about as much, so both
-# repairs keep a margin.
+# repairs keep a margin. The hold margins of this and the later stages leave at least 10 ps of hold at
+# the fast corner to the SoC at the block's clock pin (integration notes, section 4.3).
 set setup_margin 10
-set hold_margin  10
+set hold_margin  16
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

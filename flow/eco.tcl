@@ -38,9 +38,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # --------------------------------------------------------------
 
 # The incremental session drops parasitics that are only extracted, so the repair times the routed
-# nets from the SPEF file just read.
+# nets from the SPEF file just read. Detailed routing takes 4 to 5 ps of hold from the estimate on
+# global routes. The hold margin here is kept below that of the routing stage, because padding the
+# whole routed layout up to it again took over 1,000 buffers and several ps of setup slack (run R12).
 set setup_margin 5
-set hold_margin  5
+set hold_margin  12
 
 global_route -start_incremental
 

@@ -60,7 +60,7 @@ puts "route: global, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
 # --------------------------------------------------------------
 
 set setup_margin 5
-set hold_margin  10
+set hold_margin  16
 
 global_route -start_incremental
 
