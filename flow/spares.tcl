@@ -262,7 +262,8 @@ set index 0
 foreach island $islands {
     lassign $island x0 y0 orients
     set prefix [format spare_%02d $index]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+    # The net must not share its name with the tie cell, or the timer drops the net's parasitics.
+    set tie_net [odb::dbNet_create $block ${prefix}_tied_low]
     set inputs  {}
     set members {}
     for {set r 0} {$r < [llength $island_rows]} {incr r} {
