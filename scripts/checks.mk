@@ -22,7 +22,8 @@ SLICE_LIMIT_UM        := 1.0
 SPARE_REACH_UM        := 20.0
 
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
-        utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad
+        utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
+        top-hold top-hold-bad
 
 comma := ,
 
@@ -87,6 +88,29 @@ spares-check-bad:
 	@grep -q '^FAULT spare_01_flop_a/CLK is not tied' $(LAYOUT_DIR)/spares_bad.log
 	@grep -q '^FAULT spare_01_inv_a/Y is loaded' $(LAYOUT_DIR)/spares_bad.log
 	@grep -q '^FAULT row position .* from the nearest island' $(LAYOUT_DIR)/spares_bad.log
+
+# --------------------------------------------------------------
+# Hold left to the SoC
+# --------------------------------------------------------------
+
+# The routed layout is timed alone, behind SoC clock drivers and between SoC registers, with the timing
+# model of make views where it exists. About ten minutes.
+TOP_HOLD_DIR  := $(CHECKS_DIR)/top_hold
+TOP_HOLD_RUN  := timeout 3600 sta -threads 4 -no_splash -no_init -exit scripts/top_hold.tcl
+TOP_HOLD_ENV   = TOP_HOLD_NETLIST=$(FLOW_DIR)/final.v TOP_HOLD_SPEF=$(FLOW_DIR)/final.spef
+
+top-hold:
+	@mkdir -p $(TOP_HOLD_DIR)
+	@env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(TOP_HOLD_DIR) \
+	    $(if $(wildcard build/views/saltarello_dnr_FF.lib),TOP_HOLD_MODEL=build/views/saltarello_dnr_FF.lib) \
+	    $(TOP_HOLD_RUN) > $(TOP_HOLD_DIR)/top_hold.log 2>&1; rc=$$?; \
+	  grep '^top_hold: \(summary\|FAIL\)' $(TOP_HOLD_DIR)/top_hold.log; exit $$rc
+
+# Constraints with a source latency, which the interface top cannot place
+top-hold-bad:
+	$(call expect_fail,env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(LAYOUT_DIR)/top_hold_bad TOP_HOLD_JOB=interface \
+	    TOP_HOLD_MODE=func TOP_HOLD_SDC=tests/cases/top_hold/unsorted.sdc $(TOP_HOLD_RUN), \
+	    $(LAYOUT_DIR)/top_hold_bad.log,^top_hold: FAIL.*not sorted)
 
 # --------------------------------------------------------------
 # Worst paths of a sign-off run
