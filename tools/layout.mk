@@ -224,7 +224,7 @@ layout-picture: $(FINISH_DONE)
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final
+               eq-final top-hold-bad
 
 # The whole run takes about 20 minutes and up to 36 GB, so nothing else large runs beside it. Its exit
 # code is kept until the project's own checks have run too.
