@@ -3,15 +3,15 @@ saltarello_dnr,bench_cycles,17814
 saltarello_dnr,bench_samples_per_cycle,0.3891
 saltarello_dnr,bench_window_end_ns,15785.5
 saltarello_dnr,bench_window_start_ns,4086.3
-saltarello_dnr,cell_area_um2,7687.52
+saltarello_dnr,cell_area_um2,8008.68
 saltarello_dnr,core_area_um2,37877.9
 saltarello_dnr,die_area_um2,37877.9
 saltarello_dnr,excepted_endpoints,0
 saltarello_dnr,exceptions,2
-saltarello_dnr,hold_slack_ns,0.008106
+saltarello_dnr,hold_slack_ns,0.014386
 saltarello_dnr,period_ns,0.889
-saltarello_dnr,power_mw,81.4859
-saltarello_dnr,setup_slack_ns,0.014021
+saltarello_dnr,power_mw,81.0895
+saltarello_dnr,setup_slack_ns,0.008256
 saltarello_dnr,synth_cells,44428
 saltarello_dnr,timed_endpoints,34166
-saltarello_dnr,wire_length_um,369579
+saltarello_dnr,wire_length_um,376943
