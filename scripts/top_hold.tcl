@@ -317,7 +317,10 @@ proc netlist_latency {} {
         if {[get_property [$pin instance] ref_name] in $macros} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
+
+        # Registers that no clock reaches (the spare flops, whose clock pins are tied) have no arrival.
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        if {abs($early) > 1e9 || abs($late) > 1e9} continue
         set sum [expr {$sum + ($early + $late) / 2.0}]
         incr count
     }
