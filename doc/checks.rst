@@ -30,6 +30,7 @@ clock-report      Clock arrival at registers and macros,      Every clock pin cl
                   insertion delay and port-register skew      registers within 30 ps of the mean
 spares-check      Spare islands, their ties and reach         Inputs tied, outputs free, every row  latest stage
                                                               position within 20 um of an island
+top-hold          Hold of the routed block at a SoC top       Reported, integration notes 4.3       final layout
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
 ================  ==========================================  ====================================  ==============
 
@@ -131,13 +132,26 @@ at the slow corner and hold at the fast corner in every mode, with start, end an
 path when asked. It checks every slack that it reads against the run's ``report.json`` and fails on a report that it
 cannot read to the end. The run records take their path tables from it.
 
+4.7 Hold at the top
+-------------------
+
+``make top-hold`` times the routed netlist with the flow's final SPEF at FF in both modes, with the mode's constraints
+and derates. It first times the block alone, then the block behind a SoC clock buffer at ``clk`` (BUFx4, BUFx12f and
+BUFx24 of the kit, input slews of 5 to 80 ps, three clock wires), and reports the worst internal hold slack of each
+case and its change from the block alone. It then puts a SoC register on every port, clocked at the mean arrival of
+the block's registers, and reports how late and how early the clock at ``clk`` may come before an input or output
+path fails hold, with the netlist and, after ``make views``, with the FF timing model. Before the sweep the flat top
+with the block's own clock driver must give the block's own slack. The check fails on a missing input, on any
+warning while the parasitics or constraints are read, on a driver with loads but no parasitics, and on a partly
+annotated driver.
+
 5 Broken inputs
 ===============
 
 Each check is seen to fail on a broken copy of its input, made at run time in ``build/checks`` by
 ``scripts/scan_faults.py``, ``scripts/layout_faults.py`` or a one-line edit. ``make checks-bad`` runs all of them and
 passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
-parasitics, so it runs with the layout checks of ``make signoff``. The inputs are listed below.
+parasitics, so it runs with the layout checks of ``make signoff``, as does ``top-hold-bad``. The inputs are listed below.
 
 ================  ===================  ==============================================================================
 Check             Target               Broken input
@@ -153,4 +167,6 @@ clock-report      clock-port-bad       Routed layout with the drain's output val
 spares-check      spares-check-bad     ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
                                        clock net, one spare output loaded and a row 46 um from the nearest island
 worst paths       worst-paths-bad      ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
+top-hold          top-hold-bad         ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
+                                       interface top cannot place
 ================  ===================  ==============================================================================

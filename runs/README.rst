@@ -135,3 +135,13 @@ that the stage did not produce the figure.
      - 0
      - 44,428 / 51,972
      - ``r11_release.rst``
+   * - R12
+     - 71cbfe9
+     - Finish, slack of sign-off, spare cells and hold margins
+     - +8.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 44,428 / 55,928
+     - ``r12_spares_hold.rst``
