@@ -120,8 +120,16 @@ foreach library [[ord::get_db] getLibs] {
 
 set register_pins {}
 set macro_pins {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+    set cell [get_cells -of_objects $pin]
+
+    # Spare flops draw no clock: their clock pins are tied, which the spare check holds them to.
+    if {[string match spare_* [get_full_name $cell]] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr spare_flops
+        continue
+    }
+    if {[get_property $cell ref_name] in $block_masters} {
         lappend macro_pins $pin
     } else {
         lappend register_pins $pin
@@ -187,7 +195,7 @@ foreach pin $register_pins {
 }
 set insertion [expr {$total / [llength $register_pins]}]
 
-puts "clock: $layout, $source, $tree_cells cells on the root net"
+puts "clock: $layout, $source, $tree_cells cells on the root net, $spare_flops spare flops with tied clock pins left out"
 puts [format "clock: %-20s %6s %9s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps" "to mean"]
 foreach name {registers macros "port registers"} pins [list $register_pins $macro_pins $port_pins] {
     if {![llength $pins]} {
