@@ -105,8 +105,8 @@ or missing from the layout.
 
 The report gives the minimum, mean and maximum clock arrival, the skew and the largest distance from the mean
 arrival, for registers, macro clock pins and port registers. Port registers capture data from any data input or lie in
-the fan-in of any output, scan ports included. The report fails when a register or macro clock pin is reached by no
-clock, when a clock net of a routed layout has no or partial parasitics, or when a port register arrives more than
+the fan-in of any output, scan ports included. Spare flops whose clock pins are tied are counted apart and left out.
+The report fails when any other register or macro clock pin is reached by no clock, when a clock net of a routed layout has no or partial parasitics, or when a port register arrives more than
 30 ps from the insertion delay (``CLOCK_PORT_LIMIT``). The sign-off command judges port registers by a bound of its
 own, so the 30 ps of the specification is held here as well.
 
