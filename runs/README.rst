@@ -145,3 +145,13 @@ that the stage did not produce the figure.
      - 0
      - 44,428 / 55,928
      - ``r12_spares_hold.rst``
+   * - R13
+     - 71cbfe9
+     - Sign-off PASS, views, release 1.1
+     - +8.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 44,428 / 55,928
+     - ``r13_release.rst``
