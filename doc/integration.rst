@@ -14,8 +14,12 @@ Saltarello-DNR integration notes
 SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-The figures in these notes come from run R11, the release build of commit bb0a518, and from its sign-off. Each names
-the script or report that produced it.
+The figures in these notes come from run R13, the release build of commit f4fca31 (release 1.1), and from its
+sign-off. Each names the script or report that produced it.
+
+The base layers carry 79 islands of spare cells for a later change in metal only, 1,106 cells named ``spare_NN_...``
+with every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan
+chain and draw no clock, so nothing in these notes depends on them.
 
 2 Views
 =======
@@ -57,7 +61,7 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R11 both abstracts pass. On run R04 the writer's two abstracts
+supply pin differs from the straps of its net. On run R13 both abstracts pass. On run R04 the writer's two abstracts
 failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
@@ -80,26 +84,26 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R11 are listed below, from the ``arcs:`` lines of the views log. Both corners pass. At
-SS the shipped model gives the setup constraint of ``s_axis_tdata[15]`` 21.07 ps above the layout and the hold
-constraint of ``s_axis_tlast`` 15.96 ps above it, which their shares of 21.03 ps and 16.05 ps cover. The second model
-agrees with the layout within 0.17 ps at SS and 0.11 ps at FF on every input arc, and the clock-to-output arcs of the
-shipped models agree within 0.60 ps. A top timed with the shipped SS model therefore sees up to 21 ps less setup
-margin and 16 ps less hold margin at an input than the layout has.
+The results of the check on run R13 are listed below, from the ``arcs:`` lines of the views log. Both corners pass. At
+SS the shipped model gives the setup constraint of ``s_axis_tdata[15]`` 20.99 ps above the layout and the hold
+constraint of ``s_axis_tdata[17]`` 15.86 ps above it, which their shares of 20.94 ps and 15.90 ps cover. The second
+model agrees with the layout within 0.20 ps at SS and 0.16 ps at FF on every input arc, and the clock-to-output arcs
+of the shipped models agree within 0.61 ps. A top timed with the shipped SS model therefore sees up to 21 ps less
+setup margin and 16 ps less hold margin at an input than the layout has.
 
-======  ====  ===========  ============  ======  ===============================  ===========================  ======
-Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share           Result
-======  ====  ===========  ============  ======  ===============================  ===========================  ======
-SS      488   437          51            0       21.03 ps (``s_axis_tdata[15]``)  16.05 ps (``s_axis_tlast``)  Pass
-FF      488   430          58            0       6.16 ps (``s_axis_tdata[15]``)   8.85 ps (``s_axis_tlast``)   Pass
-======  ====  ===========  ============  ======  ===============================  ===========================  ======
+======  ====  ===========  ============  ======  ===============================  ===============================  ======
+Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
+======  ====  ===========  ============  ======  ===============================  ===============================  ======
+SS      488   441          47            0       20.94 ps (``s_axis_tdata[15]``)  15.90 ps (``s_axis_tdata[17]``)  Pass
+FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``)   9.19 ps (``s_axis_tlast``)       Pass
+======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
 3 Outline and pins
 ==================
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R11.
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13.
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -171,81 +175,104 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the R11 layout with the router's SPEF, setup at SS and hold at FF, one corner and mode a session, with
-the constraints of commit bb0a518. Each path group is summarized below as worst slack, total negative slack and
-failing endpoints in ps (``scripts/view_timing.tcl``, run R11).
+OpenSTA timed the R13 layout with the router's SPEF, setup at SS and hold at FF, one corner and mode a session, with
+the constraints of commit f4fca31. Each path group is summarized below as worst slack, total negative slack and
+failing endpoints in ps (``scripts/view_timing.tcl``, run R13).
 
 =====  =========  =======  =======  ==========  =======  =============
 Mode   Check      Input    Output   Reg to reg  Macro    All
 =====  =========  =======  =======  ==========  =======  =============
-func   Setup, SS  +53.6    +151.5   +9.0        +26.7    +9.0, 0, 0
-shift  Setup, SS  +1605.2  +2023.0  +3134.6     +3255.7  +1605.2, 0, 0
-func   Hold, FF   +17.2    +47.9    +10.3       +19.8    +10.3, 0, 0
-shift  Hold, FF   +19.4    +64.7    +11.1       +23.8    +11.1, 0, 0
+func   Setup, SS  +8.0     +139.1   +0.9        +17.5    +0.9, 0, 0
+shift  Setup, SS  +1557.5  +2012.6  +3111.9     +3128.5  +1557.5, 0, 0
+func   Hold, FF   +19.1    +52.2    +15.5       +24.2    +15.5, 0, 0
+shift  Hold, FF   +22.7    +48.5    +15.5       +24.2    +15.5, 0, 0
 =====  =========  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode. Sign-off of run R11 extracts the layout itself, and its slacks are the ones the
-block is signed off with. It reports a worst setup slack of +14.0 ps at SS and a worst hold slack of +8.1 ps at FF,
-both in the func mode (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
-like the timing models, use the router's extraction instead, which reads setup about 5 ps worse and hold about 2 ps
+No endpoint fails in either mode. Sign-off of run R13 extracts the layout itself, and its slacks are the ones the
+block is signed off with. It reports a worst setup slack of +8.3 ps at SS and a worst hold slack of
++14.4 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
+like the timing models, use the router's extraction instead, which reads setup about 7 ps worse and hold about 1 ps
 better. Whether the parasitics account for the whole difference has not been checked.
 
-The kit's clock gate passes no edge in OpenSTA while its test enable is held at 1, so in the shift mode the registers
-behind the gates are not timed by these reports. Sign-off times them.
+In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and the kit's clock gate then passes no
+edge in OpenSTA, which would leave the 6,484 registers behind the 173 gates untimed. The shift-mode reports therefore
+set the test-enable pins of the gates to 0 with their enables free, so that each gate passes the clock as it does in
+silicon, while ``scan_en`` stays 1 at the flops. All registers are then timed in the shift mode except the 158 spare
+flops, whose clock pins are tied, and 33 registers whose data input is constant. The ``gates:`` line at the head of
+``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` gives these counts. The delivered ``saltarello_dnr_shift.sdc``
+keeps the mode's own case on ``scan_en`` only, so a top that times the shift mode must set the same case on the gates'
+test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
 
 4.3 Clock latency and hold at the top
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R11, func mode, with the modelled clock driver).
+against the block (``scripts/view_timing.tcl``, run R13, func mode, with the modelled clock driver).
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      238.2 to 259.9 ps           247.7 ps              244.6 ps
-FF      139.2 to 150.3 ps           145.3 ps              144.0 ps
+SS      221.3 to 248.9 ps           231.6 ps              232.1 ps
+FF      130.4 to 144.1 ps           138.1 ps              138.0 ps
 ======  ==========================  ====================  ===================
 
-The timing models carry the same tree as their min and max clock tree path. Flat timing at the top is expected to read
-hold inside the block 4 to 6 ps worse than the block's own timing, so the block keeps at least 6 ps of hold slack at
-FF. On run R11 the worst hold slack at FF in the func mode is +10.3 ps with the router's extraction, from
-``u_temporal/o0_a[1][9]`` to ``u_temporal/o1_a[1][14]``, and +8.1 ps in sign-off, from ``u_blend/phase1`` to the scan
-input of ``u_blend/row_placement[5]``. After that margin 4.3 ps and 2.1 ps are left. A top that balances to the models
-must keep the SoC's clock at the ``clk`` pin within the skew that the smaller figure leaves, 2.1 ps.
+The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
+change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
+netlist of run R13 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
+wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode, which put 22 to 83 ps of slew on the
+block's clock pin. In every case the worst internal hold slack was +15.48 ps, the same as the block alone, from
+``u_vectors/record_index[1]`` to the scan input of ``u_temporal/pending_token[1][16]``. The SoC buffer and the tree
+down to the first branch are common to the launch and capture of every internal path, and the timer removes the
+pessimism of that common path. A timer that does not remove it reads internal hold about 5 ps worse, so the SoC's
+timing must remove it.
+
+The hold left to the SoC at its clock pin is therefore the block's signed-off internal hold slack, +14.5 ps at FF in
+run R13 (``u_drain/next_slot`` to the scan input of ``u_blend/row_placement[1]``), beyond the 8 ps of hold uncertainty
+of the constraints. The flow's hold repair aims to leave at least 10 ps there. Sign-off's worst hold path, +14.4 ps,
+is an input path timed against the budget of section 4.1.
+
+The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
+block's registers, the clock at ``clk`` may arrive up to 52.9 ps later than that point before an input path fails hold
+(``s_axis_tdata[69]`` into ``u_in_port/spare_data[69]``), and up to 23.2 ps earlier before an output path fails
+(``u_idct/row_q[7][0]`` to ``scan_out[4]``). With the FF timing model in place of the netlist the window is 53.8 ps
+late and 22.3 ps early. These figures are at the slowest pin drive of the cases above (BUFx4 at 80 ps with the long
+wire). A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 22.3 ps early and
+52.9 ps late against the mean latency above. The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores,
+have no load in the netlist and no arc in the models, so no hold path starts at them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R11 gives the figures below for the
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R13 gives the figures below for the
 workload run at TT (``scripts/power_summary.py``, ``make views-power``). The memory macros have typical views only,
 so the power is an estimate.
 
 ========================================================  ================================
 Item                                                      Value
 ========================================================  ================================
-Total power                                               81.5 mW
+Total power                                               81.1 mW
 Macros, as counted by sign-off                            57.5 mW
 Macros in the instance table (six 256x128 at 3.22 mW,     35.0 mW
 one 256x64 at 3.16 mW, two register files at 6.24 mW)
-Current per rail                                          116.4 mA
-Own static drop, VDD and VSS                              10.4 mV (1.49%), 10.7 mV (1.53%)
-Drop left to the chip grid at the M9 straps, VDD and VSS  10.6 mV (1.51%), 10.3 mV (1.47%)
+Current per rail                                          115.8 mA
+Own static drop, VDD and VSS                              10.3 mV (1.47%), 12.3 mV (1.75%)
+Drop left to the chip grid at the M9 straps, VDD and VSS  10.7 mV (1.53%), 8.7 mV (1.24%)
 ========================================================  ================================
 
 The macro figure of sign-off exceeds the instance table by 22.5 mW, which is 3.0 mW for each 256x128 memory and
 1.5 mW for each other memory. The block's own drop was analyzed with the supply fed at three points under each
-16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.6 mV of
-the supply, and VSS within 10.3 mV of ground, while it delivers 116.4 mA, so that each rail stays within 3%.
+16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.7 mV of
+the supply, and VSS within 8.7 mV of ground, while it delivers 115.8 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
 
 ``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 1 and 9 hold 496 flops and the other 14 hold 495, 7,922 in all (the
-chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R11, ``make scan-check``, whose shift
-simulation of every chain also passes). The chains invert every other bit, because the kit's scan flop has only an
-inverted output, so a chain of odd length inverts its data end to end. ``scan_en`` also drives the test enable of
-every clock gate, so every flop is clocked while it is 1.
+chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R13, ``make scan-check``, whose shift
+simulation of every chain also passes). The spare flops are on no chain. The chains invert every other bit, because
+the kit's scan flop has only an inverted output, so a chain of odd length inverts its data end to end. ``scan_en``
+also drives the test enable of every clock gate, so every flop is clocked while it is 1.
 
 7 Reset
 =======

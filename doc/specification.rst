@@ -523,9 +523,10 @@ Every input of an island, the flops' clock pins included, is tied low through th
 is left unconnected, and every instance name starts with ``spare_``, followed by the island number. The spare cells
 and their tie nets are held against repair and resizing, and the flops are not scan-stitched. With their clock pins
 on the tree, the 158 spare flops raised the insertion delay by 12 ps and cost about 7 ps of setup slack at SS on the
-same placement (run R12), for no use in the base layers. A change that takes a spare flop therefore moves its clock
-pin from the tie to the leaf net of the nearest register, which is at most 31 um away, and signs off the timing of
-that flop and leaf with the change. The clock power of one flop is left to the change that uses it.
+same placement (run R12), besides the clock power of their pins and leaf wiring, for no use in the base layers. A
+change that takes a spare flop therefore moves its clock pin from the tie to the leaf net of the nearest register,
+which is at most 31 um away, and signs off the timing of that flop and leaf with the change. Sign-off needs no entry
+for the spare cells: its structure, equivalence, RTL and gate-level checks pass with them in the netlist (run R13).
 
 10 Floorplan and clocking
 =========================
