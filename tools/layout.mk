@@ -1,11 +1,9 @@
 # ==============================================================
 # layout.mk
-# Spare cells to GDS, views and sign-off run
+# Spare cells to GDS
 # ==============================================================
 
 PLATFORM    = $(FLOW_HOME)/platforms/asap7
-VIEWS_DIR   = build/views
-SIGNOFF_DIR = build/signoff/$(TOP)
 MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 
 # laypnr's own options. Its tree builder spends skew on data paths unless it is bounded (ps), and its
@@ -13,7 +11,7 @@ MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 CTS_ARGS     = -max_skew 20
 EXTRACT_ARGS = -allow_connection_faults
 
-.PHONY: spares cts route eco finish gds views views-layout views-checks-bad views-power signoff signoff-run layout-picture layout-checks
+.PHONY: spares cts route eco finish gds
 
 # --------------------------------------------------------------
 # Stage keys
@@ -27,8 +25,6 @@ ROUTE_KEY  := $(call key,flow/route.tcl,$(CTS_KEY))
 ECO_KEY    := $(call key,flow/eco.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
 GDS_KEY    := $(call key,flow/gds.py,$(FINISH_KEY))
-VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
-                scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py,$(GDS_KEY))
 
 SPARES_DONE := $(STAMPS)/spares.$(SPARES_KEY)
 CTS_DONE    := $(STAMPS)/cts.$(CTS_KEY)
@@ -36,7 +32,6 @@ ROUTE_DONE  := $(STAMPS)/route.$(ROUTE_KEY)
 ECO_DONE    := $(STAMPS)/eco.$(ECO_KEY)
 FINISH_DONE := $(STAMPS)/finish.$(FINISH_KEY)
 GDS_DONE    := $(STAMPS)/gds.$(GDS_KEY)
-VIEWS_DONE  := $(STAMPS)/views.$(VIEWS_KEY)
 
 spares: $(SPARES_DONE)
 cts: $(CTS_DONE)
@@ -44,7 +39,6 @@ route: $(ROUTE_DONE)
 eco: $(ECO_DONE)
 finish: $(FINISH_DONE)
 gds: $(GDS_DONE)
-views: $(VIEWS_DONE)
 
 # --------------------------------------------------------------
 # Layout stages (laypnr)
@@ -75,7 +69,7 @@ $(FINISH_DONE): $(ECO_DONE)
 	$(call run_layout,finish)
 
 # --------------------------------------------------------------
-# GDS and views
+# GDS
 # --------------------------------------------------------------
 
 $(GDS_DONE): $(FINISH_DONE)
@@ -89,148 +83,5 @@ $(GDS_DONE): $(FINISH_DONE)
 	@grep '^gds:' $(FLOW_DIR)/gds.log
 	@touch $@
 
-# --------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------
-
-# The views are written from the layout in FLOW_DIR into VIEWS_DIR. Timing sessions hold one corner each.
-# The models come from laypnr and all other timing from OpenSTA, with at most VIEWS_THREADS threads.
-VIEWS_WORK      = $(VIEWS_DIR)/work
-VIEWS_SPEF     ?= $(FLOW_DIR)/final.spef
-VIEWS_RUN      ?= $(FLOW_DIR)
-VIEWS_THREADS   = 4
-VIEWS_LOAD      = 5
-ARC_TOLERANCE   = 3
-ARC_PESSIMISM   = 0
-TECH_LEF        = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
-WEST_PINS       = s_axis_*
-STA_RUN         = sta -threads $(VIEWS_THREADS) -no_splash -no_init -exit scripts/view_timing.tcl
-
-# laypnr times the inputs of a gate that share one net as switching together, which the Liberty tables and
-# OpenSTA leave out. The SS and FF models are written once more with them one at a time, and each arc may
-# exceed the layout's by the difference between the two.
-TABLES_MODEL    = set_joint_inputs 0
-
-define run_views
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)/tables
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
-	@! grep -q set_driving_cell $(VIEWS_WORK)/func_model.sdc
-	for corner in SS TT FF; do \
-	  $(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=$$corner \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF) laypnr -exit flow/views.tcl \
-	    > $(VIEWS_WORK)/model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
-	  grep '^views:' $(VIEWS_WORK)/model_$$corner.log; \
-	done
-	for corner in SS FF; do \
-	  $(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=$$corner \
-	    MODEL_SETTINGS='$(TABLES_MODEL)' VIEWS_DIR=$(VIEWS_WORK)/tables VIEWS_SPEF=$(VIEWS_SPEF) \
-	    laypnr -exit flow/views.tcl > $(VIEWS_WORK)/tables_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/tables_$$corner.log; exit 1; }; \
-	  grep '^views:' $(VIEWS_WORK)/tables_$$corner.log; \
-	done
-	@! grep -q -E '^ *(FILLER|TAPCELL|DECAP)' $(VIEWS_DIR)/$(TOP).v || (echo "views: physical-only cells in the netlist"; false)
-	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/final.def --tech $(TECH_LEF) --source '$(VIEWS_RUN)' \
-	    --out $(VIEWS_DIR)/$(TOP).lef
-	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/final.def --tech $(TECH_LEF) --source '$(VIEWS_RUN)' \
-	    --overlap --out $(VIEWS_DIR)/$(TOP)_overlap.lef
-	for lef in $(TOP) $(TOP)_overlap; do \
-	  python3 scripts/check_lef.py --lef $(VIEWS_DIR)/$$lef.lef --def $(FLOW_DIR)/final.def --tech $(TECH_LEF) \
-	    --west '$(WEST_PINS)' > $(VIEWS_WORK)/check_$$lef.log 2>&1; rc=$$?; tail -1 $(VIEWS_WORK)/check_$$lef.log; \
-	  test $$rc -eq 0 || { grep FAULT $(VIEWS_WORK)/check_$$lef.log | head -20; exit 1; }; \
-	done
-	for job in SS:func SS:shift FF:func FF:shift; do \
-	  corner=$${job%:*}; mode=$${job#*:}; \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_JOB=report VIEW_OUT=$(VIEWS_DIR) VIEW_LABEL=$${corner}_$$mode \
-	    VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=constraints/$$mode.sdc \
-	    VIEW_SDC_OUT=$(VIEWS_DIR)/$(TOP)_$$mode.sdc $(STA_RUN) > $(VIEWS_WORK)/timing_$${corner}_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/timing_$${corner}_$$mode.log; exit 1; }; \
-	  grep -E '^(timing|latency):' $(VIEWS_WORK)/timing_$${corner}_$$mode.log; \
-	done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
-	cp flow/slices.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
-	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --run '$(VIEWS_RUN)' --out $(VIEWS_DIR)/pins.rst
-	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --out $(VIEWS_WORK)/wrapper.v
-	failed=; for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_JOB=layout_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_layout \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_layout_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_layout_$$corner.log; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_model \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_model_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_model_$$corner.log; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_tables \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_WORK)/tables/$(TOP)_$$corner.lib \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_tables_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_tables_$$corner.log; exit 1; }; \
-	  python3 scripts/check_view_arcs.py --model $(VIEWS_WORK)/arcs_$${corner}_model.txt \
-	    --tables $(VIEWS_WORK)/arcs_$${corner}_tables.txt --layout $(VIEWS_WORK)/arcs_$${corner}_layout.txt \
-	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM) --label $$corner \
-	    > $(VIEWS_WORK)/arcs_$$corner.log 2>&1; rc=$$?; \
-	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/arcs_$$corner.log | head -40; test $$rc -eq 0 || failed="$$failed $$corner"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "views: port arcs FAIL at$$failed"; exit 1; fi
-endef
-
-$(VIEWS_DONE): $(GDS_DONE)
-	@rm -f $(STAMPS)/views.*
-	$(run_views)
-	@touch $@
-
-# The same views from the layout in FLOW_DIR as it stands, without the stages before it.
-views-layout:
-	$(run_views)
-
-# Power and rail budget of the last sign-off run, for the integration notes
-views-power:
-	@mkdir -p $(VIEWS_DIR)
-	python3 scripts/power_summary.py --signoff $(SIGNOFF_DIR) | tee $(VIEWS_DIR)/power.txt
-
-# The abstract and arc checks on their broken inputs
-views-checks-bad:
-	@mkdir -p $(VIEWS_WORK)
-	python3 scripts/abstract_lef.py --def tests/cases/abstract/block.def --tech $(TECH_LEF) \
-	    --out $(VIEWS_WORK)/small.lef
-	python3 scripts/check_lef.py --lef $(VIEWS_WORK)/small.lef --def tests/cases/abstract/block.def \
-	    --tech $(TECH_LEF) --west data_in
-	$(call expect_fail,python3 scripts/check_lef.py --lef tests/cases/abstract/block_bad.lef \
-	    --def tests/cases/abstract/block.def --tech $(TECH_LEF) --west data_in, \
-	    $(VIEWS_WORK)/check_lef_bad.log,^FAULT M1 obstruction in the notch)
-	$(call expect_fail,python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_bad.txt \
-	    --layout tests/cases/view_arcs/layout.txt --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM), \
-	    $(VIEWS_WORK)/arcs_bad.log,^FAULT m_axis_tvalid clock_to_out_min)
-	python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_shared.txt \
-	    --tables tests/cases/view_arcs/tables.txt --layout tests/cases/view_arcs/layout.txt \
-	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM)
-	$(call expect_fail,python3 scripts/check_view_arcs.py --model tests/cases/view_arcs/model_shared.txt \
-	    --tables tests/cases/view_arcs/tables_bad.txt --layout tests/cases/view_arcs/layout.txt \
-	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM), \
-	    $(VIEWS_WORK)/arcs_tables_bad.log,^FAULT s_axis_tvalid setup model by the tables)
-
-# Floorplan picture from the final DEF and the bit-slice sites, for the README. RUN names the run in its
-# title (make layout-picture RUN=R05).
-PYTHON_EXE ?= python3
-
-layout-picture: $(FINISH_DONE)
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR) --out doc/layout.png $(if $(RUN),--run $(RUN))
-
-# --------------------------------------------------------------
-# Sign-off
-# --------------------------------------------------------------
-
-# The project's own checks on the final layout and netlist. The variables below reach the checks' own
-# targets, which run as prerequisites.
-layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
-layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
-layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final top-hold-bad
-
-# The whole run takes about 20 minutes and up to 36 GB, so nothing else large runs beside it. Its exit
-# code is kept until the project's own checks have run too.
-signoff-run: $(GDS_DONE)
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
-	  echo $$? > $(FLOW_DIR)/signoff.rc; tail -40 $(FLOW_DIR)/signoff.log
-
-signoff: signoff-run layout-checks
-	@exit $$(cat $(FLOW_DIR)/signoff.rc)
+# The views, the picture and the sign-off run read the layout; their recipes are kept apart from the stages'.
+include tools/handoff.mk
