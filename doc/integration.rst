@@ -15,7 +15,8 @@ SoC places four copies, one for each encode pipe, each in orientation R0. The po
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
 The figures in these notes come from run R13, the release build of commit f4fca31 (release 1.1), and from its
-sign-off. Each names the script or report that produced it.
+sign-off, except the port-arc results of section 2, which come from run R14, a build of commit bceb707 whose layout is
+that of R13 byte for byte. Each names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for a later change in metal only, 1,106 cells named ``spare_NN_...``
 with every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan
@@ -35,7 +36,7 @@ File                            Corner  Made by                                 
 ``saltarello_dnr.lef``          n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the DEF
 ``saltarello_dnr_overlap.lef``  n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
 ``saltarello_dnr_SS.lib``       SS      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
-``saltarello_dnr_TT.lib``       TT      Timing model of the layout, own session      Not compared
+``saltarello_dnr_TT.lib``       TT      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
 ``saltarello_dnr_FF.lib``       FF      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
 ``saltarello_dnr.v``            n/a     Netlist without fillers, taps and decaps     No physical-only cell left
 ``saltarello_dnr.spef``         n/a     Copy of the flow's final extraction          Used by every timing session
@@ -76,7 +77,7 @@ The model writer times a gate whose inputs share one net as if those inputs swit
 turns on later, and a parallel stack sooner, than the Liberty tables give for one input switching against steady
 ones. The block's own timing and sign-off take one input at a time. Run R10 traced every arc on which the models are
 more pessimistic than the layout to such gates. The shipped models keep the writer's reading, because it only ever
-moves them to the safe side. For SS and FF the views target also writes a second model with shared inputs taken one
+moves them to the safe side. For each corner the views target also writes a second model with shared inputs taken one
 at a time (``build/views/work/tables``), and the difference between the two models is the shared-input share of each
 arc. An arc passes when the second model agrees with the layout within 3 ps, its share lies no more than 3 ps on the
 unsafe side, and the shipped model agrees with the layout within 3 ps plus that arc's own share. No other allowance
@@ -84,17 +85,21 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R13 are listed below, from the ``arcs:`` lines of the views log. Both corners pass. At
-SS the shipped model gives the setup constraint of ``s_axis_tdata[15]`` 20.99 ps above the layout and the hold
-constraint of ``s_axis_tdata[17]`` 15.86 ps above it, which their shares of 20.94 ps and 15.90 ps cover. The second
-model agrees with the layout within 0.20 ps at SS and 0.16 ps at FF on every input arc, and the clock-to-output arcs
-of the shipped models agree within 0.61 ps. A top timed with the shipped SS model therefore sees up to 21 ps less
-setup margin and 16 ps less hold margin at an input than the layout has.
+The results of the check on run R14 are listed below, from the ``arcs:`` lines of the views log. All three corners
+pass; the SS and FF figures equal those of run R13, whose layout R14 rebuilt byte for byte. At SS the shipped model
+gives the setup constraint of ``s_axis_tdata[15]`` 20.99 ps above the layout and the hold constraint of
+``s_axis_tdata[17]`` 15.86 ps above it, which their shares of 20.94 ps and 15.90 ps cover. The second model agrees
+with the layout within 0.20 ps at SS, 0.21 ps at TT and 0.16 ps at FF on every input arc, and the clock-to-output
+arcs of the shipped models agree within 0.61 ps. A top timed with the shipped SS model therefore sees up to 21 ps
+less setup margin and 16 ps less hold margin at an input than the layout has, and one timed with the TT model up to
+11 ps and 12 ps less. The TT check takes the macro arcs at the same derates as the other corners (0.69 early,
+1.53 late), as the constraints set them in every corner, although the macros' own views are typical.
 
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 SS      488   441          47            0       20.94 ps (``s_axis_tdata[15]``)  15.90 ps (``s_axis_tdata[17]``)  Pass
+TT      488   437          51            0       11.24 ps (``s_axis_tdata[15]``)  12.32 ps (``s_axis_tlast``)      Pass
 FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``)   9.19 ps (``s_axis_tlast``)       Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 

@@ -155,3 +155,13 @@ that the stage did not produce the figure.
      - 0
      - 44,428 / 55,928
      - ``r13_release.rst``
+   * - R14
+     - 71cbfe9
+     - Views of the release layout, TT model compared
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 44,428 / 55,928
+     - ``r14_views_tt.rst``
