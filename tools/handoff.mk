@@ -9,13 +9,14 @@
 VIEWS_DIR   = build/views
 SIGNOFF_DIR = build/signoff/$(TOP)
 
-.PHONY: views views-layout views-checks-bad views-power signoff signoff-run layout-picture layout-checks
+.PHONY: views-base views-layout views-checks-bad views-power signoff-base signoff-run layout-picture layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
 VIEWS_DONE := $(STAMPS)/views.$(VIEWS_KEY)
 
-views: $(VIEWS_DONE)
+# The views of release 1.1. Those of the current release come from the change's layout (eco/eco.mk).
+views-base: $(VIEWS_DONE)
 
 # --------------------------------------------------------------
 # Hand-off views
@@ -161,5 +162,5 @@ signoff-run: $(GDS_DONE)
 	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(FLOW_DIR)/signoff.rc; tail -40 $(FLOW_DIR)/signoff.log
 
-signoff: signoff-run layout-checks
+signoff-base: signoff-run layout-checks
 	@exit $$(cat $(FLOW_DIR)/signoff.rc)

@@ -9,6 +9,7 @@ RESET4_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/
                  rtl/macros/fakeregfile_128x64.sv
 RESET4_FLAGS  := --top reset_x_tb --timescale 1ps/1ps --seed 1 --threads 1 --build-threads 4
 RESET4_CASE   ?= tests/cases/restart
+RESET4_FILES  ?= rtl/files.f
 
 # The broken copy of the top level loses the reset of status_error.
 RESET4_BREAK  := /status_error <= 1'b0;/d
@@ -24,7 +25,7 @@ define reset4_run
 endef
 
 reset4:
-	$(call reset4_run,rtl/files.f,$(RESET4_DIR)/design)
+	$(call reset4_run,$(RESET4_FILES),$(RESET4_DIR)/design)
 	@test "$$(cat $(RESET4_DIR)/design/sim.rc)" = 0 && grep -q '^RESET4 PASS' $(RESET4_DIR)/design/sim.log
 
 reset4-bad:
