@@ -68,8 +68,10 @@ $(EQ_DONE): $(PLACE_DONE)
 # --------------------------------------------------------------
 
 # The routed netlist against the RTL, beside the sign-off rtl check, which compares the synthesized netlist.
+EQ_FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+
 eq-final:
-	$(call run_eq,$(FLOW_DIR)/final.v,eq_final)
+	$(call run_eq,$(EQ_FINAL_NETLIST),eq_final)
 
 # The synthesized netlist against that of the RTL freeze, after RTL changes that keep the function.
 eq-freeze: $(SYNTH_DONE)
@@ -121,4 +123,4 @@ clean-flow:
 # Simulation and own checks
 # --------------------------------------------------------------
 
-include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk
+include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk eco/eco.mk

@@ -147,3 +147,54 @@ A second reading of the plan against the requirements gave the cases below. Each
        and counts of 44 to 170 keep weights of 2 to 6, which is the gain that R7 asked for.
      - ``tests/test_model.py`` checks the table as specified: the rounded reciprocal, 31 values, monotone, and weight
        1 from a count of 171. The expected failure on 255 values was retired with the corrected figure.
+
+3 Review of the release 1.2 change
+==================================
+
+The plan of the release 1.2 change (clear of ``status_error``, in metal only on the base layers of release 1.1) was
+reviewed before the change was written. Each finding is entered with its failing case and outcome.
+
+.. list-table:: Findings of the release 1.2 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A sender that fills the bits outside the fields at random clears errors that it should not. The case
+       generator filled bits 32 and up of a configuration's second beat at random, and in the release 1.1 case
+       ``config_switch`` the packet after the one cut short has bit 32 at 1, so under release 1.2 it hides the error.
+     - Serious
+     - The bit is a field from release 1.2 on, and a sender drives it to 0 except to clear (interface specification,
+       section 2.4, and the integration notes). The case generator no longer fills it, and ``config_switch`` keeps
+       its error.
+     - ``+test=clear_error`` (a clear after each kind of error, a configuration with the bit at 0 after an error) and
+       ``+test=config_switch`` on the patched cases.
+   * - C2
+     - A spare flop stitched into a scan chain changes the scan ports: the chain grows by one, its end-to-end
+       inversion flips, the SoC's patterns for that chain no longer match, and a new shift-mode hold endpoint
+       appears at the next flop.
+     - Serious
+     - The bit is bit 32 of the second beat, which is at the configuration input in the commit cycle, so the change
+       needs no register, no clock leaf and no chain change. No spare flop is used.
+     - Scan flush and chain trace of the changed netlist, whose chain list equals that of release 1.1.
+   * - C3
+     - Two own checks fail on the changed layout by construction: the spare-cell check requires every spare input
+       tied and every output free, and the chain trace rejects a spare flop on a chain.
+     - Minor
+     - The change script writes the list of spare cells that it uses. The spare-cell check exempts exactly those and
+       holds every other spare to the rules of release 1.1.
+     - The spare-cell check on the changed layout, and the same check seen to fail when the list leaves out one
+       used cell.
+   * - C4
+     - The router may reroute nets that the change did not touch (a pin-access stop on untouched nets, or moved
+       neighbours), while the worst setup path of release 1.1 has only 8.3 ps, within the spread from one layout to
+       the next. The frozen checks keep no wires and no target bounds the rerouted nets.
+     - Serious
+     - Only the touched nets are routed, with every other wire held as an obstruction, and their wiring is put into
+       the layout of release 1.1. The change's sign-off has a goal on ``nets_rerouted`` at the number of nets that
+       the change touches.
+     - The change's sign-off (``frozen`` and ``goals``), with the figure in its run record.

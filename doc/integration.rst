@@ -292,3 +292,16 @@ no tile is issued. From edge 2 after ``rst_n`` falls until edge 3 after it rises
 Each copy is reset on its own. A reset of one copy loses the tile in flight in that copy only, and its sender must
 start again with a configuration if needed and the records of the first tile of a stripe. The other copies go on
 unaffected, since the copies share no signal.
+
+8 Error flag
+============
+
+``status_error`` is sticky. In release 1.1 only a reset clears it, and the reset loses the tiles in flight. From
+release 1.2 on the SoC's firmware can clear it without a reset: a configuration packet that takes effect with bit 32
+of its second beat (``clear_error``) at 1 clears the flag at the edge after the commit, unless an error is raised in
+the same cycle (interface specification, sections 2.4 and 4). The rest of the packet takes effect as usual, so the
+firmware repeats the set in force when it only wants the clear, and tiles in flight keep their own set.
+
+Release 1.1 ignores the bit. From release 1.2 on it is a field, so every sender must drive bit 32 of a
+configuration's second beat to 0 except in a packet meant to clear. A sender that fills unused bits at random would
+clear errors that the firmware has not read.

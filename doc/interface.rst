@@ -28,7 +28,7 @@ m_axis_tuser        out  1      South  First beat of a plane
 m_axis_tlast        out  1      South  Last beat of a tile
 m_axis_tvalid       out  1      South  Beat valid
 m_axis_tready       in   1      South  Beat taken when valid and ready are both 1
-status_error        out  1      South  Sticky error, cleared by reset
+status_error        out  1      South  Sticky error, cleared by reset or a clear
 status_idle         out  1      South  No tile, record or beat held
 scan_en             in   1      South  Scan enable, 0 in functional mode
 scan_in             in   16     South  Scan chain inputs
@@ -90,20 +90,28 @@ range and sets ``status_error``.
 
 A configuration packet has two beats. Its fields are listed below. Other bits are ignored.
 
-====  =======  ======  ===================================
-Beat  Bits     Field   Meaning
-====  =======  ======  ===================================
-0     7:0      width   Tiles a stripe, 1 to 255
-0     15:8     height  Stripes a plane, 1 to 255
-0     16       bypass  Copy the tile unchanged
-1     7:0      w0      Class 0 weight, in quarters
-1     15:8     w1      Class 1 weight
-1     23:16    w2      Class 2 weight
-1     31:24    w3      Class 3 weight
-====  =======  ======  ===================================
+====  =======  ===========  ==============================================
+Beat  Bits     Field        Meaning
+====  =======  ===========  ==============================================
+0     7:0      width        Tiles a stripe, 1 to 255
+0     15:8     height       Stripes a plane, 1 to 255
+0     16       bypass       Copy the tile unchanged
+1     7:0      w0           Class 0 weight, in quarters
+1     15:8     w1           Class 1 weight
+1     23:16    w2           Class 2 weight
+1     31:24    w3           Class 3 weight
+1     32       clear_error  Clear ``status_error`` (from release 1.2 on)
+====  =======  ===========  ==============================================
 
 A configuration takes effect for the first tile whose record packet starts after its last beat (specification
 section 6).
+
+``clear_error`` exists from release 1.2 on. A configuration packet that takes effect with ``clear_error`` at 1
+clears ``status_error`` (section 4); the rest of the packet takes effect as it would with the bit at 0, so a sender
+that wants only the clear repeats the set in force. A packet that is dropped (section 2.6: short, long, or a width or
+height of 0) clears nothing and sets ``status_error``. Release 1.1 ignores the bit like every other bit outside the
+fields. From release 1.2 on the bit is a field: a sender drives it to 0 in every configuration packet except one
+that is meant to clear, since a sender that fills unused bits at random would clear errors that it has not read.
 
 2.5 Order
 ---------
@@ -134,7 +142,8 @@ of the first tile of a plane. Tiles leave in input order. While ``m_axis_tvalid`
 4 Status
 ========
 
-``status_error`` rises on any malformed packet or clamped vector and stays 1 until reset. ``status_idle`` is 1 when the
+``status_error`` rises on any malformed packet or clamped vector and stays 1 until reset or, from release 1.2 on,
+until a configuration packet takes effect with ``clear_error`` at 1 (section 2.4). ``status_idle`` is 1 when the
 skid buffers are empty, no record, sample group or configuration packet is partly received, no tile's records are
 held and no tile is blended or drained.
 
@@ -152,6 +161,14 @@ Last beat of a configuration or reserved packet is accepted  Rises   2
 ``rst_n`` falls while ``status_idle`` is 1                   Falls   4
 ``rst_n`` rises and no beat is accepted before the rise      Rises   260
 ===========================================================  ======  ====
+
+``status_error`` is registered too. Counted as for ``status_idle``, with edge 0 the edge at which the last beat of the
+clearing configuration packet is transferred, it falls at edge 1 when no earlier beat waits in the skid buffer; each
+cycle in which that beat waits behind an earlier beat that the block cannot yet take moves the fall one edge later.
+An error raised in the cycle in which the clear takes effect wins, and ``status_error`` stays 1. Each error source
+acts on the beat at the head of the skid buffer, as the clear does, so from the ports an error is raised at the
+earliest one cycle before or after the clear. A clearing packet while ``status_error`` is 0 changes nothing. In
+release 1.1, ``status_error`` falls only with reset.
 
 The rise after reset waits for the clear of the blend memories (specification section 7.1). A packet that is completed
 with zero beats (section 2.6) holds ``status_idle`` at 0 until the completion ends, and no edge is given for that rise.

@@ -362,6 +362,14 @@ arrives, so each tile keeps its own set while later packets arrive. The sequence
 token carries what the later units need. A packet that ends early, runs long, or gives a width or height of 0 is
 dropped, leaves the old set in force and sets ``status_error``. The geometry is meant to change only at a plane start.
 
+From release 1.2 on, bit 32 of the second beat is ``clear_error``. ``dnr_config`` drives its output ``clear_error``
+with its commit term, the condition on which the packet takes effect, and bit 32 of the beat at its input, which in
+the commit cycle is the packet's last beat, so the clear needs no register of its own. The status register at the top
+takes ``(status_error & ~clear_error) | errors``: a clear wins over the held flag, and an error raised in the same
+cycle wins over the clear. A dropped packet never commits, so it clears nothing and sets ``status_error`` as before.
+The flag falls at the edge after the commit cycle (interface specification, section 4). Reset values, ``status_idle``
+and the scan ports do not change. Release 1.1 ignores the bit.
+
 7 Reset, clock gating and scan
 ==============================
 

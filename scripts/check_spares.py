@@ -81,7 +81,17 @@ class Layout:
                 self.clock_nets.add(name)
 
 
-def check(layout, limit, width_um):
+def read_used(path):
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                used.add(words[0].replace("\\", ""))
+    return used
+
+
+def check(layout, limit, width_um, used=frozenset()):
     faults = []
     units = layout.units
     islands = defaultdict(list)
@@ -115,9 +125,26 @@ def check(layout, limit, width_um):
         "NAND2": ("A", "B"), "NOR2": ("A", "B"), "INV": ("A",), "BUF": ("A",), "AOI21": ("A1", "A2", "B"),
         "OAI21": ("A1", "A2", "B"), "XOR2": ("A", "B"), "XNOR2": ("A", "B"), "SDFH": ("D", "SE", "SI", "CLK"),
     }
+    # Cells that a metal-only change has taken are held to its list instead of the tie rules
+    for name in sorted(used):
+        match = SPARE.match(name)
+        if not match or name not in layout.cells:
+            faults.append("%s is listed as used but is no spare cell of the layout" % name)
+            continue
+        master = layout.cells[name][0]
+        family = re.match(r"([A-Z]+[0-9]*)", master).group(1)
+        if family.startswith(("TIE", "SDFH")):
+            faults.append("%s is listed as used but is a %s" % (name, master))
+        output = "Y"
+        loaded = [entry for entry in layout.nets.get(net_of.get((name, output)), []) if entry[0] != name]
+        if not loaded:
+            faults.append("%s is listed as used but its output is not loaded" % name)
+
     tied = untied = 0
     for island, members in sorted(islands.items()):
         for name, master, _ in members:
+            if name in used:
+                continue
             family = re.match(r"([A-Z]+[0-9]*)", master).group(1)
             if family.startswith("TIE"):
                 net = net_of.get((name, "L" if family == "TIELO" else "H"))
@@ -192,11 +219,13 @@ def main():
     parser.add_argument("--limit", type=float, default=20.0, help="largest distance to an island (um)")
     parser.add_argument("--step", type=float, default=1.0, help="sample step along the rows (um)")
     parser.add_argument("--list", help="file for the list of islands")
+    parser.add_argument("--used", help="spare cells that a metal-only change uses, one instance a line")
     args = parser.parse_args()
 
     try:
         layout = Layout(args.layout)
-        islands, centres, cells, tied, worst, hook, faults = check(layout, args.limit, args.step)
+        used = read_used(args.used) if args.used else frozenset()
+        islands, centres, cells, tied, worst, hook, faults = check(layout, args.limit, args.step, used)
     except (OSError, ValueError) as error:
         print("spares: FAIL %s" % error)
         return 1
@@ -207,6 +236,8 @@ def main():
             for (island, members), (x, y) in zip(sorted(islands.items()), centres):
                 out.write("%3d %8.2f %8.2f %3d\n" % (island, x, y, len(members)))
     print("spares: %d islands, %d cells, %d inputs tied" % (len(islands), cells, tied))
+    if used:
+        print("spares: %d cells used by the change and held to its list" % len(used))
     print("spares: farthest row position (%.1f, %.1f) is %.1f um from an island"
           % (worst[1][0], worst[1][1], worst[0]))
     if hook is not None:

@@ -404,7 +404,12 @@ if {$job eq "interface"} {
     set_input_transition $soc_slew [get_ports clk_soc]
     set soc_clocks [get_pins u_soc_*/CLK]
     set soc_inputs [get_cells u_soc_in_*]
-    set soc_outputs [get_cells u_soc_out_*]
+    set soc_outputs {}
+    foreach cell [get_cells u_soc_out_*] {
+        # The SoC samples the scan outputs in the shift mode and the functional outputs in the func mode only.
+        set scan_output [string match u_soc_out_scan_out_* [get_full_name $cell]]
+        if {$scan_output == ($mode eq "shift")} { lappend soc_outputs $cell }
+    }
     if {$model eq "none"} {
         set annotation [check_annotation {clk clk_soc soc_d}]
         puts [format "top_hold: interface %s view netlist gates %d %s soc_inputs %d soc_outputs %d soc_slew %s" \
