@@ -25,6 +25,7 @@ parser.add_argument("--run", help="run name for the title")
 parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
 parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf")
 parser.add_argument("--slices", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "slices.tcl"))
+parser.add_argument("--change", help="folder of a metal-only change, with spares_used.txt and nets_touched.txt")
 args = parser.parse_args()
 
 
@@ -261,6 +262,52 @@ if unit is None or outline is None or not components:
     fail(f"{def_path} has no units, outline or components")
 
 # --------------------------------------------------------------
+# Spares and nets of a change
+# --------------------------------------------------------------
+
+# The wiring of each touched net is read as the centre lines of its segments; vias and patches are left out.
+used_spares = set()
+touched_wires = {}
+if args.change:
+    for line in open(os.path.join(args.change, "spares_used.txt")):
+        if line.split() and not line.startswith("#"):
+            used_spares.add(line.split()[0])
+    touched = {line.split()[0] for line in open(os.path.join(args.change, "nets_touched.txt"))
+               if line.split() and not line.startswith("#")}
+    if not used_spares or not touched:
+        fail(f"{args.change} lists no used spare or no touched net")
+    with open(def_path) as layout_file:
+        in_nets = False
+        statement = ""
+        for line in layout_file:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            name = statement.split()[1].replace("\\", "")
+            if name in touched:
+                segments = []
+                for piece in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", piece)
+                    last = None
+                    for x, y in points:
+                        point = (int(x) if x != "*" else last[0], int(y) if y != "*" else last[1])
+                        if last is not None and point != last:
+                            segments.append((last, point))
+                        last = point
+                touched_wires[name] = segments
+            statement = ""
+    missing_nets = sorted(touched - set(touched_wires))
+    if missing_nets:
+        fail(f"touched nets not in {def_path}: {', '.join(missing_nets)}")
+
+# --------------------------------------------------------------
 # Bit-slice groups
 # --------------------------------------------------------------
 
@@ -297,11 +344,13 @@ styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4)}
 for index in range(len(patterns)):
     styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
 styles.update({
-    "spare":   (6, 0x111111, 0x111111),
-    "macro":   (2, 0x5b7fa6, 0x23384f),
-    "label":   (3, 0xffffff, 0xffffff),
-    "outline": (4, None,     0x000000),
-    "legend":  (5, 0x000000, 0x000000),
+    "spare":    (6, 0x111111, 0x111111),
+    "macro":    (2, 0x5b7fa6, 0x23384f),
+    "used":     (7, 0xffd400, 0x000000),
+    "rerouted": (8, 0x00b4ff, 0x00b4ff),
+    "label":    (3, 0xffffff, 0xffffff),
+    "outline":  (4, None,     0x000000),
+    "legend":   (5, 0x000000, 0x000000),
 })
 layers = {name: layout.layer(number, 0) for name, (number, _, _) in styles.items()}
 
@@ -336,6 +385,13 @@ for name, master, x, y, orient in components:
         macros.append((name.replace("\\", ""), box))
     elif name in slice_group:
         kind = f"slice{slice_group[name]}"
+    elif name in used_spares:
+        top.shapes(layers["used"]).insert(box.enlarged(int(1.5 * unit), int(1.5 * unit)))
+        counts["used"] = counts.get("used", 0) + 1
+        island = name.split("_")[1]
+        islands[island] = islands.get(island, kdb.Box()) + box
+        counts["spare"] = counts.get("spare", 0) + 1
+        continue
     elif name.startswith("spare_"):
         island = name.split("_")[1]
         islands[island] = islands.get(island, kdb.Box()) + box
@@ -349,6 +405,14 @@ for name, master, x, y, orient in components:
 # An island is one row a few microns long, so it is drawn with a frame of 0.6 um to be seen.
 for box in islands.values():
     top.shapes(layers["spare"]).insert(box.enlarged(int(0.6 * unit), int(0.6 * unit)))
+
+# Rerouted nets are drawn 0.8 um wide over everything else, so that a few short wires can be seen.
+for segments in touched_wires.values():
+    for start, end in segments:
+        path = kdb.Path([kdb.Point(*start), kdb.Point(*end)], int(0.8 * unit), int(0.4 * unit), int(0.4 * unit))
+        top.shapes(layers["rerouted"]).insert(path)
+if used_spares and counts.get("used", 0) != len(used_spares):
+    fail(f"{len(used_spares) - counts.get('used', 0)} used spares are not in {def_path}")
 
 missing = len(slice_group) - sum(counts.get(f"slice{index}", 0) for index in range(len(patterns)))
 if missing:
@@ -411,6 +475,9 @@ rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height(
 rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
          for index, pattern in enumerate(patterns)]
 rows += [("spare", f"spare cells, {len(islands)} islands ({counts.get('spare', 0)})")]
+if used_spares:
+    rows += [("used", f"spare cells used by the change ({len(used_spares)})"),
+             ("rerouted", f"nets rerouted by the change ({len(touched_wires)})")]
 rows += [("gap", ""), ("text", "no fill, taps or supply grid")]
 
 # Sized so that the widest line and all the lines fit the space

@@ -623,4 +623,10 @@ foreach mode $modes {
     }
 }
 puts [format "top_hold: summary left to the SoC at its clock pin %.2f ps, limited by %s" $left $limited_by]
+
+# The hold repair aims to leave the SoC at least this much at the clock pin (integration notes, section 4.3).
+set least [setting TOP_HOLD_MIN 10]
+if {$left < $least} {
+    fail [format "%.2f ps of hold left to the SoC, less than %s ps" $left $least]
+}
 exit 0
