@@ -8,7 +8,7 @@ THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model eco-model function clean-flow
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -91,27 +91,42 @@ check-floorplan: $(PLACE_DONE)
 ci-flow: place spares eq early check-floorplan spares-check
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
+CI_STEPS := model eco-model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
 
-# The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
-# whose flow is on its own cores. Their output follows at the end.
+# The function checks (bench, coverage and mutants) of release 1.1 and of the change take most of the time and
+# run beside the other steps, whose flow is on its own cores. Their output follows at the end. The patched copy
+# is made first, since the change's checks all read it.
 ci:
 	@mkdir -p build; passed=0; failed=0; \
+	echo "== eco-copy"; \
+	if $(MAKE) --no-print-directory eco-copy; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "== eco-copy FAILED"; fi; \
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory -o eco-copy eco-function > build/ci_eco_function.log 2>&1 & eco_pid=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -o eco-copy $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	echo "== function"; \
-	if wait $$function_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	cat build/ci_function.log; \
-	grep -q '^SIGNOFF' build/ci_function.log || echo "== function gave no verdict"; \
+	for job in function:$$function_pid:ci_function eco-function:$$eco_pid:ci_eco_function; do \
+	  name=$${job%%:*}; rest=$${job#*:}; pid=$${rest%%:*}; log=build/$${rest#*:}.log; \
+	  echo "== $$name"; \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $$log; \
+	  grep -q '^SIGNOFF' $$log || echo "== $$name gave no verdict"; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# The patched model's tests, and the patched cases against what the patched generator writes
+eco-model: eco-copy
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
+	rm -rf $(ECO_DIR)/regen && cp -r $(ECO_SRC) $(ECO_DIR)/regen
+	cd $(ECO_DIR)/regen && python3 model/gen_cases.py > gen_cases.log
+	diff -r $(ECO_SRC)/tests/cases $(ECO_DIR)/regen/tests/cases && echo "eco: cases equal those that the generator writes"
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function

@@ -166,8 +166,8 @@ Last beat of a configuration or reserved packet is accepted  Rises   2
 clearing configuration packet is transferred, it falls at edge 1 when no earlier beat waits in the skid buffer; each
 cycle in which that beat waits behind an earlier beat that the block cannot yet take moves the fall one edge later.
 An error raised in the cycle in which the clear takes effect wins, and ``status_error`` stays 1. Each error source
-acts on the beat at the head of the skid buffer, as the clear does, so from the ports an error is raised at the
-earliest one cycle before or after the clear. A clearing packet while ``status_error`` is 0 changes nothing. In
+acts on the beat at the head of the skid buffer, as the clear does, so from the ports an error comes at the nearest
+two cycles before the clear, with the packet's first beat between them, or one cycle after it. A clearing packet while ``status_error`` is 0 changes nothing. In
 release 1.1, ``status_error`` falls only with reset.
 
 The rise after reset waits for the clear of the blend memories (specification section 7.1). A packet that is completed

@@ -22,7 +22,7 @@ ECO_SOURCES     := rtl model tb tests design.json
 include tools/eco.mk
 
 .PHONY: eco-copy eco-synth eco-layout eco-function eco-signoff eco-signoff-run eco-checks eco-spares-check \
-        eco-spares-check-bad eco-scan-check eco-views signoff views
+        eco-spares-check-bad eco-scan-check eco-views eco-picture signoff views
 
 # --------------------------------------------------------------
 # Patched copy
@@ -117,3 +117,7 @@ eco-views: eco-layout
 	    --out $(VIEWS_DIR)/work/release_1.1.lef
 	diff -I '^# Abstract written' $(VIEWS_DIR)/work/release_1.1.lef $(VIEWS_DIR)/$(TOP).lef \
 	  && echo "eco: LEF equal to that of release 1.1 but for its header line"
+
+# Picture of release 1.2 for the README, with the used spares and the rerouted nets marked
+eco-picture: eco-layout
+	$(PYTHON_EXE) flow/picture.py $(ECO_LAYOUT) --change $(ECO_LAYOUT) --out doc/layout.png $(if $(RUN),--run $(RUN))
