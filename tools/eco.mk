@@ -4,7 +4,7 @@
 # ==============================================================
 
 # The stage reads the final layout of release 1.1, so its key follows that of the GDS stage.
-ECO_LAYOUT_KEY  := $(call key,flow/eco_clear_error.tcl tools/eco.mk,$(GDS_KEY))
+ECO_LAYOUT_KEY  := $(call key,flow/eco_clear_error.tcl flow/def_splice.py tools/eco.mk,$(GDS_KEY))
 ECO_LAYOUT_DONE := $(ECO_LAYOUT)/stamps/layout.$(ECO_LAYOUT_KEY)
 
 $(ECO_LAYOUT_DONE): $(GDS_DONE)
@@ -12,6 +12,8 @@ $(ECO_LAYOUT_DONE): $(GDS_DONE)
 	$(PNR_ENV) ECO_DIR=$(ECO_LAYOUT) EXTRACT_ARGS='$(EXTRACT_ARGS)' laypnr -exit flow/eco_clear_error.tcl \
 	    > $(ECO_LAYOUT)/eco.log 2>&1 || (tail -20 $(ECO_LAYOUT)/eco.log; false)
 	@grep -E '^eco:' $(ECO_LAYOUT)/eco.log
+	@grep -q '^eco: .* router violations 0, layout violations 0, antenna violations 0' $(ECO_LAYOUT)/eco.log \
+	  || (echo "eco: the changed layout has violations"; false)
 	python3 flow/gds.py --def $(ECO_LAYOUT)/final.def --top $(TOP) --out $(ECO_LAYOUT)/final.gds \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
