@@ -156,10 +156,12 @@ layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
                eq-final top-hold-bad
 
-# The whole run takes about 20 minutes and up to 36 GB, so nothing else large runs beside it. Its exit
-# code is kept until the project's own checks have run too.
+# The exit code of the run is kept until the project's own checks have run too. SIGNOFF_FLAGS may add
+# --record for a release run.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(GDS_DONE)
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(FLOW_DIR)/signoff.rc; tail -40 $(FLOW_DIR)/signoff.log
 
 signoff-base: signoff-run layout-checks
