@@ -56,7 +56,7 @@ eco-function: eco-copy
 # --------------------------------------------------------------
 
 eco-signoff-run: eco-synth eco-layout
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF_DIR) > $(ECO_DIR)/signoff.log 2>&1; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > $(ECO_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(ECO_DIR)/signoff.rc; tail -40 $(ECO_DIR)/signoff.log
 
 # The project's own checks on the changed layout, with the patched RTL where they read RTL
@@ -85,22 +85,27 @@ eco-spares-check-bad:
 	    --used $(ECO_CHECKS)/layout/spares_short.txt, $(ECO_CHECKS)/layout/spares_short.log, \
 	    ^FAULT $(shell tail -n 1 $(ECO_LAYOUT)/spares_used.txt 2>/dev/null | cut -d' ' -f1)/)
 
-# Chains of the changed netlist keep the lengths and polarities of release 1.1
+# Chains of the changed netlist keep the lengths and polarities of release 1.1. The chains of release 1.1 are
+# traced again in the change's folder, as its own checks may run at the same time.
 eco-scan-check:
 	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS) SCAN_NETLIST=$(ECO_LAYOUT)/final.v scan-check
-	@test -f $(CHECKS_DIR)/scan/design/chains.txt \
-	  || $(MAKE) --no-print-directory SCAN_NETLIST=$(FLOW_DIR)/final.v scan-check
-	cmp $(CHECKS_DIR)/scan/design/chains.txt $(ECO_CHECKS)/scan/design/chains.txt \
+	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS)/release_1.1 SCAN_NETLIST=$(FLOW_DIR)/final.v scan-check
+	cmp $(ECO_CHECKS)/release_1.1/scan/design/chains.txt $(ECO_CHECKS)/scan/design/chains.txt \
 	  && echo "eco: chains equal those of release 1.1"
 
 eco-signoff: eco-signoff-run eco-checks
 	@exit $$(cat $(ECO_DIR)/signoff.rc)
 
-# Release 1.1, then the change. Both run to the end, and either failing fails the target.
+# Release 1.1 and the change are signed off side by side once the layout of release 1.1 is built. Both run to
+# the end, either failing fails the target, and each keeps its output in its own log.
 signoff:
+	$(MAKE) --no-print-directory gds
 	@rc=0; \
-	$(MAKE) --no-print-directory signoff-base || rc=1; \
-	$(MAKE) --no-print-directory eco-signoff || rc=1; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > build/signoff_$(ECO_NAME).log 2>&1 & change=$$!; \
+	wait $$base || { rc=1; echo "signoff: release 1.1 FAILED"; }; \
+	wait $$change || { rc=1; echo "signoff: change $(ECO_NAME) FAILED"; }; \
+	tail -n 40 build/signoff_base.log build/signoff_$(ECO_NAME).log; \
 	exit $$rc
 
 # --------------------------------------------------------------
