@@ -30,7 +30,7 @@ clock-report      Clock arrival at registers and macros,      Every clock pin cl
                   insertion delay and port-register skew      registers within 30 ps of the mean
 spares-check      Spare islands, their ties and reach         Inputs tied, outputs free, every row  latest stage
                                                               position within 20 um of an island
-top-hold          Hold of the routed block at a SoC top       Reported, integration notes 4.3       final layout
+top-hold          Hold of the routed block at a SoC top       At least 10 ps left at the clock pin  final layout
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
 ================  ==========================================  ====================================  ==============
 
@@ -124,6 +124,9 @@ is not driven by a tie cell, when a spare output drives anything, or when a tie 
 the spare cells. It then samples every row at 1 um steps and fails when any sample is more than 20 um from the centre
 of the nearest island (``SPARE_REACH_UM``). The island list goes to ``build/checks/layout/spares.txt``.
 
+A change in metal only lists the spares that it uses (``--used``, one instance a line). Those are exempt from the tie
+and free-output rules and must instead be gates whose output is loaded; every other spare is held to the rules above.
+
 4.6 Worst paths
 ---------------
 
@@ -140,7 +143,9 @@ and derates. It first times the block alone, then the block behind a SoC clock b
 BUFx24 of the kit, input slews of 5 to 80 ps, three clock wires), and reports the worst internal hold slack of each
 case and its change from the block alone. It then puts a SoC register on every port, clocked at the mean arrival of
 the block's registers, and reports how late and how early the clock at ``clk`` may come before an input or output
-path fails hold, with the netlist and, after ``make views``, with the FF timing model. Before the sweep the flat top
+path fails hold, with the netlist and, after ``make views``, with the FF timing model. The output side counts the
+functional outputs in the func mode and the scan outputs in the shift mode, since the SoC samples each only in its
+mode. The check fails when less than 10 ps of hold is left to the SoC at the clock pin (``TOP_HOLD_MIN``). Before the sweep the flat top
 with the block's own clock driver must give the block's own slack. The check fails on a missing input, on any
 warning while the parasitics or constraints are read, on a driver with loads but no parasitics, and on a partly
 annotated driver.
@@ -153,20 +158,32 @@ Each check is seen to fail on a broken copy of its input, made at run time in ``
 passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
 parasitics, so it runs with the layout checks of ``make signoff``, as does ``top-hold-bad``. The inputs are listed below.
 
-================  ===================  ==============================================================================
-Check             Target               Broken input
-================  ===================  ==============================================================================
-scan-check        scan-check-bad       ``cut.v``, the middle scan input of chain 5 tied low
-scan-check        scan-check-bad       ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
-reset4            reset4-bad           Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
-utilization       utilization-bad      Floorplan with every x of the outline scaled to 90%
-slvt              slvt-bad             Placement with every LVT cell made SLVT
-slices-check      slices-check-bad     Placement with the first scripted register moved 2 um east
-clock-report      clock-report-bad     Placement with one register taken off the clock net
-clock-report      clock-port-bad       Routed layout with the drain's output valid register moved to the clock root
-spares-check      spares-check-bad     ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
-                                       clock net, one spare output loaded and a row 46 um from the nearest island
-worst paths       worst-paths-bad      ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
-top-hold          top-hold-bad         ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
-                                       interface top cannot place
-================  ===================  ==============================================================================
+================  ====================  ==============================================================================
+Check             Target                Broken input
+================  ====================  ==============================================================================
+scan-check        scan-check-bad        ``cut.v``, the middle scan input of chain 5 tied low
+scan-check        scan-check-bad        ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
+reset4            reset4-bad            Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
+utilization       utilization-bad       Floorplan with every x of the outline scaled to 90%
+slvt              slvt-bad              Placement with every LVT cell made SLVT
+slices-check      slices-check-bad      Placement with the first scripted register moved 2 um east
+clock-report      clock-report-bad      Placement with one register taken off the clock net
+clock-report      clock-port-bad        Routed layout with the drain's output valid register moved to the clock root
+spares-check      spares-check-bad      ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
+                                        clock net, one spare output loaded and a row 46 um from the nearest island
+worst paths       worst-paths-bad       ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
+top-hold          top-hold-bad          ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
+                                        interface top cannot place
+spares-check      eco-spares-check-bad  The changed layout of release 1.2 with its list of used spares less the last
+                                        cell, which must fail on that cell
+================  ====================  ==============================================================================
+
+6 Checks of the release 1.2 change
+==================================
+
+``make eco-checks`` runs the checks above on the changed layout in ``build/eco1/layout`` and reads the patched copy of
+the RTL in ``build/eco1/src``: utilization, SLVT share, bit slices, clock report, four-state reset, hold at the top,
+the spare cells with the change's list (``eco-spares-check``) and on its shortened list (``eco-spares-check-bad``),
+the scan flush and chain trace of the changed netlist (``eco-scan-check``), whose chain list must equal that of
+release 1.1, and ``eq-final``, which proves the changed routed netlist equal to the patched RTL. ``make eco-model``
+runs the patched model's tests and checks that the patched case generator writes the patched cases.
