@@ -82,8 +82,9 @@ eco-spares-check:
 eco-spares-check-bad:
 	@head -n -1 $(ECO_LAYOUT)/spares_used.txt > $(ECO_CHECKS)/layout/spares_short.txt
 	$(call expect_fail,python3 scripts/check_spares.py --def $(ECO_LAYOUT)/final.def --limit $(SPARE_REACH_UM) \
-	    --used $(ECO_CHECKS)/layout/spares_short.txt, $(ECO_CHECKS)/layout/spares_short.log, \
-	    ^FAULT $(shell tail -n 1 $(ECO_LAYOUT)/spares_used.txt 2>/dev/null | cut -d' ' -f1)/)
+	    --used $(ECO_CHECKS)/layout/spares_short.txt,$(ECO_CHECKS)/layout/spares_short.log,^FAULT $(ECO_LAST_SPARE)/)
+
+ECO_LAST_SPARE = $(shell tail -n 1 $(ECO_LAYOUT)/spares_used.txt 2>/dev/null | cut -d' ' -f1)
 
 # Chains of the changed netlist keep the lengths and polarities of release 1.1. The chains of release 1.1 are
 # traced again in the change's folder, as its own checks may run at the same time.
