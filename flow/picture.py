@@ -293,14 +293,27 @@ if args.change:
             name = statement.split()[1].replace("\\", "")
             if name in touched:
                 segments = []
+                # Patches (RECT, with offsets) are skipped, and a virtual point starts a new path.
                 for piece in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
-                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", piece)
+                    words = piece.replace("(", " ( ").replace(")", " ) ").split()
                     last = None
-                    for x, y in points:
-                        point = (int(x) if x != "*" else last[0], int(y) if y != "*" else last[1])
-                        if last is not None and point != last:
-                            segments.append((last, point))
-                        last = point
+                    index = 0
+                    while index < len(words):
+                        if words[index] == "RECT":
+                            index = words.index(")", index) + 1
+                            continue
+                        if words[index] == "VIRTUAL":
+                            last = None
+                        if words[index] == "(" and index + 2 < len(words):
+                            x, y = words[index + 1], words[index + 2]
+                            if last is not None or "*" not in (x, y):
+                                point = (int(x) if x != "*" else last[0], int(y) if y != "*" else last[1])
+                                if last is not None and point != last:
+                                    segments.append((last, point))
+                                last = point
+                            index = words.index(")", index) + 1
+                            continue
+                        index += 1
                 touched_wires[name] = segments
             statement = ""
     missing_nets = sorted(touched - set(touched_wires))
