@@ -172,7 +172,8 @@ reviewed before the change was written. Each finding is entered with its failing
        section 2.4, and the integration notes). The case generator no longer fills it, and ``config_switch`` keeps
        its error.
      - ``+test=clear_error`` (a clear after each kind of error, a configuration with the bit at 0 after an error) and
-       ``+test=config_switch`` on the patched cases.
+       ``+test=config_switch`` on the patched cases, in the change's sign-off of run R15. The unpatched
+       ``config_switch`` case is the failing case above.
    * - C2
      - A spare flop stitched into a scan chain changes the scan ports: the chain grows by one, its end-to-end
        inversion flips, the SoC's patterns for that chain no longer match, and a new shift-mode hold endpoint
@@ -180,7 +181,7 @@ reviewed before the change was written. Each finding is entered with its failing
      - Serious
      - The bit is bit 32 of the second beat, which is at the configuration input in the commit cycle, so the change
        needs no register, no clock leaf and no chain change. No spare flop is used.
-     - Scan flush and chain trace of the changed netlist, whose chain list equals that of release 1.1.
+     - Scan flush and chain trace of the changed netlist, whose chain list equals that of release 1.1 (run R15).
    * - C3
      - Two own checks fail on the changed layout by construction: the spare-cell check requires every spare input
        tied and every output free, and the chain trace rejects a spare flop on a chain.
@@ -188,7 +189,7 @@ reviewed before the change was written. Each finding is entered with its failing
      - The change script writes the list of spare cells that it uses. The spare-cell check exempts exactly those and
        holds every other spare to the rules of release 1.1.
      - The spare-cell check on the changed layout, and the same check seen to fail when the list leaves out one
-       used cell.
+       used cell (run R15).
    * - C4
      - The router may reroute nets that the change did not touch (a pin-access stop on untouched nets, or moved
        neighbours), while the worst setup path of release 1.1 has only 8.3 ps, within the spread from one layout to
@@ -197,4 +198,5 @@ reviewed before the change was written. Each finding is entered with its failing
      - Only the touched nets are routed, with every other wire held as an obstruction, and their wiring is put into
        the layout of release 1.1. The change's sign-off has a goal on ``nets_rerouted`` at the number of nets that
        the change touches.
-     - The change's sign-off (``frozen`` and ``goals``), with the figure in its run record.
+     - The change's sign-off of run R15: ``frozen`` passed, 0 cells added, removed, moved or resized, and 7 nets
+       rerouted against a goal of 7.

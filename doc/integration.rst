@@ -14,19 +14,25 @@ Saltarello-DNR integration notes
 SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-The figures in these notes come from run R13, the release build of commit f4fca31 (release 1.1), and from its
-sign-off, except the port-arc results of section 2, which come from run R14, a build of commit bceb707 whose layout is
-that of R13 byte for byte. Each names the script or report that produced it.
+These notes describe release 1.2, which is the layout of release 1.1 with a change in metal only that lets the
+firmware clear ``status_error`` (section 8). The change uses two spare cells and reroutes seven nets; the cells,
+their places, the pins, the outline and the abstract are those of release 1.1. The figures come from run R15, the
+release build of commit a7fcd75, and from the sign-off of the change in that run, unless they name another run. Each
+names the script or report that produced it.
 
-The base layers carry 79 islands of spare cells for a later change in metal only, 1,106 cells named ``spare_NN_...``
-with every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan
-chain and draw no clock, so nothing in these notes depends on them.
+The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_...`` with
+every input tied low and every output free (specification, section 9.4). Release 1.2 uses an inverter and an OAI21 of
+island 60. The other spares hold no function, are on no scan chain and draw no clock, so nothing in these notes
+depends on them.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views from the layout in the flow folder into ``build/views``, and
-``make views-layout FLOW_DIR=... VIEWS_DIR=...`` does the same for any routed layout without its earlier stages. Every
+``make views`` writes the hand-off views of release 1.2 from the changed layout in ``build/eco1/layout`` into
+``build/views`` (``make views-base`` writes those of release 1.1), and ``make views-layout FLOW_DIR=... VIEWS_DIR=...``
+does the same for any routed layout without its earlier stages. The abstract of release 1.2 is compared with one
+written from the layout of release 1.1, and the two are equal but for the header line that names the source (run
+R15). Every
 timing session holds one corner. The views are listed below.
 
 ==============================  ======  ===========================================  =========================================
@@ -62,7 +68,7 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R13 both abstracts pass. On run R04 the writer's two abstracts
+supply pin differs from the straps of its net. On run R15 both abstracts pass. On run R04 the writer's two abstracts
 failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
@@ -85,8 +91,9 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R14 are listed below, from the ``arcs:`` lines of the views log. All three corners
-pass; the SS and FF figures equal those of run R13, whose layout R14 rebuilt byte for byte. At SS the shipped model
+The results of the check on run R15 are listed below, from the ``arcs:`` lines of the views log of release 1.2. All
+three corners pass with the figures of release 1.1 (runs R13 and R14), but for the largest TT hold share, 0.01 ps
+smaller. At SS the shipped model
 gives the setup constraint of ``s_axis_tdata[15]`` 20.99 ps above the layout and the hold constraint of
 ``s_axis_tdata[17]`` 15.86 ps above it, which their shares of 20.94 ps and 15.90 ps cover. The second model agrees
 with the layout within 0.20 ps at SS, 0.21 ps at TT and 0.16 ps at FF on every input arc, and the clock-to-output
@@ -99,7 +106,7 @@ less setup margin and 16 ps less hold margin at an input than the layout has, an
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 SS      488   441          47            0       20.94 ps (``s_axis_tdata[15]``)  15.90 ps (``s_axis_tdata[17]``)  Pass
-TT      488   437          51            0       11.24 ps (``s_axis_tdata[15]``)  12.32 ps (``s_axis_tlast``)      Pass
+TT      488   437          51            0       11.24 ps (``s_axis_tdata[15]``)  12.31 ps (``s_axis_tlast``)      Pass
 FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``)   9.19 ps (``s_axis_tlast``)       Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
@@ -108,7 +115,8 @@ FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``) 
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13.
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. The pins, their order and the
+outline of release 1.2 are the same (the frozen check of the change's sign-off, run R15).
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -180,9 +188,10 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the R13 layout with the router's SPEF, setup at SS and hold at FF, one corner and mode a session, with
-the constraints of commit f4fca31. Each path group is summarized below as worst slack, total negative slack and
-failing endpoints in ps (``scripts/view_timing.tcl``, run R13).
+OpenSTA timed the layout of release 1.2 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
+session, with the constraints of commit a7fcd75, which are those of release 1.1. Each path group is summarized below
+as worst slack, total negative slack and failing endpoints in ps (``scripts/view_timing.tcl``, run R15). The figures
+equal those of release 1.1 but for the shift mode's input and output hold, which were +22.7 ps and +48.5 ps.
 
 =====  =========  =======  =======  ==========  =======  =============
 Mode   Check      Input    Output   Reg to reg  Macro    All
@@ -190,12 +199,12 @@ Mode   Check      Input    Output   Reg to reg  Macro    All
 func   Setup, SS  +8.0     +139.1   +0.9        +17.5    +0.9, 0, 0
 shift  Setup, SS  +1557.5  +2012.6  +3111.9     +3128.5  +1557.5, 0, 0
 func   Hold, FF   +19.1    +52.2    +15.5       +24.2    +15.5, 0, 0
-shift  Hold, FF   +22.7    +48.5    +15.5       +24.2    +15.5, 0, 0
+shift  Hold, FF   +23.2    +48.0    +15.5       +24.2    +15.5, 0, 0
 =====  =========  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode. Sign-off of run R13 extracts the layout itself, and its slacks are the ones the
-block is signed off with. It reports a worst setup slack of +8.3 ps at SS and a worst hold slack of
-+14.4 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
+No endpoint fails in either mode. Sign-off of run R15 extracts the layout itself, and its slacks are the ones the
+block is signed off with. It reports a worst setup slack of +8.3 ps at SS and a worst hold slack of +13.7 ps at FF
+against +14.4 ps in release 1.1 (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
 like the timing models, use the router's extraction instead, which reads setup about 7 ps worse and hold about 1 ps
 better. Whether the parasitics account for the whole difference has not been checked.
 
@@ -212,7 +221,8 @@ test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R13, func mode, with the modelled clock driver).
+against the block (``scripts/view_timing.tcl``, run R15, func mode, with the modelled clock driver). The figures
+equal those of release 1.1.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
@@ -223,34 +233,48 @@ FF      130.4 to 144.1 ps           138.1 ps              138.0 ps
 
 The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
 change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
-netlist of run R13 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
-wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode, which put 22 to 83 ps of slew on the
-block's clock pin. In every case the worst internal hold slack was +15.48 ps, the same as the block alone, from
-``u_vectors/record_index[1]`` to the scan input of ``u_temporal/pending_token[1][16]``. The SoC buffer and the tree
-down to the first branch are common to the launch and capture of every internal path, and the timer removes the
+netlist of release 1.2 in run R15 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and
+with clock wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode, which put 22 to 83 ps of
+slew on the block's clock pin. In every case the worst internal hold slack was +15.48 ps, the same as the block alone,
+from ``u_vectors/record_index[1]`` to the scan input of ``u_temporal/pending_token[1][16]``. The SoC buffer and the
+tree down to the first branch are common to the launch and capture of every internal path, and the timer removes the
 pessimism of that common path. A timer that does not remove it reads internal hold about 5 ps worse, so the SoC's
 timing must remove it.
 
 The hold left to the SoC at its clock pin is therefore the block's signed-off internal hold slack, +14.5 ps at FF in
-run R13 (``u_drain/next_slot`` to the scan input of ``u_blend/row_placement[1]``), beyond the 8 ps of hold uncertainty
-of the constraints. The flow's hold repair aims to leave at least 10 ps there. Sign-off's worst hold path, +14.4 ps,
-is an input path timed against the budget of section 4.1.
+run R15 (``u_drain/next_slot`` to the scan input of ``u_blend/row_placement[1]``), beyond the 8 ps of hold uncertainty
+of the constraints. The flow's hold repair aims to leave at least 10 ps there, and ``make top-hold`` fails below that.
+Sign-off's worst hold path, +13.7 ps, is an input path timed against the budget of section 4.1.
 
 The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
-block's registers, the clock at ``clk`` may arrive up to 52.9 ps later than that point before an input path fails hold
-(``s_axis_tdata[69]`` into ``u_in_port/spare_data[69]``), and up to 23.2 ps earlier before an output path fails
-(``u_idct/row_q[7][0]`` to ``scan_out[4]``). With the FF timing model in place of the netlist the window is 53.8 ps
-late and 22.3 ps early. These figures are at the slowest pin drive of the cases above (BUFx4 at 80 ps with the long
-wire). A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 22.3 ps early and
-52.9 ps late against the mean latency above. The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores,
-have no load in the netlist and no arc in the models, so no hold path starts at them.
+block's registers, the check finds how much later and how much earlier than that point the clock at ``clk`` may
+arrive before an input or an output path fails hold. The SoC samples the functional outputs in the func mode and the
+scan outputs in the shift mode only, so the output side of each mode counts only its own outputs. The windows are
+listed below, at the slowest pin drive of the cases above (BUFx4 at 80 ps with the long wire).
+
+=====  ================  ===================================  =====================================
+Mode   Block view        Clock late, limited by an input      Clock early, limited by an output
+=====  ================  ===================================  =====================================
+func   Netlist and SPEF  52.9 ps, ``s_axis_tdata[69]`` into   39.4 ps, ``u_drain/out_data[51]`` to
+                         ``u_in_port/spare_data[69]``         ``m_axis_tdata[51]``
+func   FF timing model   53.8 ps, ``s_axis_tdata[69]``        38.4 ps, ``m_axis_tdata[51]``
+shift  Netlist and SPEF  52.9 ps, ``s_axis_tdata[69]`` into   23.2 ps, ``u_idct/row_q[7][0]`` to
+                         ``u_in_port/spare_data[69]``         ``scan_out[4]``
+=====  ================  ===================================  =====================================
+
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 38.4 ps early and 52.9 ps
+late against the mean latency above in the func mode, and between 23.2 ps early and 52.9 ps late in the shift mode,
+for which no timing model is delivered. Before release 1.2 these notes gave one window for both, 23.2 ps early, which
+was set by ``scan_out[4]`` in the func mode, where the SoC does not sample it. The inputs ``s_axis_tdata[127:120]``,
+whose bits the interface ignores, have no load in the netlist and no arc in the models, so no hold path starts at
+them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of run R13 gives the figures below for the
-workload run at TT (``scripts/power_summary.py``, ``make views-power``). The memory macros have typical views only,
-so the power is an estimate.
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of the change in run R15 gives the figures
+below for the workload run at TT, within 0.01 mW of those of release 1.1 (``scripts/power_summary.py``, ``make
+views-power``). The memory macros have typical views only, so the power is an estimate.
 
 ========================================================  ================================
 Item                                                      Value
@@ -274,10 +298,11 @@ the supply, and VSS within 8.7 mV of ground, while it delivers 115.8 mA, so that
 
 ``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 1 and 9 hold 496 flops and the other 14 hold 495, 7,922 in all (the
-chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R13, ``make scan-check``, whose shift
-simulation of every chain also passes). The spare flops are on no chain. The chains invert every other bit, because
-the kit's scan flop has only an inverted output, so a chain of odd length inverts its data end to end. ``scan_en``
-also drives the test enable of every clock gate, so every flop is clocked while it is 1.
+chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R15, ``make eco-scan-check``, whose shift
+simulation of every chain also passes, and whose chain list equals that of release 1.1). The spare flops are on no
+chain. The chains invert every other bit, because the kit's scan flop has only an inverted output, so a chain of odd
+length inverts its data end to end. ``scan_en`` also drives the test enable of every clock gate, so every flop is
+clocked while it is 1.
 
 7 Reset
 =======

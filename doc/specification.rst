@@ -536,6 +536,13 @@ change that takes a spare flop therefore moves its clock pin from the tie to the
 which is at most 31 um away, and signs off the timing of that flop and leaf with the change. Sign-off needs no entry
 for the spare cells: its structure, equivalence, RTL and gate-level checks pass with them in the netlist (run R13).
 
+The clear of release 1.2 (section 6) takes two cells of island 60, the free island nearest to the cells that it
+joins. The flag's next state reads the held value as the register's QN at one input of an AND5, and that input now
+takes ``OAI21(~commit, ~beat_data[32], status_error)``, which is ``~(status_error & ~(commit & beat_data[32]))``. The
+inverter gives ``~commit``, the head register's QN gives ``~beat_data[32]``, and ``status_error`` is the existing
+inverter of QN that feeds the port. No register, clock leaf or scan connection changes. The change is made by
+``flow/eco_clear_error.tcl`` on the final layout of release 1.1 (run R15).
+
 10 Floorplan and clocking
 =========================
 

@@ -165,3 +165,13 @@ that the stage did not produce the figure.
      - ``-``
      - 44,428 / 55,928
      - ``r14_views_tt.rst``
+   * - R15
+     - 71cbfe9, change a7fcd75
+     - Sign-off PASS of release 1.1 and of the change, views, release 1.2
+     - +8.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 44,428 / 55,928
+     - ``r15_release.rst``
