@@ -58,7 +58,8 @@
       "+test=config_switch",
       "+test=textured",
       "+test=malformed",
-      "+test=chroma"
+      "+test=chroma",
+      "+test=clear_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,6 +63,9 @@ OUTPUT_BEATS = 128
 VX_RANGE = 8
 VY_RANGE = 3
 
+# bit 32 of a configuration packet's second beat, clear_error (release 1.2)
+CLEAR_ERROR = 1 << 32
+
 
 @dataclass(frozen=True)
 class Config:
@@ -184,6 +187,7 @@ class Tile:
 class StreamState:
     config: Config = field(default_factory=Config)
     error: bool = False
+    clears: int = 0
     tiles: list = field(default_factory=list)
     groups: dict = field(default_factory=dict)
     tile_column: int = 0
@@ -220,6 +224,13 @@ def take_config(state, beats, closed):
         return
     state.config = Config(width, height, (head >> 16) & 1,
                           tuple((weights >> (8 * c)) & 0xFF for c in range(4)))
+
+    # clear_error acts only with a packet that takes effect. Every error source acts on another beat than the
+    # packet's last one, so in stream order an error comes before or after the clear, never with it.
+    if weights & CLEAR_ERROR:
+        if state.error:
+            state.clears += 1
+        state.error = False
 
 
 def decode_records(words, count, state):
@@ -384,6 +395,7 @@ class Result:
     error: bool
     tiles: int
     outputs: list
+    clears: int = 0
 
 
 def run(beats):
@@ -407,7 +419,7 @@ def run(beats):
         outputs.append(output)
         out_beats += tile_beats(output, tile.first_in_plane)
 
-    return Result(out_beats, state.error, len(outputs), outputs)
+    return Result(out_beats, state.error, len(outputs), outputs, state.clears)
 
 
 # --------------------------------------------------------------
@@ -458,8 +470,10 @@ def write_hex(path, values, digits, counted=True):
         handle.write("\n".join(lines) + "\n")
 
 
-def pack_input(beats):
-    return [(tlast << 130) | (tuser << 128) | tdata for tlast, tuser, tdata in beats]
+def pack_input(beats, waits=()):
+    """Bit 131 marks a beat that the testbench offers only once the block is idle."""
+    return [(int(index in waits) << 131) | (tlast << 130) | (tuser << 128) | tdata
+            for index, (tlast, tuser, tdata) in enumerate(beats)]
 
 
 def pack_output(beats):
@@ -473,7 +487,7 @@ def main(arguments):
     result = run(read_input(arguments[0]))
     if len(arguments) == 2:
         write_hex(arguments[1], pack_output(result.beats), OUTPUT_DIGITS)
-    print(f"tiles {result.tiles} beats {len(result.beats)} status_error {int(result.error)}")
+    print(f"tiles {result.tiles} beats {len(result.beats)} status_error {int(result.error)} clears {result.clears}")
     return 0
 
 

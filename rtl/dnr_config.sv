@@ -8,7 +8,7 @@ module dnr_config (
   input  logic             rst,
   input  logic             beat_valid,
   output logic             beat_ready,
-  input  logic [31:0]      beat_data,
+  input  logic [32:0]      beat_data,
   input  logic             beat_last,
   input  logic             snapshot,
   input  logic             snapshot_slot,
@@ -17,6 +17,7 @@ module dnr_config (
   output logic [1:0]       slot_bypass,
   output logic [1:0][31:0] slot_weights,
   output logic             error,
+  output logic             clear_error,
   output logic             idle
 );
 
@@ -65,6 +66,9 @@ module dnr_config (
   // short, long and zero-size packets leave the set in force
   assign error = beat_valid & ((state == HEAD) ? beat_last : ((state == WEIGHTS) & ~commit));
 
+  // clear_error, bit 32 of the second beat, acts only with a packet that takes effect (release 1.2)
+  assign clear_error = commit & beat_data[32];
+
   // ------------------------------------------------------------
   // Set in force
   // ------------------------------------------------------------
@@ -79,7 +83,7 @@ module dnr_config (
       width <= head_width;
       height <= head_height;
       bypass <= head_bypass;
-      weights <= beat_data;
+      weights <= beat_data[31:0];
     end
   end
 

@@ -124,6 +124,7 @@ module saltarello_dnr (
   // status
   logic in_port_error;
   logic config_error;
+  logic config_clear;
   logic vectors_error;
   logic window_error;
   logic in_port_idle;
@@ -168,7 +169,7 @@ module saltarello_dnr (
     .rst           (rst),
     .beat_valid    (config_valid),
     .beat_ready    (config_ready),
-    .beat_data     (beat_data[31:0]),
+    .beat_data     (beat_data[32:0]),
     .beat_last     (beat_last),
     .snapshot      (snapshot),
     .snapshot_slot (snapshot_slot),
@@ -177,6 +178,7 @@ module saltarello_dnr (
     .slot_bypass   (slot_bypass),
     .slot_weights  (slot_weights),
     .error         (config_error),
+    .clear_error   (config_clear),
     .idle          (config_idle)
   );
 
@@ -474,7 +476,8 @@ module saltarello_dnr (
       status_error <= 1'b0;
       status_idle <= 1'b0;
     end else begin
-      status_error <= status_error | in_port_error | config_error | vectors_error | window_error;
+      // a configuration that takes effect with clear_error clears the flag, unless an error is raised with it
+      status_error <= (status_error & ~config_clear) | in_port_error | config_error | vectors_error | window_error;
       status_idle <= in_port_idle & config_idle & vectors_idle & window_idle & sequencer_idle & dct_row_idle
                      & dct_col_idle & idct_idle & temporal_idle & blend_idle & drain_idle;
     end

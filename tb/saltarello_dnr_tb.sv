@@ -25,6 +25,9 @@ module saltarello_dnr_tb;
   localparam longint IdleFallIn    = 1;
   localparam int     IdleResetFall = 4;
   localparam int     IdleResetRise = 260;
+  localparam longint ErrorLag      = 2;
+  localparam int     PauseIdle     = 16;
+  localparam int     MaxChanges    = 4096;
   localparam int     ErrorsShown   = 20;
   localparam int     ErrorsToStop  = 50;
   localparam real    MinRate       = 0.335;
@@ -167,6 +170,8 @@ module saltarello_dnr_tb;
   logic   expect_error;
   int     expect_tiles;
   int     second_stripe_beat;
+  int     expect_clears;
+  bit     tiles_optional = 1'b0;
   bit     case_active = 1'b0;
   longint case_start_edge;
   longint case_limit;
@@ -188,6 +193,7 @@ module saltarello_dnr_tb;
     expect_error       = info_mem[0][0];
     expect_tiles       = int'(info_mem[1]);
     second_stripe_beat = int'(info_mem[2]);
+    expect_clears      = int'(info_mem[3]);
 
     if (in_beats <= 0 || in_beats > MaxInBeats || $isunknown(in_mem[0])) begin
       fail_check($sformatf("case %s: %s/in.hex is missing or its beat count is out of range", name, folder));
@@ -197,22 +203,24 @@ module saltarello_dnr_tb;
       fail_check($sformatf("case %s: out.hex or info.hex is missing or unreadable", name));
       finish_run();
     end
-    if (out_beats % TileBeats != 0 || out_beats / TileBeats != expect_tiles || expect_tiles == 0) begin
+    if (out_beats % TileBeats != 0 || out_beats / TileBeats != expect_tiles
+        || (expect_tiles == 0 && !tiles_optional)) begin
       fail_check($sformatf("case %s: out.hex has %0d beats for %0d tiles", name, out_beats, expect_tiles));
     end
     if ($isunknown(in_mem[in_beats]) || $isunknown(out_mem[out_beats])) begin
       fail_check($sformatf("case %s: a case file is shorter than its count", name));
     end
 
-    note($sformatf("case %s: %0d input beats, %0d output beats, %0d tiles, status_error %0d expected",
-             name, in_beats, out_beats, expect_tiles, expect_error));
+    note($sformatf("case %s: %0d input beats, %0d output beats, %0d tiles, status_error %0d and %0d clears expected",
+             name, in_beats, out_beats, expect_tiles, expect_error, expect_clears));
   endtask
 
   // ==========================================================
   // Input driver
   // ==========================================================
 
-  // Beats are driven on the falling edge, clear of the sampling edge.
+  // Beats are driven on the falling edge, clear of the sampling edge. A beat with bit 131 set in in.hex is offered
+  // only once status_idle has been 1 for PauseIdle cycles, so that no earlier beat waits in the skid buffer.
   bit in_enable      = 1'b0;
   int in_next        = 0;
   bit in_offer       = 1'b0;
@@ -220,18 +228,24 @@ module saltarello_dnr_tb;
   int in_gap_percent = 0;
   int in_burst_odds  = 0;
   int in_hold        = 0;
+  int idle_run       = 0;
 
   always @(negedge clk) begin : input_driver
     if (in_taken) begin
       in_taken = 1'b0;
       in_next++;
       in_offer = 1'b0;
+      idle_run = 0;
+    end else begin
+      idle_run = (status_idle === 1'b1) ? idle_run + 1 : 0;
     end
 
     if (!in_enable || in_next >= in_beats) begin
       in_offer = 1'b0;
     end else if (!in_offer) begin
-      if (in_hold > 0) begin
+      if (in_mem[in_next + 1][131] && idle_run < PauseIdle) begin
+        in_offer = 1'b0;
+      end else if (in_hold > 0) begin
         in_hold--;
       end else if (in_burst_odds > 0 && input_below(in_burst_odds) == 0) begin
         in_hold = 20 + input_below(200);
@@ -315,6 +329,9 @@ module saltarello_dnr_tb;
   bit           bad_seen;
   longint       bad_edge;
   string        bad_reason;
+  bit           case_error;
+  int           case_clears;
+  bit           beat_exact;
   int           in_count;
   int           out_next;
 
@@ -343,16 +360,89 @@ module saltarello_dnr_tb;
     bad_seen      = 1'b0;
     bad_edge      = 0;
     bad_reason    = "";
+    case_error    = 1'b0;
+    case_clears   = 0;
     in_count      = 0;
     out_next      = 0;
   endtask
 
-  task automatic mark_bad(input string reason);
+  // ==========================================================
+  // Expected status_error
+  // ==========================================================
+
+  // The changes of status_error that the input stream implies since the last reset, in stream order: a rise with
+  // the first malformed item while the flag is expected at 0, a fall with each configuration packet that takes
+  // effect with clear_error at 1 while it is expected at 1 (interface section 4). A change shows no earlier than
+  // edge 1 after the edge at which its beat was taken, and it is exact, due at edge 1, when its beat is a
+  // configuration or reserved beat and only such beats were taken since the block was last seen idle, so that no
+  // earlier beat can wait in the skid buffer.
+  bit     change_rise  [MaxChanges];
+  longint change_edge  [MaxChanges];
+  bit     change_exact [MaxChanges];
+  int     changes_due   = 0;
+  int     changes_seen  = 0;
+  bit     error_implied = 1'b0;
+  bit     error_seen    = 1'b0;
+  bit     front_clear   = 1'b1;
+  bit     show_changes  = 1'b0;
+  longint data_edge     = -Never;
+  longint last_in_edge  = -Never;
+
+  function automatic string change_verb(input bit rise, input bit past);
+    if (rise && past) return "rose";
+    if (rise) return "rise";
+    if (past) return "fell";
+    return "fall";
+  endfunction
+
+  function automatic string change_beat(input bit rise);
+    if (rise) return "malformed beat";
+    return "clearing packet's last beat";
+  endfunction
+
+  task automatic clear_changes();
+    changes_due   = 0;
+    changes_seen  = 0;
+    error_implied = 1'b0;
+    error_seen    = 1'b0;
+    front_clear   = 1'b1;
+  endtask
+
+  // after a miss, the expectation goes on from the value at the port, so that one fault gives one message
+  task automatic follow_port();
+    changes_seen  = changes_due;
+    error_implied = status_error === 1'b1;
+    error_seen    = error_implied;
+  endtask
+
+  task automatic add_change(input bit rise, input bit exact);
+    if (changes_due >= MaxChanges) begin
+      fail_check("too many changes of status_error for the bench");
+      return;
+    end
+    change_rise[changes_due]  = rise;
+    change_edge[changes_due]  = edge_count;
+    change_exact[changes_due] = exact;
+    changes_due++;
+    error_implied = rise;
+  endtask
+
+  // a malformed item; exact for items that a configuration or reserved beat completes
+  task automatic mark_bad(input string reason, input bit exact = 1'b0);
     if (!bad_seen) begin
       bad_seen   = 1'b1;
       bad_edge   = edge_count;
       bad_reason = $sformatf("%s at input beat %0d", reason, in_count);
     end
+    case_error = 1'b1;
+    if (!error_implied) add_change(1'b1, exact && beat_exact);
+  endtask
+
+  // a configuration packet that takes effect with clear_error at 1
+  task automatic mark_clear();
+    if (case_error) case_clears++;
+    case_error = 1'b0;
+    if (error_implied) add_change(1'b0, beat_exact);
   endtask
 
   task automatic order_check(input bit condition, input string text);
@@ -420,7 +510,7 @@ module saltarello_dnr_tb;
         2'd2: packet_length = 2;
         default: begin
           packet_length = 1;
-          mark_bad("reserved packet");
+          mark_bad("reserved packet", 1'b1);
         end
       endcase
     end else begin
@@ -429,13 +519,13 @@ module saltarello_dnr_tb;
 
     if (packet_type != 2'd3) begin
       if (tlast && packet_beat < packet_length - 1) begin
-        mark_bad("short packet");
+        mark_bad("short packet", packet_type == 2'd2);
         if (packet_type != 2'd2) begin
           fill_until   = edge_count + longint'(packet_length - 1 - packet_beat);
           fill_accepts = 0;
         end
       end else if (!tlast && packet_beat == packet_length - 1) begin
-        mark_bad("long packet");
+        mark_bad("long packet", packet_type == 2'd2);
       end
     end
 
@@ -452,6 +542,7 @@ module saltarello_dnr_tb;
       end
       if (packet_beat == 1 && tlast && config_first[7:0] != 8'd0 && config_first[15:8] != 8'd0) begin
         config_width = int'(config_first[7:0]);
+        if (tdata[32]) mark_clear();
       end
     end
 
@@ -470,7 +561,6 @@ module saltarello_dnr_tb;
   logic [81:0]  sent_beat;
   int           fill_accepts   = 0;
   logic [81:0]  stall_beat;
-  bit           error_high     = 1'b0;
   longint       busy_since     = Never;
   longint       last_out_edge  = 0;
   longint       taken_in_edge  = -Never;
@@ -505,8 +595,10 @@ module saltarello_dnr_tb;
       if (s_axis_tready !== 1'b0) fail_check("s_axis_tready is not 0 while reset is in effect");
       if (m_axis_tvalid !== 1'b0) fail_check("m_axis_tvalid is not 0 while reset is in effect");
       stall_seen     = 1'b0;
-      error_high     = 1'b0;
       busy_since     = Never;
+      clear_changes();
+      data_edge      = -Never;
+      last_in_edge   = -Never;
       taken_in_edge  = -Never;
       taken_out_edge = -Never;
       idle_fall_edge = Never;
@@ -541,12 +633,36 @@ module saltarello_dnr_tb;
         fail_check("output beat changed or was withdrawn before it was taken");
       end
 
-      // status
-      if (status_error === 1'b1 && !(bad_seen && edge_count > bad_edge)) begin
-        fail_check("status_error rose before any malformed input was accepted");
+      // status_error makes the changes that the stream implies, in order, each no earlier than edge 1 after its
+      // beat and an exact one at that edge
+      if (status_error !== error_seen) begin
+        if (changes_seen < changes_due && status_error === change_rise[changes_seen]
+            && edge_count >= change_edge[changes_seen] + ErrorLag) begin
+          if (show_changes) begin
+            note($sformatf("status_error %s at edge %0d after the %s taken at cycle %0d, %0d tiles in flight",
+                           change_verb(status_error, 1'b1), edge_count - 1 - change_edge[changes_seen],
+                           change_beat(status_error), change_edge[changes_seen], tiles_in - tiles_out));
+          end
+          changes_seen++;
+        end else if (status_error === 1'b1) begin
+          fail_check("status_error rose before any malformed input was accepted since the last reset or clear");
+          follow_port();
+        end else begin
+          fail_check("status_error fell without a reset or a configuration packet that clears it");
+          follow_port();
+        end
+        error_seen = status_error;
+      end else if (changes_seen < changes_due && change_exact[changes_seen]
+                   && edge_count >= change_edge[changes_seen] + ErrorLag) begin
+        fail_check($sformatf("status_error did not %s at edge 1 after the %s taken at cycle %0d (interface section 4)",
+                             change_verb(change_rise[changes_seen], 1'b0), change_beat(change_rise[changes_seen]),
+                             change_edge[changes_seen]));
+        follow_port();
       end
-      if (error_high && status_error !== 1'b1) begin
-        fail_check("status_error fell without a reset");
+      if (status_idle === 1'b1 && edge_count >= last_in_edge + ErrorLag && changes_seen < changes_due) begin
+        fail_check($sformatf("status_error is %b with the block idle, after %0d of the %0d changes that the input %s",
+                             status_error, changes_seen, changes_due, "implies"));
+        follow_port();
       end
       if (m_axis_tvalid === 1'b1 && status_idle !== 1'b0) begin
         fail_check("status_idle is 1 while an output beat is valid");
@@ -555,7 +671,6 @@ module saltarello_dnr_tb;
         fail_check($sformatf("status_idle is 1 with %0d tiles outstanding and %0d beats of a packet received",
                              tiles_in - tiles_out, packet_beat));
       end
-      error_high = status_error === 1'b1;
 
       // exact edges of status_idle, read one edge after the edge that launches them
       if (edge_count == idle_rise_edge - 1 && status_idle !== 1'b0) begin
@@ -611,9 +726,17 @@ module saltarello_dnr_tb;
       if (fill_accepts > 1) fail_check("a beat was accepted while a short packet was completed with zeros");
     end
 
-    // input beats
+    // input beats; the block takes configuration and reserved beats at once (status_idle rises at edge 2 after
+    // them, interface section 4), so while only such beats follow an idle block none waits in the skid buffer
+    if (checking && status_idle === 1'b1 && edge_count >= data_edge + 3) front_clear = 1'b1;
     if (in_accept) begin
-      in_taken = 1'b1;
+      in_taken   = 1'b1;
+      beat_exact = front_clear && s_axis_tuser[1] === 1'b1;
+      if (s_axis_tuser[1] !== 1'b1) begin
+        front_clear = 1'b0;
+        data_edge   = edge_count;
+      end
+      last_in_edge = edge_count;
       if (case_active && !finishing) begin
         track_beat(s_axis_tuser, s_axis_tlast, s_axis_tdata);
       end
@@ -672,7 +795,7 @@ module saltarello_dnr_tb;
   task automatic start_case(input int cycles_per_tile);
     clear_tracking();
     in_next         = 0;
-    in_offer        = 1'b1;
+    in_offer        = !in_mem[1][131];
     in_enable       = 1'b1;
     case_active     = 1'b1;
     case_start_edge = edge_count;
@@ -701,9 +824,17 @@ module saltarello_dnr_tb;
     if (status_error !== expect_error) begin
       fail_check($sformatf("case %s: status_error is %b, expected %b", case_name, status_error, expect_error));
     end
-    if (bad_seen != expect_error) begin
+    if (case_error != expect_error) begin
       fail_check($sformatf("case %s: info.hex expects status_error %b but the input stream implies %b %s",
-                           case_name, expect_error, bad_seen, bad_reason));
+                           case_name, expect_error, case_error, bad_reason));
+    end
+    if (case_clears != expect_clears) begin
+      fail_check($sformatf("case %s: info.hex gives %0d clears but the input stream implies %0d",
+                           case_name, expect_clears, case_clears));
+    end
+    if (changes_seen != changes_due) begin
+      fail_check($sformatf("case %s: status_error made %0d of the %0d changes that the input stream implies",
+                           case_name, changes_seen, changes_due));
     end
     if (tiles_in != expect_tiles) begin
       fail_check($sformatf("case %s: %0d record packets sent, info.hex gives %0d tiles",
@@ -712,8 +843,8 @@ module saltarello_dnr_tb;
     if (out_next != out_beats) begin
       fail_check($sformatf("case %s: %0d output beats, expected %0d", case_name, out_next, out_beats));
     end
-    note($sformatf("case %s done: %0d output beats in %0d cycles, status_error %b %s", case_name, out_next,
-             edge_count - case_start_edge, status_error, bad_reason));
+    note($sformatf("case %s done: %0d output beats in %0d cycles, status_error %b after %0d changes, %0d clears %s",
+             case_name, out_next, edge_count - case_start_edge, status_error, changes_seen, case_clears, bad_reason));
     case_active = 1'b0;
     in_enable   = 1'b0;
   endtask
@@ -840,14 +971,98 @@ module saltarello_dnr_tb;
     finish_case();
   endtask
 
+  // a reset with no stream, then a case offered from before the release, so that its first beat is due at edge 4
+  task automatic reset_into(input string name, input int cycles_per_tile);
+    case_active = 1'b0;
+    in_enable   = 1'b0;
+    drive_reset(1'b0);
+    repeat (ResetCycles) @(negedge clk);
+    load_case(name);
+    start_case(cycles_per_tile);
+    repeat (2) @(negedge clk);
+    drive_reset(1'b1);
+    if (run_start_edge == 0) run_start_edge = edge_count;
+    case_start_edge = edge_count;
+    last_out_edge   = edge_count;
+  endtask
+
+  // Directed sequences of the error clear (release 1.2), each from a reset. The cases mark with their wait bit the
+  // packets offered to an idle block, whose status_error edges the monitor checks exactly.
+  task automatic clear_sequence(input string name);
+    note($sformatf("sequence %s", name));
+    case (name)
+      // a clear with no error pending, then a clear after each error source
+      "sources", "bit_zero", "race", "dropped", "pairs": begin
+        reset_into({"clear_", name}, 4000);
+        finish_case();
+      end
+
+      // a clear between tiles in flight, with the output ready half of the time
+      "in_flight": begin
+        out_ready_percent = 50;
+        reset_into("clear_in_flight", 8000);
+        finish_case();
+        out_ready_percent = 100;
+      end
+
+      // a reset within a clearing packet, then an error that the packet's second beat must not clear; a
+      // clearing packet taken at edge 4 after a reset, then an error and a clear right behind it
+      "reset": begin
+        reset_into("clear_cut", 4000);
+        while (in_next < in_beats) @(negedge clk);
+        repeat (IdleHold) @(negedge clk);
+        if (status_error !== expect_error) begin
+          fail_check($sformatf("case clear_cut: status_error is %b before the reset, expected %b",
+                               status_error, expect_error));
+        end
+        if (case_clears != expect_clears || case_error != expect_error) begin
+          fail_check("case clear_cut: the input stream does not agree with info.hex");
+        end
+        if (status_idle !== 1'b0) fail_check("status_idle is 1 within a configuration packet");
+        case_active = 1'b0;
+        in_enable   = 1'b0;
+        drive_reset(1'b0);
+        repeat (ResetCycles) @(negedge clk);
+        drive_reset(1'b1);
+        repeat (IdleResetRise + IdleHold) @(negedge clk);
+        if (status_idle !== 1'b1 || status_error !== 1'b0) begin
+          fail_check($sformatf("%s status_idle is %b and status_error %b, expected 1 and 0",
+                               "after a reset within a configuration packet", status_idle, status_error));
+        end
+        load_case("clear_after_cut");
+        start_case(4000);
+        finish_case();
+        reset_into("clear_first", 4000);
+        note($sformatf("reset released after cycle %0d", reset_release_edge));
+        finish_case();
+      end
+      default: fail_check($sformatf("unknown sequence %s", name));
+    endcase
+  endtask
+
+  task automatic test_clear_error(input string only);
+    string names [7] = '{"sources", "bit_zero", "race", "dropped", "pairs", "in_flight", "reset"};
+
+    reset_strict   = 1'b1;
+    tiles_optional = 1'b1;
+    show_changes   = 1'b1;
+    foreach (names[i]) begin
+      if (only == "" || only == names[i]) clear_sequence(names[i]);
+    end
+    if (only != "" && !(only inside {names})) fail_check($sformatf("unknown sequence %s", only));
+  endtask
+
   initial begin : main
     string case_override;
+    string sequence_name;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     case_override = "";
     void'($value$plusargs("case=%s", case_override));
+    sequence_name = "";
+    void'($value$plusargs("seq=%s", sequence_name));
     clear_tracking();
     note($sformatf("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
 
@@ -862,6 +1077,7 @@ module saltarello_dnr_tb;
       end
       "reset_mid":  test_reset_mid(case_override != "" ? case_override : "workload", 192);
       "reset_idle": test_reset_idle();
+      "clear_error": test_clear_error(sequence_name);
       default: fail_check($sformatf("unknown test %s", test_name));
     endcase
 

@@ -16,7 +16,9 @@ sys.path.insert(0, str(ROOT / "model"))
 import dnr_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
-CASE_NAMES = ["smoke", "workload", "edges", "config_switch", "textured", "malformed", "chroma", "restart"]
+CASE_NAMES = ["smoke", "workload", "edges", "config_switch", "textured", "malformed", "chroma", "restart",
+              "clear_sources", "clear_bit_zero", "clear_race", "clear_dropped", "clear_pairs", "clear_in_flight",
+              "clear_cut", "clear_after_cut", "clear_first"]
 CASES = ROOT / "tests" / "cases"
 
 
@@ -140,6 +142,67 @@ def test_out_of_range_vector_clamped():
 
 
 # --------------------------------------------------------------
+# Error clear (release 1.2)
+# --------------------------------------------------------------
+
+RESERVED = (1, model.RESERVED_PACKET, 5)
+
+
+def config_beats(width=1, height=1, bypass=0, weights=(0, 22, 22, 22), clear=False, junk=False, seed=0):
+    rng = np.random.default_rng(seed)
+    words = gen_cases.config_words(rng, width, height, bypass, weights, junk=junk, clear=clear)
+    return [(0, model.CONFIG_PACKET, words[0]), (1, model.CONFIG_PACKET, words[1])]
+
+
+def test_clear_after_error():
+    result = model.run([RESERVED] + config_beats(clear=True))
+    assert not result.error and result.clears == 1
+    result = model.run([RESERVED] + config_beats(clear=True) + [RESERVED])
+    assert result.error and result.clears == 1
+
+
+def test_clear_without_error_changes_nothing():
+    result = model.run(config_beats(clear=True))
+    assert not result.error and result.clears == 0
+
+
+def test_bit_zero_leaves_error_set():
+    for seed in range(20):
+        result = model.run([RESERVED] + config_beats(junk=True, seed=seed))
+        assert result.error and result.clears == 0
+
+
+def test_junk_never_fills_clear_bit():
+    for seed in range(200):
+        head, tail = gen_cases.config_words(np.random.default_rng(seed), 3, 2, 1, (1, 2, 3, 4), junk=True)
+        rng = np.random.default_rng(seed)
+        rng.integers(0, 1 << 62)
+        drawn = int(rng.integers(0, 1 << 62)) << 32
+        assert not tail & model.CLEAR_ERROR
+        assert tail == (0x04030201 | drawn) & ~model.CLEAR_ERROR
+
+
+def test_dropped_config_with_clear_bit_sets_error():
+    head, tail = gen_cases.config_words(None, 1, 1, 0, (0, 9, 9, 9), clear=True)
+    dropped = [[(1, 2, head | model.CLEAR_ERROR)],
+               [(0, 2, head & ~0xFF), (1, 2, tail)],
+               [(0, 2, head & ~0xFF00), (1, 2, tail)],
+               [(0, 2, head), (0, 2, tail), (1, 2, tail)],
+               [(0, 2, head), (0, 2, tail), (0, 2, tail), (1, 2, tail)]]
+    for beats in dropped:
+        for before in ([], [RESERVED]):
+            result = model.run(before + beats)
+            assert result.error and result.clears == 0
+            assert model.parse_stream(before + beats).config == model.Config()
+
+
+def test_clearing_packet_sets_as_without_bit():
+    weights = (4, 30, 40, 50)
+    assert (model.parse_stream(config_beats(2, 3, 1, weights, clear=True)).config
+            == model.parse_stream(config_beats(2, 3, 1, weights)).config == model.Config(2, 3, 1, weights))
+
+
+# --------------------------------------------------------------
 # Cases
 # --------------------------------------------------------------
 
@@ -157,6 +220,7 @@ def test_case_reproduced(name):
     assert len(expected) == 128 * info[1] == len(result.beats)
     assert result.beats == expected
     assert int(result.error) == info[0]
+    assert result.clears == info[3]
 
 
 def test_cases_match_generator(tmp_path):
