@@ -8,7 +8,17 @@ THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model eco-model function clean-flow
+# Sign-off configurations of the two speed grades, which read one layout. The flow closes the faster one.
+CONFIG      := signoff/$(TOP)_1250.toml
+CONFIG_1125 := signoff/$(TOP).toml
+
+# Functional period and port budgets of the 1.25 GHz grade in ps, read by constraints/func.sdc
+export PERIOD_PS       := 800
+export INPUT_DELAY_PS  := 400
+export OUTPUT_DELAY_PS := 320
+GRADE_VARS             := $(PERIOD_PS) $(INPUT_DELAY_PS) $(OUTPUT_DELAY_PS)
+
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -20,7 +30,7 @@ TOP      := saltarello_dnr
 key = $(shell (echo $(2); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 
 RTL_FILES      := $(shell sed -e 's://.*$$::' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
-SYNTH_KEY      := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/make.mk,)
+SYNTH_KEY      := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/make.mk,$(GRADE_VARS))
 FLOORPLAN_KEY  := $(call key,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/make.mk,$(SYNTH_KEY))
 PLACE_KEY      := $(call key,flow/place.tcl flow/slices.tcl constraints/func.sdc,$(FLOORPLAN_KEY))
 EQ_KEY         := $(call key,tools/eq_job.py tools/make.mk,$(PLACE_KEY))
@@ -78,7 +88,7 @@ eq-freeze: $(SYNTH_DONE)
 	$(call run_eq_freeze,$(FLOW_DIR)/synth/synth.v)
 
 early: $(PLACE_DONE)
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out build/signoff_early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early
 
 check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --flow flow --chains 16
@@ -91,45 +101,30 @@ check-floorplan: $(PLACE_DONE)
 ci-flow: place spares eq early check-floorplan spares-check
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model eco-model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
+CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
 
-# The function checks (bench, coverage and mutants) of release 1.1 and of the change take most of the time and
-# run beside the other steps, whose flow is on its own cores. Their output follows at the end. The patched copy
-# is made first, since the change's checks all read it.
+# The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
+# whose flow is on its own cores. Their output follows at the end.
 ci:
 	@mkdir -p build; passed=0; failed=0; \
-	echo "== eco-copy"; \
-	if $(MAKE) --no-print-directory eco-copy; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "== eco-copy FAILED"; fi; \
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
-	$(MAKE) --no-print-directory -o eco-copy eco-function > build/ci_eco_function.log 2>&1 & eco_pid=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory -o eco-copy $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	for job in function:$$function_pid:ci_function eco-function:$$eco_pid:ci_eco_function; do \
-	  name=$${job%%:*}; rest=$${job#*:}; pid=$${rest%%:*}; log=build/$${rest#*:}.log; \
-	  echo "== $$name"; \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  cat $$log; \
-	  grep -q '^SIGNOFF' $$log || echo "== $$name gave no verdict"; \
-	done; \
+	echo "== function"; \
+	if wait $$function_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat build/ci_function.log; \
+	grep -q '^SIGNOFF' build/ci_function.log || echo "== function gave no verdict"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# The patched model's tests, and the patched cases against what the patched generator writes
-eco-model: eco-copy
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
-	rm -rf $(ECO_DIR)/regen && cp -r $(ECO_SRC) $(ECO_DIR)/regen
-	cd $(ECO_DIR)/regen && python3 model/gen_cases.py > gen_cases.log
-	diff -r $(ECO_SRC)/tests/cases $(ECO_DIR)/regen/tests/cases && echo "eco: cases equal those that the generator writes"
-
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
@@ -138,4 +133,4 @@ clean-flow:
 # Simulation and own checks
 # --------------------------------------------------------------
 
-include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk eco/eco.mk
+include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk

@@ -1,6 +1,6 @@
 # ==============================================================
 # func.sdc
-# Functional mode, 1.125 GHz
+# Functional mode, both speed grades
 # ==============================================================
 
 source /opt/signoff/sdc.tcl
@@ -9,7 +9,11 @@ source /opt/signoff/sdc.tcl
 # Clock
 # --------------------------------------------------------------
 
-set period 889
+# The period and the port budgets are the mode variables of the sign-off configuration of each speed
+# grade. The flow sets the same variables for the grade that it closes.
+set period       $::env(PERIOD_PS)
+set input_delay  $::env(INPUT_DELAY_PS)
+set output_delay $::env(OUTPUT_DELAY_PS)
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -32,9 +36,9 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_input_delay  {*}$outside -max 445 $stream_inputs
+set_input_delay  {*}$outside -max $input_delay $stream_inputs
 set_input_delay  {*}$outside -min   0 $stream_inputs
-set_output_delay {*}$outside -max 356 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $output_delay [get_ports s_axis_tready]
 set_output_delay {*}$outside -min   0 [get_ports s_axis_tready]
 
 # --------------------------------------------------------------
@@ -42,18 +46,18 @@ set_output_delay {*}$outside -min   0 [get_ports s_axis_tready]
 # --------------------------------------------------------------
 
 set stream_outputs [get_ports {m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
-set_output_delay {*}$outside -max 356 $stream_outputs
+set_output_delay {*}$outside -max $output_delay $stream_outputs
 set_output_delay {*}$outside -min   0 $stream_outputs
-set_input_delay  {*}$outside -max 445 [get_ports m_axis_tready]
+set_input_delay  {*}$outside -max $input_delay [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min   0 [get_ports m_axis_tready]
 
 # --------------------------------------------------------------
 # Reset, status and scan (south edge)
 # --------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 445 [get_ports {rst_n scan_in*}]
+set_input_delay  {*}$outside -max $input_delay [get_ports {rst_n scan_in*}]
 set_input_delay  {*}$outside -min   0 [get_ports {rst_n scan_in*}]
-set_output_delay {*}$outside -max 356 [get_ports {status_error status_idle scan_out*}]
+set_output_delay {*}$outside -max $output_delay [get_ports {status_error status_idle scan_out*}]
 set_output_delay {*}$outside -min   0 [get_ports {status_error status_idle scan_out*}]
 
 # --------------------------------------------------------------

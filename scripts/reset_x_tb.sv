@@ -7,7 +7,7 @@
 
 module reset_x_tb;
 
-  localparam int PERIOD_PS    = 889;
+  localparam int PERIOD_PS    = 800;
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE       = 4;
   localparam int IDLE_CYCLES  = 400;

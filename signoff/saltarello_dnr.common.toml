@@ -1,19 +1,7 @@
 # ==============================================================
 # saltarello_dnr.common.toml
-# Sign-off settings shared by every configuration
+# Sign-off settings shared by both speed grades
 # ==============================================================
-
-# --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # --------------------------------------------------------------
 # Macros

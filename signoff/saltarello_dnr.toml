@@ -1,6 +1,6 @@
 # ==============================================================
 # saltarello_dnr.toml
-# Sign-off configuration of the saltarello_dnr block
+# Sign-off of the 1.125 GHz speed grade
 # ==============================================================
 
 include = ["signoff/saltarello_dnr.limits.toml", "signoff/saltarello_dnr.common.toml"]
@@ -10,3 +10,18 @@ design  = "design.json"
 synth = "build/flow/synth/synth.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+# Period and port budgets in ps, read by the SDC of each mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { PERIOD_PS = "889", INPUT_DELAY_PS = "445", OUTPUT_DELAY_PS = "356" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }

@@ -1,0 +1,27 @@
+# ==============================================================
+# saltarello_dnr_1250.toml
+# Sign-off of the 1.25 GHz speed grade
+# ==============================================================
+
+include = ["signoff/saltarello_dnr_1250.limits.toml", "signoff/saltarello_dnr.common.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+# Period and port budgets in ps, read by the SDC of each mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { PERIOD_PS = "800", INPUT_DELAY_PS = "400", OUTPUT_DELAY_PS = "320" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
