@@ -7,16 +7,16 @@
 # leaves the layout stages of layout.mk as they are.
 
 VIEWS_DIR   = build/views
-SIGNOFF_DIR = build/signoff/$(TOP)
+SIGNOFF_DIR = build/signoff/$(TOP)_1250
 
-.PHONY: views-base views-layout views-checks-bad views-power signoff-base signoff-run layout-picture layout-checks
+.PHONY: views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
+        layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
 VIEWS_DONE := $(STAMPS)/views.$(VIEWS_KEY)
 
-# The views of release 1.1. Those of the current release come from the change's layout (eco/eco.mk).
-views-base: $(VIEWS_DONE)
+views: $(VIEWS_DONE)
 
 # --------------------------------------------------------------
 # Hand-off views
@@ -156,13 +156,25 @@ layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
                eq-final top-hold-bad
 
-# The exit code of the run is kept until the project's own checks have run too. SIGNOFF_FLAGS may add
-# --record for a release run.
+# Both speed grades are signed off side by side on the one layout, and the own checks run beside them. The
+# exit code of each run is kept until the rest has run too. SIGNOFF_FLAGS may add --record for a release run.
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(GDS_DONE)
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(FLOW_DIR)/signoff.rc; tail -40 $(FLOW_DIR)/signoff.log
 
-signoff-base: signoff-run layout-checks
-	@exit $$(cat $(FLOW_DIR)/signoff.rc)
+signoff-run-1125: $(GDS_DONE)
+	signoff run $(CONFIG_1125) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > $(FLOW_DIR)/signoff_1125.log 2>&1; \
+	  echo $$? > $(FLOW_DIR)/signoff_1125.rc; tail -40 $(FLOW_DIR)/signoff_1125.log
+
+signoff: $(GDS_DONE)
+	@$(MAKE) --no-print-directory signoff-run > build/signoff_1250.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory signoff-run-1125 > build/signoff_1125.log 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory layout-checks > build/layout_checks.log 2>&1; checks=$$?; \
+	wait $$fast; wait $$slow; rc=0; \
+	tail -n 30 build/layout_checks.log build/signoff_1250.log build/signoff_1125.log; \
+	test $$checks -eq 0 || { rc=1; echo "signoff: own checks FAILED"; }; \
+	test "$$(cat $(FLOW_DIR)/signoff.rc)" -eq 0 || { rc=1; echo "signoff: 1.25 GHz grade FAILED"; }; \
+	test "$$(cat $(FLOW_DIR)/signoff_1125.rc)" -eq 0 || { rc=1; echo "signoff: 1.125 GHz grade FAILED"; }; \
+	exit $$rc

@@ -16,12 +16,12 @@ MODEL_FILES  := $(wildcard tb/models/*.sv) rtl/macros/fakeregfile_128x64.sv
 RTL_LIST     ?= -f rtl/files.f
 RTL_SOURCES  ?= rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 BENCH_JOBS   ?= 2
-BENCH_PERIOD ?= 0.889
+BENCH_PERIOD ?= 0.800
 BENCH_ARGS   ?=
 
 # one entry for each run, the plusargs joined by commas
 BENCH_RUNS   ?= test=smoke test=workload test=backpressure,seed=1 test=backpressure,seed=2,case=config_switch test=edges \
-                test=reset_mid test=reset_idle test=config_switch test=textured test=malformed test=chroma
+                test=reset_mid test=reset_idle test=config_switch test=textured test=malformed test=chroma test=clear_error
 
 TEST         ?= smoke
 SEED         ?= 1
