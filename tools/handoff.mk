@@ -9,7 +9,7 @@
 VIEWS_DIR   = build/views
 SIGNOFF_DIR = build/signoff/$(TOP)_1250
 
-.PHONY: views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
+.PHONY: failing-paths views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
         layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
@@ -178,3 +178,13 @@ signoff: $(GDS_DONE)
 	test "$$(cat $(FLOW_DIR)/signoff.rc)" -eq 0 || { rc=1; echo "signoff: 1.25 GHz grade FAILED"; }; \
 	test "$$(cat $(FLOW_DIR)/signoff_1125.rc)" -eq 0 || { rc=1; echo "signoff: 1.125 GHz grade FAILED"; }; \
 	exit $$rc
+
+# --------------------------------------------------------------
+# Failing endpoints of the placed design (laypnr)
+# --------------------------------------------------------------
+
+failing-paths: $(PLACE_DONE)
+	PATHS_DB=$(FLOW_DIR)/place.odb PATHS_OUT=$(FLOW_DIR)/failing_paths.txt $(PNR_ENV) \
+	    laypnr -exit scripts/failing_paths.tcl > $(FLOW_DIR)/failing_paths.log 2>&1 || (tail -20 $(FLOW_DIR)/failing_paths.log; false)
+	@grep '^failing_paths:' $(FLOW_DIR)/failing_paths.log
+	python3 scripts/failing_groups.py $(FLOW_DIR)/failing_paths.txt | tee $(FLOW_DIR)/failing_groups.txt
