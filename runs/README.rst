@@ -175,3 +175,13 @@ that the stage did not produce the figure.
      - 0
      - 44,428 / 55,928
      - ``r15_release.rst``
+   * - R16
+     - 9d13c25
+     - Placement at 800 ps, release 1.2 RTL
+     - -73.6
+     - -55,128
+     - ``-``
+     - ``-``
+     - ``-``
+     - 44,600 / 52,497
+     - ``r16_trial_800.rst``
