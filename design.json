@@ -29,7 +29,7 @@
     {
       "port": "clk",
       "period_ns": 0.800,
-      "target_ns": 0.800
+      "target_ns": 0.889
     }
   ],
   "reset": {

@@ -25,3 +25,11 @@ vars = { PERIOD_PS = "889", INPUT_DELAY_PS = "445", OUTPUT_DELAY_PS = "356" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# The bench runs at the 800 ps of design.json unless told otherwise, so the workload of this grade is run at 889 ps.
+[power]
+workload = "test=workload +period_ns=0.889"
