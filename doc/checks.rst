@@ -34,8 +34,8 @@ top-hold          Hold of the routed block at a SoC top       At least 10 ps lef
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
 ================  ==========================================  ====================================  ==============
 
-The layout targets read the latest of ``floorplan.def``, ``place.def``, ``cts.def``, ``route.def``, ``eco.def`` and
-``final.def`` in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
+The layout targets read the latest of ``floorplan.def``, ``place.def``, ``spares.def``, ``cts.def``, ``swap.def``,
+``route.def``, ``eco.def`` and ``final.def`` in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
 
 2 Scan shift
 ============
@@ -91,7 +91,9 @@ point of the starting 54%. Later stages are reported without a limit.
 --------------
 
 The share is the number of SLVT cells over all standard cells, with taps, fillers and macros left out. It must not
-exceed 32%. A cell whose master names no known threshold voltage fails the check.
+exceed 32%, the specification's cap. A cell whose master names no known threshold voltage fails the check. SLVT cells
+come only from the flow's swap stage (``flow/swap.tcl``), which stops at the planned 20%, so the check also shows how
+much of the plan the layout uses.
 
 4.3 Bit slices
 --------------
@@ -174,16 +176,4 @@ spares-check      spares-check-bad      ``tests/cases/spares/bad.def``, one spar
 worst paths       worst-paths-bad       ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
 top-hold          top-hold-bad          ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
                                         interface top cannot place
-spares-check      eco-spares-check-bad  The changed layout of release 1.2 with its list of used spares less the last
-                                        cell, which must fail on that cell
 ================  ====================  ==============================================================================
-
-6 Checks of the release 1.2 change
-==================================
-
-``make eco-checks`` runs the checks above on the changed layout in ``build/eco1/layout`` and reads the patched copy of
-the RTL in ``build/eco1/src``: utilization, SLVT share, bit slices, clock report, four-state reset, hold at the top,
-the spare cells with the change's list (``eco-spares-check``) and on its shortened list (``eco-spares-check-bad``),
-the scan flush and chain trace of the changed netlist (``eco-scan-check``), whose chain list must equal that of
-release 1.1, and ``eq-final``, which proves the changed routed netlist equal to the patched RTL. ``make eco-model``
-runs the patched model's tests and checks that the patched case generator writes the patched cases.

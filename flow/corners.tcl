@@ -7,7 +7,7 @@
 # timed by its own scene, because a plain second read would take over the delays of every cell.
 set slow_libs {}
 set fast_libs {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group [list INVBUF_${vt}_%s_nldm_220122.lib.gz SIMPLE_${vt}_%s_nldm_211120.lib.gz \
                        AO_${vt}_%s_nldm_211120.lib.gz OA_${vt}_%s_nldm_211120.lib.gz SEQ_${vt}_%s_nldm_220123.lib] {
         lappend slow_libs $lib_dir/asap7sc7p5t_[format $group SS]

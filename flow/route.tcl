@@ -3,7 +3,7 @@
 # Global route, repair and detailed route
 # ==============================================================
 
-set input_db $::env(FLOW_DIR)/cts.odb
+set input_db $::env(FLOW_DIR)/swap.odb
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 

@@ -15,7 +15,7 @@ set_thread_count $::env(FLOW_THREADS)
 # Slow corner libraries
 # --------------------------------------------------------------
 
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
@@ -34,6 +34,7 @@ if {$input_db eq ""} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }
@@ -46,5 +47,6 @@ if {$input_db eq ""} {
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
-# Only flops with a scan twin, and no small-drive cells, which crowd the pin tracks.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* ICG*}
+# Only flops with a scan twin, and no small-drive cells, which crowd the pin tracks. SLVT cells come only
+# from the swap stage, on the paths that still fail after the clock tree.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* ICG* *_ASAP7_75t_SL}

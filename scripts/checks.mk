@@ -10,7 +10,7 @@ OPENROAD_RUN  := timeout 120 openroad -threads 4 -no_init -exit
 CLOCK_RUN     := timeout 300 openroad -threads 4 -no_init -exit
 
 # The latest layout of the flow is measured unless LAYOUT names another DEF.
-LAYOUT_STAGES := floorplan place spares cts route eco final
+LAYOUT_STAGES := floorplan place spares cts swap route eco final
 LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
 SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
 CLOCK_SDC     ?= constraints/func.sdc
