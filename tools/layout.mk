@@ -11,7 +11,7 @@ MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 CTS_ARGS     = -max_skew 20
 EXTRACT_ARGS = -allow_connection_faults
 
-.PHONY: spares cts route eco finish gds
+.PHONY: spares cts swap route eco finish gds
 
 # --------------------------------------------------------------
 # Stage keys
@@ -21,13 +21,15 @@ EXTRACT_ARGS = -allow_connection_faults
 # of the stage before it.
 SPARES_KEY := $(call key,flow/spares.tcl,$(PLACE_KEY))
 CTS_KEY    := $(call key,flow/cts.tcl flow/corners.tcl constraints/func.sdc tools/layout.mk,$(SPARES_KEY))
-ROUTE_KEY  := $(call key,flow/route.tcl,$(CTS_KEY))
+SWAP_KEY   := $(call key,flow/swap.tcl,$(CTS_KEY))
+ROUTE_KEY  := $(call key,flow/route.tcl,$(SWAP_KEY))
 ECO_KEY    := $(call key,flow/eco.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
 GDS_KEY    := $(call key,flow/gds.py,$(FINISH_KEY))
 
 SPARES_DONE := $(STAMPS)/spares.$(SPARES_KEY)
 CTS_DONE    := $(STAMPS)/cts.$(CTS_KEY)
+SWAP_DONE   := $(STAMPS)/swap.$(SWAP_KEY)
 ROUTE_DONE  := $(STAMPS)/route.$(ROUTE_KEY)
 ECO_DONE    := $(STAMPS)/eco.$(ECO_KEY)
 FINISH_DONE := $(STAMPS)/finish.$(FINISH_KEY)
@@ -35,6 +37,7 @@ GDS_DONE    := $(STAMPS)/gds.$(GDS_KEY)
 
 spares: $(SPARES_DONE)
 cts: $(CTS_DONE)
+swap: $(SWAP_DONE)
 route: $(ROUTE_DONE)
 eco: $(ECO_DONE)
 finish: $(FINISH_DONE)
@@ -59,7 +62,10 @@ $(SPARES_DONE): $(PLACE_DONE)
 $(CTS_DONE): $(SPARES_DONE)
 	$(call run_layout,cts)
 
-$(ROUTE_DONE): $(CTS_DONE)
+$(SWAP_DONE): $(CTS_DONE)
+	$(call run_layout,swap)
+
+$(ROUTE_DONE): $(SWAP_DONE)
 	$(call run_layout,route)
 
 $(ECO_DONE): $(ROUTE_DONE)
