@@ -32,10 +32,11 @@ module dnr_in_port (
   logic [127:0] head_data;
   logic [1:0]   head_user;
   logic         head_last;
-  logic         spare_free;
+  logic         spare_valid;
   logic [127:0] spare_data;
   logic [1:0]   spare_user;
   logic         spare_last;
+  logic         head_room;
   logic         accept;
   logic         pop;
   logic         reserved;
@@ -50,42 +51,52 @@ module dnr_in_port (
     end
   end
 
-  assign s_ready = spare_free & ~fill_hold;
+  assign s_ready = ~spare_valid & ~fill_hold;
   assign accept = s_valid & s_ready;
+  assign head_room = ~head_valid | pop;
 
+  // occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-      spare_free <= 1'b1;
-    end else if (head_valid & ~pop) begin
-      if (accept) begin
-        spare_free <= 1'b0;
-      end
-    end else if (~spare_free) begin
-      head_valid <= 1'b1;
-      spare_free <= 1'b1;
-    end else begin
-      head_valid <= accept;
+      spare_valid <= 1'b0;
+    end else if (head_room) begin
+      head_valid <= spare_valid | accept;
+      spare_valid <= 1'b0;
+    end else if (~spare_valid) begin
+      spare_valid <= accept;
+    end
+  end
+
+  // Both registers load the port whenever they have room, so the port valid reaches only the occupancy flops.
+  // The contents of an empty register are never used.
+  always_ff @(posedge clk) begin
+    if (~spare_valid) begin
+      spare_data <= s_data;
+      spare_user <= s_user;
+      spare_last <= s_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_valid & ~pop) begin
-      if (accept) begin
-        spare_data <= s_data;
-        spare_user <= s_user;
-        spare_last <= s_last;
+    if (head_room) begin
+      if (spare_valid) begin
+        head_data <= spare_data;
+        head_user <= spare_user;
+        head_last <= spare_last;
+      end else begin
+        head_data <= s_data;
+        head_user <= s_user;
+        head_last <= s_last;
       end
-    end else if (~spare_free) begin
-      head_data <= spare_data;
-      head_user <= spare_user;
-      head_last <= spare_last;
-    end else if (accept) begin
-      head_data <= s_data;
-      head_user <= s_user;
-      head_last <= s_last;
     end
   end
+
+  // held beat stays until it leaves
+  head_hold : assert property (
+    @(posedge clk) disable iff (rst)
+    head_valid && !pop |=> head_valid && $stable({head_data, head_user, head_last})
+  );
 
   // ------------------------------------------------------------
   // Packet type decode
