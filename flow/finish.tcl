@@ -18,7 +18,8 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------
 
 # Decap cells are left out, because added behind the router they can break the spacing to its wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

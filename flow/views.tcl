@@ -19,7 +19,7 @@ set top       saltarello_dnr
 # Each corner is written in a session of its own, because with several corners loaded the fast view
 # takes the slow clock-to-output and hides hold at the next level.
 set corner_libs {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group [list INVBUF_${vt}_%s_nldm_220122.lib.gz SIMPLE_${vt}_%s_nldm_211120.lib.gz \
                        AO_${vt}_%s_nldm_211120.lib.gz OA_${vt}_%s_nldm_211120.lib.gz SEQ_${vt}_%s_nldm_220123.lib] {
         lappend corner_libs $lib_dir/asap7sc7p5t_[format $group $corner]

@@ -102,7 +102,7 @@ TOP_HOLD_ENV   = TOP_HOLD_NETLIST=$(FLOW_DIR)/final.v TOP_HOLD_SPEF=$(FLOW_DIR)/
 top-hold:
 	@mkdir -p $(TOP_HOLD_DIR)
 	@env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(TOP_HOLD_DIR) \
-	    $(if $(wildcard build/views/saltarello_dnr_FF.lib),TOP_HOLD_MODEL=build/views/saltarello_dnr_FF.lib) \
+	    $(if $(wildcard build/views/1250/saltarello_dnr_1250_FF.lib),TOP_HOLD_MODEL=build/views/1250/saltarello_dnr_1250_FF.lib) \
 	    $(TOP_HOLD_RUN) > $(TOP_HOLD_DIR)/top_hold.log 2>&1; rc=$$?; \
 	  grep '^top_hold: \(summary\|FAIL\)' $(TOP_HOLD_DIR)/top_hold.log; exit $$rc
 
