@@ -41,23 +41,73 @@ STA_RUN         = sta -threads $(VIEWS_THREADS) -no_splash -no_init -exit script
 TABLES_MODEL    = set_joint_inputs 0
 MODEL_CORNERS   = SS TT FF
 
+# Budgets of each speed grade in ps (period, input and output delay), and of the shift mode, which both share
+GRADES         = 1250 1125
+GRADE_1250     = 800 400 320
+GRADE_1125     = 889 445 356
+SHIFT_BUDGETS  = 4000 2000 1600
+budget_env     = PERIOD_PS=$(word 1,$(1)) INPUT_DELAY_PS=$(word 2,$(1)) OUTPUT_DELAY_PS=$(word 3,$(1))
+
+# The views of one grade: timing models at every corner, written twice (see TABLES_MODEL), the timing reports
+# and constraints of both modes, and the port-arc check of each corner. $(1) grade.
+define run_grade_views
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)/tables
+	for corner in $(MODEL_CORNERS); do \
+	  $(PNR_ENV) $(call budget_env,$(GRADE_$(1))) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_SPEF=$(VIEWS_SPEF) laypnr -exit flow/views.tcl \
+	    > $(VIEWS_WORK)/$(1)/model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/model_$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_WORK)/$(1)/model_$$corner.log; \
+	  $(PNR_ENV) $(call budget_env,$(GRADE_$(1))) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) \
+	    VIEW_CORNER=$$corner MODEL_SETTINGS='$(TABLES_MODEL)' VIEWS_DIR=$(VIEWS_WORK)/$(1)/tables VIEWS_SPEF=$(VIEWS_SPEF) \
+	    laypnr -exit flow/views.tcl > $(VIEWS_WORK)/$(1)/tables_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1)/tables_$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_WORK)/$(1)/tables_$$corner.log; \
+	done
+	for corner in $(MODEL_CORNERS); do mv $(VIEWS_DIR)/$(1)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(1)/$(TOP)_$(1)_$$corner.lib; done
+	mv $(VIEWS_DIR)/$(1)/$(TOP).v $(VIEWS_WORK)/$(1)/$(TOP).v
+	for job in SS:func SS:shift FF:func FF:shift; do \
+	  corner=$${job%:*}; mode=$${job#*:}; \
+	  if [ $$mode = shift ]; then budgets="$(call budget_env,$(SHIFT_BUDGETS))"; \
+	  else budgets="$(call budget_env,$(GRADE_$(1)))"; fi; \
+	  env $$budgets VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_JOB=report VIEW_OUT=$(VIEWS_DIR)/$(1) \
+	    VIEW_LABEL=$${corner}_$$mode VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) \
+	    VIEW_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(TOP)_$(1)_$$mode.sdc $(STA_RUN) \
+	    > $(VIEWS_WORK)/$(1)/timing_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1)/timing_$${corner}_$$mode.log; exit 1; }; \
+	  grep -E '^(timing|latency):' $(VIEWS_WORK)/$(1)/timing_$${corner}_$$mode.log; \
+	done
+	failed=; for corner in $(MODEL_CORNERS); do \
+	  env $(call budget_env,$(GRADE_$(1))) VIEW_CORNER=$$corner VIEW_JOB=layout_arcs VIEW_OUT=$(VIEWS_WORK)/$(1) \
+	    VIEW_LABEL=$${corner}_layout VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) \
+	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/$(1)/arcs_layout_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1)/arcs_layout_$$corner.log; exit 1; }; \
+	  env $(call budget_env,$(GRADE_$(1))) VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK)/$(1) \
+	    VIEW_LABEL=$${corner}_model VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v \
+	    VIEW_LIB=$(VIEWS_DIR)/$(1)/$(TOP)_$(1)_$$corner.lib VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) \
+	    > $(VIEWS_WORK)/$(1)/arcs_model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/arcs_model_$$corner.log; exit 1; }; \
+	  env $(call budget_env,$(GRADE_$(1))) VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK)/$(1) \
+	    VIEW_LABEL=$${corner}_tables VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v \
+	    VIEW_LIB=$(VIEWS_WORK)/$(1)/tables/$(TOP)_$$corner.lib VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) \
+	    > $(VIEWS_WORK)/$(1)/arcs_tables_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1)/arcs_tables_$$corner.log; exit 1; }; \
+	  python3 scripts/check_view_arcs.py --model $(VIEWS_WORK)/$(1)/arcs_$${corner}_model.txt \
+	    --tables $(VIEWS_WORK)/$(1)/arcs_$${corner}_tables.txt --layout $(VIEWS_WORK)/$(1)/arcs_$${corner}_layout.txt \
+	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM) --label "$(1) $$corner" \
+	    > $(VIEWS_WORK)/$(1)/arcs_$$corner.log 2>&1; rc=$$?; \
+	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/$(1)/arcs_$$corner.log | head -40; test $$rc -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: port arcs of the $(1) grade FAIL at$$failed"; exit 1; fi
+endef
+
+# The views shared by both grades (GDS, LEF, netlist, SPEF, slicing script and sites, pin table), then those of
+# each grade in a folder of its own.
 define run_views
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)/tables
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
 	@! grep -q set_driving_cell $(VIEWS_WORK)/func_model.sdc
-	for corner in $(MODEL_CORNERS); do \
-	  $(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=$$corner \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF) laypnr -exit flow/views.tcl \
-	    > $(VIEWS_WORK)/model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
-	  grep '^views:' $(VIEWS_WORK)/model_$$corner.log; \
-	done
-	for corner in $(MODEL_CORNERS); do \
-	  $(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=$$corner \
-	    MODEL_SETTINGS='$(TABLES_MODEL)' VIEWS_DIR=$(VIEWS_WORK)/tables VIEWS_SPEF=$(VIEWS_SPEF) \
-	    laypnr -exit flow/views.tcl > $(VIEWS_WORK)/tables_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/tables_$$corner.log; exit 1; }; \
-	  grep '^views:' $(VIEWS_WORK)/tables_$$corner.log; \
-	done
+	$(PNR_ENV) FLOW_SDC=$(VIEWS_WORK)/func_model.sdc FLOW_THREADS=$(VIEWS_THREADS) VIEW_CORNER=SS \
+	    VIEWS_DIR=$(VIEWS_WORK) VIEWS_SPEF=$(VIEWS_SPEF) laypnr -exit flow/views.tcl \
+	    > $(VIEWS_WORK)/netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	mv $(VIEWS_WORK)/$(TOP).v $(VIEWS_DIR)/$(TOP).v
 	@! grep -q -E '^ *(FILLER|TAPCELL|DECAP)' $(VIEWS_DIR)/$(TOP).v || (echo "views: physical-only cells in the netlist"; false)
 	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/final.def --tech $(TECH_LEF) --source '$(VIEWS_RUN)' \
 	    --out $(VIEWS_DIR)/$(TOP).lef
@@ -68,39 +118,19 @@ define run_views
 	    --west '$(WEST_PINS)' > $(VIEWS_WORK)/check_$$lef.log 2>&1; rc=$$?; tail -1 $(VIEWS_WORK)/check_$$lef.log; \
 	  test $$rc -eq 0 || { grep FAULT $(VIEWS_WORK)/check_$$lef.log | head -20; exit 1; }; \
 	done
-	for job in SS:func SS:shift FF:func FF:shift; do \
-	  corner=$${job%:*}; mode=$${job#*:}; \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_JOB=report VIEW_OUT=$(VIEWS_DIR) VIEW_LABEL=$${corner}_$$mode \
-	    VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=constraints/$$mode.sdc \
-	    VIEW_SDC_OUT=$(VIEWS_DIR)/$(TOP)_$$mode.sdc $(STA_RUN) > $(VIEWS_WORK)/timing_$${corner}_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/timing_$${corner}_$$mode.log; exit 1; }; \
-	  grep -E '^(timing|latency):' $(VIEWS_WORK)/timing_$${corner}_$$mode.log; \
-	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
 	cp flow/slices.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
 	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --run '$(VIEWS_RUN)' --out $(VIEWS_DIR)/pins.rst
 	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --out $(VIEWS_WORK)/wrapper.v
-	failed=; for corner in $(MODEL_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_JOB=layout_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_layout \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_SPEF) \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_layout_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_layout_$$corner.log; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_model \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_model_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_model_$$corner.log; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_JOB=model_arcs VIEW_OUT=$(VIEWS_WORK) VIEW_LABEL=$${corner}_tables \
-	    VIEW_LOAD=$(VIEWS_LOAD) VIEW_NETLIST=$(VIEWS_WORK)/wrapper.v VIEW_LIB=$(VIEWS_WORK)/tables/$(TOP)_$$corner.lib \
-	    VIEW_SDC=$(VIEWS_WORK)/func_model.sdc $(STA_RUN) > $(VIEWS_WORK)/arcs_tables_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/arcs_tables_$$corner.log; exit 1; }; \
-	  python3 scripts/check_view_arcs.py --model $(VIEWS_WORK)/arcs_$${corner}_model.txt \
-	    --tables $(VIEWS_WORK)/arcs_$${corner}_tables.txt --layout $(VIEWS_WORK)/arcs_$${corner}_layout.txt \
-	    --tolerance $(ARC_TOLERANCE) --pessimism $(ARC_PESSIMISM) --label $$corner \
-	    > $(VIEWS_WORK)/arcs_$$corner.log 2>&1; rc=$$?; \
-	  grep -E '^(arcs|WIDE|FAULT)' $(VIEWS_WORK)/arcs_$$corner.log | head -40; test $$rc -eq 0 || failed="$$failed $$corner"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "views: port arcs FAIL at$$failed"; exit 1; fi
+	$(call run_grade_views,1250)
+	$(call run_grade_views,1125)
+	for corner in $(MODEL_CORNERS); do \
+	  if diff -q -I '^ *library *(' -I '^ *date' $(VIEWS_DIR)/1250/$(TOP)_1250_$$corner.lib \
+	       $(VIEWS_DIR)/1125/$(TOP)_1125_$$corner.lib > /dev/null; \
+	  then echo "views: $$corner models of both grades equal but for their names"; \
+	  else echo "views: $$corner models of the two grades differ"; fi; \
+	done
 endef
 
 $(VIEWS_DONE): $(GDS_DONE)

@@ -83,8 +83,10 @@ $(GDS_DONE): $(FINISH_DONE)
 	python3 flow/gds.py --def $(FLOW_DIR)/final.def --top $(TOP) --out $(FLOW_DIR)/final.gds \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	          $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(PLATFORM)/lef/%.lef) \
+	          $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	          $(MACROS:%=$(PLATFORM)/lef/%.lef) \
 	    --cells $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+	          $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	    --blocks $(MACROS) > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
 	@grep '^gds:' $(FLOW_DIR)/gds.log
 	@touch $@
