@@ -13,9 +13,9 @@ set slice_lanes {
 }
 #   lane   pattern                words per row
 set slice_groups {
-    left   *u_dct_row*stage*      10
+    left   *u_dct_row*stage*      11
     left   *u_row_tr*cell*        16
-    left   *u_dct_col*stage*      10
+    left   *u_dct_col*stage*      14
     lower  *u_idct*stage*         12
     lower  *u_idct*cell*          16
 }

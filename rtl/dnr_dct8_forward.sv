@@ -30,15 +30,23 @@ module dnr_dct8_forward #(
 
   localparam int HALF_BITS = IN_BITS + 1;
   localparam int SUM_BITS  = IN_BITS + 9;
+  localparam int TERMS     = 14;
 
-  localparam logic signed [7:0]          C18   = 8'sd18;
-  localparam logic signed [7:0]          C36   = 8'sd36;
-  localparam logic signed [7:0]          C50   = 8'sd50;
-  localparam logic signed [7:0]          C64   = 8'sd64;
-  localparam logic signed [7:0]          C75   = 8'sd75;
-  localparam logic signed [7:0]          C83   = 8'sd83;
-  localparam logic signed [7:0]          C89   = 8'sd89;
-  localparam logic signed [SUM_BITS-1:0] ROUND = SUM_BITS'(1) <<< (SHIFT - 1);
+  localparam logic [SUM_BITS-1:0] ROUND = SUM_BITS'(1) << (SHIFT - 1);
+
+  // Row u of C8 over columns 0 to 3. Columns 4 to 7 mirror them, with the sign flipped in odd rows.
+  function automatic int coefficient(int u, int n);
+    case (u)
+      0:       coefficient = 64;
+      1:       coefficient = (n == 0) ? 89 : (n == 1) ? 75 : (n == 2) ? 50 : 18;
+      2:       coefficient = (n == 0) ? 83 : (n == 1) ? 36 : (n == 2) ? -36 : -83;
+      3:       coefficient = (n == 0) ? 75 : (n == 1) ? -18 : (n == 2) ? -89 : -50;
+      4:       coefficient = (n == 0 || n == 3) ? 64 : -64;
+      5:       coefficient = (n == 0) ? 50 : (n == 1) ? -89 : (n == 2) ? 18 : 75;
+      6:       coefficient = (n == 0) ? 36 : (n == 1) ? -83 : (n == 2) ? 83 : -36;
+      default: coefficient = (n == 0) ? 18 : (n == 1) ? -50 : (n == 2) ? 75 : -89;
+    endcase
+  endfunction
 
   // ----------------------------------------------------------
   // Control pipeline
@@ -46,25 +54,34 @@ module dnr_dct8_forward #(
 
   logic                valid1_q;
   logic                valid2_q;
+  logic                valid3_q;
   logic                bypass1_q;
   logic                bypass2_q;
+  logic                bypass3_q;
   logic [TAG_BITS-1:0] tag1_q;
   logic [TAG_BITS-1:0] tag2_q;
+  logic [TAG_BITS-1:0] tag3_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid1_q  <= 1'b0;
       valid2_q  <= 1'b0;
+      valid3_q  <= 1'b0;
       bypass1_q <= 1'b0;
       bypass2_q <= 1'b0;
+      bypass3_q <= 1'b0;
     end else begin
       valid1_q <= in_valid;
       valid2_q <= valid1_q;
+      valid3_q <= valid2_q;
       if (in_valid) begin
         bypass1_q <= in_bypass;
       end
       if (valid1_q) begin
         bypass2_q <= bypass1_q;
+      end
+      if (valid2_q) begin
+        bypass3_q <= bypass2_q;
       end
     end
   end
@@ -76,6 +93,9 @@ module dnr_dct8_forward #(
     if (valid1_q) begin
       tag2_q <= tag1_q;
     end
+    if (valid2_q) begin
+      tag3_q <= tag2_q;
+    end
   end
 
   // ----------------------------------------------------------
@@ -84,6 +104,7 @@ module dnr_dct8_forward #(
 
   logic stage1_clk;
   logic stage2_clk;
+  logic stage3_clk;
 
   dnr_clock_gate u_stage1_gate (
     .clk         (clk),
@@ -97,6 +118,13 @@ module dnr_dct8_forward #(
     .enable      (valid1_q | rst),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
+  );
+
+  dnr_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
   );
 
   // ----------------------------------------------------------
@@ -129,78 +157,149 @@ module dnr_dct8_forward #(
   end
 
   // ----------------------------------------------------------
-  // Stage 2: products and pair sums
+  // Stage 2: carry-save sums of products
   // ----------------------------------------------------------
 
-  logic signed [SUM_BITS-1:0]  even          [4];
-  logic signed [SUM_BITS-1:0]  odd           [4];
-  logic signed [SUM_BITS-1:0]  even_diff     [2];
-  logic signed [SUM_BITS-1:0]  stage2_d      [8];
-  logic signed [SUM_BITS-1:0]  stage2_tail_d [4];
-  logic signed [SUM_BITS-1:0]  stage2_q      [8];
-  logic signed [SUM_BITS-1:0]  stage2_tail_q [4];
+  // Every output is reduced to a sum word and a carry word by full adders alone, with the rounding constant
+  // and the ones of the negated terms folded into one constant operand. The low SHIFT bits are discarded
+  // by the shift, so only their carry is kept. A carry-propagate adder over the whole width does not fit
+  // the stage beside the tree.
+  logic [SUM_BITS-1:0] terms [8][TERMS];
+  logic [SUM_BITS-1:0] tree  [8][TERMS];
+  logic [SUM_BITS-1:0] tree_sum   [8];
+  logic [SUM_BITS-1:0] tree_carry [8];
+  logic [SHIFT:0]      low_total  [8];
+  logic [15:0]         stage2_sum_d   [8];
+  logic [15:0]         stage2_carry_d [8];
+  logic [7:0]          stage2_low_d;
+  logic [15:0]         stage2_sum_q   [8];
+  logic [15:0]         stage2_carry_q [8];
+  logic [7:0]          stage2_low_q;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      even[k] = SUM_BITS'(stage1_q[k]);
-      odd[k]  = SUM_BITS'(stage1_q[k + 4]);
-    end
-    even_diff[0] = even[0] - even[3];
-    even_diff[1] = even[1] - even[2];
+    for (int u = 0; u < 8; u++) begin
+      int                  count;
+      int                  weight;
+      int                  magnitude;
+      logic [SUM_BITS-1:0] source;
+      logic [SUM_BITS-1:0] constant;
 
-    stage2_d[0] = C64 * (even[0] + even[1] + even[2] + even[3]);
-    stage2_d[4] = C64 * (even[0] - even[1] - even[2] + even[3]);
-    stage2_d[2] = C83 * even_diff[0] + C36 * even_diff[1];
-    stage2_d[6] = C36 * even_diff[0] - C83 * even_diff[1];
+      // partial products
+      count    = 0;
+      constant = ROUND;
+      for (int t = 0; t < TERMS; t++) begin
+        terms[u][t] = '0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        weight    = coefficient(u, n);
+        magnitude = (weight < 0) ? -weight : weight;
+        source    = SUM_BITS'(stage1_q[4 * (u % 2) + n]);
+        for (int b = 0; b < 7; b++) begin
+          if (magnitude[b]) begin
+            if (weight < 0) begin
+              terms[u][count] = (~source) << b;
+              constant        = constant + (SUM_BITS'(1) << b);
+            end else begin
+              terms[u][count] = source << b;
+            end
+            count = count + 1;
+          end
+        end
+      end
+      terms[u][count] = constant;
 
-    stage2_d[1]      = C89 * odd[0] + C75 * odd[1];
-    stage2_tail_d[0] = C50 * odd[2] + C18 * odd[3];
-    stage2_d[3]      = C75 * odd[0] - C18 * odd[1];
-    stage2_tail_d[1] = -(C89 * odd[2]) - C50 * odd[3];
-    stage2_d[5]      = C50 * odd[0] - C89 * odd[1];
-    stage2_tail_d[2] = C18 * odd[2] + C75 * odd[3];
-    stage2_d[7]      = C18 * odd[0] - C50 * odd[1];
-    stage2_tail_d[3] = C75 * odd[2] - C89 * odd[3];
+      // carry-save tree, 14 operands to 2 in six levels
+      for (int t = 0; t < TERMS; t++) begin
+        tree[u][t] = terms[u][t];
+      end
+      for (int width = TERMS; width > 2; width = width - width / 3) begin
+        for (int group = 0; group < width / 3; group++) begin
+          logic [SUM_BITS-1:0] a;
+          logic [SUM_BITS-1:0] b;
+          logic [SUM_BITS-1:0] c;
+          a = tree[u][3 * group];
+          b = tree[u][3 * group + 1];
+          c = tree[u][3 * group + 2];
+          tree[u][2 * group]     = a ^ b ^ c;
+          tree[u][2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+        for (int t = 3 * (width / 3); t < width; t++) begin
+          tree[u][t - width / 3] = tree[u][t];
+        end
+      end
+      tree_sum[u]   = tree[u][0];
+      tree_carry[u] = tree[u][1];
 
-    if (bypass1_q) begin
-      for (int k = 0; k < 8; k++) begin
-        stage2_d[k] = SUM_BITS'(stage1_q[k]);
+      // carry out of the discarded bits
+      low_total[u] = {1'b0, tree_sum[u][SHIFT-1:0]} + {1'b0, tree_carry[u][SHIFT-1:0]};
+
+      if (bypass1_q) begin
+        stage2_sum_d[u]   = 16'(stage1_q[u]);
+        stage2_carry_d[u] = '0;
+        stage2_low_d[u]   = 1'b0;
+      end else begin
+        stage2_sum_d[u]   = tree_sum[u][SHIFT +: 16];
+        stage2_carry_d[u] = tree_carry[u][SHIFT +: 16];
+        stage2_low_d[u]   = low_total[u][SHIFT];
       end
     end
   end
 
   always_ff @(posedge stage2_clk) begin
     for (int k = 0; k < 8; k++) begin
-      stage2_q[k] <= stage2_d[k];
+      stage2_sum_q[k]   <= stage2_sum_d[k];
+      stage2_carry_q[k] <= stage2_carry_d[k];
     end
-    for (int k = 0; k < 4; k++) begin
-      stage2_tail_q[k] <= stage2_tail_d[k];
-    end
+    stage2_low_q <= stage2_low_d;
   end
 
   // ----------------------------------------------------------
   // Stage 3: round and shift
   // ----------------------------------------------------------
 
+  // Carry-select adder, so the upper byte does not wait for the ripple through the lower one.
   // No clipping is built. The row pass gives at most 32736 in lane 0 and at most 16368 in magnitude in the other
   // lanes, and with such columns the column pass stays within 16 bits too. Full-scale 16-bit columns would
   // overflow lane 4 by one.
-  logic signed [SUM_BITS-1:0] rounded [8];
+  logic [8:0]  low_byte      [8];
+  logic [7:0]  high_byte     [8];
+  logic [7:0]  high_byte_inc [8];
+  logic [15:0] stage3_d      [8];
+  logic [15:0] stage3_q      [8];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      if (k % 2 == 0) begin
-        rounded[k] = (stage2_q[k] + ROUND) >>> SHIFT;
-      end else begin
-        rounded[k] = (stage2_q[k] + stage2_tail_q[k / 2] + ROUND) >>> SHIFT;
-      end
-      out_lane[k] = bypass2_q ? stage2_q[k][15:0] : rounded[k][15:0];
+      low_byte[k]      = stage2_sum_q[k][7:0] + stage2_carry_q[k][7:0] + 8'(stage2_low_q[k]);
+      high_byte[k]     = stage2_sum_q[k][15:8] + stage2_carry_q[k][15:8];
+      high_byte_inc[k] = stage2_sum_q[k][15:8] + stage2_carry_q[k][15:8] + 8'd1;
+      stage3_d[k]      = {low_byte[k][8] ? high_byte_inc[k] : high_byte[k], low_byte[k][7:0]};
     end
   end
 
-  assign busy       = valid1_q | valid2_q;
-  assign out_valid  = valid2_q;
-  assign out_bypass = bypass2_q;
-  assign out_tag    = tag2_q;
+  always_ff @(posedge stage3_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      stage3_q[k] <= stage3_d[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      out_lane[k] = stage3_q[k];
+    end
+  end
+
+  assign busy       = valid1_q | valid2_q | valid3_q;
+  assign out_valid  = valid3_q;
+  assign out_bypass = bypass3_q;
+  assign out_tag    = tag3_q;
+
+  // ----------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------
+
+  depth : assert property (
+    @(posedge clk) disable iff (rst)
+    $past(in_valid, dnr_pkg::FWD_DEPTH) |-> out_valid
+  );
 
 endmodule

@@ -63,14 +63,59 @@ module dnr_dct_col (
   assign tr_rd_dir  = read_frame_q[0];
 
   // ----------------------------------------------------------
+  // Read register
+  // ----------------------------------------------------------
+
+  // The column select of the transpose array is registered before the butterfly because the two do not
+  // fit one cycle. The read still happens in the cycle in which the next frame rewrites the same line.
+  logic        read_clk;
+  logic        read_valid_q;
+  logic        read_lane_bypass_q;
+  logic [5:0]  read_tag_q;
+  logic [15:0] read_stage_q [8];
+
+  dnr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_active_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_active_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_active_q) begin
+      read_lane_bypass_q <= read_bypass_q;
+      read_tag_q         <= {read_cube_sel_q, read_frame_q, read_col_q};
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      read_stage_q[k] <= tr_rd_data[16*k +: 16];
+    end
+  end
+
+  // ----------------------------------------------------------
   // Column datapath
   // ----------------------------------------------------------
 
   logic             busy;
-  logic             out_valid;
-  logic [5:0]       out_address;
-  logic [7:0][15:0] out_lane;
+  logic [7:0][15:0] read_lane;
 
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      read_lane[k] = read_stage_q[k];
+    end
+  end
+
+  // The engine output registers drive the cube write port.
   dnr_dct8_forward #(
     .IN_BITS  (16),
     .SHIFT    (9),
@@ -79,50 +124,26 @@ module dnr_dct_col (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
-    .in_valid   (read_active_q),
-    .in_bypass  (read_bypass_q),
-    .in_tag     ({read_cube_sel_q, read_frame_q, read_col_q}),
-    .in_lane    (tr_rd_data),
+    .in_valid   (read_valid_q),
+    .in_bypass  (read_lane_bypass_q),
+    .in_tag     (read_tag_q),
+    .in_lane    (read_lane),
     .busy       (busy),
-    .out_valid  (out_valid),
+    .out_valid  (cube_wr_en),
     .out_bypass (),
-    .out_tag    (out_address),
-    .out_lane   (out_lane)
+    .out_tag    (cube_wr_addr),
+    .out_lane   (cube_wr_data)
   );
 
+  assign idle = ~read_active_q & ~read_valid_q & ~busy;
+
   // ----------------------------------------------------------
-  // Cube write
+  // Checks
   // ----------------------------------------------------------
 
-  logic         cube_clk;
-  logic         cube_wr_en_q;
-  logic [5:0]   cube_wr_addr_q;
-  logic [127:0] cube_wr_data_q;
-
-  dnr_clock_gate u_cube_gate (
-    .clk         (clk),
-    .enable      (out_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (cube_clk)
+  cube_write_cycle : assert property (
+    @(posedge clk) disable iff (rst)
+    $past(frame_done, dnr_pkg::FWD_CUBE_WRITE - 7 - dnr_pkg::FWD_DEPTH) |-> cube_wr_en && cube_wr_addr[2:0] == 3'd0
   );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cube_wr_en_q <= 1'b0;
-    end else begin
-      cube_wr_en_q <= out_valid;
-    end
-  end
-
-  always_ff @(posedge cube_clk) begin
-    cube_wr_addr_q <= out_address;
-    cube_wr_data_q <= out_lane;
-  end
-
-  assign cube_wr_en   = cube_wr_en_q;
-  assign cube_wr_addr = cube_wr_addr_q;
-  assign cube_wr_data = cube_wr_data_q;
-
-  assign idle = ~read_active_q & ~busy & ~cube_wr_en_q;
 
 endmodule

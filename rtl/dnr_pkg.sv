@@ -27,4 +27,16 @@ package dnr_pkg;
     logic [31:0] weights;
   } blk_token_t;
 
+  // ----------------------------------------------------------
+  // Forward schedule
+  // ----------------------------------------------------------
+
+  // forward engine latency
+  localparam int FWD_DEPTH      = 3;
+
+  // Cube write of column 0 of frame 0, counted from row 0 of frame 0 entering the row engine. Row 7 enters
+  // in cycle 7 and is written to the transpose array FWD_DEPTH cycles later. Column 0 is read in the next
+  // cycle and held one cycle in the read register, and the column engine output drives the cube write.
+  localparam int FWD_CUBE_WRITE = 7 + FWD_DEPTH + 1 + 1 + FWD_DEPTH;
+
 endpackage
