@@ -48,6 +48,29 @@ module dnr_dct8_forward #(
     endcase
   endfunction
 
+  // Parallel-prefix adder. The default adders ripple at about 40 ps a bit, which a 17-bit butterfly or the
+  // 16-bit rounding add cannot afford within one stage.
+  function automatic logic [31:0] prefix_add(logic [31:0] a, logic [31:0] b, logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] group_propagate;
+    int          below;
+    generate_bits   = a & b;
+    propagate_bits  = a ^ b;
+    group_propagate = propagate_bits;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i[level]) begin
+          below              = ((i >> level) << level) - 1;
+          generate_bits[i]   = generate_bits[i] | (group_propagate[i] & generate_bits[below]);
+          group_propagate[i] = group_propagate[i] & group_propagate[below];
+        end
+      end
+    end
+    prefix_add = propagate_bits ^ {generate_bits[30:0], carry_in};
+  endfunction
+
   // ----------------------------------------------------------
   // Control pipeline
   // ----------------------------------------------------------
@@ -140,8 +163,8 @@ module dnr_dct8_forward #(
       lane[k] = in_lane[k];
     end
     for (int k = 0; k < 4; k++) begin
-      stage1_d[k]     = lane[k] + lane[7 - k];
-      stage1_d[k + 4] = lane[k] - lane[7 - k];
+      stage1_d[k]     = HALF_BITS'(prefix_add(32'(lane[k]), 32'(lane[7 - k]), 1'b0));
+      stage1_d[k + 4] = HALF_BITS'(prefix_add(32'(lane[k]), ~32'(lane[7 - k]), 1'b1));
     end
     if (in_bypass) begin
       for (int k = 0; k < 8; k++) begin
@@ -231,7 +254,7 @@ module dnr_dct8_forward #(
       tree_carry[u] = tree[u][1];
 
       // carry out of the discarded bits
-      low_total[u] = {1'b0, tree_sum[u][SHIFT-1:0]} + {1'b0, tree_carry[u][SHIFT-1:0]};
+      low_total[u] = (SHIFT + 1)'(prefix_add(32'(tree_sum[u][SHIFT-1:0]), 32'(tree_carry[u][SHIFT-1:0]), 1'b0));
 
       if (bypass1_q) begin
         stage2_sum_d[u]   = 16'(stage1_q[u]);
@@ -257,22 +280,15 @@ module dnr_dct8_forward #(
   // Stage 3: round and shift
   // ----------------------------------------------------------
 
-  // Carry-select adder, so the upper byte does not wait for the ripple through the lower one.
   // No clipping is built. The row pass gives at most 32736 in lane 0 and at most 16368 in magnitude in the other
   // lanes, and with such columns the column pass stays within 16 bits too. Full-scale 16-bit columns would
   // overflow lane 4 by one.
-  logic [8:0]  low_byte      [8];
-  logic [7:0]  high_byte     [8];
-  logic [7:0]  high_byte_inc [8];
-  logic [15:0] stage3_d      [8];
-  logic [15:0] stage3_q      [8];
+  logic [15:0] stage3_d [8];
+  logic [15:0] stage3_q [8];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      low_byte[k]      = stage2_sum_q[k][7:0] + stage2_carry_q[k][7:0] + 8'(stage2_low_q[k]);
-      high_byte[k]     = stage2_sum_q[k][15:8] + stage2_carry_q[k][15:8];
-      high_byte_inc[k] = stage2_sum_q[k][15:8] + stage2_carry_q[k][15:8] + 8'd1;
-      stage3_d[k]      = {low_byte[k][8] ? high_byte_inc[k] : high_byte[k], low_byte[k][7:0]};
+      stage3_d[k] = 16'(prefix_add(32'(stage2_sum_q[k]), 32'(stage2_carry_q[k]), stage2_low_q[k]));
     end
   end
 
