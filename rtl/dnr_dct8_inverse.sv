@@ -32,14 +32,39 @@ module dnr_dct8_inverse #(
   localparam int SUM_BITS  = 25;
   localparam int CUT_BITS  = SUM_BITS - SHIFT;
 
-  localparam logic signed [7:0]          C18   = 8'sd18;
-  localparam logic signed [7:0]          C36   = 8'sd36;
-  localparam logic signed [7:0]          C50   = 8'sd50;
   localparam logic signed [7:0]          C64   = 8'sd64;
-  localparam logic signed [7:0]          C75   = 8'sd75;
-  localparam logic signed [7:0]          C83   = 8'sd83;
-  localparam logic signed [7:0]          C89   = 8'sd89;
   localparam logic signed [SUM_BITS-1:0] ROUND = SUM_BITS'(1) <<< (SHIFT - 1);
+  localparam logic [PART_BITS-1:0]       ZERO  = '0;
+
+  // The constant products are written out as shifted terms and reduced in carry-save form, so each sum has a
+  // single carry-propagate adder. A subtracted term is its complement, with the ones added in the last term.
+  function automatic logic [2*PART_BITS-1:0] compress(
+    input logic [PART_BITS-1:0] first,
+    input logic [PART_BITS-1:0] second,
+    input logic [PART_BITS-1:0] third
+  );
+    logic [PART_BITS-1:0] sum;
+    logic [PART_BITS-1:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    compress = {carry, sum};
+  endfunction
+
+  function automatic logic [PART_BITS-1:0] add_terms(input logic [8:0][PART_BITS-1:0] term);
+    logic [2*PART_BITS-1:0] level1 [3];
+    logic [2*PART_BITS-1:0] level2 [2];
+    logic [2*PART_BITS-1:0] level3;
+    logic [2*PART_BITS-1:0] level4;
+    for (int group = 0; group < 3; group++) begin
+      level1[group] = compress(term[3*group], term[3*group+1], term[3*group+2]);
+    end
+    level2[0] = compress(level1[0][PART_BITS-1:0], level1[0][2*PART_BITS-1:PART_BITS], level1[1][PART_BITS-1:0]);
+    level2[1] = compress(level1[1][2*PART_BITS-1:PART_BITS], level1[2][PART_BITS-1:0],
+                         level1[2][2*PART_BITS-1:PART_BITS]);
+    level3 = compress(level2[0][PART_BITS-1:0], level2[0][2*PART_BITS-1:PART_BITS], level2[1][PART_BITS-1:0]);
+    level4 = compress(level3[PART_BITS-1:0], level3[2*PART_BITS-1:PART_BITS], level2[1][2*PART_BITS-1:PART_BITS]);
+    add_terms = level4[PART_BITS-1:0] + level4[2*PART_BITS-1:PART_BITS];
+  endfunction
 
   // ----------------------------------------------------------
   // Control pipeline
@@ -100,17 +125,41 @@ module dnr_dct8_inverse #(
 
     stage1_d[0] = C64 * lane[0] + C64 * lane[4];
     stage1_d[1] = C64 * lane[0] - C64 * lane[4];
-    stage1_d[2] = C83 * lane[2] + C36 * lane[6];
-    stage1_d[3] = C36 * lane[2] - C83 * lane[6];
 
-    stage1_d[4]      = C89 * lane[1] + C75 * lane[3];
-    stage1_tail_d[0] = C50 * lane[5] + C18 * lane[7];
-    stage1_d[5]      = C75 * lane[1] - C18 * lane[3];
-    stage1_tail_d[1] = -(C89 * lane[5]) - C50 * lane[7];
-    stage1_d[6]      = C50 * lane[1] - C89 * lane[3];
-    stage1_tail_d[2] = C18 * lane[5] + C75 * lane[7];
-    stage1_d[7]      = C18 * lane[1] - C50 * lane[3];
-    stage1_tail_d[3] = C75 * lane[5] - C89 * lane[7];
+    // 83 and 36
+    stage1_d[2] = add_terms({lane[2] << 6, lane[2] << 4, lane[2] << 1, lane[2],
+                             lane[6] << 5, lane[6] << 2,
+                             ZERO, ZERO, ZERO});
+    stage1_d[3] = add_terms({lane[2] << 5, lane[2] << 2,
+                             ~(lane[6] << 6), ~(lane[6] << 4), ~(lane[6] << 1), ~lane[6],
+                             PART_BITS'(4), ZERO, ZERO});
+
+    // 89, 75, 50 and 18
+    stage1_d[4] = add_terms({lane[1] << 6, lane[1] << 4, lane[1] << 3, lane[1],
+                             lane[3] << 6, lane[3] << 3, lane[3] << 1, lane[3],
+                             ZERO});
+    stage1_d[5] = add_terms({lane[1] << 6, lane[1] << 3, lane[1] << 1, lane[1],
+                             ~(lane[3] << 4), ~(lane[3] << 1),
+                             PART_BITS'(2), ZERO, ZERO});
+    stage1_d[6] = add_terms({lane[1] << 5, lane[1] << 4, lane[1] << 1,
+                             ~(lane[3] << 6), ~(lane[3] << 4), ~(lane[3] << 3), ~lane[3],
+                             PART_BITS'(4), ZERO});
+    stage1_d[7] = add_terms({lane[1] << 4, lane[1] << 1,
+                             ~(lane[3] << 5), ~(lane[3] << 4), ~(lane[3] << 1),
+                             PART_BITS'(3), ZERO, ZERO, ZERO});
+
+    stage1_tail_d[0] = add_terms({lane[5] << 5, lane[5] << 4, lane[5] << 1,
+                                  lane[7] << 4, lane[7] << 1,
+                                  ZERO, ZERO, ZERO, ZERO});
+    stage1_tail_d[1] = add_terms({~(lane[5] << 6), ~(lane[5] << 4), ~(lane[5] << 3), ~lane[5],
+                                  ~(lane[7] << 5), ~(lane[7] << 4), ~(lane[7] << 1),
+                                  PART_BITS'(7), ZERO});
+    stage1_tail_d[2] = add_terms({lane[5] << 4, lane[5] << 1,
+                                  lane[7] << 6, lane[7] << 3, lane[7] << 1, lane[7],
+                                  ZERO, ZERO, ZERO});
+    stage1_tail_d[3] = add_terms({lane[5] << 6, lane[5] << 3, lane[5] << 1, lane[5],
+                                  ~(lane[7] << 6), ~(lane[7] << 4), ~(lane[7] << 3), ~lane[7],
+                                  PART_BITS'(4)});
 
     if (in_bypass) begin
       for (int k = 0; k < 8; k++) begin
@@ -129,39 +178,88 @@ module dnr_dct8_inverse #(
   end
 
   // ----------------------------------------------------------
-  // Stage 2: butterfly, round and clip
+  // Stage 2: even and odd halves
   // ----------------------------------------------------------
 
-  logic signed [SUM_BITS-1:0] even_even [2];
-  logic signed [SUM_BITS-1:0] even_odd  [2];
-  logic signed [SUM_BITS-1:0] odd_head  [4];
-  logic signed [SUM_BITS-1:0] odd_tail  [4];
+  logic                        valid2_q;
+  logic                        bypass2_q;
+  logic                        row2_q;
+  logic [TAG_BITS-1:0]         tag2_q;
+  logic                        stage2_clk;
+  logic signed [PART_BITS-1:0] stage2_d [8];
+  logic signed [PART_BITS-1:0] stage2_q [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid2_q  <= 1'b0;
+      bypass2_q <= 1'b0;
+      row2_q    <= 1'b0;
+    end else begin
+      valid2_q <= valid1_q;
+      if (valid1_q) begin
+        bypass2_q <= bypass1_q;
+        row2_q    <= row1_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid1_q) begin
+      tag2_q <= tag1_q;
+    end
+  end
+
+  dnr_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  // The rounding constant rides on the even half. Both halves stay within 24 bits for 16-bit inputs.
+  always_comb begin
+    stage2_d[0] = stage1_q[0] + stage1_q[2] + PART_BITS'(ROUND);
+    stage2_d[1] = stage1_q[1] + stage1_q[3] + PART_BITS'(ROUND);
+    stage2_d[2] = stage1_q[1] - stage1_q[3] + PART_BITS'(ROUND);
+    stage2_d[3] = stage1_q[0] - stage1_q[2] + PART_BITS'(ROUND);
+    for (int k = 0; k < 4; k++) begin
+      stage2_d[k + 4] = stage1_q[k + 4] + stage1_tail_q[k];
+    end
+
+    if (bypass1_q) begin
+      for (int k = 0; k < 8; k++) begin
+        stage2_d[k] = stage1_q[k];
+      end
+    end
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      stage2_q[k] <= stage2_d[k];
+    end
+  end
+
+  // ----------------------------------------------------------
+  // Stage 3: butterfly, shift and clip
+  // ----------------------------------------------------------
+
+  logic signed [SUM_BITS-1:0] even_half [4];
+  logic signed [SUM_BITS-1:0] odd_half  [4];
   logic signed [SUM_BITS-1:0] sum       [8];
   logic signed [CUT_BITS-1:0] shifted   [8];
   logic signed [15:0]         clipped   [8];
 
   always_comb begin
-    even_even[0] = SUM_BITS'(stage1_q[0]);
-    even_even[1] = SUM_BITS'(stage1_q[1]);
-    even_odd[0]  = SUM_BITS'(stage1_q[2]);
-    even_odd[1]  = SUM_BITS'(stage1_q[3]);
     for (int k = 0; k < 4; k++) begin
-      odd_head[k] = SUM_BITS'(stage1_q[k + 4]);
-      odd_tail[k] = SUM_BITS'(stage1_tail_q[k]);
+      even_half[k] = SUM_BITS'(stage2_q[k]);
+      odd_half[k]  = SUM_BITS'(stage2_q[k + 4]);
+      sum[k]       = even_half[k] + odd_half[k];
+      sum[7 - k]   = even_half[k] - odd_half[k];
     end
-
-    sum[0] = even_even[0] + even_odd[0] + odd_head[0] + odd_tail[0] + ROUND;
-    sum[7] = even_even[0] + even_odd[0] - odd_head[0] - odd_tail[0] + ROUND;
-    sum[1] = even_even[1] + even_odd[1] + odd_head[1] + odd_tail[1] + ROUND;
-    sum[6] = even_even[1] + even_odd[1] - odd_head[1] - odd_tail[1] + ROUND;
-    sum[2] = even_even[1] - even_odd[1] + odd_head[2] + odd_tail[2] + ROUND;
-    sum[5] = even_even[1] - even_odd[1] - odd_head[2] - odd_tail[2] + ROUND;
-    sum[3] = even_even[0] - even_odd[0] + odd_head[3] + odd_tail[3] + ROUND;
-    sum[4] = even_even[0] - even_odd[0] - odd_head[3] - odd_tail[3] + ROUND;
 
     for (int k = 0; k < 8; k++) begin
       shifted[k] = CUT_BITS'(sum[k] >>> SHIFT);
-      if (row1_q) begin
+      if (row2_q) begin
         if (shifted[k] > CUT_BITS'(2047)) begin
           clipped[k] = 16'sd2047;
         end else if (shifted[k] < -CUT_BITS'(2048)) begin
@@ -178,13 +276,13 @@ module dnr_dct8_inverse #(
           clipped[k] = shifted[k][15:0];
         end
       end
-      out_lane[k] = bypass1_q ? stage1_q[k][15:0] : clipped[k];
+      out_lane[k] = bypass2_q ? stage2_q[k][15:0] : clipped[k];
     end
   end
 
-  assign busy      = valid1_q;
-  assign out_valid = valid1_q;
-  assign out_row   = row1_q;
-  assign out_tag   = tag1_q;
+  assign busy      = valid1_q | valid2_q;
+  assign out_valid = valid2_q;
+  assign out_row   = row2_q;
+  assign out_tag   = tag2_q;
 
 endmodule

@@ -76,8 +76,12 @@ module dnr_idct (
   // Row read schedule
   // ----------------------------------------------------------
 
-  // Row m is read 2 + 4m cycles after column 7 arrives, so its result is delivered 6 + 4m cycles after it.
-  // The next block's column m is written at least 5 + 4m cycles after that arrival.
+  // Row m is read once column 7 has left the engine and is delivered INVERSE_ROW_FIRST + 4m cycles after that
+  // column arrives. The next block's column m arrives at least 4 + 4m cycles after it and leaves the engine later
+  // still, so every row is read before its line is rewritten.
+  localparam int ROW_PHASE = dnr_pkg::INVERSE_ROW_READ - 2;
+  localparam int ROW_LAG   = dnr_pkg::INVERSE_ROW_LAG;
+
   logic       block_dir_q;
   logic       row_run_q;
   logic [4:0] row_timer_q;
@@ -97,10 +101,10 @@ module dnr_idct (
         row_run_q   <= 1'b1;
         row_timer_q <= 5'd0;
       end else if (row_run_q) begin
-        row_run_q   <= (row_timer_q != 5'd29);
+        row_run_q   <= (row_timer_q != 5'(28 + ROW_PHASE));
         row_timer_q <= row_timer_q + 5'd1;
       end
-      row_read_q <= row_run_q & (row_timer_q[1:0] == 2'd0);
+      row_read_q <= row_run_q & (row_timer_q[1:0] == 2'(ROW_PHASE));
     end
   end
 
@@ -213,7 +217,7 @@ module dnr_idct (
   // ----------------------------------------------------------
 
   logic                out_clk;
-  logic [3:0]          irow_delay_q;
+  logic [ROW_LAG-1:0]  irow_delay_q;
   logic [2:0]          irow_index_q;
   logic [95:0]         irow_data_q;
   dnr_pkg::blk_token_t token_q;
@@ -235,9 +239,9 @@ module dnr_idct (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      irow_delay_q <= 4'd0;
+      irow_delay_q <= '0;
     end else begin
-      irow_delay_q <= {irow_delay_q[2:0], row_read_q};
+      irow_delay_q <= {irow_delay_q[ROW_LAG-2:0], row_read_q};
     end
   end
 
@@ -248,13 +252,13 @@ module dnr_idct (
     end
   end
 
-  assign irow_valid  = irow_delay_q[3];
+  assign irow_valid  = irow_delay_q[ROW_LAG-1];
   assign irow_index  = irow_index_q;
   assign irow_data   = irow_data_q;
   assign irow_token  = token_q;
   assign irow_weight = weight_q;
 
   assign idle = (queue_count_q == 2'd0) & (col_count_q == 3'd0) & ~row_run_q & ~row_pending_q & ~busy &
-                (irow_delay_q == 4'd0);
+                (irow_delay_q == '0);
 
 endmodule

@@ -27,4 +27,43 @@ package dnr_pkg;
     logic [31:0] weights;
   } blk_token_t;
 
+  // ------------------------------------------------------------
+  // Temporal and inverse schedule
+  // ------------------------------------------------------------
+
+  // Cycles count from the block's t = 0. Cube word (f, c) is written at W + 8f + c and read at S + 4c + f, and the
+  // block two slots later rewrites it 64 cycles after its own write.
+
+  // cube write of frame 0 column 0 (W)
+  localparam int CUBE_WRITE_START      = 13;
+
+  // temporal start window, frame 3 column 0 and frame 0 column 7
+  localparam int TEMPORAL_START_LOW    = CUBE_WRITE_START + 7 * 3 + 1;
+  localparam int TEMPORAL_START_HIGH   = CUBE_WRITE_START + 2 * 32 - 3 * 7 - 1;
+
+  // temporal start (S)
+  localparam int TEMPORAL_START        = CUBE_WRITE_START + 27;
+
+  // temporal chain taps, counted from the cube read
+  localparam int CUBE_READ_LATENCY     = 1;
+  localparam int TEMPORAL_TAP_A        = CUBE_READ_LATENCY + 4;
+  localparam int TEMPORAL_TAP_B        = TEMPORAL_TAP_A + 1;
+  localparam int TEMPORAL_TAP_C        = TEMPORAL_TAP_B + 1;
+  localparam int TEMPORAL_TAP_D        = TEMPORAL_TAP_C + 1;
+
+  // inverse engine register stages
+  localparam int INVERSE_DEPTH         = 2;
+
+  // row m read after column 7 arrives, plus 4m
+  localparam int INVERSE_ROW_READ      = INVERSE_DEPTH + 1;
+
+  // row read to row delivery, with one cycle of wait
+  localparam int INVERSE_ROW_LAG       = INVERSE_DEPTH + 3;
+
+  // column 7 arrival to row 0 delivery
+  localparam int INVERSE_ROW_FIRST     = INVERSE_ROW_READ + INVERSE_ROW_LAG;
+
+  // column 7 arrival to the token load, after the last row of a block 32 cycles ahead
+  localparam int INVERSE_TOKEN_DELAY   = INVERSE_ROW_FIRST - 4;
+
 endpackage

@@ -25,17 +25,27 @@ module dnr_temporal (
   // ------------------------------------------------------------
 
   // block cycles from blk_start
-  localparam int READ_START  = 39;
-  localparam int STAGE_START = 46;
+  localparam int READ_START  = dnr_pkg::TEMPORAL_START - 1;
+  localparam int STAGE_START = dnr_pkg::TEMPORAL_START + dnr_pkg::TEMPORAL_TAP_C - 1;
 
   // chain taps from the cube read
-  localparam int CHAIN_DEPTH = 8;
-  localparam int STAGE_A     = 5;
-  localparam int STAGE_B     = 6;
-  localparam int STAGE_C     = 7;
-  localparam int STAGE_D     = 8;
+  localparam int STAGE_A     = dnr_pkg::TEMPORAL_TAP_A;
+  localparam int STAGE_B     = dnr_pkg::TEMPORAL_TAP_B;
+  localparam int STAGE_C     = dnr_pkg::TEMPORAL_TAP_C;
+  localparam int STAGE_D     = dnr_pkg::TEMPORAL_TAP_D;
+  localparam int CHAIN_DEPTH = STAGE_D;
+
+  // token to the inverse engine, counted from the last column
+  localparam int TOKEN_DELAY = dnr_pkg::INVERSE_TOKEN_DELAY;
 
   localparam int SUM_BITS    = 25;
+
+  // start window
+  if (dnr_pkg::TEMPORAL_START < dnr_pkg::TEMPORAL_START_LOW
+      || dnr_pkg::TEMPORAL_START > dnr_pkg::TEMPORAL_START_HIGH) begin : g_start_window
+    $error("temporal start %0d outside the cube window %0d to %0d", dnr_pkg::TEMPORAL_START,
+           dnr_pkg::TEMPORAL_START_LOW, dnr_pkg::TEMPORAL_START_HIGH);
+  end
 
   typedef struct packed {
     logic       valid;
@@ -202,18 +212,28 @@ module dnr_temporal (
   // Block thresholds
   // ------------------------------------------------------------
 
-  // The block's token and thresholds are taken at cycle 46, one cycle before its first threshold, because a
-  // block issued 32 cycles earlier uses the previous set until then.
+  // The block's token and thresholds are taken one cycle before its first threshold, because a block issued 32
+  // cycles earlier uses the previous set until then. Noise and weights are copied at the read start to keep the
+  // token select out of the multipliers.
   dnr_pkg::blk_token_t current_token;
+  logic [7:0]          threshold_noise;
+  logic [31:0]         threshold_weights;
   logic signed [16:0]  threshold_high [4];
   logic signed [16:0]  threshold_low [4];
+
+  always_ff @(posedge clk) begin
+    if (read_begin) begin
+      threshold_noise <= head_token.noise;
+      threshold_weights <= head_token.weights;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_begin) begin
       current_token <= head_token;
       for (int class_index = 0; class_index < 4; class_index++) begin
         logic [15:0] product;
-        product = 16'(head_token.weights[8*class_index +: 8]) * 16'(head_token.noise);
+        product = 16'(threshold_weights[8*class_index +: 8]) * 16'(threshold_noise);
         threshold_high[class_index] <= 17'(product >> 2);
         threshold_low[class_index] <= -17'(product >> 2);
       end
@@ -265,20 +285,33 @@ module dnr_temporal (
   // Stage A even time rows
   // ------------------------------------------------------------
 
-  logic [1:0]         pair_a;
+  // The pair select is decoded one cycle ahead, one copy for each frame, because it drives every cell of the
+  // array. Bits 3 to 0 pick a row of cells and bits 7 to 4 a column.
+  logic [3:0][7:0]    pair_select_a;
   logic [3:0][31:0]   frame_pair;
   logic signed [15:0] z_value [2][4];
   logic signed [15:0] w0_a [2];
-  logic signed [15:0] w2_a [2];
+  logic signed [16:0] w2_a [2];
   logic signed [16:0] o0_a [2];
   logic signed [16:0] o1_a [2];
   logic               stage_a_clk;
 
-  assign pair_a = chain[STAGE_A].index[1:0];
+  always_ff @(posedge clk) begin
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_select_a[frame][pair] <= chain[STAGE_A-1].index[2] && chain[STAGE_A-1].index[1:0] == 2'(pair);
+        pair_select_a[frame][4+pair] <= !chain[STAGE_A-1].index[2] && chain[STAGE_A-1].index[1:0] == 2'(pair);
+      end
+    end
+  end
 
   always_comb begin
     for (int frame = 0; frame < 4; frame++) begin
-      frame_pair[frame] = chain[STAGE_A].index[2] ? cell_q[pair_a][frame] : cell_q[frame][pair_a];
+      frame_pair[frame] = '0;
+      for (int pair = 0; pair < 4; pair++) begin
+        frame_pair[frame] = frame_pair[frame] | ({32{pair_select_a[frame][pair]}} & cell_q[pair][frame])
+                                              | ({32{pair_select_a[frame][4+pair]}} & cell_q[frame][pair]);
+      end
       for (int lane = 0; lane < 2; lane++) begin
         z_value[lane][frame] = frame_pair[frame][16*lane +: 16];
       end
@@ -307,8 +340,9 @@ module dnr_temporal (
       even_sum = add_terms({z0, z1, z2, z3, SUM_BITS'(2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0)});
       even_difference = add_terms({z0, ~z1, ~z2, z3, SUM_BITS'(2 + 2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0),
                                    SUM_BITS'(0)});
-      w0_a[lane] <= chain[STAGE_A].bypass ? z_value[lane][0] : saturate(even_sum >>> 2);
-      w2_a[lane] <= saturate(even_difference >>> 2);
+      // The even sum always fits 16 bits. The difference can reach 32768 and is saturated in stage B.
+      w0_a[lane] <= chain[STAGE_A].bypass ? z_value[lane][0] : 16'(even_sum >>> 2);
+      w2_a[lane] <= 17'(even_difference >>> 2);
       o0_a[lane] <= 17'(z_value[lane][0]) - 17'(z_value[lane][3]);
       o1_a[lane] <= 17'(z_value[lane][1]) - 17'(z_value[lane][2]);
     end
@@ -345,10 +379,11 @@ module dnr_temporal (
       odd_second = add_terms({o0 << 5, o0 << 2, ~(o1 << 6), ~(o1 << 4), ~(o1 << 1), ~o1, SUM_BITS'(128 + 4),
                               SUM_BITS'(0), SUM_BITS'(0)});
 
+      // Both odd sums stay within 119 * 65535 + 128, so they need no saturation after the shift.
       w_b[lane][0] <= w0_a[lane];
-      w_b[lane][1] <= saturate(odd_first >>> 8);
-      w_b[lane][2] <= w2_a[lane];
-      w_b[lane][3] <= saturate(odd_second >>> 8);
+      w_b[lane][1] <= 16'(odd_first >>> 8);
+      w_b[lane][2] <= saturate(SUM_BITS'(w2_a[lane]));
+      w_b[lane][3] <= 16'(odd_second >>> 8);
     end
   end
 
@@ -356,13 +391,33 @@ module dnr_temporal (
   // Stage C threshold and inverse
   // ------------------------------------------------------------
 
-  logic [2:0]          column_c;
   logic [SUM_BITS-1:0] sum_c [2];
   logic [SUM_BITS-1:0] carry_c [2];
   logic [7:0]          nonzero_c;
   logic                stage_c_clk;
+  logic [1:0]          class_zero_c;
+  logic [1:0]          class_two_c;
 
-  assign column_c = chain[STAGE_C].index[4:2];
+  // classes decoded a cycle ahead, 0 or 1 for time row 0 and 2 or 3 for the others
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0] row;
+      logic [2:0] column;
+      row = {1'b0, chain[STAGE_C-1].index[1:0], 1'(lane)};
+      column = chain[STAGE_C-1].index[4:2];
+      class_zero_c[lane] <= row == 4'd0 && column == 3'd0;
+      class_two_c[lane] <= row + 4'(column) < 4'd4;
+    end
+  end
+
+  // Both candidate classes are compared and the result is selected, so the class never waits for the threshold.
+  function automatic logic beyond(
+    input logic signed [15:0] value,
+    input logic signed [16:0] high,
+    input logic signed [16:0] low
+  );
+    beyond = 17'(value) >= high || 17'(value) <= low;
+  endfunction
 
   dnr_clock_gate u_stage_c_gate (
     .clk         (clk),
@@ -373,20 +428,19 @@ module dnr_temporal (
 
   always_ff @(posedge stage_c_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [3:0]                 row;
       logic signed [15:0]         kept [4];
       logic [SUM_BITS-1:0]        term [4];
       logic [2*SUM_BITS-1:0]      reduced;
-      row = {1'b0, chain[STAGE_C].index[1:0], 1'(lane)};
       for (int time_row = 0; time_row < 4; time_row++) begin
-        logic [1:0]         class_index;
+        logic keep;
         if (time_row == 0) begin
-          class_index = (row == 4'd0 && column_c == 3'd0) ? 2'd0 : 2'd1;
+          keep = class_zero_c[lane] ? beyond(w_b[lane][0], threshold_high[0], threshold_low[0])
+                                    : beyond(w_b[lane][0], threshold_high[1], threshold_low[1]);
         end else begin
-          class_index = (row + 4'(column_c) < 4'd4) ? 2'd2 : 2'd3;
+          keep = class_two_c[lane] ? beyond(w_b[lane][time_row], threshold_high[2], threshold_low[2])
+                                   : beyond(w_b[lane][time_row], threshold_high[3], threshold_low[3]);
         end
-        if (chain[STAGE_C].bypass || 17'(w_b[lane][time_row]) >= threshold_high[class_index]
-            || 17'(w_b[lane][time_row]) <= threshold_low[class_index]) begin
+        if (chain[STAGE_C].bypass || keep) begin
           kept[time_row] = w_b[lane][time_row];
         end else begin
           kept[time_row] = '0;
@@ -461,9 +515,9 @@ module dnr_temporal (
   // Count and weight
   // ------------------------------------------------------------
 
-  logic [3:0] column_count;
-  logic [8:0] count;
-  logic [4:0] weight_delay;
+  logic [3:0]           column_count;
+  logic [8:0]           count;
+  logic [TOKEN_DELAY:0] weight_delay;
   logic       block_end;
 
   assign block_end = chain[STAGE_D].valid && chain[STAGE_D].index == 5'd31;
@@ -485,7 +539,7 @@ module dnr_temporal (
     if (rst) begin
       weight_delay <= '0;
     end else begin
-      weight_delay <= {weight_delay[3:0], block_end};
+      weight_delay <= {weight_delay[TOKEN_DELAY-1:0], block_end};
     end
   end
 
@@ -498,7 +552,7 @@ module dnr_temporal (
     end
   end
 
-  assign tblk_valid = weight_delay[4];
+  assign tblk_valid = weight_delay[TOKEN_DELAY];
 
   // ------------------------------------------------------------
   // Status
