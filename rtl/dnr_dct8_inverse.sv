@@ -123,8 +123,9 @@ module dnr_dct8_inverse #(
       lane[k] = PART_BITS'(signed'(in_lane[k]));
     end
 
-    stage1_d[0] = C64 * lane[0] + C64 * lane[4];
-    stage1_d[1] = C64 * lane[0] - C64 * lane[4];
+    // The rounding constant rides on the 64 terms, which have the shortest sums.
+    stage1_d[0] = C64 * lane[0] + C64 * lane[4] + PART_BITS'(ROUND);
+    stage1_d[1] = C64 * lane[0] - C64 * lane[4] + PART_BITS'(ROUND);
 
     // 83 and 36
     stage1_d[2] = add_terms({lane[2] << 6, lane[2] << 4, lane[2] << 1, lane[2],
@@ -216,12 +217,12 @@ module dnr_dct8_inverse #(
     .gated_clk   (stage2_clk)
   );
 
-  // The rounding constant rides on the even half. Both halves stay within 24 bits for 16-bit inputs.
+  // Both halves stay within 24 bits for 16-bit inputs.
   always_comb begin
-    stage2_d[0] = stage1_q[0] + stage1_q[2] + PART_BITS'(ROUND);
-    stage2_d[1] = stage1_q[1] + stage1_q[3] + PART_BITS'(ROUND);
-    stage2_d[2] = stage1_q[1] - stage1_q[3] + PART_BITS'(ROUND);
-    stage2_d[3] = stage1_q[0] - stage1_q[2] + PART_BITS'(ROUND);
+    stage2_d[0] = stage1_q[0] + stage1_q[2];
+    stage2_d[1] = stage1_q[1] + stage1_q[3];
+    stage2_d[2] = stage1_q[1] - stage1_q[3];
+    stage2_d[3] = stage1_q[0] - stage1_q[2];
     for (int k = 0; k < 4; k++) begin
       stage2_d[k + 4] = stage1_q[k + 4] + stage1_tail_q[k];
     end

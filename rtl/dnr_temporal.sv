@@ -43,7 +43,7 @@ module dnr_temporal (
   // start window
   if (dnr_pkg::TEMPORAL_START < dnr_pkg::TEMPORAL_START_LOW
       || dnr_pkg::TEMPORAL_START > dnr_pkg::TEMPORAL_START_HIGH) begin : g_start_window
-    $error("temporal start %0d outside the cube window %0d to %0d", dnr_pkg::TEMPORAL_START,
+    $fatal(1, "temporal start %0d outside the cube window %0d to %0d", dnr_pkg::TEMPORAL_START,
            dnr_pkg::TEMPORAL_START_LOW, dnr_pkg::TEMPORAL_START_HIGH);
   end
 
