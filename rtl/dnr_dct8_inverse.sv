@@ -123,9 +123,8 @@ module dnr_dct8_inverse #(
       lane[k] = PART_BITS'(signed'(in_lane[k]));
     end
 
-    // The rounding constant rides on the 64 terms, which have the shortest sums.
-    stage1_d[0] = C64 * lane[0] + C64 * lane[4] + PART_BITS'(ROUND);
-    stage1_d[1] = C64 * lane[0] - C64 * lane[4] + PART_BITS'(ROUND);
+    stage1_d[0] = C64 * lane[0] + C64 * lane[4];
+    stage1_d[1] = C64 * lane[0] - C64 * lane[4];
 
     // 83 and 36
     stage1_d[2] = add_terms({lane[2] << 6, lane[2] << 4, lane[2] << 1, lane[2],
@@ -217,12 +216,12 @@ module dnr_dct8_inverse #(
     .gated_clk   (stage2_clk)
   );
 
-  // Both halves stay within 24 bits for 16-bit inputs.
+  // The rounding constant rides on the even half. Both halves stay within 24 bits for 16-bit inputs.
   always_comb begin
-    stage2_d[0] = stage1_q[0] + stage1_q[2];
-    stage2_d[1] = stage1_q[1] + stage1_q[3];
-    stage2_d[2] = stage1_q[1] - stage1_q[3];
-    stage2_d[3] = stage1_q[0] - stage1_q[2];
+    stage2_d[0] = stage1_q[0] + stage1_q[2] + PART_BITS'(ROUND);
+    stage2_d[1] = stage1_q[1] + stage1_q[3] + PART_BITS'(ROUND);
+    stage2_d[2] = stage1_q[1] - stage1_q[3] + PART_BITS'(ROUND);
+    stage2_d[3] = stage1_q[0] - stage1_q[2] + PART_BITS'(ROUND);
     for (int k = 0; k < 4; k++) begin
       stage2_d[k + 4] = stage1_q[k + 4] + stage1_tail_q[k];
     end
