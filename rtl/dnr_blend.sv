@@ -153,7 +153,9 @@ module dnr_blend (
   // Word updates
   // ------------------------------------------------------------
 
-  // Phase 2 updates A in its bank and B in the other, phase 3 updates C in the bank of A.
+  // Read words are registered at the macro outputs and summed on the way to the write data pins. A later write
+  // would meet the next row's read, because a row of three words keeps its bank busy in all four phases.
+  // Phase 3 writes A in its bank and B in the other, phase 4 writes C in the bank of A.
   logic [1:0]        update_enable;
   logic [1:0]        update_clk;
   logic [1:0][127:0] update_word;
@@ -166,7 +168,7 @@ module dnr_blend (
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_update
-    logic [127:0] updated;
+    logic [127:0] read_word;
 
     dnr_clock_gate u_update_gate (
       .clk         (clk),
@@ -176,11 +178,15 @@ module dnr_blend (
     );
 
     always_ff @(posedge update_clk[bank]) begin
+      read_word <= read_data[bank];
+    end
+
+    always_comb begin
       for (int position = 0; position < 4; position++) begin
         logic        covered;
         logic [2:0]  sample;
         logic [21:0] sum_addend;
-        if (phase3) begin
+        if (phase4) begin
           covered = row_placement.three_words && position < 2;
           sample = 3'(position + 6);
         end else if (row_placement.bank_a == 1'(bank)) begin
@@ -191,19 +197,19 @@ module dnr_blend (
           sample = row_placement.three_words ? 3'(position + 2) : 3'(position + 4);
         end
         sum_addend = covered ? 22'(product[sample]) : 22'd0;
-        updated[32*position +: 22] <= read_data[bank][32*position +: 22] + sum_addend;
-        updated[32*position + 22 +: 10] <= read_data[bank][32*position + 22 +: 10]
-                                         + (covered ? 10'(row_weight) : 10'd0);
+        update_word[bank][32*position +: 22] = read_word[32*position +: 22] + sum_addend;
+        update_word[bank][32*position + 22 +: 10] = read_word[32*position + 22 +: 10]
+                                                  + (covered ? 10'(row_weight) : 10'd0);
       end
     end
-
-    assign update_word[bank] = updated;
   end
 
   // ------------------------------------------------------------
   // Memory ports
   // ------------------------------------------------------------
 
+  logic [1:0]      blend_read;
+  logic [1:0]      blend_store;
   logic [1:0]      blend_access;
   logic [1:0]      blend_write;
   logic [1:0][7:0] blend_address;
@@ -212,10 +218,13 @@ module dnr_blend (
     for (int bank = 0; bank < 2; bank++) begin
       logic own_bank;
       logic first_enable;
+      logic last_enable;
       own_bank = row_placement.bank_a == 1'(bank);
       first_enable = own_bank ? row_placement.enable[0] : row_placement.enable[1];
-      blend_access[bank] = ((phase1 || phase3) && first_enable)
-                        || ((phase2 || phase4) && own_bank && row_placement.enable[2]);
+      last_enable = own_bank && row_placement.enable[2];
+      blend_read[bank] = (phase1 && first_enable) || (phase2 && last_enable);
+      blend_store[bank] = (phase3 && first_enable) || (phase4 && last_enable);
+      blend_access[bank] = blend_read[bank] || blend_store[bank];
       blend_write[bank] = phase3 || phase4;
       if (phase1 || phase3) begin
         blend_address[bank] = own_bank ? row_placement.address[0] : row_placement.address[1];
@@ -381,6 +390,13 @@ module dnr_blend (
     @(posedge clk) disable iff (rst)
     irow_valid && irow_index == 3'd0 && block_seen |-> block_age >= 6'd32 && last_index == 3'd7
   );
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
+    bank_read_write : assert property (
+      @(posedge clk) disable iff (rst)
+      !(blend_read[bank] && blend_store[bank])
+    );
+  end
 
   block_order : assert property (
     @(posedge clk) disable iff (rst)
