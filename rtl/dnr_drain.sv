@@ -27,7 +27,7 @@ module dnr_drain (
   // Constants
   // ------------------------------------------------------------
 
-  localparam int STAGES = 5;
+  localparam int STAGES = dnr_pkg::DRAIN_STAGES;
 
   typedef struct packed {
     logic       valid;
@@ -36,24 +36,25 @@ module dnr_drain (
     logic       last;
   } control_t;
 
-  typedef struct packed {
-    logic [20:0] remainder;
-    logic [10:0] divisor;
-    logic [9:0]  quotient;
-    logic        zero;
-    logic        overflow;
-  } division_t;
-
-  // One bit of a restoring division. The remainder stays below twice the shifted divisor, so twelve bits
-  // of it take part in each step.
-  function automatic division_t divide_step(input division_t state, input logic [4:0] position);
-    logic [11:0] upper;
-    upper = state.remainder[position +: 12];
-    if (upper >= {1'b0, state.divisor}) begin
-      state.remainder[position +: 12] = upper - {1'b0, state.divisor};
-      state.quotient[position[3:0]] = 1'b1;
+  // Two quotient bits of a restoring division by 2 * weight. The window is below four divisors on entry
+  // and below one divisor on exit, so 13 bits go in and 11 come out. The three trial differences are
+  // formed side by side.
+  function automatic logic [12:0] divide_step(input logic [12:0] window, input logic [9:0] weight);
+    logic [13:0] less_one;
+    logic [13:0] less_two;
+    logic [13:0] less_three;
+    less_one = {1'b0, window} - {3'b000, weight, 1'b0};
+    less_two = {1'b0, window} - {2'b00, weight, 2'b00};
+    less_three = {1'b0, window} - {2'b00, weight, 2'b00} - {3'b000, weight, 1'b0};
+    if (!less_three[13]) begin
+      divide_step = {2'd3, less_three[10:0]};
+    end else if (!less_two[13]) begin
+      divide_step = {2'd2, less_two[10:0]};
+    end else if (!less_one[13]) begin
+      divide_step = {2'd1, less_one[10:0]};
+    end else begin
+      divide_step = {2'd0, window[10:0]};
     end
-    divide_step = state;
   endfunction
 
   // ------------------------------------------------------------
@@ -252,79 +253,111 @@ module dnr_drain (
     );
   end
 
+  logic [31:0]        field [2];
   logic signed [23:0] numerator [2];
   logic [9:0]         weight_sum [2];
-  division_t          division2 [2];
-  division_t          division3 [2];
-  division_t          division4 [2];
-  logic [9:0]         sample5 [2];
+  logic [18:0]        remainder3 [2];
+  logic [16:0]        remainder4 [2];
+  logic [14:0]        remainder5 [2];
+  logic [12:0]        remainder6 [2];
+  logic [1:0]         quotient3 [2];
+  logic [3:0]         quotient4 [2];
+  logic [5:0]         quotient5 [2];
+  logic [7:0]         quotient6 [2];
+  logic [9:0]         divisor3 [2];
+  logic [9:0]         divisor4 [2];
+  logic [9:0]         divisor5 [2];
+  logic [9:0]         divisor6 [2];
+  logic [1:0]         zero3;
+  logic [1:0]         zero4;
+  logic [1:0]         zero5;
+  logic [1:0]         zero6;
+  logic [1:0]         overflow3;
+  logic [1:0]         overflow4;
+  logic [1:0]         overflow5;
+  logic [1:0]         overflow6;
+  logic [9:0]         sample7 [2];
 
-  // numerator and divisor
+  // field select
   always_ff @(posedge stage_clk[1]) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [127:0] word;
-      logic [31:0]  field;
       word = hold[lane == 0 ? feed_beat[2] : !feed_beat[2]];
-      field = word[32*feed_phase +: 32];
-      numerator[lane] <= 24'(signed'(field[21:0])) * 24'sd2 + 24'(field[31:22]);
-      weight_sum[lane] <= field[31:22];
+      field[lane] <= word[32*feed_phase +: 32];
+    end
+  end
+
+  // numerator and weight sum
+  always_ff @(posedge stage_clk[2]) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      numerator[lane] <= 24'(signed'(field[lane][21:0])) * 24'sd2 + 24'(field[lane][31:22]);
+      weight_sum[lane] <= field[lane][31:22];
     end
   end
 
   // quotient bits 9 and 8, range checks
-  always_ff @(posedge stage_clk[2]) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      division_t state;
-      state.remainder = numerator[lane][20:0];
-      state.divisor = {weight_sum[lane], 1'b0};
-      state.quotient = '0;
-      state.zero = weight_sum[lane] == 10'd0 || numerator[lane] < 24'sd0;
-      state.overflow = numerator[lane][22:0] >= {2'b00, weight_sum[lane], 11'd0};
-      for (int position = 9; position >= 8; position--) begin
-        state = divide_step(state, 5'(position));
-      end
-      division2[lane] <= state;
-    end
-  end
-
-  // quotient bits 7 to 5
   always_ff @(posedge stage_clk[3]) begin
     for (int lane = 0; lane < 2; lane++) begin
-      division_t state;
-      state = division2[lane];
-      for (int position = 7; position >= 5; position--) begin
-        state = divide_step(state, 5'(position));
-      end
-      division3[lane] <= state;
+      logic [12:0] step;
+      step = divide_step(numerator[lane][20:8], weight_sum[lane]);
+      remainder3[lane] <= {step[10:0], numerator[lane][7:0]};
+      quotient3[lane] <= step[12:11];
+      divisor3[lane] <= weight_sum[lane];
+      zero3[lane] <= weight_sum[lane] == 10'd0 || numerator[lane] < 24'sd0;
+      overflow3[lane] <= numerator[lane][22:0] >= {2'b00, weight_sum[lane], 11'd0};
     end
   end
 
-  // quotient bits 4 to 2
+  // quotient bits 7 and 6
   always_ff @(posedge stage_clk[4]) begin
     for (int lane = 0; lane < 2; lane++) begin
-      division_t state;
-      state = division3[lane];
-      for (int position = 4; position >= 2; position--) begin
-        state = divide_step(state, 5'(position));
-      end
-      division4[lane] <= state;
+      logic [12:0] step;
+      step = divide_step(remainder3[lane][18:6], divisor3[lane]);
+      remainder4[lane] <= {step[10:0], remainder3[lane][5:0]};
+      quotient4[lane] <= {quotient3[lane], step[12:11]};
+      divisor4[lane] <= divisor3[lane];
+      zero4[lane] <= zero3[lane];
+      overflow4[lane] <= overflow3[lane];
+    end
+  end
+
+  // quotient bits 5 and 4
+  always_ff @(posedge stage_clk[5]) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [12:0] step;
+      step = divide_step(remainder4[lane][16:4], divisor4[lane]);
+      remainder5[lane] <= {step[10:0], remainder4[lane][3:0]};
+      quotient5[lane] <= {quotient4[lane], step[12:11]};
+      divisor5[lane] <= divisor4[lane];
+      zero5[lane] <= zero4[lane];
+      overflow5[lane] <= overflow4[lane];
+    end
+  end
+
+  // quotient bits 3 and 2
+  always_ff @(posedge stage_clk[6]) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [12:0] step;
+      step = divide_step(remainder5[lane][14:2], divisor5[lane]);
+      remainder6[lane] <= {step[10:0], remainder5[lane][1:0]};
+      quotient6[lane] <= {quotient5[lane], step[12:11]};
+      divisor6[lane] <= divisor5[lane];
+      zero6[lane] <= zero5[lane];
+      overflow6[lane] <= overflow5[lane];
     end
   end
 
   // quotient bits 1 and 0, clipping
-  always_ff @(posedge stage_clk[5]) begin
+  always_ff @(posedge stage_clk[7]) begin
     for (int lane = 0; lane < 2; lane++) begin
-      division_t state;
-      state = division4[lane];
-      for (int position = 1; position >= 0; position--) begin
-        state = divide_step(state, 5'(position));
-      end
-      if (state.zero) begin
-        sample5[lane] <= 10'd0;
-      end else if (state.overflow) begin
-        sample5[lane] <= 10'd1023;
+      logic [12:0] step;
+      step = divide_step(remainder6[lane], divisor6[lane]);
+      if (zero6[lane]) begin
+        sample7[lane] <= 10'd0;
+      end else if (overflow6[lane]) begin
+        sample7[lane] <= 10'd1023;
       end else begin
-        sample5[lane] <= state.quotient;
+        sample7[lane] <= {quotient6[lane], step[12:11]};
       end
     end
   end
@@ -341,7 +374,7 @@ module dnr_drain (
 
   always_ff @(posedge clk) begin
     if (control[STAGES].valid && control[STAGES].phase != 2'd3) begin
-      assembly[control[STAGES].phase] <= {sample5[1], sample5[0]};
+      assembly[control[STAGES].phase] <= {sample7[1], sample7[0]};
     end
   end
 
@@ -350,8 +383,8 @@ module dnr_drain (
       beat_data[10*phase +: 10] = assembly[phase][0];
       beat_data[10*(phase + 4) +: 10] = assembly[phase][1];
     end
-    beat_data[30 +: 10] = sample5[0];
-    beat_data[70 +: 10] = sample5[1];
+    beat_data[30 +: 10] = sample7[0];
+    beat_data[70 +: 10] = sample7[1];
   end
 
   // ------------------------------------------------------------

@@ -11,6 +11,14 @@ package dnr_pkg;
   localparam int COEF_BITS    = 16;
   localparam int OUT_BITS     = 12;
 
+  // ------------------------------------------------------------
+  // Blend and drain schedule
+  // ------------------------------------------------------------
+
+  // drain pipeline: field, numerator, then two quotient bits a stage
+  localparam int DRAIN_DIVIDE_STAGES = SAMPLE_BITS / 2;
+  localparam int DRAIN_STAGES        = 2 + DRAIN_DIVIDE_STAGES;
+
   // block token
   typedef struct packed {
     logic [1:0]  grid;
