@@ -92,14 +92,20 @@ module dnr_blend (
   // Row capture
   // ------------------------------------------------------------
 
-  logic        phase1;
-  logic        phase2;
-  logic        phase3;
-  logic        phase4;
-  logic [95:0] row_data;
-  logic [7:0]  row_weight;
-  placement_t  row_placement;
-  logic        row_clk;
+  // Samples are stored by the bank and position of the blend word they update, so the write data needs no
+  // sample select. Word C takes positions 0 and 1 of the bank of A, which A leaves free.
+  typedef logic [1:0][3:0][11:0] slots_t;
+
+  logic       phase1;
+  logic       phase2;
+  logic       phase3;
+  logic       phase4;
+  slots_t     row_slots;
+  slots_t     slots;
+  logic [7:0] row_weight;
+  logic [3:0] weight_nibble;
+  placement_t row_placement;
+  logic       row_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,6 +121,27 @@ module dnr_blend (
     end
   end
 
+  // slot order
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [2:0] sample;
+        if (placement.bank_a == 1'(bank)) begin
+          if (!placement.three_words) begin
+            sample = 3'(position);
+          end else if (position < 2) begin
+            sample = 3'(position + 6);
+          end else begin
+            sample = 3'(position - 2);
+          end
+        end else begin
+          sample = placement.three_words ? 3'(position + 2) : 3'(position + 4);
+        end
+        slots[bank][position] = irow_data[12*sample +: 12];
+      end
+    end
+  end
+
   // irow_valid comes straight from a flop of the inverse engine, so it can enable the gate.
   dnr_clock_gate u_row_gate (
     .clk         (clk),
@@ -124,7 +151,7 @@ module dnr_blend (
   );
 
   always_ff @(posedge row_clk) begin
-    row_data <= irow_data;
+    row_slots <= slots;
     row_weight <= irow_weight;
     row_placement <= placement;
   end
@@ -133,19 +160,34 @@ module dnr_blend (
   // Weighted samples
   // ------------------------------------------------------------
 
-  logic signed [19:0] product [8];
-  logic               product_clk;
+  logic [1:0][3:0][19:0] product;
+  logic                  product_clk;
+
+  // The product takes the upper nibble of the weight in phase 1 and the lower one in phase 2. It is first
+  // needed in phase 3, and a full 12 by 8 bit product does not fit one cycle.
+  always_ff @(posedge clk) begin
+    if (irow_valid) begin
+      weight_nibble <= irow_weight[7:4];
+    end else if (phase1) begin
+      weight_nibble <= row_weight[3:0];
+    end
+  end
 
   dnr_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (phase1 || rst),
+    .enable      (phase1 || phase2 || rst),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    for (int sample = 0; sample < 8; sample++) begin
-      product[sample] <= 20'(signed'(row_data[12*sample +: 12]) * signed'({1'b0, row_weight}));
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [19:0] partial;
+        partial = phase1 ? 20'd0 : product[bank][position] << 4;
+        product[bank][position] <= partial
+                                 + 20'(signed'(row_slots[bank][position]) * signed'({1'b0, weight_nibble}));
+      end
     end
   end
 
@@ -158,12 +200,32 @@ module dnr_blend (
   // Phase 3 writes A in its bank and B in the other, phase 4 writes C in the bank of A.
   logic [1:0]        update_enable;
   logic [1:0]        update_clk;
+  logic [1:0][3:0]   covered;
   logic [1:0][127:0] update_word;
   logic [1:0][127:0] read_data;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       update_enable[bank] <= rst || phase1 || (phase2 && row_placement.bank_a == 1'(bank));
+    end
+  end
+
+  // positions that the next write adds to
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic own_bank;
+        logic lower;
+        own_bank = row_placement.bank_a == 1'(bank);
+        lower = position < 2;
+        if (rst) begin
+          covered[bank][position] <= 1'b0;
+        end else if (phase2) begin
+          covered[bank][position] <= !own_bank || !row_placement.three_words || !lower;
+        end else begin
+          covered[bank][position] <= phase3 && own_bank && row_placement.three_words && lower;
+        end
+      end
     end
   end
 
@@ -183,23 +245,12 @@ module dnr_blend (
 
     always_comb begin
       for (int position = 0; position < 4; position++) begin
-        logic        covered;
-        logic [2:0]  sample;
         logic [21:0] sum_addend;
-        if (phase4) begin
-          covered = row_placement.three_words && position < 2;
-          sample = 3'(position + 6);
-        end else if (row_placement.bank_a == 1'(bank)) begin
-          covered = !row_placement.three_words || position >= 2;
-          sample = row_placement.three_words ? 3'(position - 2) : 3'(position);
-        end else begin
-          covered = 1'b1;
-          sample = row_placement.three_words ? 3'(position + 2) : 3'(position + 4);
-        end
-        sum_addend = covered ? 22'(product[sample]) : 22'd0;
+        logic [9:0]  weight_addend;
+        sum_addend = covered[bank][position] ? 22'(signed'(product[bank][position])) : 22'd0;
+        weight_addend = covered[bank][position] ? 10'(row_weight) : 10'd0;
         update_word[bank][32*position +: 22] = read_word[32*position +: 22] + sum_addend;
-        update_word[bank][32*position + 22 +: 10] = read_word[32*position + 22 +: 10]
-                                                  + (covered ? 10'(row_weight) : 10'd0);
+        update_word[bank][32*position + 22 +: 10] = read_word[32*position + 22 +: 10] + weight_addend;
       end
     end
   end
@@ -394,7 +445,7 @@ module dnr_blend (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
     bank_read_write : assert property (
       @(posedge clk) disable iff (rst)
-      !(blend_read[bank] && blend_store[bank])
+      blend_read[bank] |-> !blend_store[bank]
     );
   end
 

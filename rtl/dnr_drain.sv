@@ -287,10 +287,14 @@ module dnr_drain (
     end
   end
 
-  // numerator and weight sum
+  // numerator and weight sum, upper half by carry select
   always_ff @(posedge stage_clk[2]) begin
     for (int lane = 0; lane < 2; lane++) begin
-      numerator[lane] <= 24'(signed'(field[lane][21:0])) * 24'sd2 + 24'(field[lane][31:22]);
+      logic [11:0] lower;
+      logic [12:0] upper;
+      lower = {1'b0, field[lane][9:0], 1'b0} + {2'b00, field[lane][31:22]};
+      upper = 13'(signed'(field[lane][21:10]));
+      numerator[lane] <= {lower[11] ? upper + 13'd1 : upper, lower[10:0]};
       weight_sum[lane] <= field[lane][31:22];
     end
   end
