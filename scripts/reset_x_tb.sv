@@ -63,14 +63,23 @@ module reset_x_tb;
   bit           sending = 1'b0;
   int           accepted = 0;
   int           delivered = 0;
+  int           first_accepted = -1;
+  int           first_delivered = -1;
+  int           cycle = 0;
 
   // Data lines are left unknown whenever tvalid is low.
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
       accepted <= accepted + 1;
+      if (first_accepted < 0) begin
+        first_accepted <= cycle;
+      end
     end
     if (m_axis_tvalid === 1'b1) begin
       delivered <= delivered + 1;
+      if (first_delivered < 0) begin
+        first_delivered <= cycle;
+      end
     end
     if (!s_axis_tvalid || s_axis_tready) begin
       if (sending && next_beat <= beat_count) begin
@@ -94,7 +103,6 @@ module reset_x_tb;
   int    cycles [string];
   int    first_unknown [OUTPUTS];
   string names [OUTPUTS] = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "status_error", "status_idle"};
-  int    cycle = 0;
 
   always @(negedge clk) begin
     logic [OUTPUTS-1:0] values;
@@ -178,6 +186,7 @@ module reset_x_tb;
     // Summary
     failed = 0;
     $display("reset4: %0d beats of %s accepted, %0d output beats", accepted, folder, delivered);
+    $display("reset4: first output beat %0d cycles after the first input beat", first_delivered - first_accepted);
     $display("%14s %7s %7s %7s %7s %12s", "output", "reset", "idle", "burst", "tail", "first X");
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       $display("%14s %7d %7d %7d %7d %12d", names[output_index], unknown["reset"][output_index],
