@@ -11,8 +11,9 @@ Saltarello-DNR block specification
 ========
 
 Saltarello-DNR is the motion-compensated 3D-DCT denoising prefilter of one encode pipe. It is hardened as one flat
-ASAP7 block, ``saltarello_dnr``, with one clock ``clk`` at 1.125 GHz (889 ps). One instance filters one 4K 10-bit
-4:2:0 stream at 30 frames per second.
+ASAP7 block, ``saltarello_dnr``, with one clock ``clk``. One layout serves two speed grades, 1.25 GHz (800 ps) and
+1.125 GHz (889 ps), both closed at the slow corner (section 12). One instance filters one 4K 10-bit 4:2:0 stream at
+30 frames per second.
 
 A plane is processed in 32x32 output tiles, left to right along 32-row stripes. Every 8x8 block is processed on four
 grids, offset diagonally by 0, 2, 4 and 6 samples. The block and its counterparts in the three previous frames, found
@@ -221,20 +222,28 @@ Issue, vector record read           before -10                                  
 Window memory ``f`` reads           16 cycles within -10 + 8f to 5 + 8f           dnr_fetch
 Row ``r`` of frame ``f`` enters     ``8f + r``                                    dnr_fetch to dnr_dct_row
 Column ``c`` of frame ``f`` read    ``c`` cycles after row 7 is written, plus 1   dnr_transpose to dnr_dct_col
-Cube word ``(f, c)`` written        ``WC(f, c) = 8f + 8 + c + S``, ``S <= 10``    dnr_dct_col to dnr_cube
-Cube word ``(f, c)`` read           ``40 + 4c + f``                               dnr_temporal
-Column ``u`` of ``V`` delivered     ``52 + 4u``                                   dnr_temporal to dnr_idct
-Weight and token delivered          84                                            dnr_temporal to dnr_idct
-Row ``m`` of samples delivered      ``RB + 4m``, ``RB`` fixed, at most 88         dnr_idct to dnr_blend
+Cube word ``(f, c)`` written        ``W + 8f + c``, ``W = 15``                    dnr_dct_col to dnr_cube
+Cube word ``(f, c)`` read           ``S + 4c + f``, ``S = 37``                    dnr_temporal
+Column ``u`` of ``V`` delivered     ``S + 12 + 4u``                               dnr_temporal to dnr_idct
+Weight and token delivered          ``S + 44``                                    dnr_temporal to dnr_idct
+Row ``m`` of samples delivered      ``RB + 4m``, ``RB = S + 48 = 85``             dnr_idct to dnr_blend
 ==================================  ============================================  ================================
 
-``S1`` is the row engine's latency and ``S`` the latency from a row entering the row engine to its column's cube
-write, less 8. The engines have three forward stages and two inverse stages, which gives ``S = 5`` (word ``(f, c)``
-written at ``8f + 13 + c``) and ``RB = 86``. The cube read of word ``(3, 0)`` at cycle 43 needs ``WC(3, 0) <= 42``, which allows ``S <= 10`` and
-covers engines of two or three stages each. Block ``n + 2`` writes the same cube from cycle ``72 + S``, after block
-``n``'s last read at cycle 71. Block ``n`` uses cube ``n mod 2``.
+The forward engine has three register stages: the butterfly, a carry-save sum of every partial product, and the
+rounding add, whose register drives the transpose array or the cube write. The column engine holds the column that
+it reads from the transpose array in a register of its own ahead of its first stage. Column 0 of frame 0 is therefore
+written to the cube at ``W = 7 + 3 + 1 + 1 + 3 = 15``. A word ``(f, c)`` must be read after its write and before block
+``n + 2`` writes it again 64 cycles later. Word ``(3, 0)`` is written at ``W + 24`` and read at ``S + 3``, and word
+``(0, 7)`` is read at ``S + 28`` and rewritten at ``W + 71``, so ``W + 21 < S < W + 43``. The temporal stage starts in
+the first cycle that the window allows, ``S = W + 22 = 37``. The package ``dnr_pkg`` derives ``W``, ``S`` and the
+inverse engine's row timing from the engines' depths, elaboration stops when ``S`` leaves the window, and assertions in
+``dnr_cube`` check the read and write order of every word. Block ``n`` uses cube ``n mod 2``.
 
-The inverse engine takes column ``u`` at cycle ``52 + 4u`` into its own transpose array and reads row ``m`` back at a
+The inverse engine has two register stages, the constant products summed in carry-save form and the even and odd
+halves, ahead of the final add, shift and clip into its transpose array. Row 0 of a block is delivered
+``INVERSE_ROW_FIRST = 8`` cycles after column 7 arrives, at ``RB = S + 12 + 28 + 8``.
+
+The inverse engine takes column ``u`` at cycle ``S + 12 + 4u`` into its own transpose array and reads row ``m`` back at a
 cycle of the other phase modulo 4, after column 7 is written and before block ``n + 1`` writes the same line. The
 array's direction alternates with every block. The rows of block ``n`` therefore pass the engine between the columns
 of block ``n + 1`` whatever the issue slip.
