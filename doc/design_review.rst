@@ -200,3 +200,73 @@ reviewed before the change was written. Each finding is entered with its failing
        the change touches.
      - The change's sign-off of run R15: ``frozen`` passed, 0 cells added, removed, moved or resized, and 7 nets
        rerouted against a goal of 7.
+
+4 Review of the 1.25 GHz speed grade
+====================================
+
+The plan of release 2.0 (the block closed at 800 ps in the same outline, signed off at 1.25 GHz and 1.125 GHz from one
+layout) was reviewed against the requirements, the rest of the plan, the design of release 1.2 and its run records
+before any RTL was changed. Each finding is entered with its failing case and outcome. The placed run R18 and the
+release run R19 are described in ``runs/``.
+
+.. list-table:: Findings of the release 2.0 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The blend memories' read-modify-write is the worst macro path: 458 ps after the derated read at 889 ps, about
+       74 ps short at 800 ps. Another stage breaks the bank schedule, because a row of three words (grids 2 and 6, 40
+       of the 76 blocks of a tile) keeps its bank busy in all four phases of its slot, so a delayed write of word C
+       meets the next row's read of A and B on one single-port macro.
+     - High
+     - Retimed, not deepened. The read words are registered at the macro outputs, and the adds lie between that
+       register and the write-data pins. Phases and bank schedule are unchanged.
+     - The trial R16 (blend group -58.3 ps at placement) against R18 (every group positive, the blend memories'
+       write-data pins at +43.4 ps); the locked testbench bit-exact; the assertion in ``dnr_blend`` that no bank is
+       read and written in one cycle, seen to fire with the write moved a cycle.
+   * - D2
+     - A capture register ahead of the input skid buffer adds a cycle to every beat, and the testbench checks the
+       edges exactly: ``status_idle`` would fall at edge 2 instead of 1, and ``status_error`` would rise a cycle late
+       after a reserved packet and fall at edge 10 instead of 9 in the clear sequence.
+     - Medium
+     - No input latency is added. ``s_axis_tvalid`` reaches only the two occupancy flops through the reset gate; the
+       head and spare registers load whenever they have room, through selects driven by those flops and the units'
+       ready terms.
+     - The locked testbench unchanged (``edges``, ``clear_error``, ``malformed``); the placed run R18, with
+       ``s_axis_tvalid`` at +192.3 ps and the input group at +38.1 ps with ideal clocks (+29.6 ps in R16); the
+       assertion in ``dnr_in_port`` that a held head beat stays until it leaves.
+   * - D3
+     - The plan let floorplan utilization rise to 57%, while the floorplan check in CI holds it at the specification's
+       54 +- 1%. Release 1.2 is at 53.3% of the 31,083 um2 L; a thousand new flops and 5% more logic give 55.1%.
+     - Medium
+     - The target stays 54 +- 1%. The new registers and logic are budgeted unit by unit within about 500 um2 (forward
+       engines 220, temporal stage and inverse engine 180, blend and drain 80, input port 20), and the drain and blend
+       were retimed rather than deepened where they ran over.
+     - The floorplan check and ``make utilization`` in CI: 54.2% at the floorplan in R18 and R19.
+   * - D4
+     - The slicing script placed the column engine's stage registers at 10 words a row from y 38.34 um. With one more
+       stage its words take three rows a bit, which puts the top bits above the rows that end under the window memory
+       at 74.1 um, and the script stops.
+     - Medium
+     - The column group is placed at 14 words a row (x 70.5 to 103.2 um, below the cube memories), the row group at 11.
+     - The slicing stage of R18 and R19 (41 column words, highest register at y 72.36 um) and the displacement check
+       after routing (0.000 um).
+   * - D5
+     - ``m_axis_tready`` still enables the registers of the drain's output buffer, because ``m_axis_tdata`` must hold
+       while ``m_axis_tvalid`` is 0.
+     - Minor
+     - It is the one input port that enables registers, with about 345 ps budgeted inside the block for its buffer
+       tree.
+     - R18: 274 ps inside the block, three buffer levels, +38.1 ps with ideal clocks; sign-off slack of R19.
+   * - D6
+     - The inverse engine's token register, loaded four cycles after column 7, and the cube window must follow the
+       engines' depths, or a deeper engine reads a cube word before its write.
+     - Minor
+     - ``dnr_pkg`` derives ``W``, ``S``, the inverse row timing and the token delay from the depths, elaboration stops
+       when ``S`` leaves ``W + 21 < S < W + 43``, and ``dnr_cube`` asserts the read and write order.
+     - The locked testbench; the cube assertions seen to fire with ``S = W + 21`` and with ``S = W + 43``.
