@@ -9,7 +9,7 @@
 VIEWS_DIR   = build/views
 SIGNOFF_DIR = build/signoff/$(TOP)_1250
 
-.PHONY: failing-paths views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
+.PHONY: failing-paths unit-cells views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
         layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
@@ -218,3 +218,24 @@ failing-paths: $(PLACE_DONE)
 	    laypnr -exit scripts/failing_paths.tcl > $(FLOW_DIR)/failing_paths.log 2>&1 || (tail -20 $(FLOW_DIR)/failing_paths.log; false)
 	@grep '^failing_paths:' $(FLOW_DIR)/failing_paths.log
 	python3 scripts/failing_groups.py $(FLOW_DIR)/failing_paths.txt | tee $(FLOW_DIR)/failing_groups.txt
+
+# --------------------------------------------------------------
+# Cells by unit against release 1.2 (gatesyn)
+# --------------------------------------------------------------
+
+# Both RTL trees are synthesized with every module kept, with the constraints of the 1.25 GHz grade. The flat
+# synthesis of the flow is not changed by this. RELEASE_1_2 is the commit at which release 1.2 was folded into the
+# sources.
+RELEASE_1_2 ?= 9d13c25
+UNITS_DIR    = build/units
+
+unit-cells:
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)/now $(UNITS_DIR)/release_1.2/synth
+	git archive $(RELEASE_1_2) rtl | tar -x -C $(UNITS_DIR)/release_1.2
+	sed 's:^rtl/:$(UNITS_DIR)/release_1.2/rtl/:' $(UNITS_DIR)/release_1.2/rtl/files.f > $(UNITS_DIR)/release_1.2/files.f
+	SYNTH_BY_UNIT=1 gatesyn tools/synth.tcl $(UNITS_DIR)/release_1.2/synth $(UNITS_DIR)/release_1.2/files.f \
+	    constraints/func.sdc $(THREADS) > $(UNITS_DIR)/release_1.2/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/release_1.2/synth.log; false)
+	SYNTH_BY_UNIT=1 gatesyn tools/synth.tcl $(UNITS_DIR)/now $(FILE_LIST) constraints/func.sdc $(THREADS) \
+	    > $(UNITS_DIR)/now/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/now/synth.log; false)
+	python3 scripts/unit_cells.py --before $(UNITS_DIR)/release_1.2/synth/cells.rpt --after $(UNITS_DIR)/now/cells.rpt \
+	    | tee $(UNITS_DIR)/units.txt

@@ -52,6 +52,11 @@ close $handle
 set model_sources [lsearch -all -inline -not -glob $sources */macros/*]
 set options [list -top saltarello_dnr -blackbox fakeregfile_128x64]
 foreach folder $includes { lappend options -include $folder }
+
+# For the cell count by unit, every module is kept, with logic optimised across its borders.
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+    set_keep_hierarchy -all -across
+}
 read_rtl {*}$options {*}$model_sources
 
 # Every register of the RTL stays, so that sign-off can pair them by name.
