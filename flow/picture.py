@@ -26,6 +26,7 @@ parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME"
 parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf")
 parser.add_argument("--slices", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "slices.tcl"))
 parser.add_argument("--change", help="folder of a metal-only change, with spares_used.txt and nets_touched.txt")
+parser.add_argument("--previous-slices", help="slices.txt of an earlier release, whose registers are not marked new")
 args = parser.parse_args()
 
 
@@ -341,6 +342,15 @@ for line in open(os.path.join(args.flow, "slices.txt")):
 if not slice_group:
     fail("slices.txt lists no registers")
 
+# Stage registers that the earlier release did not have are framed, so that the added stages show among the
+# bit slices.
+new_registers = set()
+if args.previous_slices:
+    previous = {line.split()[0] for line in open(args.previous_slices) if line.split()}
+    if not previous:
+        fail(f"{args.previous_slices} lists no registers")
+    new_registers = set(slice_group) - previous
+
 # --------------------------------------------------------------
 # Shapes
 # --------------------------------------------------------------
@@ -357,6 +367,8 @@ styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4)}
 for index in range(len(patterns)):
     styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
 styles.update({
+    "slvt":     (9, 0xff00ff, 0xff00ff),
+    "new":      (20, None,    0x000000),
     "spare":    (6, 0x111111, 0x111111),
     "macro":    (2, 0x5b7fa6, 0x23384f),
     "used":     (7, 0xffd400, 0x000000),
@@ -398,6 +410,9 @@ for name, master, x, y, orient in components:
         macros.append((name.replace("\\", ""), box))
     elif name in slice_group:
         kind = f"slice{slice_group[name]}"
+        if name in new_registers:
+            top.shapes(layers["new"]).insert(box)
+            counts["new"] = counts.get("new", 0) + 1
     elif name in used_spares:
         top.shapes(layers["used"]).insert(box.enlarged(int(1.5 * unit), int(1.5 * unit)))
         counts["used"] = counts.get("used", 0) + 1
@@ -410,6 +425,8 @@ for name, master, x, y, orient in components:
         islands[island] = islands.get(island, kdb.Box()) + box
         counts["spare"] = counts.get("spare", 0) + 1
         continue
+    elif master.endswith("_ASAP7_75t_SL"):
+        kind = "slvt"
     else:
         kind = "cells"
     top.shapes(layers[kind]).insert(box)
@@ -487,6 +504,9 @@ rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height(
         ("text", "bit-slice registers")]
 rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
          for index, pattern in enumerate(patterns)]
+if args.previous_slices:
+    rows += [("new", f"framed: stage registers new since the earlier release ({counts.get('new', 0)})")]
+rows += [("slvt", f"SLVT cells ({counts.get('slvt', 0)})")]
 rows += [("spare", f"spare cells, {len(islands)} islands ({counts.get('spare', 0)})")]
 if used_spares:
     rows += [("used", f"spare cells used by the change ({len(used_spares)})"),
@@ -554,4 +574,4 @@ image = (image[:header_end] + struct.pack(">I", len(chunk) - 4) + chunk
 open(args.out, "wb").write(image)
 print(f"picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros, "
       f"{counts.get('cells', 0)} standard cells, {len(slice_group)} slice registers in {len(patterns)} groups, "
-      f"{len(islands)} spare islands")
+      f"{len(islands)} spare islands, {counts.get('new', 0)} new stage registers, {counts.get('slvt', 0)} SLVT cells")

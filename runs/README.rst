@@ -185,3 +185,13 @@ that the stage did not produce the figure.
      - ``-``
      - 44,600 / 52,497
      - ``r16_trial_800.rst``
+   * - R17
+     - 9d13c25, 8433f04
+     - GDS and sign-off of selected checks, RTL of 1.2 with SLVT swaps
+     - +19.3
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 45,992 / 60,325
+     - ``r17_slvt_trial.rst``

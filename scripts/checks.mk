@@ -94,15 +94,15 @@ spares-check-bad:
 # --------------------------------------------------------------
 
 # The routed layout is timed alone, behind SoC clock drivers and between SoC registers, with the timing
-# model of make views where it exists. About ten minutes.
+# model of make views where it exists, at the budgets of the 1.25 GHz grade. About ten minutes.
 TOP_HOLD_DIR  := $(CHECKS_DIR)/top_hold
 TOP_HOLD_RUN  := timeout 3600 sta -threads 4 -no_splash -no_init -exit scripts/top_hold.tcl
 TOP_HOLD_ENV   = TOP_HOLD_NETLIST=$(FLOW_DIR)/final.v TOP_HOLD_SPEF=$(FLOW_DIR)/final.spef
 
 top-hold:
 	@mkdir -p $(TOP_HOLD_DIR)
-	@env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(TOP_HOLD_DIR) \
-	    $(if $(wildcard build/views/1250/saltarello_dnr_1250_FF.lib),TOP_HOLD_MODEL=build/views/1250/saltarello_dnr_1250_FF.lib) \
+	@env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(TOP_HOLD_DIR) TOP_HOLD_BUDGETS_func="$(GRADE_1250)" \
+	    TOP_HOLD_BUDGETS_shift="$(SHIFT_BUDGETS)" $(if $(wildcard build/views/1250/saltarello_dnr_1250_FF.lib),TOP_HOLD_MODEL=build/views/1250/saltarello_dnr_1250_FF.lib) \
 	    $(TOP_HOLD_RUN) > $(TOP_HOLD_DIR)/top_hold.log 2>&1; rc=$$?; \
 	  grep '^top_hold: \(summary\|FAIL\)' $(TOP_HOLD_DIR)/top_hold.log; exit $$rc
 

@@ -477,6 +477,12 @@ foreach mode $modes {
     set sdc($mode) [file normalize $sdc_dir/$mode.sdc]
     if {![file readable $sdc($mode)]} { fail "constraints $sdc($mode) are not readable" }
 }
+
+# Each mode's constraints read its period and port budgets (ps) from the environment.
+foreach mode $modes {
+    set budgets($mode) [setting TOP_HOLD_BUDGETS_$mode ""]
+    if {[llength $budgets($mode)] != 3} { fail "$mode: TOP_HOLD_BUDGETS_$mode gives no period, input and output delay" }
+}
 if {$model ne "none"} {
     set model [input_file TOP_HOLD_MODEL]
     if {"func" ni $modes} { fail "the timing model is timed in the func mode, which is not run" }
@@ -549,7 +555,9 @@ proc same_reading {mode record block} {
 set common [list TOP_HOLD_NETLIST $netlist TOP_HOLD_SPEF $spef TOP_HOLD_OUT $out_dir TOP_HOLD_WIRES $wires \
                 TOP_HOLD_MODEL none]
 foreach mode $modes {
-    set settings [list {*}$common TOP_HOLD_SDC $sdc($mode) TOP_HOLD_MODE $mode]
+    lassign $budgets($mode) period input_delay output_delay
+    set settings [list {*}$common TOP_HOLD_SDC $sdc($mode) TOP_HOLD_MODE $mode PERIOD_PS $period \
+                      INPUT_DELAY_PS $input_delay OUTPUT_DELAY_PS $output_delay]
     set block($mode) [lindex [session block_$mode [list {*}$settings TOP_HOLD_JOB block]] 0]
 
     set records [session flat_$mode [list {*}$settings TOP_HOLD_JOB flat TOP_HOLD_REFERENCE [field $block($mode) worst] \
