@@ -184,7 +184,7 @@ layout-picture: $(FINISH_DONE)
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final top-hold-bad
+               eq-final top-hold top-hold-bad
 
 # Both speed grades are signed off side by side on the one layout, and the own checks run beside them. The
 # exit code of each run is kept until the rest has run too. SIGNOFF_FLAGS may add --record for a release run.
