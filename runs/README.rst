@@ -195,3 +195,13 @@ that the stage did not produce the figure.
      - 0
      - 45,992 / 60,325
      - ``r17_slvt_trial.rst``
+   * - R18
+     - d368469
+     - Sign-off of both grades, FAIL on the record check alone
+     - +25.7
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 44,846 / 55,422
+     - ``r18_rtl_800.rst``
