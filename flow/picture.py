@@ -27,6 +27,7 @@ parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSa
 parser.add_argument("--slices", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "slices.tcl"))
 parser.add_argument("--change", help="folder of a metal-only change, with spares_used.txt and nets_touched.txt")
 parser.add_argument("--previous-slices", help="slices.txt of an earlier release, whose registers are not marked new")
+parser.add_argument("--previous-name", default="the earlier release", help="name of that release in the legend")
 args = parser.parse_args()
 
 
@@ -346,7 +347,7 @@ if not slice_group:
 # bit slices.
 new_registers = set()
 if args.previous_slices:
-    previous = {line.split()[0] for line in open(args.previous_slices) if line.split()}
+    previous = {line.split()[0] for line in open(args.previous_slices) if line.split() and not line.startswith("#")}
     if not previous:
         fail(f"{args.previous_slices} lists no registers")
     new_registers = set(slice_group) - previous
@@ -505,7 +506,7 @@ rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height(
 rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
          for index, pattern in enumerate(patterns)]
 if args.previous_slices:
-    rows += [("new", f"framed: stage registers new since the earlier release ({counts.get('new', 0)})")]
+    rows += [("new", f"framed: registers not in {args.previous_name} ({counts.get('new', 0)})")]
 rows += [("slvt", f"SLVT cells ({counts.get('slvt', 0)})")]
 rows += [("spare", f"spare cells, {len(islands)} islands ({counts.get('spare', 0)})")]
 if used_spares:
