@@ -9,7 +9,7 @@
 VIEWS_DIR   = build/views
 SIGNOFF_DIR = build/signoff/$(TOP)_1250
 
-.PHONY: failing-paths unit-cells views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
+.PHONY: failing-paths unit-cells previous-slices views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
         layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
@@ -173,7 +173,18 @@ views-checks-bad:
 PYTHON_EXE ?= python3
 
 layout-picture: $(FINISH_DONE)
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR) --out doc/layout.png $(if $(RUN),--run $(RUN))
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR) --previous-slices doc/slices_release_1.2.txt --previous-name 'release 1.2' \
+	    --out doc/layout.png $(if $(RUN),--run $(RUN))
+
+# The bit-slice registers of release 1.2, against which the picture frames the new ones: its RTL placed by
+# today's flow, which names the same slice groups.
+previous-slices:
+	rm -rf build/previous && mkdir -p build/previous/src
+	git archive $(RELEASE_1_2) rtl | tar -x -C build/previous/src
+	sed 's:^rtl/:build/previous/src/rtl/:' build/previous/src/rtl/files.f > build/previous/files.f
+	$(MAKE) --no-print-directory place FLOW_DIR=build/previous/flow FILE_LIST=build/previous/files.f
+	(echo "# Bit-slice registers of the release 1.2 RTL, written by make previous-slices"; \
+	  awk '{print $$1}' build/previous/flow/slices.txt | sort) > doc/slices_release_1.2.txt
 
 # --------------------------------------------------------------
 # Sign-off
