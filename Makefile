@@ -18,7 +18,7 @@ export INPUT_DELAY_PS  := 400
 export OUTPUT_DELAY_PS := 320
 GRADE_VARS             := $(PERIOD_PS) $(INPUT_DELAY_PS) $(OUTPUT_DELAY_PS)
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow pin-places
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -125,6 +125,17 @@ model:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+
+# The pin places of release 1.x, which the floorplan keeps: the floorplan of release 1.2 (commit a7fcd75), built
+# in a copy of that tree, and its signal pins written to flow/pins.txt.
+RELEASE_1_2_COMMIT ?= a7fcd75
+
+pin-places:
+	rm -rf build/release_1.2 && mkdir -p build/release_1.2
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C build/release_1.2
+	$(MAKE) -C build/release_1.2 --no-print-directory floorplan THREADS=$(THREADS)
+	python3 scripts/pin_places.py --def build/release_1.2/build/flow/floorplan.def \
+	    --source "the floorplan of release 1.2 (commit a7fcd75)" --out flow/pins.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v

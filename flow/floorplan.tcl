@@ -134,7 +134,6 @@ foreach name [lreverse [find_macros fakeram_256x128 *u_blend*u_macro]] {
     put_macro $name $x 0 R0
     set x [expr {$x - $ram_width - $channel}]
 }
-set blend_west [expr {$x + $ram_width + $channel}]
 
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
@@ -199,21 +198,27 @@ puts "floorplan: rails cut at the corner  [format %9d $rails_cut]"
 # Pins
 # --------------------------------------------------------------
 
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-        }
-    }
-    lsort -unique $names
+# The pins keep the places of release 1.x, which the SoC's routing to the block follows. They were placed
+# there on the west edge below the window memories (inputs) and on the south edge west of the blend memories
+# (the rest), and flow/pins.txt holds them.
+set pin_file [file join [file dirname [info script]] pins.txt]
+set placed_pins 0
+set handle [open $pin_file]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed_pins
 }
-
-set west_top  [expr {$height - $ram_height - 2 * $halo}]
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:0-$west_top
-set_io_pin_constraint -pin_names [port_names {clk rst_n m_axis_* status_* scan_*}] \
-    -region bottom:0-[expr {$blend_west - $halo}]
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
+close $handle
+set port_count 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr port_count }
+}
+if {$placed_pins != $port_count} {
+    error "floorplan: $placed_pins pins in $pin_file, $port_count ports in the design"
+}
+puts "floorplan: pins placed from pins.txt [format %9d $placed_pins]"
 
 # --------------------------------------------------------------
 # Scan flops
