@@ -18,7 +18,8 @@ export INPUT_DELAY_PS  := 400
 export OUTPUT_DELAY_PS := 320
 GRADE_VARS             := $(PERIOD_PS) $(INPUT_DELAY_PS) $(OUTPUT_DELAY_PS)
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow pin-places
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow pin-places \
+        lef-compare
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -126,16 +127,28 @@ model:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
-# The pin places of release 1.x, which the floorplan keeps: the floorplan of release 1.2 (commit a7fcd75), built
-# in a copy of that tree, and its signal pins written to flow/pins.txt.
+# The floorplan of release 1.2 (commit a7fcd75), built in a copy of that tree. Its signal pins give the pin
+# places of release 1.x, which the floorplan keeps (flow/pins.txt), and its abstract is compared with that of
+# the views.
 RELEASE_1_2_COMMIT ?= a7fcd75
+RELEASE_1_2_DIR    := build/release_1.2
+RELEASE_1_2_DEF    := $(RELEASE_1_2_DIR)/build/flow/floorplan.def
 
-pin-places:
-	rm -rf build/release_1.2 && mkdir -p build/release_1.2
-	git archive $(RELEASE_1_2_COMMIT) | tar -x -C build/release_1.2
-	$(MAKE) -C build/release_1.2 --no-print-directory floorplan THREADS=$(THREADS)
-	python3 scripts/pin_places.py --def build/release_1.2/build/flow/floorplan.def \
+$(RELEASE_1_2_DEF):
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
+	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory floorplan THREADS=$(THREADS)
+
+pin-places: $(RELEASE_1_2_DEF)
+	python3 scripts/pin_places.py --def $(RELEASE_1_2_DEF) \
 	    --source "the floorplan of release 1.2 (commit a7fcd75)" --out flow/pins.txt
+
+# The abstract takes pins, supply straps and outline alone, which the floorplan fixes.
+lef-compare: $(RELEASE_1_2_DEF)
+	python3 scripts/abstract_lef.py --def $(RELEASE_1_2_DEF) --tech $(TECH_LEF) --source 'release 1.2' \
+	    --out build/views/work/release_1.2.lef
+	diff -I '^# Abstract written' build/views/work/release_1.2.lef build/views/$(TOP).lef \
+	  && echo "lef-compare: the abstract equals that of release 1.2 but for its header line"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
