@@ -139,6 +139,13 @@ Each tile leaves as 128 beats in raster order: beat ``4y + b`` holds row ``y``, 
 of the first tile of a plane. Tiles leave in input order. While ``m_axis_tvalid`` is 0, ``m_axis_tdata``,
 ``m_axis_tuser`` and ``m_axis_tlast`` hold the last beat sent since reset, so an idle output does not toggle.
 
+A tile leaves once all of its blocks have been blended, so the latency from an input beat to its output samples
+depends on the stream's order and pauses and is not fixed at the ports. Release 2.0 delivers each block's rows to the
+blend one cycle earlier and drains each word two cycles later than release 1.2 (specification, sections 4.2 and 12),
+so a tile's first output beat comes one cycle later. In the four-state reset run, in which one tile follows a reset
+with no pause and no back-pressure, it comes 3,727 cycles after the tile's first input beat, against 3,726 in
+release 1.2.
+
 4 Status
 ========
 

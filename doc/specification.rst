@@ -622,3 +622,113 @@ FF, early              0.697 to 0.785  0.69               150 ps
 A stage launched by a macro read thus has 334 ps of its 889 ps taken before any logic, so its macro must not be
 clocked after the registers (section 10). Every figure that rests on the macro views is an estimate. At the fast
 corner the macros keep 50 ps of hold, so their 1,190 input pins need hold buffers, which the area estimate carries.
+
+12 Speed grades
+===============
+
+12.1 Targets
+------------
+
+Release 2.0 closes the block at 800 ps and signs the one layout off at both grades. The targets that differ between
+the grades are listed below; every other target of this document holds for both.
+
+====================================================  ===================  ===================
+Target                                                1.125 GHz grade      1.25 GHz grade
+====================================================  ===================  ===================
+Functional clock at SS, 0.63 V, 100 C, 5% OCV         889 ps               800 ps
+Input and output delay of every port, func mode       445 and 356 ps       400 and 320 ps
+Power for IR drop, each 256x128 macro and each other  3.0 and 1.5 mW       3.4 and 1.7 mW
+Sign-off configuration                                ``saltarello_dnr``   ``saltarello_dnr_1250``
+====================================================  ===================  ===================
+
+Uncertainty (25 ps setup, 8 ps hold), scan shift at 250 MHz, the SLVT cap of 32%, the outline, pins, macros, grid,
+scan chains, spare islands, bit slices and the 10 ps of hold left to the SoC are the same for both. Each mode's
+constraints read the period and the port budgets from the variables ``PERIOD_PS``, ``INPUT_DELAY_PS`` and
+``OUTPUT_DELAY_PS``, which each configuration sets for its modes and the flow sets for the 1.25 GHz grade.
+
+12.2 Setup budget at 800 ps
+---------------------------
+
+The budget of section 11 at the faster clock is derived below.
+
+===================================================  ======
+Item                                                 ps
+===================================================  ======
+Period                                               800
+Setup uncertainty                                    25
+Clock to QN and setup of a scan flop at SS           120
+OCV, 5% of data path and clock branches              44
+Logic and wire                                       611
+===================================================  ======
+
+The worst stage of release 1.2, the inverse engine's second stage into its transpose array, carried about 745 ps of
+logic and wire, so every stage was cut to about 600 ps at LVT. A stage launched by a macro read has about 390 ps after
+the derated read of 334 ps, and a stage into a macro input about 560 ps before the derated setup of 77 ps.
+
+12.3 Pipeline
+-------------
+
+The units were cut where a placed run of the release 1.2 RTL at 800 ps failed. The changes and the latency that each
+adds are listed below. The block schedule of section 4.2 follows from them.
+
+=================  ==============================================================  ========================
+Unit               Change                                                          Latency
+=================  ==============================================================  ========================
+dnr_dct8_forward   Three register stages: butterfly, carry-save sum of all         +1 cycle to the cube
+                   partial products, rounding add into the transpose array or
+                   the cube write register
+dnr_dct_col        Register for the column read from the transpose array           +1 cycle to the cube
+dnr_temporal       Pair selects, threshold classes, noise and weights decoded or   none; starts at
+                   copied one cycle ahead; starts as early as the cube window      ``S = W + 22``
+                   allows
+dnr_dct8_inverse   Products summed in carry-save form, then the even and odd       +1 cycle to the blend
+                   halves registered ahead of the add, shift and clip
+dnr_blend          Read words registered at the memory outputs; the adds lie       none
+                   between that register and the write-data pins, so phases and
+                   bank schedule are unchanged; product over two phases
+dnr_drain          Field register ahead of the numerator, two quotient bits a      +2 cycles
+                   stage (7 stages in all)
+dnr_in_port        Head and spare registers load whenever they have room;          none
+                   ``s_axis_tvalid`` reaches only their two occupancy flops
+=================  ==============================================================  ========================
+
+The temporal stage starts three cycles earlier than in release 1.2 and the inverse engine takes one more, so a block's
+rows reach the blend one cycle earlier (``RB = 85``), and a tile leaves one cycle later because of the drain. The
+input port adds no cycle, because the edges of ``status_idle`` and ``status_error`` after an input beat are specified
+exactly. ``m_axis_tready`` is the one input that still enables registers, those of the drain's output buffer, since
+``m_axis_tdata`` must hold while ``m_axis_tvalid`` is 0; about 345 ps are budgeted inside the block for its buffer tree.
+The blend's read-modify-write cannot gain a stage, because a row of three words keeps its bank busy in all four phases
+of its slot, and an assertion in ``dnr_blend`` checks that no bank is read and written in one cycle.
+
+12.4 Area
+---------
+
+The new registers and logic were budgeted at about 500 um2 of cells, unit by unit, so that the floorplan stays at 54%
+within one point. The synthesized cells of both RTL trees at 800 ps, with every module kept, are compared by unit below
+(``make unit-cells``). Synthesis of the release 1.2 RTL gave 44,428 cells at 889 ps and 44,600 at 800 ps.
+
+=====================================  ======  ======  ======  =========
+Units                                  1.2     2.0     Cells   um2
+=====================================  ======  ======  ======  =========
+Forward engines and column engine      8,849   9,211   +362    +169.2
+Temporal stage                         7,383   8,003   +620    +73.9
+Inverse engine and its unit            7,862   8,040   +178    +67.7
+Transpose arrays                       5,292   4,617   -675    -72.2
+Blend, 256x128 memory wrappers         4,139   3,976   -163    -36.7
+Drain                                  3,111   3,050   -61     +8.1
+Input port                             764     635     -129    -15.8
+Other units                            7,200   7,314   +114    +12.7
+Whole block                            44,600  44,846  +246    +206.9
+=====================================  ======  ======  ======  =========
+
+Synthesis moves logic across the borders of kept modules, so the split between neighbours (the transpose arrays and
+the engines that write them, the blend and the wrappers of its memories) is only indicative. The floorplan stands at 54.2% of
+the L.
+
+12.5 SLVT
+---------
+
+SLVT cells are used only where the RTL cannot reach. The flow's swap stage (``flow/swap.tcl``), after the clock tree,
+swaps the data cells of every path with less than 8 ps of setup slack for their SLVT twins, pass by pass, and stops at
+20% of the cells. On the RTL of release 1.2 it needed 16.3% to close (run R17). On the release 2.0 RTL the tree left
+more than 8 ps, and it swapped none.
