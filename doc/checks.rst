@@ -14,7 +14,9 @@ Saltarello-DNR is one flat ASAP7 block with 16 scan chains, a three-stage synchr
 floorplan in which the transpose arrays and engine stage registers are placed in bit slices. The sign-off command
 does not trace scan chains, look for unknown outputs after reset or measure the floorplan targets, so the project's
 own checks cover them. A clock report is added for use between layout stages. Every check is a make target run from
-the repository root, takes under two minutes on four threads, and exits non-zero on a miss or when it cannot run.
+the repository root, takes under two minutes on four threads but for the hold at the top (about ten), and exits
+non-zero on a miss or when it cannot run. ``make signoff`` runs all of them on the final layout beside the sign-off of
+both speed grades.
 
 The targets and their limits are listed below.
 
@@ -147,7 +149,9 @@ case and its change from the block alone. It then puts a SoC register on every p
 the block's registers, and reports how late and how early the clock at ``clk`` may come before an input or output
 path fails hold, with the netlist and, after ``make views``, with the FF timing model. The output side counts the
 functional outputs in the func mode and the scan outputs in the shift mode, since the SoC samples each only in its
-mode. The check fails when less than 10 ps of hold is left to the SoC at the clock pin (``TOP_HOLD_MIN``). Before the sweep the flat top
+mode. Each mode's constraints read their period and port budgets from ``TOP_HOLD_BUDGETS_func`` and
+``TOP_HOLD_BUDGETS_shift``, which make sets to those of the 1.25 GHz grade and of the shift mode; hold does not depend
+on them. The check fails when less than 10 ps of hold is left to the SoC at the clock pin (``TOP_HOLD_MIN``). Before the sweep the flat top
 with the block's own clock driver must give the block's own slack. The check fails on a missing input, on any
 warning while the parasitics or constraints are read, on a driver with loads but no parasitics, and on a partly
 annotated driver.
