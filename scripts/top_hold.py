@@ -333,8 +333,31 @@ def main():
             raise Fault("no net of %s reaches port %s" % (args.spef, args.clock))
         foreign = [net for net in nets if net is not clock_net and re.search(r"\s%s(\s|$)" % re.escape(args.clock),
                                                                             "\n".join(net["lines"]))]
+        # In the top the port node of the clock becomes a pin or a buffer output, so a coupling capacitance of
+        # another net to it is kept as a capacitance to ground of that net, which is how the timer reads every
+        # coupling capacitance without crosstalk analysis.
+        grounded = 0
+        for net in foreign:
+            lines = []
+            section = None
+            for text in net["lines"]:
+                words = text.split()
+                if words[0] in ("*CONN", "*CAP", "*RES"):
+                    section = words[0]
+                elif section == "*CAP" and len(words) == 4 and args.clock in words[1:3]:
+                    node = words[2] if words[1] == args.clock else words[1]
+                    if node == args.clock:
+                        raise Fault("net %s: capacitance between two clock port nodes" % names[net["index"]])
+                    text = "%s %s %s" % (words[0], node, words[3])
+                    grounded += 1
+                elif args.clock in words[1:]:
+                    raise Fault("net %s reaches the clock port node outside a coupling capacitance"
+                                % names[net["index"]])
+                lines.append(text)
+            net["lines"] = lines
         if foreign:
-            raise Fault("net %s couples to the clock port node, which is not handled" % names[foreign[0]["index"]])
+            print("top_hold: %d coupling capacitances of %d nets to the clock port node kept as capacitances to ground"
+                  % (grounded, len(foreign)))
 
         out = Path(args.out)
         write_flat(out / "flat_top.v", args.top, ports, args.clock, args.buffer)
