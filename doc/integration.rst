@@ -14,44 +14,44 @@ Saltarello-DNR integration notes
 SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-These notes describe release 1.2, which is the layout of release 1.1 with a change in metal only that lets the
-firmware clear ``status_error`` (section 8). The change uses two spare cells and reroutes seven nets; the cells,
-their places, the pins, the outline and the abstract are those of release 1.1. The figures come from run R15, the
-release build of commit a7fcd75, and from the sign-off of the change in that run, unless they name another run. Each
-names the script or report that produced it.
+These notes describe release 2.0, which has the function of release 1.2 on new base layers closed at 800 ps, and
+which serves both speed grades of the SoC, 1.25 GHz and 1.125 GHz, with one layout. The outline, pins, macros,
+supply grid, clock structure, scan chains' count and spare islands are those of release 1.x, and the abstract equals
+that of release 1.2 but for its header line (section 2). The figures come from run R19, the release build of commit
+@RELCOMMIT@, unless they name another run. Each names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_...`` with
-every input tied low and every output free (specification, section 9.4). Release 1.2 uses an inverter and an OAI21 of
-island 60. The other spares hold no function, are on no scan chain and draw no clock, so nothing in these notes
-depends on them.
+every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
+and draw no clock, so nothing in these notes depends on them.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 1.2 from the changed layout in ``build/eco1/layout`` into
-``build/views`` (``make views-base`` writes those of release 1.1), and ``make views-layout FLOW_DIR=... VIEWS_DIR=...``
-does the same for any routed layout without its earlier stages. The abstract of release 1.2 is compared with one
-written from the layout of release 1.1, and the two are equal but for the header line that names the source (run
-R15). Every
-timing session holds one corner. The views are listed below.
+``make views`` writes the hand-off views of release 2.0 from the layout in ``build/flow`` into ``build/views``, and
+``make views-layout FLOW_DIR=... VIEWS_DIR=...`` does the same for any routed layout without its earlier stages. The
+views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's
+period and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract with
+one written from the floorplan of release 1.2. Every timing session holds one corner. The views are listed below,
+with ``G`` for the grade (1250 or 1125).
 
-==============================  ======  ===========================================  =========================================
-File                            Corner  Made by                                      Checked against
-==============================  ======  ===========================================  =========================================
-``saltarello_dnr.gds``          n/a     Copy of the final GDS merge                  Sign-off reads the same file
-``saltarello_dnr.lef``          n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the DEF
-``saltarello_dnr_overlap.lef``  n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
-``saltarello_dnr_SS.lib``       SS      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
-``saltarello_dnr_TT.lib``       TT      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
-``saltarello_dnr_FF.lib``       FF      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
-``saltarello_dnr.v``            n/a     Netlist without fillers, taps and decaps     No physical-only cell left
-``saltarello_dnr.spef``         n/a     Copy of the flow's final extraction          Used by every timing session
-``saltarello_dnr_func.sdc``     SS      Constraints of the func mode as timed        Written by the SS timing session
-``saltarello_dnr_shift.sdc``    SS      Constraints of the shift mode as timed       Written by the SS timing session
-``timing_*.txt``, ``*.rpt``     SS, FF  ``scripts/view_timing.tcl``, one mode each   Summary of section 4
-``slices.tcl``, ``slices.txt``  n/a     The bit-slice script and the sites it wrote  Placement check of the flow
-``pins.rst``                    n/a     ``scripts/pin_table.py`` from the DEF        Tables of section 3
-==============================  ======  ===========================================  =========================================
+================================  ======  ===========================================  =======================================
+File                              Corner  Made by                                      Checked against
+================================  ======  ===========================================  =======================================
+``saltarello_dnr.gds``            n/a     Copy of the final GDS merge                  Sign-off reads the same file
+``saltarello_dnr.lef``            n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the
+                                                                                       DEF; the abstract of release 1.2
+``saltarello_dnr_overlap.lef``    n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
+``saltarello_dnr.v``              n/a     Netlist without fillers, taps and decaps     No physical-only cell left
+``saltarello_dnr.spef``           n/a     Copy of the flow's final extraction          Used by every timing session
+``slices.tcl``, ``slices.txt``    n/a     The bit-slice script and the sites it wrote  Placement check of the flow
+``pins.rst``                      n/a     ``scripts/pin_table.py`` from the DEF        Tables of section 3
+``G/saltarello_dnr_G_SS.lib``     SS      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
+``G/saltarello_dnr_G_TT.lib``     TT      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
+``G/saltarello_dnr_G_FF.lib``     FF      Timing model of the layout, own session      ``scripts/check_view_arcs.py``
+``G/saltarello_dnr_G_func.sdc``   SS      Constraints of the func mode as timed        Written by the SS timing session
+``G/saltarello_dnr_G_shift.sdc``  SS      Constraints of the shift mode as timed       Written by the SS timing session
+``G/timing_*.txt``, ``G/*.rpt``   SS, FF  ``scripts/view_timing.tcl``, one mode each   Summary of section 4
+================================  ======  ===========================================  =======================================
 
 The abstract writer of the router cannot express the L. With its default it blocks every layer from the implants to
 M9 and fills the notch, and with ``-bloat_occupied_layers`` it blocks the whole bounding box on every layer, so the
@@ -115,8 +115,9 @@ FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``) 
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. The pins, their order and the
-outline of release 1.2 are the same (the frozen check of the change's sign-off, run R15).
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Release 2.0 places every
+signal pin where release 1.2 has it (``flow/pins.txt``), and its abstract equals that of release 1.2 but for its
+header line (``make lef-compare``, run R19).
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -169,18 +170,18 @@ VSS  M8     20      1.600       3.000 to 155.000  8.000
 4.1 Budgets
 -----------
 
-The block is closed against the budgets below, counted from the mean clock arrival at its registers. The SoC must
-meet the other side of each budget.
+The block is closed against the budgets below, counted from the mean clock arrival at its registers, at the
+1.25 GHz grade and signed off at both. The SoC must meet the other side of each budget for its grade.
 
-=====================================  ========================  =============================================
-Interface                              Inside the block          Outside the block
-=====================================  ========================  =============================================
-Input stream, ``m_axis_tready``,       889 - 445 ps              445 ps from the reference-fetch engine, which
-``rst_n``, ``scan_in``                                           sits beyond the neighbour
-Output stream, ``s_axis_tready``,      889 - 356 ps              356 ps to the adjacent encoder core
-status, ``scan_out``
-Shift mode, all ports                  50% in, 60% out of 4 ns   50% in, 40% out
-=====================================  ========================  =============================================
+=====================================  ========================  ========================  ===============================
+Interface                              Inside, 1.25 GHz          Inside, 1.125 GHz         Outside the block
+=====================================  ========================  ========================  ===============================
+Input stream, ``m_axis_tready``,       800 - 400 ps              889 - 445 ps              400 or 445 ps from the
+``rst_n``, ``scan_in``                                                                     reference-fetch engine
+Output stream, ``s_axis_tready``,      800 - 320 ps              889 - 356 ps              320 or 356 ps to the adjacent
+status, ``scan_out``                                                                       encoder core
+Shift mode, all ports                  50% in, 60% out of 4 ns   50% in, 60% out of 4 ns   50% in, 40% out
+=====================================  ========================  ========================  ===============================
 
 Every input goes to a register and every output comes from a register, through at most a buffer. Inputs are modelled
 as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
