@@ -262,7 +262,8 @@ release run R19 are described in ``runs/``.
      - Minor
      - It is the one input port that enables registers, with about 345 ps budgeted inside the block for its buffer
        tree.
-     - R18: 274 ps inside the block, three buffer levels, +38.1 ps with ideal clocks; sign-off slack of R19.
+     - R18: 303 ps inside the block over 7 cells, +38.1 ps with ideal clocks. In the sign-off of R19 these paths
+       are the worst at 889 ps (+84.1 ps) and pass at 800 ps, where the worst path (+21.8 ps) is a blend one.
    * - D6
      - The inverse engine's token register, loaded four cycles after column 7, and the cube window must follow the
        engines' depths, or a deeper engine reads a cube word before its write.

@@ -18,7 +18,7 @@ These notes describe release 2.0, which has the function of release 1.2 on new b
 which serves both speed grades of the SoC, 1.25 GHz and 1.125 GHz, with one layout. The outline, pins, macros,
 supply grid, clock structure, scan chains' count and spare islands are those of release 1.x, and the abstract equals
 that of release 1.2 but for its header line (section 2). The figures come from run R19, the release build of commit
-@RELCOMMIT@, unless they name another run. Each names the script or report that produced it.
+e6deda1, unless they name another run. Each names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_...`` with
 every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
@@ -68,7 +68,7 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R15 both abstracts pass. On run R04 the writer's two abstracts
+supply pin differs from the straps of its net. On run R19 both abstracts pass. On run R04 the writer's two abstracts
 failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
@@ -91,23 +91,22 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R15 are listed below, from the ``arcs:`` lines of the views log of release 1.2. All
-three corners pass with the figures of release 1.1 (runs R13 and R14), but for the largest TT hold share, 0.01 ps
-smaller. At SS the shipped model
-gives the setup constraint of ``s_axis_tdata[15]`` 20.99 ps above the layout and the hold constraint of
-``s_axis_tdata[17]`` 15.86 ps above it, which their shares of 20.94 ps and 15.90 ps cover. The second model agrees
-with the layout within 0.20 ps at SS, 0.21 ps at TT and 0.16 ps at FF on every input arc, and the clock-to-output
-arcs of the shipped models agree within 0.61 ps. A top timed with the shipped SS model therefore sees up to 21 ps
-less setup margin and 16 ps less hold margin at an input than the layout has, and one timed with the TT model up to
-11 ps and 12 ps less. The TT check takes the macro arcs at the same derates as the other corners (0.69 early,
-1.53 late), as the constraints set them in every corner, although the macros' own views are typical.
+The results of the check on run R19 are listed below, from the ``arcs:`` lines of the views log, for the models of the
+1.25 GHz grade. All three corners pass. The shares are larger than in release 1.2 (20.9 ps of setup and 15.9 ps of
+hold at SS), and the largest lie on inputs of the restructured input buffer; the gates that carry them were not
+traced. At SS the shipped model gives the hold constraint of ``s_axis_tdata[88]`` 39.43 ps above the layout and the
+setup constraint of ``s_axis_tuser[0]`` 16.12 ps above it, which their shares of 39.48 ps and 16.06 ps cover. The
+second model agrees with the layout within 0.17 ps at SS, 0.29 ps at TT and 0.10 ps at FF on every input arc, and the
+clock-to-output arcs agree within 0.58 ps. A top timed with the shipped SS model therefore sees up to 16 ps less setup
+margin and 39 ps less hold margin at an input than the layout has. The models of the 1.125 GHz grade (``build/views/1125``) equal these but for one value of one SS table, 0.06 fs
+apart, and pass the same check with the same figures.
 
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
-SS      488   441          47            0       20.94 ps (``s_axis_tdata[15]``)  15.90 ps (``s_axis_tdata[17]``)  Pass
-TT      488   437          51            0       11.24 ps (``s_axis_tdata[15]``)  12.31 ps (``s_axis_tlast``)      Pass
-FF      488   432          56            0       6.33 ps (``s_axis_tdata[15]``)   9.19 ps (``s_axis_tlast``)       Pass
+SS      488   378          110           0       16.06 ps (``s_axis_tuser[0]``)   39.48 ps (``s_axis_tdata[88]``)  Pass
+TT      488   382          106           0       7.86 ps (``s_axis_tuser[0]``)    23.61 ps (``s_axis_tdata[88]``)  Pass
+FF      488   393          95            0       4.40 ps (``s_axis_tuser[0]``)    16.65 ps (``s_axis_tuser[0]``)   Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
 3 Outline and pins
@@ -189,31 +188,32 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the layout of release 1.2 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
-session, with the constraints of commit a7fcd75, which are those of release 1.1. Each path group is summarized below
-as worst slack, total negative slack and failing endpoints in ps (``scripts/view_timing.tcl``, run R15). The figures
-equal those of release 1.1 but for the shift mode's input and output hold, which were +22.7 ps and +48.5 ps.
+OpenSTA timed the layout of release 2.0 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
+session, with the constraints of each grade (``scripts/view_timing.tcl``, run R19). Each path group is summarized
+below as worst slack, total negative slack and failing endpoints in ps. The shift mode and the hold checks are the
+same at both grades.
 
-=====  =========  =======  =======  ==========  =======  =============
-Mode   Check      Input    Output   Reg to reg  Macro    All
-=====  =========  =======  =======  ==========  =======  =============
-func   Setup, SS  +8.0     +139.1   +0.9        +17.5    +0.9, 0, 0
-shift  Setup, SS  +1557.5  +2012.6  +3111.9     +3128.5  +1557.5, 0, 0
-func   Hold, FF   +19.1    +52.2    +15.5       +24.2    +15.5, 0, 0
-shift  Hold, FF   +23.2    +48.0    +15.5       +24.2    +15.5, 0, 0
-=====  =========  =======  =======  ==========  =======  =============
+=====  ===============  =======  =======  ==========  =======  =============
+Mode   Check            Input    Output   Reg to reg  Macro    All
+=====  ===============  =======  =======  ==========  =======  =============
+func   Setup, SS, 800   +35.7    +136.8   +21.2       +20.6    +20.6, 0, 0
+func   Setup, SS, 889   +79.7    +189.8   +110.2      +109.6   +79.7, 0, 0
+shift  Setup, SS        +1631.3  +2061.2  +3221.2     +3220.6  +1631.3, 0, 0
+func   Hold, FF         +19.6    +49.9    +15.8       +23.6    +15.8, 0, 0
+shift  Hold, FF         +24.0    +45.5    +15.8       +23.6    +15.8, 0, 0
+=====  ===============  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode. Sign-off of run R15 extracts the layout itself, and its slacks are the ones the
-block is signed off with. It reports a worst setup slack of +8.3 ps at SS and a worst hold slack of +13.7 ps at FF
-against +14.4 ps in release 1.1 (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its report). The reports above,
-like the timing models, use the router's extraction instead, which reads setup about 7 ps worse and hold about 1 ps
-better. Whether the parasitics account for the whole difference has not been checked.
+No endpoint fails in either mode at either grade. Sign-off of run R19 extracts the layout itself, and its slacks are
+the ones the block is signed off with: a worst setup slack at SS of +21.8 ps at 800 ps and +84.1 ps at 889 ps, and a
+worst hold slack of +15.5 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
+reports above, like the timing models, use the router's extraction instead, which reads setup 1.2 ps worse at 800
+ps and 4.4 ps worse at 889 ps, and hold 0.3 ps better. Whether the parasitics account for the whole difference has not been checked.
 
 In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and the kit's clock gate then passes no
-edge in OpenSTA, which would leave the 6,484 registers behind the 173 gates untimed. The shift-mode reports therefore
+edge in OpenSTA, which would leave the 7,001 registers behind the 178 gates untimed. The shift-mode reports therefore
 set the test-enable pins of the gates to 0 with their enables free, so that each gate passes the clock as it does in
 silicon, while ``scan_en`` stays 1 at the flops. All registers are then timed in the shift mode except the 158 spare
-flops, whose clock pins are tied, and 33 registers whose data input is constant. The ``gates:`` line at the head of
+flops, whose clock pins are tied, and 37 registers whose data input is constant. The ``gates:`` line at the head of
 ``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` gives these counts. The delivered ``saltarello_dnr_shift.sdc``
 keeps the mode's own case on ``scan_en`` only, so a top that times the shift mode must set the same case on the gates'
 test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
@@ -222,30 +222,32 @@ test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R15, func mode, with the modelled clock driver). The figures
-equal those of release 1.1.
+against the block (``scripts/view_timing.tcl``, run R19, func mode, with the modelled clock driver). It is the same
+at both grades.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      221.3 to 248.9 ps           231.6 ps              232.1 ps
-FF      130.4 to 144.1 ps           138.1 ps              138.0 ps
+SS      230.6 to 259.3 ps           240.2 ps              237.4 ps
+FF      132.9 to 149.3 ps           138.6 ps              138.4 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
 change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
-netlist of release 1.2 in run R15 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and
-with clock wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode, which put 22 to 83 ps of
-slew on the block's clock pin. In every case the worst internal hold slack was +15.48 ps, the same as the block alone,
-from ``u_vectors/record_index[1]`` to the scan input of ``u_temporal/pending_token[1][16]``. The SoC buffer and the
-tree down to the first branch are common to the launch and capture of every internal path, and the timer removes the
-pessimism of that common path. A timer that does not remove it reads internal hold about 5 ps worse, so the SoC's
-timing must remove it.
+netlist of run R19 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
+wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode. In every case the worst internal hold
+slack was +15.76 ps, the same as the block alone, from ``u_dct_row/u_engine/stage2_sum_q[6][12]`` to the scan input
+of ``u_dct_row/u_engine/stage2_sum_q[7][12]``. The SoC buffer and the tree down to the first branch are common to the
+launch and capture of every internal path, and the timer removes the pessimism of that common path. A timer that does
+not remove it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must remove it. One
+net of the block couples to the clock port node by 0.05 fF in two capacitances, which the check keeps as capacitances
+to ground of that net, as the timer reads every coupling capacitance.
 
-The hold left to the SoC at its clock pin is therefore the block's signed-off internal hold slack, +14.5 ps at FF in
-run R15 (``u_drain/next_slot`` to the scan input of ``u_blend/row_placement[1]``), beyond the 8 ps of hold uncertainty
-of the constraints. The flow's hold repair aims to leave at least 10 ps there, and ``make top-hold`` fails below that.
-Sign-off's worst hold path, +13.7 ps, is an input path timed against the budget of section 4.1.
+The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +15.8 ps at FF in run R19,
+beyond the 8 ps of hold uncertainty of the constraints. The flow's hold repair keeps the margins of release 1.x (16 ps
+at the tree and global route, 12 ps after detailed routing), since hold does not depend on the period, and
+``make top-hold`` fails below 10 ps. Sign-off's worst hold path, +15.5 ps, is the same internal path with
+sign-off's own extraction.
 
 The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
 block's registers, the check finds how much later and how much earlier than that point the clock at ``clk`` may
@@ -253,57 +255,55 @@ arrive before an input or an output path fails hold. The SoC samples the functio
 scan outputs in the shift mode only, so the output side of each mode counts only its own outputs. The windows are
 listed below, at the slowest pin drive of the cases above (BUFx4 at 80 ps with the long wire).
 
-=====  ================  ===================================  =====================================
-Mode   Block view        Clock late, limited by an input      Clock early, limited by an output
-=====  ================  ===================================  =====================================
-func   Netlist and SPEF  52.9 ps, ``s_axis_tdata[69]`` into   39.4 ps, ``u_drain/out_data[51]`` to
-                         ``u_in_port/spare_data[69]``         ``m_axis_tdata[51]``
-func   FF timing model   53.8 ps, ``s_axis_tdata[69]``        38.4 ps, ``m_axis_tdata[51]``
-shift  Netlist and SPEF  52.9 ps, ``s_axis_tdata[69]`` into   23.2 ps, ``u_idct/row_q[7][0]`` to
-                         ``u_in_port/spare_data[69]``         ``scan_out[4]``
-=====  ================  ===================================  =====================================
+=====  ================  =========================================  =========================================
+Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
+=====  ================  =========================================  =========================================
+func   Netlist and SPEF  53.0 ps, ``scan_in[10]`` into the row      27.5 ps, ``u_drain/out_data[13]`` to
+                         engine's ``stage1_q[7][0]``                ``m_axis_tdata[13]``
+func   FF timing model   54.7 ps, ``scan_in[10]``                   26.0 ps, ``m_axis_tdata[13]``
+shift  Netlist and SPEF  53.0 ps, ``scan_in[10]``                   20.2 ps, a ``u_temporal`` column value
+                                                                    to ``scan_out[15]``
+=====  ================  =========================================  =========================================
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 38.4 ps early and 52.9 ps
-late against the mean latency above in the func mode, and between 23.2 ps early and 52.9 ps late in the shift mode,
-for which no timing model is delivered. Before release 1.2 these notes gave one window for both, 23.2 ps early, which
-was set by ``scan_out[4]`` in the func mode, where the SoC does not sample it. The inputs ``s_axis_tdata[127:120]``,
-whose bits the interface ignores, have no load in the netlist and no arc in the models, so no hold path starts at
-them.
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 26.0 ps early and
+53.0 ps late against the mean latency above in the func mode, and between 20.2 ps early and 53.0 ps late in the shift
+mode, for which no timing model is delivered. The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores,
+have no load in the netlist and no arc in the models, so no hold path starts at them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power report of the change in run R15 gives the figures
-below for the workload run at TT, within 0.01 mW of those of release 1.1 (``scripts/power_summary.py``, ``make
-views-power``). The memory macros have typical views only, so the power is an estimate.
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R19 give the figures below for the
+workload run at TT, at the period of each grade (``scripts/power_summary.py``, ``make views-power``). The memory
+macros have typical views only, so the power is an estimate, and sign-off adds the macro power that the
+specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz).
 
-========================================================  ================================
-Item                                                      Value
-========================================================  ================================
-Total power                                               81.1 mW
-Macros, as counted by sign-off                            57.5 mW
-Macros in the instance table (six 256x128 at 3.22 mW,     35.0 mW
-one 256x64 at 3.16 mW, two register files at 6.24 mW)
-Current per rail                                          115.8 mA
-Own static drop, VDD and VSS                              10.3 mV (1.47%), 12.3 mV (1.75%)
-Drop left to the chip grid at the M9 straps, VDD and VSS  10.7 mV (1.53%), 8.7 mV (1.24%)
-========================================================  ================================
+========================================================  ==================  ==================
+Item                                                      1.25 GHz (800 ps)   1.125 GHz (889 ps)
+========================================================  ==================  ==================
+Total power                                               92.0 mW             82.5 mW
+Macros, as counted by sign-off                            64.2 mW             57.5 mW
+Current per rail                                          131.5 mA            117.8 mA
+Own static drop, VDD                                      12.40 mV (1.77%)    11.20 mV (1.60%)
+Own static drop, VSS                                      10.70 mV (1.53%)    9.64 mV (1.38%)
+Drop left to the chip grid at the M9 straps, VDD          8.60 mV (1.23%)     9.80 mV (1.40%)
+Drop left to the chip grid at the M9 straps, VSS          10.30 mV (1.47%)    11.36 mV (1.62%)
+========================================================  ==================  ==================
 
-The macro figure of sign-off exceeds the instance table by 22.5 mW, which is 3.0 mW for each 256x128 memory and
-1.5 mW for each other memory. The block's own drop was analyzed with the supply fed at three points under each
-16 um bump on every second M9 strap of a rail. The SoC grid must therefore hold VDD at those straps within 10.7 mV of
-the supply, and VSS within 8.7 mV of ground, while it delivers 115.8 mA, so that each rail stays within 3%.
+The block's own drop was analyzed with the supply fed at three points under each 16 um bump on every second M9 strap
+of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 8.6 mV of the supply, and
+VSS within 10.3 mV of ground, while it delivers 131.5 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
 
 ``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
-run from ``scan_in[i]`` to ``scan_out[i]``. Chains 1 and 9 hold 496 flops and the other 14 hold 495, 7,922 in all (the
-chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R15, ``make eco-scan-check``, whose shift
-simulation of every chain also passes, and whose chain list equals that of release 1.1). The spare flops are on no
-chain. The chains invert every other bit, because the kit's scan flop has only an inverted output, so a chain of odd
-length inverts its data end to end. ``scan_en`` also drives the test enable of every clock gate, so every flop is
-clocked while it is 1.
+run from ``scan_in[i]`` to ``scan_out[i]``. Chains 3, 6, 9, 12 and 15 hold 536 flops and the other 11 hold 535, 8,565
+in all (the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R19, whose shift simulation of every
+chain also passes). The chains are not those of release 1.x, since release 2.0 has 643 more flops, so the SoC's scan
+patterns must be generated again. The spare flops are on no chain. The chains invert every other bit, because the
+kit's scan flop has only an inverted output, so a chain of odd length inverts its data end to end. ``scan_en`` also
+drives the test enable of every clock gate, so every flop is clocked while it is 1.
 
 7 Reset
 =======

@@ -8,8 +8,9 @@ Saltarello-DNR run records
 ==========================
 
 Each run that decided something has a record in this folder. The table below lists them in order. Slack is at the
-slow corner (SS) with 5% OCV and 25 ps of setup uncertainty, and hold at the fast corner (FF) with 8 ps. A dash means
-that the stage did not produce the figure.
+slow corner (SS) with 5% OCV and 25 ps of setup uncertainty, and hold at the fast corner (FF) with 8 ps. Up to R15 the
+period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. A dash means that the stage did not produce the
+figure.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -205,3 +206,13 @@ that the stage did not produce the figure.
      - 0
      - 44,846 / 55,422
      - ``r18_rtl_800.rst``
+   * - R19
+     - e6deda1
+     - Sign-off PASS of both grades, views, release 2.0
+     - +21.8
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 44,837 / 55,242
+     - ``r19_release.rst``

@@ -33,46 +33,46 @@ it, the start registers and the cause read from the path. Arrival counts from th
 QN. Every stage of the RTL must arrive by about 745 ps with ideal clocks, and by about 700 ps to keep margin for the
 clock tree and the OCV of its branches.
 
-=====  ======  =======  =====  ===================================  ==========================  ===========================
-Ends   Slack   Arrival  Cells  End group                            Start group                 Cause
-=====  ======  =======  =====  ===================================  ==========================  ===========================
-49     -73.6   815.5    26     ``u_idct/u_engine/stage1_tail_q``    ``u_temporal/tcol_valid``   one valid bit selects and
-                                                                                                enables the whole stage
-34     -72.0   810.5    25     ``u_temporal/sum_c``                 ``u_temporal/chain``        accumulation of the chain
-13     -68.1   802.6    21     ``u_dct_col/cube_wr_data_q``         column ``stage2_tail_q``    round and shift with the
-                                                                                                last pair sum
-80     -63.4   809.2    27     ``u_dct_col/u_engine/stage2_q``      column ``stage1_q``         constant multiplies and
-                                                                                                pair sums in one cycle
-939    -61.2   813.5    26     ``u_idct/u_tr`` cells                inverse ``stage1_q``        four-operand sum, clip and
-                                                                                                transpose write fan-out
-24     -58.3   792.1    14     ``u_blend/g_update.updated``         blend memories ``rd_out``   read-modify-write add after
-                                                                                                the derated read
-24     -57.4   804.0    24     ``u_drain/division3``                ``u_drain/division2``       divider step
-32     -57.1   792.7    25     ``u_temporal/w2_a``                  ``u_temporal/chain``        temporal butterfly
-28     -56.0   801.6    21     row ``stage2_tail_q``                row ``stage1_q``            as the column engine
-8      -55.4   802.2    21     ``u_temporal/o1_a``                  ``u_temporal/chain``        temporal butterfly
-81     -53.1   798.9    22     ``u_idct/u_engine/stage1_q``         ``u_temporal/tcol_valid``   as the first row
-34     -52.7   799.7    23     ``u_temporal/carry_c``               ``u_temporal/chain``        accumulation of the chain
-38     -52.5   798.8    24     row ``stage2_q``                     row ``stage1_q``            as the column engine
-21     -52.4   786.9    25     ``u_temporal/w0_a``                  ``u_temporal/chain``        temporal butterfly
-7      -52.2   804.0    23     ``u_temporal/o0_a``                  ``u_temporal/chain``        temporal butterfly
-80     -51.9   790.1    23     ``u_row_tr`` cells                   row ``stage2_q``            round and shift into the
-                                                                                                transpose write
-38     -51.4   797.4    22     column ``stage2_tail_q``             column ``stage1_q``         as ``stage2_q``
-69     -49.4   762.6    26     ``u_idct/irow_data_q``               inverse ``stage1_q``        as the transpose cells
-34     -49.2   787.7    24     ``u_temporal/threshold_low``         ``u_temporal/head_pointer`` threshold product from the
-                                                                                                pending token
-24     -42.5   778.1    25     ``u_drain/division4``                ``u_drain/division3``       divider step
-18     -41.6   786.7    22     ``u_drain/numerator``                ``u_drain/feed_phase``      numerator select and sum
-24     -38.5   776.7    18     column ``stage1_q``                  ``u_dct_col/read_col_q``    wide column select of the
-                                                                                                transpose array
-19     -36.5   769.3    22     ``u_blend/product``                  ``u_blend/row_weight``      weight multiply
-2      -36.0   767.4    24     ``u_drain/sample5``                  ``u_drain/division4``       last divider step
-24     -29.7   773.8    18     ``u_temporal/w_b``                   ``u_temporal/o0_a``         temporal butterfly
-19     -27.0   779.0    24     ``u_drain/division2``                ``u_drain/numerator``       divider step
-58     -18.1   756.6    20     ``u_temporal`` column values         ``u_temporal/carry_c``      inverse column sum
-3      -15.4   761.5    23     ``u_temporal/threshold_high``        ``u_temporal/head_pointer`` as ``threshold_low``
-=====  ======  =======  =====  ===================================  ==========================  ===========================
+=====  ======  =======  =====  ===================================  ============================  ===========================
+Ends   Slack   Arrival  Cells  End group                            Start group                   Cause
+=====  ======  =======  =====  ===================================  ============================  ===========================
+49     -73.6   815.5    26     ``u_idct/u_engine/stage1_tail_q``    ``u_temporal/tcol_valid``     one valid bit selects and
+                                                                                                  enables the whole stage
+34     -72.0   810.5    25     ``u_temporal/sum_c``                 ``u_temporal/chain``          accumulation of the chain
+13     -68.1   802.6    21     ``u_dct_col/cube_wr_data_q``         column ``stage2_tail_q``      round and shift with the
+                                                                                                  last pair sum
+80     -63.4   809.2    27     ``u_dct_col/u_engine/stage2_q``      column ``stage1_q``           constant multiplies and
+                                                                                                  pair sums in one cycle
+939    -61.2   813.5    26     ``u_idct/u_tr`` cells                inverse ``stage1_q``          four-operand sum, clip and
+                                                                                                  transpose write fan-out
+24     -58.3   792.1    14     ``u_blend/g_update.updated``         blend memories ``rd_out``     read-modify-write add after
+                                                                                                  the derated read
+24     -57.4   804.0    24     ``u_drain/division3``                ``u_drain/division2``         divider step
+32     -57.1   792.7    25     ``u_temporal/w2_a``                  ``u_temporal/chain``          temporal butterfly
+28     -56.0   801.6    21     row ``stage2_tail_q``                row ``stage1_q``              as the column engine
+8      -55.4   802.2    21     ``u_temporal/o1_a``                  ``u_temporal/chain``          temporal butterfly
+81     -53.1   798.9    22     ``u_idct/u_engine/stage1_q``         ``u_temporal/tcol_valid``     as the first row
+34     -52.7   799.7    23     ``u_temporal/carry_c``               ``u_temporal/chain``          accumulation of the chain
+38     -52.5   798.8    24     row ``stage2_q``                     row ``stage1_q``              as the column engine
+21     -52.4   786.9    25     ``u_temporal/w0_a``                  ``u_temporal/chain``          temporal butterfly
+7      -52.2   804.0    23     ``u_temporal/o0_a``                  ``u_temporal/chain``          temporal butterfly
+80     -51.9   790.1    23     ``u_row_tr`` cells                   row ``stage2_q``              round and shift into the
+                                                                                                  transpose write
+38     -51.4   797.4    22     column ``stage2_tail_q``             column ``stage1_q``           as ``stage2_q``
+69     -49.4   762.6    26     ``u_idct/irow_data_q``               inverse ``stage1_q``          as the transpose cells
+34     -49.2   787.7    24     ``u_temporal/threshold_low``         ``u_temporal/head_pointer``   threshold product from the
+                                                                                                  pending token
+24     -42.5   778.1    25     ``u_drain/division4``                ``u_drain/division3``         divider step
+18     -41.6   786.7    22     ``u_drain/numerator``                ``u_drain/feed_phase``        numerator select and sum
+24     -38.5   776.7    18     column ``stage1_q``                  ``u_dct_col/read_col_q``      wide column select of the
+                                                                                                  transpose array
+19     -36.5   769.3    22     ``u_blend/product``                  ``u_blend/row_weight``        weight multiply
+2      -36.0   767.4    24     ``u_drain/sample5``                  ``u_drain/division4``         last divider step
+24     -29.7   773.8    18     ``u_temporal/w_b``                   ``u_temporal/o0_a``           temporal butterfly
+19     -27.0   779.0    24     ``u_drain/division2``                ``u_drain/numerator``         divider step
+58     -18.1   756.6    20     ``u_temporal`` column values         ``u_temporal/carry_c``        inverse column sum
+3      -15.4   761.5    23     ``u_temporal/threshold_high``        ``u_temporal/head_pointer``   as ``threshold_low``
+=====  ======  =======  =====  ===================================  ============================  ===========================
 
 The path groups at the ports and macros are listed below, worst path of each.
 
