@@ -405,6 +405,17 @@ def case_restart(rng):
     return case
 
 
+def case_slot_reuse(rng):
+    case = Case()
+    scene = make_scene(rng, 32, 192, 7.0, 60.0, (1, 1), (-1, 1))
+
+    # A stripe of one tile has no carry, so a tile's first block is held only by the slot rule while the tile two
+    # before it waits at a stalled output.
+    case.stream.packet(model.CONFIG_PACKET, config_words(rng, 1, 6, 0, (0, 22, 24, 26)))
+    send_plane(case, rng, scene, 1, 6, Motion(), Plan())
+    return case
+
+
 # --------------------------------------------------------------
 # Cases of the error clear (release 1.2)
 # --------------------------------------------------------------
@@ -588,6 +599,7 @@ CASES = [
     ("malformed",      case_malformed,       106,  1,            0),
     ("chroma",         case_chroma,          107,  0,            0),
     ("restart",        case_restart,         108,  0,            0),
+    ("slot_reuse",     case_slot_reuse,      118,  0,            0),
     ("clear_sources",  case_clear_sources,   109,  0,            4),
     ("clear_bit_zero", case_clear_bit_zero,  110,  1,            1),
     ("clear_race",     case_clear_race,      111,  0,            3),
@@ -657,6 +669,7 @@ PURPOSE = {
     "malformed":     "Short, long and reserved packets, clamped vectors",
     "chroma":        "Chroma geometry with padding rows 24 to 31 in the last stripe",
     "restart":       "One tile, used after a reset",
+    "slot_reuse":    "Six stripes of one tile, so no carry holds a tile's first block",
     "clear_sources":   "A clear with no error, then clears after each error source",
     "clear_bit_zero":  "Configurations with clear_error at 0 after an error",
     "clear_race":      "Errors just before and just after clearing packets",

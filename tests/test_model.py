@@ -17,8 +17,8 @@ import dnr_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASE_NAMES = ["smoke", "workload", "edges", "config_switch", "textured", "malformed", "chroma", "restart",
-              "clear_sources", "clear_bit_zero", "clear_race", "clear_dropped", "clear_pairs", "clear_in_flight",
-              "clear_cut", "clear_after_cut", "clear_first"]
+              "slot_reuse", "clear_sources", "clear_bit_zero", "clear_race", "clear_dropped", "clear_pairs",
+              "clear_in_flight", "clear_cut", "clear_after_cut", "clear_first"]
 CASES = ROOT / "tests" / "cases"
 
 
