@@ -59,7 +59,8 @@
       "+test=textured",
       "+test=malformed",
       "+test=chroma",
-      "+test=clear_error"
+      "+test=clear_error",
+      "+test=backpressure +seed=46 +case=slot_reuse"
     ]
   },
   "spec": "doc/specification.rst",
