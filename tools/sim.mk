@@ -21,7 +21,8 @@ BENCH_ARGS   ?=
 
 # one entry for each run, the plusargs joined by commas
 BENCH_RUNS   ?= test=smoke test=workload test=backpressure,seed=1 test=backpressure,seed=2,case=config_switch test=edges \
-                test=reset_mid test=reset_idle test=config_switch test=textured test=malformed test=chroma test=clear_error
+                test=reset_mid test=reset_idle test=config_switch test=textured test=malformed test=chroma test=clear_error \
+                test=backpressure,seed=46,case=slot_reuse
 
 TEST         ?= smoke
 SEED         ?= 1
@@ -59,6 +60,30 @@ bench: $(BENCH_BIN)
 
 sim: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
+
+# ------------------------------------------------------------
+# Sequencer without the slot rule
+# ------------------------------------------------------------
+
+# The slot_reuse run on a copy of the sequencer whose first block of a tile no longer waits for its slot to be
+# drained. The target passes only when that run ends BENCH FAIL on a mismatched output beat, so a build error or
+# a crash does not count as a catch.
+SLOT_RULE_DIR := $(BENCH_DIR)/slot_rule
+SLOT_RULE_RUN := +test=backpressure +seed=46 +case=slot_reuse
+
+.PHONY: bench-slot-rule
+
+bench-slot-rule:
+	rm -rf $(SLOT_RULE_DIR) && mkdir -p $(SLOT_RULE_DIR)
+	cp rtl/dnr_sequencer.sv $(SLOT_RULE_DIR)/
+	patch -s -p2 -d $(SLOT_RULE_DIR) < tests/cases/slot_rule.patch
+	sed 's#rtl/dnr_sequencer.sv#$(SLOT_RULE_DIR)/dnr_sequencer.sv#' rtl/files.f > $(SLOT_RULE_DIR)/files.f
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-build BENCH_DIR=$(SLOT_RULE_DIR) BENCH_JOBS=$(BENCH_JOBS) \
+	  RTL_LIST="-f $(SLOT_RULE_DIR)/files.f" RTL_SOURCES="$(SLOT_RULE_DIR)/files.f $(SLOT_RULE_DIR)/dnr_sequencer.sv"
+	@$(SLOT_RULE_DIR)/obj/V$(BENCH_TOP) $(SLOT_RULE_RUN) +period_ns=$(BENCH_PERIOD) > $(SLOT_RULE_DIR)/run.log 2>&1; \
+	  if grep -qx 'BENCH FAIL' $(SLOT_RULE_DIR)/run.log && grep -q '^ERROR.*: got ' $(SLOT_RULE_DIR)/run.log; then \
+	    grep -m 1 '^ERROR' $(SLOT_RULE_DIR)/run.log; echo "bench-slot-rule: caught"; \
+	  else tail -5 $(SLOT_RULE_DIR)/run.log; echo "bench-slot-rule: not caught"; exit 1; fi
 
 # ------------------------------------------------------------
 # Poppy, four-state
