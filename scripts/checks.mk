@@ -23,7 +23,7 @@ SPARE_REACH_UM        := 20.0
 
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
-        top-hold top-hold-bad
+        top-hold top-hold-bad power-split power-split-bad
 
 comma := ,
 
@@ -150,6 +150,31 @@ clock-report-bad:
 	    scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_bad.log,^clock: FAIL)
 
 # --------------------------------------------------------------
+# Power by part, class and unit
+# --------------------------------------------------------------
+
+POWER_DIR     ?= build/signoff/saltarello_dnr_1250
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_OUT     := $(CHECKS_DIR)/power
+
+power-split:
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_split.py $(POWER_DIR) --netlist $(POWER_NETLIST) > $(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; \
+	  rc=$$?; cat $(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; exit $$rc
+
+# A table without its header, one with a short line, one with an unknown master and a report without its
+# power section
+power-split-bad:
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/header, \
+	    $(LAYOUT_DIR)/power_split_header.log,^power_split: FAIL.*line 1: header)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/short, \
+	    $(LAYOUT_DIR)/power_split_short.log,^power_split: FAIL.*line 3: 4 fields)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/unknown, \
+	    $(LAYOUT_DIR)/power_split_unknown.log,^power_split: FAIL$(comma) unknown cell class)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/no_power, \
+	    $(LAYOUT_DIR)/power_split_no_power.log,^power_split: FAIL.*no power section)
+
+# --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
 
@@ -162,4 +187,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad
+            worst-paths-bad power-split-bad
