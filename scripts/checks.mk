@@ -23,7 +23,8 @@ SPARE_REACH_UM        := 20.0
 
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
-        top-hold top-hold-bad power-split power-split-bad
+        top-hold top-hold-bad power-split power-split-bad \
+        register-activity register-activity-bad
 
 comma := ,
 
@@ -159,8 +160,8 @@ POWER_OUT     := $(CHECKS_DIR)/power
 
 power-split:
 	@mkdir -p $(POWER_OUT)
-	python3 scripts/power_split.py $(POWER_DIR) --netlist $(POWER_NETLIST) > $(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; \
-	  rc=$$?; cat $(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; exit $$rc
+	@out=$(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; \
+	  python3 scripts/power_split.py $(POWER_DIR) --netlist $(POWER_NETLIST) > $$out; rc=$$?; cat $$out; exit $$rc
 
 # A table without its header, one with a short line, one with an unknown master and a report without its
 # power section
@@ -175,6 +176,30 @@ power-split-bad:
 	    $(LAYOUT_DIR)/power_split_no_power.log,^power_split: FAIL.*no power section)
 
 # --------------------------------------------------------------
+# Register groups by clocked and load cycles
+# --------------------------------------------------------------
+
+REGISTER_TOP    ?= 40
+REGISTER_SELECT ?= ^u_config/ ^u_sequencer/ ^u_in_port/ ^u_(config|sequencer|in_port)/
+
+register-activity:
+	@mkdir -p $(POWER_OUT)
+	@out=$(POWER_OUT)/registers_$(notdir $(POWER_DIR)).txt; \
+	  python3 scripts/register_activity.py $(POWER_DIR) --netlist $(POWER_NETLIST) --top $(REGISTER_TOP) \
+	    $(REGISTER_SELECT:%=--select '%') > $$out; rc=$$?; cat $$out; exit $$rc
+
+# An activity line cut short, and an activity file that lacks one register's output
+REGISTER_CASE := tests/cases/register_activity
+
+register-activity-bad:
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/truncated.tcl, \
+	    $(LAYOUT_DIR)/register_activity_truncated.log,^register_activity: FAIL.*line 9: not an activity line)
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/missing.tcl, \
+	    $(LAYOUT_DIR)/register_activity_missing.log,^register_activity: FAIL$(comma) no activity for u_drain/flag)
+
+# --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
 
@@ -187,4 +212,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad power-split-bad
+            worst-paths-bad power-split-bad register-activity-bad

@@ -265,7 +265,8 @@ def split(folder, netlist_path):
     labels = {name: cell_class(name, master) for name, master, *power in rows}
     instances = read_netlist(netlist_path) if netlist_path else None
 
-    print("Written by scripts/power_split.py from %s (%s), workload %.1f ns" % (folder, report.get("name", "?"), figures["workload_ns"]))
+    print("Written by scripts/power_split.py from %s (%s), workload %.1f ns"
+          % (folder, report.get("name", "?"), figures["workload_ns"]))
     print()
     print("Sign-off parts (report.json)")
     for label, key in PARTS:
