@@ -216,3 +216,13 @@ figure.
      - 0
      - 44,837 / 55,242
      - ``r19_release.rst``
+   * - R20
+     - e6deda1
+     - Sign-off power of both grades on the R19 layout, split by class, unit and register
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 44,837 / 55,242
+     - ``r20_power_baseline.rst``
