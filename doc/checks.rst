@@ -156,6 +156,24 @@ with the block's own clock driver must give the block's own slack. The check fai
 warning while the parasitics or constraints are read, on a driver with loads but no parasitics, and on a partly
 annotated driver.
 
+4.8 Power split
+---------------
+
+``make power-split`` splits a sign-off power run (``POWER_DIR``, by default ``build/signoff/saltarello_dnr_1250``) by
+the parts of its report, by cell class from its instance table and by unit, with the routed netlist
+(``POWER_NETLIST``, by default ``build/flow/final.v``) giving each unnamed cell the unit of the cells that it drives.
+The classes must add up to the table's total. The check fails on a missing file, a report without its power figures,
+a table whose header differs, a malformed line and a master that fits no class. The rules of the classes and units
+are given in run record R20.
+
+4.9 Register activity
+---------------------
+
+``make register-activity`` ranks the register groups of the same run by the cycles in which they are clocked against
+those in which their value changes, with the clock gate behind each flop traced in the routed netlist, and gives the
+clock pin power that gating to the load cycles would save. It reads the pin activity that the sign-off run wrote, and
+fails on a line of it that does not parse and on a register or gate that has no activity.
+
 5 Broken inputs
 ===============
 
@@ -164,20 +182,24 @@ Each check is seen to fail on a broken copy of its input, made at run time in ``
 passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
 parasitics, so it runs with the layout checks of ``make signoff``, as does ``top-hold-bad``. The inputs are listed below.
 
-================  ====================  ==============================================================================
-Check             Target                Broken input
-================  ====================  ==============================================================================
-scan-check        scan-check-bad        ``cut.v``, the middle scan input of chain 5 tied low
-scan-check        scan-check-bad        ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
-reset4            reset4-bad            Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
-utilization       utilization-bad       Floorplan with every x of the outline scaled to 90%
-slvt              slvt-bad              Placement with every LVT cell made SLVT
-slices-check      slices-check-bad      Placement with the first scripted register moved 2 um east
-clock-report      clock-report-bad      Placement with one register taken off the clock net
-clock-report      clock-port-bad        Routed layout with the drain's output valid register moved to the clock root
-spares-check      spares-check-bad      ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
-                                        clock net, one spare output loaded and a row 46 um from the nearest island
-worst paths       worst-paths-bad       ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
-top-hold          top-hold-bad          ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
-                                        interface top cannot place
-================  ====================  ==============================================================================
+================  ======================  ==============================================================================
+Check             Target                  Broken input
+================  ======================  ==============================================================================
+scan-check        scan-check-bad          ``cut.v``, the middle scan input of chain 5 tied low
+scan-check        scan-check-bad          ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
+reset4            reset4-bad              Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
+utilization       utilization-bad         Floorplan with every x of the outline scaled to 90%
+slvt              slvt-bad                Placement with every LVT cell made SLVT
+slices-check      slices-check-bad        Placement with the first scripted register moved 2 um east
+clock-report      clock-report-bad        Placement with one register taken off the clock net
+clock-report      clock-port-bad          Routed layout with the drain's output valid register moved to the clock root
+spares-check      spares-check-bad        ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
+                                          clock net, one spare output loaded and a row 46 um from the nearest island
+worst paths       worst-paths-bad         ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
+top-hold          top-hold-bad            ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
+                                          interface top cannot place
+power split       power-split-bad         ``tests/cases/power_split``, a table without its header, a table with a short
+                                          line, a table with an unknown master and a report without its power section
+register          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
+activity                                  file without one register's output
+================  ======================  ==============================================================================
