@@ -5,6 +5,7 @@
 # ==============================================================
 
 import argparse
+import math
 import os
 import re
 import statistics
@@ -105,7 +106,7 @@ def rank(folder, activity_path, netlist_path, top):
     rows = read_table(folder)
     activity = read_activity(activity_path)
     instances = read_netlist(netlist_path)
-    drivers, loads = connectivity(instances)
+    drivers = connectivity(instances)[0]
 
     clock_rate = activity["clk"][0]
     seconds = figures["workload_ns"] * 1e-9
@@ -130,9 +131,9 @@ def rank(folder, activity_path, netlist_path, top):
         data_toggles = pin_activity(activity, flop, "D") * seconds
         data[flop] = (source, clocked, changes, data_toggles)
         if source:
-            enable = activity.get("%s.ENA" % source.replace("/", "."))
             gated = pin_activity(activity, source, "GCLK") * seconds / 2
-            gates[source] = (gated, enable[1] * cycles if enable else float("nan"))
+            enabled = activity.get("%s.ENA" % source.replace("/", "."), (0, math.nan))[1] * cycles
+            gates[source] = (gated, enabled)
 
     # Clock pin power by master, from free-running flops whose data and output never move
     idle = defaultdict(list)
@@ -170,10 +171,14 @@ def rank(folder, activity_path, netlist_path, top):
     print("  mean power of all %d registers, gated ones included: %.3f uW" % (len(flops), average * 1e6))
     print("  clock gate, median internal power %.3f uW" % (gate_power * 1e6))
 
+    # An enable tied at a constant has no activity line
     mismatched = [gate for gate, (gated, enabled) in gates.items()
-                  if enabled == enabled and abs(gated - enabled) > max(2.0, 0.01 * cycles)]
+                  if not math.isnan(enabled) and abs(gated - enabled) > max(2.0, 0.01 * cycles)]
+    constant = sum(math.isnan(enabled) for gated, enabled in gates.values())
     print("  clock gates whose enabled cycles (enable high) and gated clock pulses differ by over 1%%: %d"
           % len(mismatched))
+    if constant:
+        print("  clock gates without enable activity: %d" % constant)
 
     # Groups
     groups = defaultdict(list)
@@ -193,14 +198,14 @@ def rank(folder, activity_path, netlist_path, top):
             kind = "gated" if "" not in sources else "mixed"
             net = saving
         idle_cycles = len(members) * max(0.0, clocked - changes)
-        ranking.append((idle_cycles, name, len(members), clocked, changes, kind, saving, net, len(sources)))
+        ranking.append((idle_cycles, name, len(members), clocked, changes, kind, saving, net))
     ranking.sort(key=lambda entry: (-entry[0], entry[1]))
 
     print()
     print("Register groups by idle clocked flop cycles (flops x (clocked - load))")
     print("  %4s  %-48s %5s %9s %9s %9s %-6s %9s %9s" %
           ("rank", "group", "flops", "clocked", "load", "ratio", "clock", "save uW", "net uW"))
-    for place, (idle_cycles, name, count, clocked, changes, kind, saving, net, sources) in enumerate(ranking, 1):
+    for place, (idle_cycles, name, count, clocked, changes, kind, saving, net) in enumerate(ranking, 1):
         if top and place > top:
             break
         ratio = "%9.1f" % (clocked / changes) if changes else "%9s" % "no load"
@@ -210,7 +215,7 @@ def rank(folder, activity_path, netlist_path, top):
 
     # Units
     units = defaultdict(lambda: [0, 0, 0.0, 0.0])
-    for idle_cycles, name, count, clocked, changes, kind, saving, net, sources in ranking:
+    for idle_cycles, name, count, clocked, changes, kind, saving, net in ranking:
         entry = units[name.split("/", 1)[0] if "/" in name else "(top)"]
         entry[0] += count
         entry[1] += count if kind == "free" else 0
@@ -225,8 +230,6 @@ def rank(folder, activity_path, netlist_path, top):
     free_total = sum(entry[7] for entry in ranking if entry[5] == "free" and entry[7] > 0)
     print("  all registers: %.3f mW, free-running groups net of one clock gate each: %.3f mW"
           % (total * 1e3, free_total * 1e3))
-
-    # Selected groups
     return ranking, pin_power, cycles
 
 
