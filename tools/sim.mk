@@ -61,6 +61,28 @@ sim: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
 
 # ------------------------------------------------------------
+# Verilator, workload traced to VCD
+# ------------------------------------------------------------
+
+TRACE_DIR := $(BENCH_DIR)/trace
+TRACE_BIN := $(TRACE_DIR)/obj/Vtrace_tb
+TRACE_VCD ?= $(TRACE_DIR)/workload.vcd
+
+$(TRACE_BIN): scripts/trace_tb.sv $(BENCH_FILES) $(MODEL_FILES) $(RTL_SOURCES)
+	mkdir -p $(TRACE_DIR)
+	verilator --binary --timing --trace -Wno-fatal -j $(BENCH_JOBS) --top-module trace_tb \
+	  -Mdir $(TRACE_DIR)/obj $(RTL_LIST) $(MODEL_FILES) $(BENCH_FILES) scripts/trace_tb.sv \
+	  > $(TRACE_DIR)/build.log 2>&1 || (tail -30 $(TRACE_DIR)/build.log; exit 1)
+
+.PHONY: workload-trace
+
+# The workload at 800 ps with the units of scripts/trace_tb.sv in a VCD
+workload-trace: $(TRACE_BIN)
+	$(TRACE_BIN) +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) +vcd=$(TRACE_VCD) > $(TRACE_DIR)/workload.log 2>&1 \
+	  && grep -qx 'BENCH PASS' $(TRACE_DIR)/workload.log || (tail -20 $(TRACE_DIR)/workload.log; exit 1)
+	@grep '^FIGURE window' $(TRACE_DIR)/workload.log
+
+# ------------------------------------------------------------
 # Poppy, four-state
 # ------------------------------------------------------------
 
