@@ -182,13 +182,19 @@ power-split-bad:
 REGISTER_TOP    ?= 40
 REGISTER_SELECT ?= ^u_config/ ^u_sequencer/ ^u_in_port/ ^u_(config|sequencer|in_port)/
 
+# With REGISTER_VCD (make -f tools/sim.mk workload-trace) the selected groups' loads are also counted in the
+# testbench's throughput window at 800 ps, whose bounds the run prints.
+REGISTER_VCD    ?=
+REGISTER_WINDOW ?= 3718.0 14256.4
+
 register-activity:
 	@mkdir -p $(POWER_OUT)
 	@out=$(POWER_OUT)/registers_$(notdir $(POWER_DIR)).txt; \
 	  python3 scripts/register_activity.py $(POWER_DIR) --netlist $(POWER_NETLIST) --top $(REGISTER_TOP) \
-	    $(REGISTER_SELECT:%=--select '%') > $$out; rc=$$?; cat $$out; exit $$rc
+	    $(REGISTER_SELECT:%=--select '%') $(if $(REGISTER_VCD),--vcd $(REGISTER_VCD) --window-ns $(REGISTER_WINDOW)) \
+	    > $$out; rc=$$?; cat $$out; exit $$rc
 
-# An activity line cut short, and an activity file that lacks one register's output
+# An activity line cut short, an activity file that lacks one register's output and a VCD cut off in its header
 REGISTER_CASE := tests/cases/register_activity
 
 register-activity-bad:
@@ -198,6 +204,10 @@ register-activity-bad:
 	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
 	    --activity $(REGISTER_CASE)/missing.tcl, \
 	    $(LAYOUT_DIR)/register_activity_missing.log,^register_activity: FAIL$(comma) no activity for u_drain/flag)
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/activity.tcl --select u_drain --vcd $(REGISTER_CASE)/truncated.vcd \
+	    --vcd-scope case.dut --window-ns 0 100, \
+	    $(LAYOUT_DIR)/register_activity_vcd.log,^register_activity: FAIL.*ends before its definitions)
 
 # --------------------------------------------------------------
 # Every check on its broken input

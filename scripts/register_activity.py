@@ -98,6 +98,85 @@ def clock_source(flop, instances, drivers, cache):
 
 
 # --------------------------------------------------------------
+# Value changes in a VCD
+# --------------------------------------------------------------
+
+def read_vcd_changes(path, scope, groups, start_ps, end_ps):
+    """Group -> number of time steps within (start, end] in which one of its signals changed."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure("cannot read %s (%s)" % (path, error.strerror))
+    scale = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+    wanted, stack, timescale, defined = {}, [], None, False
+    with handle:
+        number = 0
+        for line in handle:
+            number += 1
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                found = re.match(r"^(1|10|100)\s*(s|ms|us|ns|ps|fs)$", " ".join(words[1:-1]).strip())
+                if not found or words[-1] != "$end":
+                    raise Failure("%s line %d: timescale not understood" % (path, number))
+                timescale = int(found.group(1)) * scale[found.group(2)]
+            elif words[0] == "$scope":
+                stack.append(words[2])
+            elif words[0] == "$upscope":
+                stack.pop()
+            elif words[0] == "$var":
+                if len(words) < 6 or words[-1] != "$end":
+                    raise Failure("%s line %d: variable not understood" % (path, number))
+                where = ".".join(stack)
+                if where.startswith(scope + ".") and where.count(".") == scope.count(".") + 1:
+                    name = "%s/%s" % (stack[-1], re.sub(r"\[\d+\]$", "", words[4]))
+                    if name in groups:
+                        wanted.setdefault(words[3], set()).add(name)
+            elif words[0] == "$enddefinitions":
+                defined = True
+                break
+        if not defined or timescale is None:
+            raise Failure("%s ends before its definitions do" % path)
+        missing = sorted(set(groups) - {name for names in wanted.values() for name in names})
+        if missing:
+            raise Failure("%s has no signal for %s" % (path, missing[0]))
+
+        values, steps, time, last = {}, {name: set() for name in groups}, 0.0, -1.0
+        for line in handle:
+            number += 1
+            line = line.strip()
+            if not line or line.startswith("$"):
+                continue
+            head = line[0]
+            if head == "#":
+                try:
+                    time = int(line[1:]) * timescale
+                except ValueError:
+                    raise Failure("%s line %d: time not understood" % (path, number))
+                last = max(last, time)
+                continue
+            if head in "bBrR":
+                parts = line.split()
+                if len(parts) != 2:
+                    raise Failure("%s line %d: value change not understood" % (path, number))
+                value, code = parts
+            elif head in "01xXzZ":
+                value, code = head, line[1:]
+            else:
+                raise Failure("%s line %d: value change not understood" % (path, number))
+            if code not in wanted:
+                continue
+            if code in values and values[code] != value and start_ps < time <= end_ps:
+                for name in wanted[code]:
+                    steps[name].add(time)
+            values[code] = value
+    if last < end_ps:
+        raise Failure("%s ends at %.1f ns, before the window does" % (path, last / 1e3))
+    return {name: len(times) for name, times in steps.items()}
+
+
+# --------------------------------------------------------------
 # Ranking
 # --------------------------------------------------------------
 
@@ -198,14 +277,14 @@ def rank(folder, activity_path, netlist_path, top):
             kind = "gated" if "" not in sources else "mixed"
             net = saving
         idle_cycles = len(members) * max(0.0, clocked - changes)
-        ranking.append((idle_cycles, name, len(members), clocked, changes, kind, saving, net))
+        ranking.append((idle_cycles, name, len(members), clocked, changes, kind, saving, net, members))
     ranking.sort(key=lambda entry: (-entry[0], entry[1]))
 
     print()
     print("Register groups by idle clocked flop cycles (flops x (clocked - load))")
     print("  %4s  %-48s %5s %9s %9s %9s %-6s %9s %9s" %
           ("rank", "group", "flops", "clocked", "load", "ratio", "clock", "save uW", "net uW"))
-    for place, (idle_cycles, name, count, clocked, changes, kind, saving, net) in enumerate(ranking, 1):
+    for place, (idle_cycles, name, count, clocked, changes, kind, saving, net, members) in enumerate(ranking, 1):
         if top and place > top:
             break
         ratio = "%9.1f" % (clocked / changes) if changes else "%9s" % "no load"
@@ -215,7 +294,7 @@ def rank(folder, activity_path, netlist_path, top):
 
     # Units
     units = defaultdict(lambda: [0, 0, 0.0, 0.0])
-    for idle_cycles, name, count, clocked, changes, kind, saving, net in ranking:
+    for idle_cycles, name, count, clocked, changes, kind, saving, net, members in ranking:
         entry = units[name.split("/", 1)[0] if "/" in name else "(top)"]
         entry[0] += count
         entry[1] += count if kind == "free" else 0
@@ -230,7 +309,7 @@ def rank(folder, activity_path, netlist_path, top):
     free_total = sum(entry[7] for entry in ranking if entry[5] == "free" and entry[7] > 0)
     print("  all registers: %.3f mW, free-running groups net of one clock gate each: %.3f mW"
           % (total * 1e3, free_total * 1e3))
-    return ranking, pin_power, cycles
+    return ranking, pin_power, period_ps, table
 
 
 def main():
@@ -241,27 +320,64 @@ def main():
     parser.add_argument("--top", type=int, default=0, help="rows of the ranking to print, 0 for all")
     parser.add_argument("--select", action="append", default=[],
                         help="regular expression of groups to add up, may be repeated")
+    parser.add_argument("--vcd", help="RTL simulation of the workload, for the selected groups in a window")
+    parser.add_argument("--vcd-scope", default="trace_tb.bench.dut", help="scope of the design in the VCD")
+    parser.add_argument("--window-ns", type=float, nargs=2, metavar=("FROM", "TO"),
+                        help="window of the VCD to count loads in")
     args = parser.parse_args()
     folder = args.signoff.rstrip("/")
+    if args.vcd and not (args.window_ns and args.select):
+        print("register_activity: FAIL, --vcd needs --window-ns and at least one --select")
+        return 1
     try:
-        ranking, pin_power, cycles = rank(folder, args.activity or "%s/activity/activity.tcl" % folder,
-                                          args.netlist, args.top)
+        ranking, pin_power, period_ps, table = rank(folder, args.activity or "%s/activity/activity.tcl" % folder,
+                                                 args.netlist, args.top)
+        chosen = {entry[1]: entry for pattern in args.select for entry in ranking if re.search(pattern, entry[1])}
+        if args.vcd:
+            start_ps, end_ps = (value * 1e3 for value in args.window_ns)
+            changes = read_vcd_changes(args.vcd, args.vcd_scope, chosen, start_ps, end_ps)
     except Failure as failure:
         print("register_activity: FAIL, %s" % failure)
         return 1
 
     for pattern in args.select:
-        chosen = [entry for entry in ranking if re.search(pattern, entry[1])]
-        flops = sum(entry[2] for entry in chosen)
-        free = sum(entry[2] for entry in chosen if entry[5] == "free")
-        saving = sum(entry[6] for entry in chosen)
-        net = sum(entry[7] for entry in chosen if entry[7] > 0)
+        picked = [entry for entry in ranking if re.search(pattern, entry[1])]
+        flops = sum(entry[2] for entry in picked)
+        free = sum(entry[2] for entry in picked if entry[5] == "free")
+        saving = sum(entry[6] for entry in picked)
+        net = sum(entry[7] for entry in picked if entry[7] > 0)
         print()
         print("Selected %s: %d groups, %d flops (%d free-running), saving %.3f mW, net of clock gates %.3f mW"
-              % (pattern, len(chosen), flops, free, saving * 1e3, net * 1e3))
-        for entry in chosen:
+              % (pattern, len(picked), flops, free, saving * 1e3, net * 1e3))
+        for entry in picked:
             print("  %-48s %5d %9.0f %9.0f %-6s %9.2f" % (entry[1], entry[2], entry[3], entry[4], entry[5],
                                                           entry[6] * 1e6))
+
+    if not args.vcd:
+        return 0
+
+    # Loads in the window. Savings only for free-running groups, since the gates are not in the RTL trace.
+    window = (end_ps - start_ps) / period_ps
+    print()
+    print("Loads of the selected groups from %s, %.1f to %.1f ns (%.0f cycles), against the whole run"
+          % (args.vcd, start_ps / 1e3, end_ps / 1e3, window))
+    print("Loads are time steps with any bit changed, and run loads the most changes of one bit over the whole run.")
+    print("  %-48s %5s %9s %9s %9s %9s" % ("group", "flops", "window", "load", "run load", "save uW"))
+    totals = defaultdict(float)
+    for pattern in args.select:
+        totals[pattern] = 0.0
+    for name, entry in sorted(chosen.items()):
+        power = sum(pin_power.get(size_of(table[flop][1]), pin_power["SDFHx1"]) for flop in entry[8])
+        if entry[5] != "free":
+            print("  %-48s %5d %9.0f %9d %9.0f %9s" % (name, entry[2], window, changes[name], entry[4], entry[5]))
+            continue
+        saving = power * max(0.0, window - changes[name]) / window
+        for pattern in args.select:
+            if re.search(pattern, name):
+                totals[pattern] += saving
+        print("  %-48s %5d %9.0f %9d %9.0f %9.2f" % (name, entry[2], window, changes[name], entry[4], saving * 1e6))
+    for pattern in args.select:
+        print("  %s: saving %.3f mW over the window" % (pattern, totals[pattern] * 1e3))
     return 0
 
 
