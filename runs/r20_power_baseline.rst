@@ -27,7 +27,18 @@ TT in the func mode with the routed parasitics, and every one of the 213,726 pin
 ``make power-split`` and ``make register-activity`` then ran on each run's folder, with ``POWER_NETLIST`` set to the
 release layout's ``final.v``. Their outputs are kept in ``runs/r20/`` (``split_1250.txt``, ``split_1125.txt``,
 ``registers_1250.txt``, ``registers_1125.txt``). The first splits the instance table by cell class and by unit, and
-the second ranks the registers by clocked and load cycles from the pin activity that the sign-off run wrote.
+the second ranks the registers by clocked and load cycles from the pin activity that the sign-off run wrote. For the
+groups of the release plan, the loads were also counted in the testbench's throughput window, from an RTL simulation
+of the same workload at 800 ps with ``u_config``, ``u_sequencer``, ``u_in_port`` and ``u_drain`` traced to a VCD
+(``make -f tools/sim.mk workload-trace``, then ``make register-activity REGISTER_VCD=...``). That run passed and gave
+the same window as the sign-off run.
+
+.. code-block:: text
+
+   throughput window: cycles 4640 to 17813, 5120 samples
+   FIGURE window_start_ns 3718.0
+   FIGURE window_end_ns 14256.4
+   BENCH PASS
 
 2 Power by part
 ===============
@@ -155,8 +166,8 @@ Each flop's clock was traced through the tree's buffers in the routed netlist to
 Its clocked cycles are half the transitions at its clock pin, and the load cycles of a register are the most changes
 of any of its bits at the outputs. A load that writes the value already held is not seen, so the load cycles are a
 lower bound and the savings an upper bound. For all 178 gates the gated clock pulses agree with the cycles in which
-the enable is high within 1%. The activity covers the whole sign-off window, reset and configuration included, and
-not the testbench's throughput window (cycles 4,640 to 17,813) alone.
+the enable is high within 1%. The activity covers the whole sign-off window, reset and configuration included, which
+is the window of the power figures.
 
 The clock pin power of a flop is taken as the median internal power of the free-running flops whose data and output
 never move. It is listed below at 800 ps, beside the median of the free-running flops that do toggle.
@@ -253,14 +264,22 @@ input buffer's two data registers load in 11% of the cycles. Not every one of th
 though. ``spacing`` and ``lead`` change in most cycles, so the held state of the
 sequencer is a little under its 0.179 mW.
 
-==========================  =====  ============  ============  ================
-Groups                      Flops  800 ps (mW)   889 ps (mW)   800 ps, net (mW)
-==========================  =====  ============  ============  ================
-``u_config``                134    0.203         0.183         0.195
-``u_sequencer``             126    0.179         0.161         0.156
-``u_in_port``               249    0.338         0.304         0.330
-All three                   509    0.719         0.647         0.680
-==========================  =====  ============  ============  ================
+==========================  =====  ============  ============  ================  =================
+Groups                      Flops  800 ps (mW)   889 ps (mW)   800 ps, net (mW)  800 ps, throughput
+                                                                                 window (mW)
+==========================  =====  ============  ============  ================  =================
+``u_config``                134    0.203         0.183         0.195             0.203
+``u_sequencer``             126    0.179         0.161         0.156             0.176
+``u_in_port``               249    0.338         0.304         0.330             0.311
+All three                   509    0.719         0.647         0.680             0.690
+==========================  =====  ============  ============  ================  =================
+
+In the throughput window alone (13,173 cycles, from the RTL trace) the configuration registers never load, and the
+input buffer's two data registers load in 2,414 cycles (18%). The savings over that window are 0.203, 0.176 and
+0.311 mW, 0.690 mW in all, so the window does not change the verdict. The trace counts a load as a cycle in which any
+bit of the register changes, and it gives more loads than the most changes of one bit over the whole run
+(``u_sequencer/blk_token`` 685 against 485, ``u_in_port/head_data`` 2,414 against 1,962). The bound from single bits
+is loose for wide registers, so the savings of the ranking are upper bounds by that much more.
 
 The net column takes off one clock gate for each of the 46 groups, which overstates the cost where one gate can serve
 a whole unit. The savings leave out the switching power of the leaf nets at the clock pins, which sign-off books to
@@ -271,7 +290,7 @@ the tree buffers, so gating would save somewhat more than this.
 
 The activity comes from a run without cell delays, so glitch power is left out, and the macros' power is only what
 Liberty and the per-macro figures state. The load cycles are changes of value, so a load of an unchanged value is not
-counted and every saving is an upper bound for its group. The ranking covers the whole sign-off window, reset and
-configuration included, and no simulation restricted to the testbench's throughput window was run. A saving was not
+counted and every saving is an upper bound for its group. Only the four traced units were counted in the
+throughput window, and the ranking of all groups covers the whole sign-off window. A saving was not
 checked by gating a register and running sign-off again, and the clock tree's change under new gates was not
 estimated. Clock tree buffers that feed several units were not split among them.
