@@ -98,7 +98,8 @@ Sum, instance table    406,403  66.528     59.987     1.1977
 
 The classes add up to the table's total within 1 ppm at both grades, and the report's total exceeds the table by
 exactly the per-macro figures (25.500 and 22.500 mW). The clock part of sign-off equals the tree buffers and the
-clock gates (5.477 + 0.206 mW), the sequential part the registers with the spare ones, and the combinational part the remaining classes.
+clock gates (5.477 + 0.206 mW), the sequential part the registers with the spare ones, and the combinational part the
+remaining classes.
 
 The tree buffers by master are listed below.
 
@@ -214,11 +215,11 @@ Rank  Group                                  Flops  Clocked  Load   Ratio   Cloc
 20    ``u_dct_col/u_engine/stage3_q``        128    15,563   7,984  1.9     gated  82.2
 ====  =====================================  =====  =======  =====  ======  =====  ========
 
-The engines' stage registers are gated already and load about every other
-enabled cycle by this count. Their loads are valid-driven, and a stage that takes the same value twice is not seen,
-so these rows overstate what finer gating can take. The free-running rows with ratios of 10 and more are the clear
-candidates. ``u_drain/spare_data`` never loads because ``m_axis_tready`` is high in all but one cycle of the
-workload, and the aligner rows of the fetch sit behind gates that are enabled in 87% of the cycles.
+The engines' stage registers are gated already and load about every other enabled cycle by this count. Their loads are
+valid-driven, and a stage that takes the same value twice is not seen, so these rows overstate what finer gating can
+take. The free-running rows with ratios of 10 and more are the clear candidates. ``u_drain/spare_data`` never loads
+because ``m_axis_tready`` is high in all but one cycle of the workload, and the aligner rows of the fetch sit behind
+gates that are enabled in 87% of the cycles.
 
 6 Against the release plan
 ==========================
@@ -255,14 +256,13 @@ logic (0.263 mW) and 229 port buffers (0.018 mW).
 The plan's leakage of 1.2 mW is right in total, but 1.160 mW of it is the Liberty leakage of the nine macros. The
 standard cells leak 0.038 mW, so leakage is not a lever for them.
 
-The plan's 1.19 uW per flop is the mean power of all registers (10.230 mW over 8,565), which includes the gated ones
-at their lower clock rates. A free-running SDFHx1 takes 1.515 uW at its clock pin. The plan's groups come to 509 flops,
-all of them free-running: the 134 of ``u_config``, the 126 of ``u_sequencer`` and the 249 of ``u_in_port``. Gated down
-to their load cycles they would save the amounts below, 0.72 mW at 800 ps and 0.65 mW at 889 ps, so the plan's 0.6 mW
-holds within about 20%. Its per-flop figure is low, and it is partly offset by taking every cycle as idle, where the
-input buffer's two data registers load in 11% of the cycles. Not every one of the sequencer's flops holds state,
-though. ``spacing`` and ``lead`` change in most cycles, so the held state of the
-sequencer is a little under its 0.179 mW.
+The plan's 1.19 uW per flop is the mean power of all registers (10.230 mW over 8,565), which includes the gated ones at
+their lower clock rates. A free-running SDFHx1 takes 1.515 uW at its clock pin. The plan's groups come to 509 flops, all
+of them free-running: the 134 of ``u_config``, the 126 of ``u_sequencer`` and the 249 of ``u_in_port``. Gated down to
+their load cycles they would save the amounts below, 0.72 mW at 800 ps and 0.65 mW at 889 ps, so the plan's 0.6 mW holds
+within about 20%. The plan's per-flop figure is low, which its taking every cycle as idle partly offsets, since the
+input buffer's two data registers load in 11% of the cycles. Not every one of the sequencer's flops holds state, though.
+``spacing`` and ``lead`` change in most cycles, so the held state of the sequencer is a little under its 0.179 mW.
 
 ==========================  =====  ============  ============  ================  =================
 Groups                      Flops  800 ps (mW)   889 ps (mW)   800 ps, net (mW)  800 ps, throughput
@@ -290,7 +290,7 @@ the tree buffers, so gating would save somewhat more than this.
 
 The activity comes from a run without cell delays, so glitch power is left out, and the macros' power is only what
 Liberty and the per-macro figures state. The load cycles are changes of value, so a load of an unchanged value is not
-counted and every saving is an upper bound for its group. Only the four traced units were counted in the
-throughput window, and the ranking of all groups covers the whole sign-off window. A saving was not
-checked by gating a register and running sign-off again, and the clock tree's change under new gates was not
-estimated. Clock tree buffers that feed several units were not split among them.
+counted and every saving is an upper bound for its group. Only the groups of the plan's three units were counted in the
+throughput window, and the ranking of all groups covers the whole sign-off window. A saving was not checked by gating a
+register and running sign-off again, and the clock tree's change under new gates was not estimated. Clock tree buffers
+that feed several units were not split among them.
