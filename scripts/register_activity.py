@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_split import Failure, OUTPUT_PINS, connectivity, read_netlist, read_report, read_table  # noqa: E402
+from power_split import Failure, connectivity, read_netlist, read_report, read_table
 
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 BUFFER_MASTER = re.compile(r"^(BUF|INV|CKINVDC)")
