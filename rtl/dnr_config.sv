@@ -6,6 +6,7 @@
 module dnr_config (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             beat_valid,
   output logic             beat_ready,
   input  logic [32:0]      beat_data,
@@ -34,14 +35,58 @@ module dnr_config (
   logic        bypass;
   logic [31:0] weights;
   logic        commit;
+  logic        head_load;
+  logic        state_clk;
+  logic        head_clk;
+  logic        commit_clk;
+  logic [1:0]  slot_clk;
 
   assign beat_ready = 1'b1;
+
+  // ------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------
+
+  // Each group of registers is clocked in the cycles of its own load term and in reset. The terms come from the
+  // input buffer's flops, the decode state and the record unit's snapshot, and each register keeps its load
+  // condition behind its gate, so it loads in the same cycles as without the gate.
+  assign head_load = beat_valid & (state == HEAD);
+
+  dnr_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (beat_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  dnr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  dnr_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit || rst),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  for (genvar index = 0; index < 2; index++) begin : g_slot_gate
+    dnr_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((snapshot && snapshot_slot == index[0]) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[index])
+    );
+  end
 
   // ------------------------------------------------------------
   // Packet decode
   // ------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       state <= HEAD;
     end else if (beat_valid) begin
@@ -53,8 +98,8 @@ module dnr_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid & (state == HEAD)) begin
+  always_ff @(posedge head_clk) begin
+    if (head_load) begin
       head_width <= beat_data[7:0];
       head_height <= beat_data[15:8];
       head_bypass <= beat_data[16];
@@ -73,7 +118,7 @@ module dnr_config (
   // Set in force
   // ------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_clk) begin
     if (rst) begin
       width <= 8'd120;
       height <= 8'd68;
@@ -91,11 +136,20 @@ module dnr_config (
   // Record slot copies
   // ------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      slot_bypass[snapshot_slot] <= bypass;
-      slot_weights[snapshot_slot] <= weights;
+  // one copy for each slot, each behind the gate of its own snapshot
+  for (genvar index = 0; index < 2; index++) begin : g_slot
+    logic        bypass_copy;
+    logic [31:0] weights_copy;
+
+    always_ff @(posedge slot_clk[index]) begin
+      if (snapshot && snapshot_slot == index[0]) begin
+        bypass_copy <= bypass;
+        weights_copy <= weights;
+      end
     end
+
+    assign slot_bypass[index] = bypass_copy;
+    assign slot_weights[index] = weights_copy;
   end
 
   assign idle = (state == HEAD);

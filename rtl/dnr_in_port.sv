@@ -6,6 +6,7 @@
 module dnr_in_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         s_valid,
   output logic         s_ready,
   input  logic [127:0] s_data,
@@ -41,6 +42,11 @@ module dnr_in_port (
   logic         pop;
   logic         reserved;
   logic         fill_hold;
+  logic         spare_take;
+  logic         head_take_port;
+  logic         head_take_spare;
+  logic         spare_clk;
+  logic         head_clk;
 
   // the input is held off while a unit completes a short packet with zero beats
   always_ff @(posedge clk) begin
@@ -68,27 +74,43 @@ module dnr_in_port (
     end
   end
 
-  // Both registers load the port whenever they have room, so the port valid reaches only the occupancy flops.
-  // The contents of an empty register are never used.
-  always_ff @(posedge clk) begin
-    if (~spare_valid) begin
-      spare_data <= s_data;
-      spare_user <= s_user;
-      spare_last <= s_last;
-    end
+  // Each data register is clocked only when a beat enters it, and in reset. The spare takes a beat accepted while
+  // the head is full, and the head takes the spare's beat or a beat accepted while it has room. The terms beside
+  // the port valid come from flops and the downstream readies, so the port valid passes one AND and one OR on its
+  // way to each gate. The contents of an empty register are never used.
+  assign spare_take = s_ready & ~head_room;
+  assign head_take_port = s_ready & head_room;
+  assign head_take_spare = spare_valid & head_room;
+
+  dnr_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      ((s_valid && spare_take) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  dnr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((s_valid && head_take_port) || head_take_spare || rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= s_data;
+    spare_user <= s_user;
+    spare_last <= s_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (head_room) begin
-      if (spare_valid) begin
-        head_data <= spare_data;
-        head_user <= spare_user;
-        head_last <= spare_last;
-      end else begin
-        head_data <= s_data;
-        head_user <= s_user;
-        head_last <= s_last;
-      end
+  always_ff @(posedge head_clk) begin
+    if (spare_valid) begin
+      head_data <= spare_data;
+      head_user <= spare_user;
+      head_last <= spare_last;
+    end else begin
+      head_data <= s_data;
+      head_user <= s_user;
+      head_last <= s_last;
     end
   end
 

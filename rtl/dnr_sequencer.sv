@@ -6,6 +6,7 @@
 module dnr_sequencer (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic [1:0]          slot_held,
   input  logic [1:0]          slot_loaded,
   input  logic [1:0]          slot_first_in_stripe,
@@ -37,6 +38,23 @@ module dnr_sequencer (
   // Cycles from the vector read to t = 0, matched by the read schedule of the fetch.
   localparam int ISSUE_LEAD = 14;
 
+  // block token fields taken at the issue, the noise level follows with the vector read
+  typedef struct packed {
+    logic [1:0]  grid;
+    logic [2:0]  blk_row;
+    logic [2:0]  blk_col;
+    logic        tile_slot;
+    logic        first_in_stripe;
+    logic        last_in_stripe;
+    logic        first_in_plane;
+    logic        last_of_tile;
+    logic        cube_sel;
+    logic        bypass;
+    logic [31:0] weights;
+  } issued_t;
+
+  issued_t issued;
+
   logic       slot;
   logic       tile_open;
   logic       stripe_parity;
@@ -61,6 +79,11 @@ module dnr_sequencer (
   logic       groups_ready;
   logic       slots_ready;
   logic       issue;
+  logic [7:0] noise;
+  logic       tile_start;
+  logic       order_clk;
+  logic       issue_clk;
+  logic       noise_clk;
 
   // ------------------------------------------------------------
   // Issue rules
@@ -78,10 +101,40 @@ module dnr_sequencer (
   assign issue = records_ready & groups_ready & slots_ready & blend_ready & (spacing == 5'd0);
 
   // ------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------
+
+  // The tile and block order loads when a tile opens or a block issues, the block token and the cube select when a
+  // block issues, and the noise level when its vector read returns. Each register keeps its load condition behind
+  // its gate, so it loads in the same cycles as without the gate. All terms come from flops.
+  assign tile_start = ~tile_open & slot_held[slot];
+
+  dnr_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (tile_start || issue || rst),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  dnr_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || rst),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  dnr_clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (read_done || rst),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  // ------------------------------------------------------------
   // Tile and block order
   // ------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (rst) begin
       slot <= 1'b0;
       tile_open <= 1'b0;
@@ -95,7 +148,7 @@ module dnr_sequencer (
       need_offset <= 4'd0;
     end else if (~tile_open) begin
       // a tile opens once its record packet has started, so its flags are known
-      if (slot_held[slot]) begin
+      if (tile_start) begin
         tile_open <= 1'b1;
         block_row <= 3'd0;
         block_index <= 7'd0;
@@ -163,7 +216,6 @@ module dnr_sequencer (
       spacing <= 5'd0;
       lead_active <= 1'b0;
       lead <= 4'd0;
-      cube_count <= 1'b0;
     end else begin
       if (issue) begin
         spacing <= 5'd31;
@@ -179,9 +231,14 @@ module dnr_sequencer (
           lead_active <= 1'b0;
         end
       end
-      if (issue) begin
-        cube_count <= ~cube_count;
-      end
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (rst) begin
+      cube_count <= 1'b0;
+    end else if (issue) begin
+      cube_count <= ~cube_count;
     end
   end
 
@@ -205,7 +262,7 @@ module dnr_sequencer (
   // Block token
   // ------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (issue) begin
       read_address <= {slot, block_index};
       release_slot <= slot;
@@ -213,22 +270,31 @@ module dnr_sequencer (
       fetch_offset <= need_offset;
       fetch_column_end <= column_end & (block_column != 3'd0);
       fetch_stripe_end <= tile_end & slot_last_in_stripe[slot];
-      blk_token.grid <= grid;
-      blk_token.blk_row <= block_row;
-      blk_token.blk_col <= block_column;
-      blk_token.tile_slot <= slot;
-      blk_token.first_in_stripe <= slot_first_in_stripe[slot];
-      blk_token.last_in_stripe <= slot_last_in_stripe[slot];
-      blk_token.first_in_plane <= slot_first_in_plane[slot];
-      blk_token.last_of_tile <= tile_end;
-      blk_token.cube_sel <= cube_count;
-      blk_token.bypass <= slot_bypass[slot];
-      blk_token.weights <= slot_weights[slot];
-    end
-    if (read_done) begin
-      blk_token.noise <= read_noise;
+      issued.grid <= grid;
+      issued.blk_row <= block_row;
+      issued.blk_col <= block_column;
+      issued.tile_slot <= slot;
+      issued.first_in_stripe <= slot_first_in_stripe[slot];
+      issued.last_in_stripe <= slot_last_in_stripe[slot];
+      issued.first_in_plane <= slot_first_in_plane[slot];
+      issued.last_of_tile <= tile_end;
+      issued.cube_sel <= cube_count;
+      issued.bypass <= slot_bypass[slot];
+      issued.weights <= slot_weights[slot];
     end
   end
+
+  always_ff @(posedge noise_clk) begin
+    if (read_done) begin
+      noise <= read_noise;
+    end
+  end
+
+  assign blk_token = '{grid: issued.grid, blk_row: issued.blk_row, blk_col: issued.blk_col,
+                       tile_slot: issued.tile_slot, first_in_stripe: issued.first_in_stripe,
+                       last_in_stripe: issued.last_in_stripe, first_in_plane: issued.first_in_plane,
+                       last_of_tile: issued.last_of_tile, cube_sel: issued.cube_sel, bypass: issued.bypass,
+                       noise: noise, weights: issued.weights};
 
   assign fetch_grid = blk_token.grid;
   assign fetch_row = blk_token.blk_row;

@@ -146,6 +146,7 @@ module saltarello_dnr (
   dnr_in_port u_in_port (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .s_valid      (in_valid),
     .s_ready      (in_ready),
     .s_data       (s_axis_tdata),
@@ -167,6 +168,7 @@ module saltarello_dnr (
   dnr_config u_config (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .beat_valid    (config_valid),
     .beat_ready    (config_ready),
     .beat_data     (beat_data[32:0]),
@@ -233,6 +235,7 @@ module saltarello_dnr (
   dnr_sequencer u_sequencer (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .slot_held            (slot_held),
     .slot_loaded          (slot_loaded),
     .slot_first_in_stripe (slot_first_in_stripe),
