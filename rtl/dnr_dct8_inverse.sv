@@ -285,4 +285,25 @@ module dnr_dct8_inverse #(
   assign out_row   = row2_q;
   assign out_tag   = tag2_q;
 
+  // ----------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------
+
+  // A valid is registered twice, in valid1_q (stage 1) and valid2_q (stage 2), so the engine is DEPTH stages deep.
+  // dnr_pkg::INVERSE_DEPTH sets the row read and delivery schedule of dnr_idct and the token delay of the temporal
+  // stage from this depth, so it must equal it: at elaboration against DEPTH, and in simulation for every valid
+  // that enters the engine and every cycle that carries none.
+  localparam int DEPTH = 2;
+
+  if (DEPTH != dnr_pkg::INVERSE_DEPTH) begin : g_depth
+    $fatal(1, "dnr_pkg::INVERSE_DEPTH is %0d, but the inverse engine has %0d register stages",
+           dnr_pkg::INVERSE_DEPTH, DEPTH);
+  end
+
+  depth : assert property (
+    @(posedge clk) disable iff (rst)
+    out_valid == $past(in_valid, dnr_pkg::INVERSE_DEPTH)
+  ) else $error("inverse engine: out_valid %b, but in_valid was %b dnr_pkg::INVERSE_DEPTH = %0d cycles earlier",
+                out_valid, $past(in_valid, dnr_pkg::INVERSE_DEPTH), dnr_pkg::INVERSE_DEPTH);
+
 endmodule

@@ -295,6 +295,7 @@ module dnr_temporal (
   logic signed [16:0] o0_a [2];
   logic signed [16:0] o1_a [2];
   logic               stage_a_clk;
+  logic [1:0][SUM_BITS-1:0] even_sum_a;
 
   always_ff @(posedge clk) begin
     for (int frame = 0; frame < 4; frame++) begin
@@ -325,23 +326,31 @@ module dnr_temporal (
     .gated_clk   (stage_a_clk)
   );
 
+  // The even sum is a signal of its own, so that its range check below can see it.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      even_sum_a[lane] = add_terms({SUM_BITS'(z_value[lane][0]), SUM_BITS'(z_value[lane][1]),
+                                    SUM_BITS'(z_value[lane][2]), SUM_BITS'(z_value[lane][3]), SUM_BITS'(2),
+                                    SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0)});
+    end
+  end
+
   always_ff @(posedge stage_a_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [SUM_BITS-1:0]        z0;
       logic [SUM_BITS-1:0]        z1;
       logic [SUM_BITS-1:0]        z2;
       logic [SUM_BITS-1:0]        z3;
-      logic signed [SUM_BITS-1:0] even_sum;
       logic signed [SUM_BITS-1:0] even_difference;
       z0 = SUM_BITS'(z_value[lane][0]);
       z1 = SUM_BITS'(z_value[lane][1]);
       z2 = SUM_BITS'(z_value[lane][2]);
       z3 = SUM_BITS'(z_value[lane][3]);
-      even_sum = add_terms({z0, z1, z2, z3, SUM_BITS'(2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0)});
       even_difference = add_terms({z0, ~z1, ~z2, z3, SUM_BITS'(2 + 2), SUM_BITS'(0), SUM_BITS'(0), SUM_BITS'(0),
                                    SUM_BITS'(0)});
-      // The even sum always fits 16 bits. The difference can reach 32768 and is saturated in stage B.
-      w0_a[lane] <= chain[STAGE_A].bypass ? z_value[lane][0] : 16'(even_sum >>> 2);
+      // The even sum always fits 16 bits (even_sum_range). The difference can reach 32768 and is saturated in
+      // stage B.
+      w0_a[lane] <= chain[STAGE_A].bypass ? z_value[lane][0] : 16'($signed(even_sum_a[lane]) >>> 2);
       w2_a[lane] <= 17'(even_difference >>> 2);
       o0_a[lane] <= 17'(z_value[lane][0]) - 17'(z_value[lane][3]);
       o1_a[lane] <= 17'(z_value[lane][1]) - 17'(z_value[lane][2]);
@@ -354,6 +363,8 @@ module dnr_temporal (
 
   logic signed [15:0] w_b [2][4];
   logic               stage_b_clk;
+  logic [1:0][SUM_BITS-1:0] odd_first_b;
+  logic [1:0][SUM_BITS-1:0] odd_second_b;
 
   dnr_clock_gate u_stage_b_gate (
     .clk         (clk),
@@ -362,29 +373,60 @@ module dnr_temporal (
     .gated_clk   (stage_b_clk)
   );
 
-  always_ff @(posedge stage_b_clk) begin
+  // The odd sums are signals of their own, so that their range check below can see them.
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [SUM_BITS-1:0]        o0;
-      logic [SUM_BITS-1:0]        o1;
-      logic signed [SUM_BITS-1:0] odd_first;
-      logic signed [SUM_BITS-1:0] odd_second;
+      logic [SUM_BITS-1:0] o0;
+      logic [SUM_BITS-1:0] o1;
       o0 = SUM_BITS'(o0_a[lane]);
       o1 = SUM_BITS'(o1_a[lane]);
 
       // 83*o0 + 36*o1 + 128
-      odd_first = add_terms({o0 << 6, o0 << 4, o0 << 1, o0, o1 << 5, o1 << 2, SUM_BITS'(128), SUM_BITS'(0),
-                             SUM_BITS'(0)});
+      odd_first_b[lane] = add_terms({o0 << 6, o0 << 4, o0 << 1, o0, o1 << 5, o1 << 2, SUM_BITS'(128), SUM_BITS'(0),
+                                     SUM_BITS'(0)});
 
       // 36*o0 - 83*o1 + 128, each negated term taken as its complement plus one
-      odd_second = add_terms({o0 << 5, o0 << 2, ~(o1 << 6), ~(o1 << 4), ~(o1 << 1), ~o1, SUM_BITS'(128 + 4),
-                              SUM_BITS'(0), SUM_BITS'(0)});
-
-      // Both odd sums stay within 119 * 65535 + 128, so they need no saturation after the shift.
-      w_b[lane][0] <= w0_a[lane];
-      w_b[lane][1] <= 16'(odd_first >>> 8);
-      w_b[lane][2] <= saturate(SUM_BITS'(w2_a[lane]));
-      w_b[lane][3] <= 16'(odd_second >>> 8);
+      odd_second_b[lane] = add_terms({o0 << 5, o0 << 2, ~(o1 << 6), ~(o1 << 4), ~(o1 << 1), ~o1,
+                                      SUM_BITS'(128 + 4), SUM_BITS'(0), SUM_BITS'(0)});
     end
+  end
+
+  always_ff @(posedge stage_b_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      // Both odd sums stay within 119 * 65535 + 128, so they need no saturation after the shift (odd_sum_range).
+      w_b[lane][0] <= w0_a[lane];
+      w_b[lane][1] <= 16'($signed(odd_first_b[lane]) >>> 8);
+      w_b[lane][2] <= saturate(SUM_BITS'(w2_a[lane]));
+      w_b[lane][3] <= 16'($signed(odd_second_b[lane]) >>> 8);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Range checks of the sums without saturation
+  // ------------------------------------------------------------
+
+  // The transform inputs z are 16-bit signed, so the even sum z0 + z1 + z2 + z3 + 2 lies within 4 * -32768 + 2 and
+  // 4 * 32767 + 2, and its shift by 2 within -32768 and 32767. The odd inputs o0 = z0 - z3 and o1 = z1 - z2 lie
+  // within -65535 and 65535, so 83*o0 + 36*o1 + 128 and 36*o0 - 83*o1 + 128 lie within 128 - 119 * 65535 and
+  // 128 + 119 * 65535, and their shifts by 8 within -30464 and 30464 (specification, section 6.3).
+  localparam logic signed [SUM_BITS-1:0] EVEN_SUM_LOW  = SUM_BITS'(4 * -32768 + 2);
+  localparam logic signed [SUM_BITS-1:0] EVEN_SUM_HIGH = SUM_BITS'(4 * 32767 + 2);
+  localparam logic signed [SUM_BITS-1:0] ODD_SUM_LOW   = SUM_BITS'(128 - 119 * 65535);
+  localparam logic signed [SUM_BITS-1:0] ODD_SUM_HIGH  = SUM_BITS'(128 + 119 * 65535);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_range
+    even_sum_range : assert property (
+      @(posedge clk) disable iff (rst)
+      chain[STAGE_A].valid |-> $signed(even_sum_a[lane]) >= EVEN_SUM_LOW && $signed(even_sum_a[lane]) <= EVEN_SUM_HIGH
+    ) else $error("temporal lane %0d: even sum %0d outside %0d to %0d", lane, $signed(even_sum_a[lane]),
+                  EVEN_SUM_LOW, EVEN_SUM_HIGH);
+
+    odd_sum_range : assert property (
+      @(posedge clk) disable iff (rst)
+      chain[STAGE_B].valid |-> $signed(odd_first_b[lane]) >= ODD_SUM_LOW && $signed(odd_first_b[lane]) <= ODD_SUM_HIGH
+                            && $signed(odd_second_b[lane]) >= ODD_SUM_LOW && $signed(odd_second_b[lane]) <= ODD_SUM_HIGH
+    ) else $error("temporal lane %0d: odd sums %0d and %0d outside %0d to %0d", lane, $signed(odd_first_b[lane]),
+                  $signed(odd_second_b[lane]), ODD_SUM_LOW, ODD_SUM_HIGH);
   end
 
   // ------------------------------------------------------------

@@ -35,7 +35,7 @@ BENCH_BIN    := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 $(BENCH_BIN): $(BENCH_FILES) $(MODEL_FILES) $(RTL_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -Werror-USERFATAL -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/obj $(RTL_LIST) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
