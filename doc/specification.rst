@@ -84,6 +84,17 @@ static flat block is returned unchanged. The engines use the partial butterfly, 
 With 10-bit input the row pass stays within 0 to 32736 on lane 0 and within -16368 to 16368 on the others, and the
 column pass within the same bounds, so the saturation of the forward passes never acts and their engines leave it out.
 
+The forward time pass leaves out two of its four saturations on the same kind of bound. Its inputs ``Z`` are 16-bit
+signed, -32768 to 32767. Row 0 of ``C4`` is 64 throughout, so time row 0 is ``(z0 + z1 + z2 + z3 + 2) >> 2``, whose
+sum lies within ``4 * -32768 + 2`` and ``4 * 32767 + 2`` (-131,070 to 131,070) and whose result lies within -32768 and
+32767. Rows 1 and 3 are ``(83 o0 + 36 o1 + 128) >> 8`` and ``(36 o0 - 83 o1 + 128) >> 8`` with ``o0 = z0 - z3`` and
+``o1 = z1 - z2``, which lie within -65535 and 65535. As ``83 + 36 = 119``, both sums lie within ``128 - 119 * 65535``
+and ``128 + 119 * 65535`` (-7,798,537 to 7,798,793), and both results within -30464 and 30464. None of the three can
+reach the limits of ``sat16``, so ``dnr_temporal`` takes them without saturation, and its assertions
+``even_sum_range`` and ``odd_sum_range`` check each sum against these bounds in every valid cycle. Row 2,
+``(z0 - z1 - z2 + z3 + 2) >> 2``, reaches 32768 for ``z0 = z3 = 32767`` and ``z1 = z2 = -32768``, and keeps its
+saturation.
+
 2.2 Threshold and count
 -----------------------
 
@@ -401,6 +412,40 @@ be accepted during the clear. ``status_error`` is cleared.
 The transpose arrays, the engines' stage registers, the temporal accumulators and the fetch staging rows sit behind
 ``dnr_clock_gate`` cells, one for each stage group. Each gate is enabled by its group's registered valid bits or by
 the internal reset, so every gated flop is clocked while reset is held. The test enable of every gate is ``scan_en``.
+
+Release 2.1 also gates the registers that hold their value in most cycles. Each group listed below has a gate of its
+own, enabled by the group's load term OR the internal reset ``rst``, with ``scan_en`` as its test enable, and each
+register loads in the same cycles as in release 2.0. Ready is the internal ``s_axis_tready`` (spare register empty and
+no fill hold). Flops are counted in the RTL; synthesis removes 8 unread data bits from each of the input buffer's two
+registers.
+
+==============================  ==========================================  =====  =====================================
+Gate                            Registers                                   Flops  Load term
+==============================  ==========================================  =====  =====================================
+dnr_config ``u_state_gate``     Packet decode state                         2      Configuration beat valid
+dnr_config ``u_head_gate``      Width, height and bypass of the first beat  17     Configuration beat valid in state
+                                                                                   ``HEAD``
+dnr_config ``u_commit_gate``    Set in force: width, height, bypass,        49     ``commit``: valid last beat in state
+                                weights                                            ``WEIGHTS``, width and height not 0
+dnr_config ``u_slot_gate`` (2)  Slot copy of bypass and weights, one gate   2x33   ``snapshot`` of that slot
+                                for each of the 2 record slots
+dnr_sequencer ``u_order_gate``  Tile and block order: slot, tile open,      35     A tile opens (none open and its slot
+                                stripe parity, grid, block row, column             held) or a block issues
+                                and index, needed group, slot and offset
+dnr_sequencer ``u_issue_gate``  Block token but the noise level, vector     66     A block issues
+                                read address, release slot, fetch group,
+                                offset and flags, cube select
+dnr_sequencer ``u_noise_gate``  Noise level of the block token              8      The vector read of the issue returns
+dnr_in_port ``u_spare_gate``    Spare register: data, type, last            131    ``s_axis_tvalid`` AND ready AND head
+                                                                                   full and not leaving
+dnr_in_port ``u_head_gate``     Head register: data, type, last             131    Head empty or leaving AND (spare
+                                                                                   valid OR ``s_axis_tvalid`` AND ready)
+==============================  ==========================================  =====  =====================================
+
+The ten gates hold 505 flops. Where a group's load term is wider than the load condition of one of its registers,
+the register keeps that condition behind the gate. The input buffer's head and spare registers now load only when a
+beat enters them, not whenever they have room (section 12.3), so ``s_axis_tvalid`` also reaches the enables of these
+two gates, through one AND and one OR each; only the unused contents of an empty register differ from release 2.0.
 
 7.3 Scan
 --------

@@ -292,7 +292,7 @@ module dnr_dct8_inverse #(
   // A valid is registered twice, in valid1_q (stage 1) and valid2_q (stage 2), so the engine is DEPTH stages deep.
   // dnr_pkg::INVERSE_DEPTH sets the row read and delivery schedule of dnr_idct and the token delay of the temporal
   // stage from this depth, so it must equal it: at elaboration against DEPTH, and in simulation for every valid
-  // that enters the engine and every cycle that carries none.
+  // that enters the engine and every valid that leaves it.
   localparam int DEPTH = 2;
 
   if (DEPTH != dnr_pkg::INVERSE_DEPTH) begin : g_depth
@@ -300,10 +300,17 @@ module dnr_dct8_inverse #(
            dnr_pkg::INVERSE_DEPTH, DEPTH);
   end
 
-  depth : assert property (
+  // Written as implications, so that the unknown valids of a four-state run before the reset take no part.
+  depth_in : assert property (
     @(posedge clk) disable iff (rst)
-    out_valid == $past(in_valid, dnr_pkg::INVERSE_DEPTH)
-  ) else $error("inverse engine: out_valid %b, but in_valid was %b dnr_pkg::INVERSE_DEPTH = %0d cycles earlier",
-                out_valid, $past(in_valid, dnr_pkg::INVERSE_DEPTH), dnr_pkg::INVERSE_DEPTH);
+    $past(in_valid, dnr_pkg::INVERSE_DEPTH) |-> out_valid
+  ) else $error("inverse engine: a valid entered dnr_pkg::INVERSE_DEPTH = %0d cycles ago, but out_valid is 0",
+                dnr_pkg::INVERSE_DEPTH);
+
+  depth_out : assert property (
+    @(posedge clk) disable iff (rst)
+    out_valid |-> $past(in_valid, dnr_pkg::INVERSE_DEPTH)
+  ) else $error("inverse engine: out_valid is 1, but no valid entered dnr_pkg::INVERSE_DEPTH = %0d cycles earlier",
+                dnr_pkg::INVERSE_DEPTH);
 
 endmodule

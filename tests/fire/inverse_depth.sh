@@ -7,7 +7,8 @@
 # Usage (from the repository root): tests/fire/inverse_depth.sh [OUT]
 # Copies the RTL into OUT (default build/fire/inverse_depth) twice with a wrong depth and shows that each check
 # fires:
-#   elaboration  dnr_pkg::INVERSE_DEPTH = 3, the engine unchanged: the build stops on the engine's g_depth check
+#   elaboration  dnr_pkg::INVERSE_DEPTH = 3, the engine unchanged: the bench build (Verilator) and a Poppy run stop
+#                on the engine's g_depth check
 #   property     dnr_pkg::INVERSE_DEPTH = 3 and the engine's DEPTH = 3 (a wrong count in both places): the build
 #                passes, and the smoke run fails on the engine's depth assertion
 set -eu
@@ -43,10 +44,17 @@ else
   echo "elaboration: the build stopped:"; grep -m1 'INVERSE_DEPTH is' "$OUT/elaboration/bench/build.log" || status=1
 fi
 
+poppy sim --top saltarello_dnr_tb --seed 1 --threads 1 --build-threads "$JOBS" --cache "$OUT/elaboration/poppy" \
+  -f "$OUT/elaboration/files.f" tb/models/*.sv rtl/macros/fakeregfile_128x64.sv tb/saltarello_dnr_tb.sv +test=smoke \
+  +period_ns=0.800 > "$OUT/elaboration/poppy.log" 2>&1 && { echo "elaboration: the Poppy run passed"; status=1; }
+grep -q 'error: $fatal: dnr_pkg::INVERSE_DEPTH is' "$OUT/elaboration/poppy.log" \
+  && echo "elaboration: Poppy stopped: $(grep -m1 'error: $fatal' "$OUT/elaboration/poppy.log")" \
+  || { echo "elaboration: Poppy did not stop on the check"; status=1; }
+
 if build property; then
   "$OUT/property/bench/obj/Vsaltarello_dnr_tb" +test=smoke +period_ns=0.800 > "$OUT/property/smoke.log" 2>&1 || true
-  if grep -q 'inverse engine: out_valid' "$OUT/property/smoke.log"; then
-    echo "property: the smoke run failed:"; grep -m1 'inverse engine: out_valid' "$OUT/property/smoke.log"
+  if grep -q 'inverse engine: ' "$OUT/property/smoke.log"; then
+    echo "property: the smoke run failed:"; grep -m1 'inverse engine: ' "$OUT/property/smoke.log"
   else
     echo "property: the assertion did not fire"; status=1
   fi

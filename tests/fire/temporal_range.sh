@@ -5,9 +5,9 @@
 # ============================================================
 #
 # Usage (from the repository root): tests/fire/temporal_range.sh [OUT]
-# Builds the testbench wrapped by tests/fire/temporal_force.sv with the RTL of the worktree (Verilator, the flags
-# of tools/sim.mk) and runs the smoke case twice, with the even sum and with the first odd sum forced one above
-# its bound. Each run must stop on its range assertion.
+# Builds the testbench wrapped by tests/fire/temporal_force.sv with the RTL of the worktree (Verilator with the flags
+# of tools/sim.mk, and Poppy in four states) and runs the smoke case twice in each, with the even sum and with the
+# first odd sum forced one above its bound. Each run must report its range assertion.
 set -eu
 OUT=${1:-build/fire/temporal_range}
 JOBS=${JOBS:-4}
@@ -20,12 +20,20 @@ verilator --binary --timing -Wno-fatal -Werror-USERFATAL -j "$JOBS" --top-module
 
 status=0
 for which in even odd; do
-  "$OUT/obj/Vtemporal_force" +test=smoke +period_ns=0.800 +force=$which > "$OUT/$which.log" 2>&1 || true
   name=$( [ $which = even ] && echo even_sum_range || echo odd_sum_range )
+  "$OUT/obj/Vtemporal_force" +test=smoke +period_ns=0.800 +force=$which > "$OUT/$which.log" 2>&1 || true
   if grep -q "Assertion failed in .*$name" "$OUT/$which.log"; then
-    echo "$which: $(grep -m1 "Assertion failed in .*$name" "$OUT/$which.log")"
+    echo "verilator $which: $(grep -m1 "Assertion failed in .*$name" "$OUT/$which.log")"
   else
-    echo "$which: the assertion $name did not fire"; status=1
+    echo "verilator $which: the assertion $name did not fire"; status=1
+  fi
+  poppy sim --top temporal_force --seed 1 --threads 1 --build-threads "$JOBS" --cache "$OUT/poppy" -f rtl/files.f \
+    $MODELS tb/saltarello_dnr_tb.sv tests/fire/temporal_force.sv +test=smoke +period_ns=0.800 +force=$which \
+    > "$OUT/poppy_$which.log" 2>&1 || true
+  if grep -A1 '^ERROR: .*dnr_temporal' "$OUT/poppy_$which.log" | grep -q "Scope: .*$name"; then
+    echo "poppy $which: $(grep -m1 '^ERROR: .*dnr_temporal' "$OUT/poppy_$which.log")"
+  else
+    echo "poppy $which: the assertion $name did not fire"; status=1
   fi
 done
 exit $status
