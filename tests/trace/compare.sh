@@ -7,7 +7,8 @@
 # Usage (from the repository root): tests/trace/compare.sh [REF [OUT]]
 # Builds the testbench, wrapped by tests/trace/port_trace.sv, once with the RTL of commit REF (default v2.0's
 # commit e6deda1) and once with the RTL of the worktree, runs the 12 runs of the bench with both and compares the
-# traces line by line. Exits non-zero on the first difference or failed run.
+# traces line by line (ports, and the gated registers as their units pass them on). Exits non-zero on a difference
+# or a failed run.
 set -eu
 REF=${1:-e6deda1}
 OUT=${2:-build/trace}
@@ -36,7 +37,7 @@ for run in $RUNS; do
     grep -qx 'BENCH PASS' "$OUT/logs/${side}_$run.log" || { echo "$run: $side run did not pass"; failed=1; }
   done
   if cmp -s "$OUT/ref/$run.txt" "$OUT/new/$run.txt"; then
-    echo "$run: $(wc -l < "$OUT/new/$run.txt") cycles, traces equal"
+    echo "$run: $(( $(wc -l < "$OUT/new/$run.txt") / 2 )) cycles, traces equal"
   else
     echo "$run: traces differ, first difference:"; diff "$OUT/ref/$run.txt" "$OUT/new/$run.txt" | head -4; failed=1
   fi
