@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================
-# inverse_depth.sh
+# fire_inverse_depth.sh
 # Fire check of the inverse engine's depth checks
 # ============================================================
 #

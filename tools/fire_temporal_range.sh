@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================
-# temporal_range.sh
+# fire_temporal_range.sh
 # Fire check of the temporal range assertions
 # ============================================================
 #
