@@ -16,7 +16,8 @@ module dnr_drain (
   input  logic [1:0][127:0]     drain_read_data,
   output logic [1:0]            slot_drained,
   output logic                  out_valid,
-  input  logic                  out_ready,
+  input  logic                  out_tready,
+  input  logic                  out_open,
   output logic [79:0]           out_data,
   output logic                  out_user,
   output logic                  out_last,
@@ -125,23 +126,42 @@ module dnr_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [1:0] read_step;
+  logic       beat_clk;
+
+  assign read_step = drain_grant & ~clear_due;
+
+  // The enable sees the grant of the memory arbiter, which is formed from this unit's read requests.
+  dnr_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (start || read_step != 2'b00 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (rst) begin
       read_beat <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (start) begin
+          read_beat[bank] <= '0;
+        end else if (read_step[bank]) begin
+          read_beat[bank] <= read_beat[bank] + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       clear_due <= '0;
       in_flight <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        in_flight[bank] <= drain_grant[bank] && !clear_due[bank];
-        if (start) begin
-          read_beat[bank] <= '0;
-        end else if (drain_grant[bank]) begin
-          if (clear_due[bank]) begin
-            clear_due[bank] <= 1'b0;
-          end else begin
-            clear_due[bank] <= 1'b1;
-            read_beat[bank] <= read_beat[bank] + 8'd1;
-          end
+        in_flight[bank] <= read_step[bank];
+        if (!start && drain_grant[bank]) begin
+          clear_due[bank] <= !clear_due[bank];
         end
       end
     end
@@ -183,8 +203,10 @@ module dnr_drain (
   logic [6:0] feed_beat;
   logic       feed_start;
   logic [1:0] reserved;
+  logic       out_ready;
   logic       taken;
 
+  assign out_ready = out_tready && out_open;
   assign taken = out_valid && out_ready;
   assign feed_start = !feed_active && hold_valid == 2'b11 && reserved != 2'd2;
   assign release_hold = feed_active && feed_phase == 2'd3;
@@ -376,10 +398,27 @@ module dnr_drain (
 
   assign push = control[STAGES].valid && control[STAGES].phase == 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (control[STAGES].valid && control[STAGES].phase != 2'd3) begin
-      assembly[control[STAGES].phase] <= {sample7[1], sample7[0]};
+  for (genvar phase = 0; phase < 3; phase++) begin : g_assembly
+    logic [1:0][9:0] samples;
+    logic            samples_load;
+    logic            samples_clk;
+
+    assign samples_load = control[STAGES].valid && control[STAGES].phase == 2'(phase);
+
+    dnr_clock_gate u_assembly_gate (
+      .clk         (clk),
+      .enable      (samples_load || rst),
+      .test_enable (scan_en),
+      .gated_clk   (samples_clk)
+    );
+
+    always_ff @(posedge samples_clk) begin
+      if (samples_load) begin
+        samples <= {sample7[1], sample7[0]};
+      end
     end
+
+    assign assembly[phase] = samples;
   end
 
   always_comb begin
@@ -400,6 +439,36 @@ module dnr_drain (
   logic [79:0] spare_data;
   logic        spare_user;
   logic        spare_last;
+  logic        beat_waiting;
+  logic        out_fill;
+  logic        out_advance;
+  logic        spare_fill;
+  logic        spare_stall;
+  logic        out_clk;
+  logic        spare_clk;
+
+  // The output register loads when it is free or taken and a beat waits, the spare when a beat is pushed that cannot
+  // go straight to the output. m_axis_tready arrives late, so every other term is formed from flops and the port
+  // passes just one AND and one OR on its way to each gate enable.
+  assign beat_waiting = spare_valid || push;
+  assign out_fill = rst || (beat_waiting && !out_valid);
+  assign out_advance = beat_waiting && out_valid && out_open;
+  assign spare_fill = rst || (push && spare_valid) || (push && out_valid && !out_open);
+  assign spare_stall = push && out_valid && out_open;
+
+  dnr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_fill || (out_advance && out_tready)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  dnr_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_fill || (spare_stall && !out_tready)),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -418,7 +487,7 @@ module dnr_drain (
   end
 
   // the control outputs are reset, so that they are known before the first beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       out_user <= 1'b0;
       out_last <= 1'b0;
@@ -433,7 +502,7 @@ module dnr_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (!out_valid || taken) begin
       if (spare_valid) begin
         out_data <= spare_data;
@@ -441,6 +510,9 @@ module dnr_drain (
         out_data <= beat_data;
       end
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
     if (push && (spare_valid || (out_valid && !taken))) begin
       spare_data <= beat_data;
       spare_user <= control[STAGES].user;

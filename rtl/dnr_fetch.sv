@@ -99,7 +99,16 @@ module dnr_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic offsets_clk;
+
+  dnr_clock_gate u_offsets_gate (
+    .clk         (clk),
+    .enable      (offsets_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (offsets_clk)
+  );
+
+  always_ff @(posedge offsets_clk) begin
     if (offsets_load) begin
       for (int frame = 0; frame < 4; frame++) begin
         frame_offset[frame] <= offset[frame];
@@ -120,6 +129,7 @@ module dnr_fetch (
   logic [7:0]      slot_base [4];
   logic [3:0]      data_valid;
   logic [3:0]      data_count [4];
+  logic            engine_clk;
 
   always_comb begin
     engine_load[0] = frame_load;
@@ -154,12 +164,27 @@ module dnr_fetch (
     end
   end
 
+  // one gate for the four frames, each keeping its own load condition
+  dnr_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_load != 4'b0000 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    for (int frame = 0; frame < 4; frame++) begin
+      if (engine_load[frame]) begin
+        engine_wrap[frame] <= (frame_slot[frame] == 3'd4);
+        engine_offset[frame] <= frame_offset[frame];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int frame = 0; frame < 4; frame++) begin
       if (engine_load[frame]) begin
         engine_count[frame] <= 4'd0;
-        engine_wrap[frame] <= (frame_slot[frame] == 3'd4);
-        engine_offset[frame] <= frame_offset[frame];
         read_address[frame] <= slot_base[frame] + 8'(frame_row[frame]);
       end else if (read_enable[frame]) begin
         engine_count[frame] <= engine_count[frame] + 4'd1;

@@ -131,6 +131,30 @@ module dnr_temporal (
   assign read_begin = pending_valid[head_pointer] && pending_time[head_pointer] == 6'(READ_START);
   assign stage_begin = pending_valid[head_pointer] && pending_time[head_pointer] == 6'(STAGE_START);
 
+  // one gate for each entry, clocked when a block is written to it
+  for (genvar entry = 0; entry < 2; entry++) begin : g_pending
+    dnr_pkg::blk_token_t token;
+    logic                token_load;
+    logic                token_clk;
+
+    assign token_load = blk_start && write_pointer == entry[0];
+
+    dnr_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (token_load || rst),
+      .test_enable (scan_en),
+      .gated_clk   (token_clk)
+    );
+
+    always_ff @(posedge token_clk) begin
+      if (!rst && token_load) begin
+        token <= blk_token;
+      end
+    end
+
+    assign pending_token[entry] = token;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= '0;
@@ -147,7 +171,6 @@ module dnr_temporal (
         head_pointer <= !head_pointer;
       end
       if (blk_start) begin
-        pending_token[write_pointer] <= blk_token;
         pending_time[write_pointer] <= 6'd1;
         pending_valid[write_pointer] <= 1'b1;
         write_pointer <= !write_pointer;
@@ -163,6 +186,15 @@ module dnr_temporal (
   logic [4:0] read_index;
   logic       read_cube;
   logic       read_bypass;
+  logic       read_clk;
+
+  // Also clocks the noise and weight copies below, which load with the read start.
+  dnr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_begin || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,7 +211,7 @@ module dnr_temporal (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_begin) begin
       read_cube <= head_token.cube_sel;
       read_bypass <= head_token.bypass;
@@ -220,15 +252,23 @@ module dnr_temporal (
   logic [31:0]         threshold_weights;
   logic signed [16:0]  threshold_high [4];
   logic signed [16:0]  threshold_low [4];
+  logic                block_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_begin) begin
       threshold_noise <= head_token.noise;
       threshold_weights <= head_token.weights;
     end
   end
 
-  always_ff @(posedge clk) begin
+  dnr_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (stage_begin || rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (stage_begin) begin
       current_token <= head_token;
       for (int class_index = 0; class_index < 4; class_index++) begin

@@ -116,7 +116,6 @@ module saltarello_dnr (
 
   // output stream
   logic         out_valid;
-  logic         out_ready;
   logic [79:0]  out_data;
   logic         out_user;
   logic         out_last;
@@ -453,7 +452,8 @@ module saltarello_dnr (
     .drain_read_data     (drain_read_data),
     .slot_drained        (slot_drained),
     .out_valid           (out_valid),
-    .out_ready           (out_ready),
+    .out_tready          (m_axis_tready),
+    .out_open            (ports_open),
     .out_data            (out_data),
     .out_user            (out_user),
     .out_last            (out_last),
@@ -464,7 +464,6 @@ module saltarello_dnr (
   // Output stream
   // ------------------------------------------------------------
 
-  assign out_ready = m_axis_tready & ports_open;
   assign m_axis_tvalid = out_valid & ports_open;
   assign m_axis_tdata = out_data;
   assign m_axis_tuser = out_user;
