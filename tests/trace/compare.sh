@@ -37,7 +37,7 @@ for run in $RUNS; do
     grep -qx 'BENCH PASS' "$OUT/logs/${side}_$run.log" || { echo "$run: $side run did not pass"; failed=1; }
   done
   if cmp -s "$OUT/ref/$run.txt" "$OUT/new/$run.txt"; then
-    echo "$run: $(( $(wc -l < "$OUT/new/$run.txt") / 2 )) cycles, traces equal"
+    echo "$run: $(( $(wc -l < "$OUT/new/$run.txt") / 4 )) cycles, traces equal"
   else
     echo "$run: traces differ, first difference:"; diff "$OUT/ref/$run.txt" "$OUT/new/$run.txt" | head -4; failed=1
   fi

@@ -36,6 +36,29 @@ module port_trace;
             tb.dut.u_sequencer.blk_token, tb.dut.u_sequencer.read_address, tb.dut.u_sequencer.release_slot,
             tb.dut.u_sequencer.fetch_group, tb.dut.u_sequencer.fetch_offset, tb.dut.u_sequencer.fetch_column_end,
             tb.dut.u_sequencer.fetch_stripe_end, tb.dut.u_sequencer.idle);
+    $fwrite(fd, "%0d   pending=%h %h read=%h %h %h %h block=%h %h %h assembly=%h out_spare=%h beat=%h\n", cycle,
+            tb.dut.u_temporal.pending_valid[0] ? tb.dut.u_temporal.pending_token[0] : 55'd0,
+            tb.dut.u_temporal.pending_valid[1] ? tb.dut.u_temporal.pending_token[1] : 55'd0,
+            tb.dut.u_temporal.read_cube, tb.dut.u_temporal.read_bypass, tb.dut.u_temporal.threshold_noise,
+            tb.dut.u_temporal.threshold_weights, tb.dut.u_temporal.current_token,
+            {tb.dut.u_temporal.threshold_high[0], tb.dut.u_temporal.threshold_high[1],
+             tb.dut.u_temporal.threshold_high[2], tb.dut.u_temporal.threshold_high[3]},
+            {tb.dut.u_temporal.threshold_low[0], tb.dut.u_temporal.threshold_low[1],
+             tb.dut.u_temporal.threshold_low[2], tb.dut.u_temporal.threshold_low[3]},
+            tb.dut.u_drain.assembly,
+            tb.dut.u_drain.spare_valid ? {tb.dut.u_drain.spare_last, tb.dut.u_drain.spare_user,
+                                          tb.dut.u_drain.spare_data} : 82'd0,
+            tb.dut.u_drain.read_beat);
+    $fwrite(fd, "%0d   frame=%h %h %h engine=%h %h\n", cycle,
+            {tb.dut.u_fetch.frame_offset[0], tb.dut.u_fetch.frame_offset[1], tb.dut.u_fetch.frame_offset[2],
+             tb.dut.u_fetch.frame_offset[3]},
+            {tb.dut.u_fetch.frame_slot[0], tb.dut.u_fetch.frame_slot[1], tb.dut.u_fetch.frame_slot[2],
+             tb.dut.u_fetch.frame_slot[3]},
+            {tb.dut.u_fetch.frame_row[0], tb.dut.u_fetch.frame_row[1], tb.dut.u_fetch.frame_row[2],
+             tb.dut.u_fetch.frame_row[3]},
+            {tb.dut.u_fetch.engine_offset[0], tb.dut.u_fetch.engine_offset[1], tb.dut.u_fetch.engine_offset[2],
+             tb.dut.u_fetch.engine_offset[3]},
+            tb.dut.u_fetch.engine_wrap);
   end
 
   final begin
