@@ -486,34 +486,29 @@ module dnr_drain (
     end
   end
 
-  // the control outputs are reset, so that they are known before the first beat
+  // Out of reset the gates open exactly in the load cycles, so m_axis_tready stays off the data inputs of these
+  // registers. In reset the port is closed, so a beat can load only into a free register.
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_user <= 1'b0;
       out_last <= 1'b0;
-    end else if (!out_valid || taken) begin
-      if (spare_valid) begin
-        out_user <= spare_user;
-        out_last <= spare_last;
-      end else if (push) begin
-        out_user <= control[STAGES].user;
-        out_last <= control[STAGES].last;
-      end
+    end else if (spare_valid) begin
+      out_user <= spare_user;
+      out_last <= spare_last;
+    end else begin
+      out_user <= control[STAGES].user;
+      out_last <= control[STAGES].last;
     end
   end
 
   always_ff @(posedge out_clk) begin
-    if (!out_valid || taken) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (push) begin
-        out_data <= beat_data;
-      end
+    if (!rst || (beat_waiting && !out_valid)) begin
+      out_data <= spare_valid ? spare_data : beat_data;
     end
   end
 
   always_ff @(posedge spare_clk) begin
-    if (push && (spare_valid || (out_valid && !taken))) begin
+    if (!rst || (push && (spare_valid || out_valid))) begin
       spare_data <= beat_data;
       spare_user <= control[STAGES].user;
       spare_last <= control[STAGES].last;
@@ -525,6 +520,11 @@ module dnr_drain (
   // ------------------------------------------------------------
 
   assign idle = !active && pending == 2'b00 && hold_valid == 2'b00 && !feed_active && reserved == 2'd0;
+
+  closed_in_reset : assert property (
+    @(posedge clk)
+    rst |-> !out_open
+  );
 
   buffer_overflow : assert property (
     @(posedge clk) disable iff (rst)
