@@ -419,33 +419,59 @@ register loads in the same cycles as in release 2.0. Ready is the internal ``s_a
 no fill hold). Flops are counted in the RTL; synthesis removes 8 unread data bits from each of the input buffer's two
 registers.
 
-==============================  ==========================================  =====  =====================================
-Gate                            Registers                                   Flops  Load term
-==============================  ==========================================  =====  =====================================
-dnr_config ``u_state_gate``     Packet decode state                         2      Configuration beat valid
-dnr_config ``u_head_gate``      Width, height and bypass of the first beat  17     Configuration beat valid in state
-                                                                                   ``HEAD``
-dnr_config ``u_commit_gate``    Set in force: width, height, bypass,        49     ``commit``: valid last beat in state
-                                weights                                            ``WEIGHTS``, width and height not 0
-dnr_config ``u_slot_gate`` (2)  Slot copy of bypass and weights, one gate   2x33   ``snapshot`` of that slot
-                                for each of the 2 record slots
-dnr_sequencer ``u_order_gate``  Tile and block order: slot, tile open,      35     A tile opens (none open and its slot
-                                stripe parity, grid, block row, column             held) or a block issues
-                                and index, needed group, slot and offset
-dnr_sequencer ``u_issue_gate``  Block token but the noise level, vector     66     A block issues
-                                read address, release slot, fetch group,
-                                offset and flags, cube select
-dnr_sequencer ``u_noise_gate``  Noise level of the block token              8      The vector read of the issue returns
-dnr_in_port ``u_spare_gate``    Spare register: data, type, last            131    ``s_axis_tvalid`` AND ready AND head
-                                                                                   full and not leaving
-dnr_in_port ``u_head_gate``     Head register: data, type, last             131    Head empty or leaving AND (spare
-                                                                                   valid OR ``s_axis_tvalid`` AND ready)
-==============================  ==========================================  =====  =====================================
+===================================  ==========================================  =====  =====================================
+Gate                                 Registers                                   Flops  Load term
+===================================  ==========================================  =====  =====================================
+dnr_config ``u_state_gate``          Packet decode state                         2      Configuration beat valid
+dnr_config ``u_head_gate``           Width, height and bypass of the first beat  17     Configuration beat valid in state
+                                                                                        ``HEAD``
+dnr_config ``u_commit_gate``         Set in force: width, height, bypass,        49     ``commit``: valid last beat in state
+                                     weights                                            ``WEIGHTS``, width and height not 0
+dnr_config ``u_slot_gate`` (2)       Slot copy of bypass and weights, one gate   2x33   ``snapshot`` of that slot
+                                     for each of the 2 record slots
+dnr_sequencer ``u_order_gate``       Tile and block order: slot, tile open,      35     A tile opens (none open and its slot
+                                     stripe parity, grid, block row, column             held) or a block issues
+                                     and index, needed group, slot and offset
+dnr_sequencer ``u_issue_gate``       Block token but the noise level, vector     66     A block issues
+                                     read address, release slot, fetch group,
+                                     offset and flags, cube select
+dnr_sequencer ``u_noise_gate``       Noise level of the block token              8      The vector read of the issue returns
+dnr_in_port ``u_spare_gate``         Spare register: data, type, last            131    ``s_axis_tvalid`` AND ready AND head
+                                                                                        full and not leaving
+dnr_in_port ``u_head_gate``          Head register: data, type, last             131    Head empty or leaving AND (spare
+                                                                                        valid OR ``s_axis_tvalid`` AND ready)
+dnr_temporal ``u_pending_gate`` (2)  Pending block token, one gate for each of   2x55   A block starts and the write pointer
+                                     the 2 entries                                      selects the entry
+dnr_temporal ``u_read_gate``         Cube select and bypass of the read, noise   42     The head block reaches its read
+                                     level and weights of the thresholds                start
+dnr_temporal ``u_block_gate``        Current block token, high and low           191    The head block reaches its first
+                                     thresholds of the 4 classes                        threshold stage
+dnr_drain ``u_assembly_gate`` (3)    Samples of one output phase, one gate for   3x20   Last division stage valid in that
+                                     each of phases 0 to 2                              phase
+dnr_drain ``u_out_gate``             Output register: data, user, last           82     Spare valid or a beat pushed, AND
+                                                                                        output empty or taken
+dnr_drain ``u_spare_gate``           Spare register: data, user, last            82     A beat pushed AND (spare valid OR
+                                                                                        output valid and not taken)
+dnr_drain ``u_beat_gate``            Read beat counts of the 2 banks             16     A tile starts or a bank is granted
+                                                                                        a read
+dnr_fetch ``u_offsets_gate``         Frame offsets, ring slots and rows          52     The frame offsets load, two cycles
+                                                                                        after the fetch start
+dnr_fetch ``u_engine_gate``          Offsets and wrap flags of the 4 read        20     A read sequencer of any frame
+                                     sequencers                                         starts
+===================================  ==========================================  =====  =====================================
 
-The ten gates hold 505 flops. Where a group's load term is wider than the load condition of one of its registers,
+The 22 gates hold 1,160 flops. Where a group's load term is wider than the load condition of one of its registers,
 the register keeps that condition behind the gate. The input buffer's head and spare registers now load only when a
 beat enters them, not whenever they have room (section 12.3), so ``s_axis_tvalid`` also reaches the enables of these
 two gates, through one AND and one OR each; only the unused contents of an empty register differ from release 2.0.
+
+The drain's output and spare registers are enabled by ``m_axis_tready``, which arrives 400 ps into the cycle while
+the gates' clock arrives ahead of the registers'. Every other term of the two enables is formed from flops, and the
+port passes one AND and one OR to each enable (inverted for the spare). Out of reset these gates open only in the
+load cycles, so the registers load in every cycle in which they are clocked, and the port does not reach their data
+inputs. In reset the port is closed, so the load conditions kept behind the gates are formed from flops alone. The
+assertion ``closed_in_reset`` in ``dnr_drain`` checks that the port
+is closed whenever ``rst`` is asserted.
 
 7.3 Scan
 --------
@@ -741,7 +767,8 @@ The temporal stage starts three cycles earlier than in release 1.2 and the inver
 rows reach the blend one cycle earlier (``RB = 85``), and a tile leaves one cycle later because of the drain. The
 input port adds no cycle, because the edges of ``status_idle`` and ``status_error`` after an input beat are specified
 exactly. ``m_axis_tready`` is the one input that still enables registers, those of the drain's output buffer, since
-``m_axis_tdata`` must hold while ``m_axis_tvalid`` is 0; about 345 ps are budgeted inside the block for its buffer tree.
+``m_axis_tdata`` must hold while ``m_axis_tvalid`` is 0. It reaches them through the enables of their clock gates
+(section 7.2).
 The blend's read-modify-write cannot gain a stage, because a row of three words keeps its bank busy in all four phases
 of its slot, and an assertion in ``dnr_blend`` checks that no bank is read and written in one cycle.
 

@@ -7,6 +7,7 @@
 // of two RTL versions can be compared cycle for cycle (tests/trace/compare.sh). A second line holds the registers
 // that release 2.1 gates, as their units pass them on: the input buffer's head and spare while they hold a beat,
 // the set in force and the slot copies of the configuration, and the sequencer's block token and fetch fields.
+// Two more lines hold the temporal, drain and fetch registers of the second round.
 module port_trace;
 
   saltarello_dnr_tb tb ();
