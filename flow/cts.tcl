@@ -42,13 +42,22 @@ foreach iterm $macro_pins {
 # --------------------------------------------------------------
 
 # LVT buffers cut the insertion delay from about 330 to 245 ps at the slow corner, and with it the share
-# of the 5% derate that falls on the branches below the common point.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-                   BUFx24_ASAP7_75t_L}
+# of the 5% derate that falls on the branches below the common point. The largest buffers drive the trunk
+# and the clusters get the smaller ones, sized for the leaf slew (specification, section 13.2). The tree
+# builder also takes the root buffer for the net behind each clock gate, which drives one cluster, so the
+# root buffer is a leaf size and the trunk grows from the list.
+set trunk_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaf_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set root_buffer   BUFx6f_ASAP7_75t_L
+set leaf_slew     45
+set cluster_size  32
+set cluster_span  60
 
 # The router's own options for the tree builder, its bound on skew among them, come from the make include.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-clock_tree_synthesis -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options
+clock_tree_synthesis -apply_ndr none -buf_list [concat $leaf_buffers $trunk_buffers] -root_buf $root_buffer \
+    -sink_clustering_buffer $leaf_buffers -max_slew $leaf_slew -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_span {*}$tree_options
 report_cts
 
 # Walks the clock network from the port through tree buffers and inverters, and returns its nets.
@@ -102,79 +111,146 @@ puts "cts: [llength $trunk_nets] trunk nets on clock_trunk, [llength $leaf_nets]
 # Macro clock pins on the register tree
 # --------------------------------------------------------------
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the nearest net two levels above the
-# registers' usual leaf nets, so that the buffer stands in for a leaf buffer and no macro hangs below a clock
-# gate's branch, where it would be clocked after the registers that its read paths reach. The memory clock
-# pins load 25 fF each, so the buffer is a strong one.
+# Each macro gets a buffer of its own beside its clock pins. Its feed is the tree net nearest to the macro
+# whose clock arrival, plus the buffer's own delay, comes closest to a fixed lead on the registers' mean
+# arrival at the slow corner, so that the memories follow the registers whatever the depth of the tree.
+# Nets behind clock gates are never a feed, since the macros' clocks stay free. The memory clock pins load
+# 25 fF each, so the buffer is a strong one.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_lead         5.0
+set macro_buffer_delay 22.0
+# A picosecond off the target costs as much as 3 um of wire from the feed to the buffer.
+set miss_weight        3.0
 
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Depth of every tree net below the port, and the most common depth of the nets that drive registers
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Depth of every clock net below the port, counted through buffers, inverters and clock gates alike
 array set depth [list [$clock_net getId] 0]
+array set gated [list [$clock_net getId] 0]
 set todo [list $clock_net]
 while {[llength $todo]} {
     set net  [lindex $todo 0]
     set todo [lrange $todo 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        set is_gate [string match ICG* $master]
+        if {!$is_gate && ![regexp {^(BUF|INV|CKINV)} $master]} continue
+        if {$is_gate && [[$iterm getMTerm] getName] ne "CLK"} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set depth([[$output getNet] getId]) [expr {$depth([$net getId]) + 1}]
+                set id [[$output getNet] getId]
+                set depth($id) [expr {$depth([$net getId]) + 1}]
+                set gated($id) [expr {$gated([$net getId]) || $is_gate}]
                 lappend todo [$output getNet]
             }
         }
     }
 }
-set depth_count [dict create]
-foreach net $leaf_nets {
-    dict incr depth_count $depth([$net getId])
+
+# Mean clock arrival of the registers, late, at the slow corner
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival < -1e6 || $arrival > 1e6} continue
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
 }
-set leaf_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
-if {$leaf_depth < 2} {
-    puts "cts: FAIL registers' leaf nets at depth $leaf_depth, too shallow for the macro feed"
-    exit 1
-}
-set feed_pins {}
+set register_mean [expr {$arrival_sum / $arrival_count}]
+set feed_target   [expr {$register_mean - $macro_lead - $macro_buffer_delay}]
+puts "cts: registers' mean clock arrival [format %.1f $register_mean] ps over $arrival_count clock pins,\
+      macro feeds sought at [format %.1f $feed_target] ps"
+
+set dbu [$block getDbUnitsPerMicron]
+
+# Candidate feeds: free tree nets, with the arrival at their first load
+set feeds {}
 foreach net [clock_network_nets $clock_net] {
-    if {$depth([$net getId]) != $leaf_depth - 2} continue
+    if {$gated([$net getId])} continue
     foreach iterm [$net getITerms] {
-        lappend feed_pins $iterm
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival < -1e6 || $arrival > 1e6} continue
+        lappend feeds [list $net $iterm $arrival]
     }
 }
 
-set dbu [$block getDbUnitsPerMicron]
+# Load pin of a feed that is both near the macro and close to the target in time
+proc best_feed {feeds x y target} {
+    global miss_weight dbu
+    set best ""
+    foreach feed $feeds {
+        lassign $feed net iterm arrival
+        lassign [pin_center $iterm] px py
+        set dist [expr {double(abs($px - $x) + abs($py - $y)) / $dbu}]
+        set cost [expr {$dist + $miss_weight * abs($arrival - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best      [list $net $arrival $dist]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
 set macro_insts [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]]
+set macro_buffers [dict create]
 foreach inst $macro_insts {
     set pins {}
     foreach iterm $macro_pins {
         if {[$iterm getInst] eq $inst} { lappend pins $iterm }
     }
     lassign [pin_center [lindex $pins 0]] x y
-    set best ""
-    foreach pin $feed_pins {
-        lassign [pin_center $pin] px py
-        set dist [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $dist < $best_dist} {
-            set best      $pin
-            set best_dist $dist
-        }
-    }
-    set feed  [$best getNet]
+    lassign [best_feed $feeds $x $y $feed_target] feed arrival dist
     set names {}
-    foreach iterm $pins {
-        $iterm connect $feed
-        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach pin $pins {
+        $pin connect $feed
+        lappend names "[$inst getName]/[[$pin getMTerm] getName]"
     }
     set name [string map {\\ {} / _} [$inst getName]]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins $names -buffer_name ${name}_clock \
         -net_name ${name}_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "cts: [$inst getName] on [$feed getName] at depth [expr {$leaf_depth - 2}],\
-          [format %.1f [expr {double($best_dist) / $dbu}]] um from its nearest pin"
+    set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+    dict set macro_buffers [$inst getName] [list $buffer $x $y $arrival]
+}
+
+# The buffer's delay depends on its wire and load, so each feed is chosen again from the delay measured
+# on the first choice, until the memories' arrivals settle.
+set macro_target [expr {$register_mean - $macro_lead}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name entry} $macro_buffers {
+        lassign $entry buffer x y feed_arrival
+        set pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_register_clock==1"] 0]
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival - $macro_target) <= 4.0} continue
+        set delay [expr {$arrival - $feed_arrival}]
+        lassign [best_feed $feeds $x $y [expr {$macro_target - $delay}]] feed new_arrival dist
+        set input [$buffer findITerm A]
+        if {[$input getNet] eq $feed} continue
+        $input disconnect
+        $input connect $feed
+        dict set macro_buffers $name [list $buffer $x $y $new_arrival]
+        incr moved
+    }
+    puts "cts: macro feed pass $pass, $moved feeds moved"
+    if {$moved == 0} break
+}
+dict for {name entry} $macro_buffers {
+    lassign $entry buffer
+    set feed [[$buffer findITerm A] getNet]
+    puts "cts: $name fed from [$feed getName] at depth $depth([$feed getId])"
 }
 detailed_placement
 
@@ -191,6 +267,14 @@ estimate_parasitics -placement
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+foreach inst $macro_insts {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        puts "cts: [get_full_name $pin] clocked at [format %.1f $arrival] ps,\
+              [format %.1f [expr {$register_mean - $arrival}]] ps ahead of the registers' mean"
+    }
+}
 
 # --------------------------------------------------------------
 # Repair
