@@ -23,7 +23,8 @@ SPARE_REACH_UM        := 20.0
 
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
-        top-hold top-hold-bad
+        top-hold top-hold-bad power-split power-split-bad \
+        register-activity register-activity-bad
 
 comma := ,
 
@@ -150,6 +151,65 @@ clock-report-bad:
 	    scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_bad.log,^clock: FAIL)
 
 # --------------------------------------------------------------
+# Power by part, class and unit
+# --------------------------------------------------------------
+
+POWER_DIR     ?= build/signoff/saltarello_dnr_1250
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_OUT     := $(CHECKS_DIR)/power
+
+power-split:
+	@mkdir -p $(POWER_OUT)
+	@out=$(POWER_OUT)/split_$(notdir $(POWER_DIR)).txt; \
+	  python3 scripts/power_split.py $(POWER_DIR) --netlist $(POWER_NETLIST) > $$out; rc=$$?; cat $$out; exit $$rc
+
+# A table without its header, one with a short line, one with an unknown master and a report without its
+# power section
+power-split-bad:
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/header, \
+	    $(LAYOUT_DIR)/power_split_header.log,^power_split: FAIL.*line 1: header)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/short, \
+	    $(LAYOUT_DIR)/power_split_short.log,^power_split: FAIL.*line 3: 4 fields)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/unknown, \
+	    $(LAYOUT_DIR)/power_split_unknown.log,^power_split: FAIL$(comma) unknown cell class)
+	$(call expect_fail,python3 scripts/power_split.py tests/cases/power_split/no_power, \
+	    $(LAYOUT_DIR)/power_split_no_power.log,^power_split: FAIL.*no power section)
+
+# --------------------------------------------------------------
+# Register groups by clocked and load cycles
+# --------------------------------------------------------------
+
+REGISTER_TOP    ?= 40
+REGISTER_SELECT ?= ^u_config/ ^u_sequencer/ ^u_in_port/ ^u_(config|sequencer|in_port)/
+
+# With REGISTER_VCD (make -f tools/sim.mk workload-trace) the selected groups' loads are also counted in the
+# testbench's throughput window at 800 ps, whose bounds the run prints.
+REGISTER_VCD    ?=
+REGISTER_WINDOW ?= 3718.0 14256.4
+
+register-activity:
+	@mkdir -p $(POWER_OUT)
+	@out=$(POWER_OUT)/registers_$(notdir $(POWER_DIR)).txt; \
+	  python3 scripts/register_activity.py $(POWER_DIR) --netlist $(POWER_NETLIST) --top $(REGISTER_TOP) \
+	    $(REGISTER_SELECT:%=--select '%') $(if $(REGISTER_VCD),--vcd $(REGISTER_VCD) --window-ns $(REGISTER_WINDOW)) \
+	    > $$out; rc=$$?; cat $$out; exit $$rc
+
+# An activity line cut short, an activity file that lacks one register's output and a VCD cut off in its header
+REGISTER_CASE := tests/cases/register_activity
+
+register-activity-bad:
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/truncated.tcl, \
+	    $(LAYOUT_DIR)/register_activity_truncated.log,^register_activity: FAIL.*line 9: not an activity line)
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/missing.tcl, \
+	    $(LAYOUT_DIR)/register_activity_missing.log,^register_activity: FAIL$(comma) no activity for u_drain/flag)
+	$(call expect_fail,python3 scripts/register_activity.py $(REGISTER_CASE) --netlist $(REGISTER_CASE)/netlist.v \
+	    --activity $(REGISTER_CASE)/activity.tcl --select u_drain --vcd $(REGISTER_CASE)/truncated.vcd \
+	    --vcd-scope case.dut --window-ns 0 100, \
+	    $(LAYOUT_DIR)/register_activity_vcd.log,^register_activity: FAIL.*ends before its definitions)
+
+# --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
 
@@ -162,4 +222,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad
+            worst-paths-bad power-split-bad register-activity-bad
