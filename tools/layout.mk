@@ -6,12 +6,15 @@
 PLATFORM    = $(FLOW_HOME)/platforms/asap7
 MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 
-# laypnr's own options. Its tree builder spends skew on data paths unless it is bounded (ps), and its
-# extraction stops at a short, which the router's check and sign-off count anyway.
-CTS_ARGS     = -max_skew 20
+# laypnr's own options. Its tree builder spends skew on data paths unless it is bounded (ps), and aims the
+# leaf slew at the slow corner (ps) by -max_slew. Its setup repair on global routes sizes every cell unless
+# -few_cells holds it to the failing paths. Its extraction stops at a short, which the router's check and
+# sign-off count anyway.
+CTS_ARGS     = -max_skew 20 -max_slew 45
+REPAIR_ARGS  = -few_cells
 EXTRACT_ARGS = -allow_connection_faults
 
-.PHONY: spares cts swap route eco finish gds
+.PHONY: spares cts swap route rvt eco finish gds
 
 # --------------------------------------------------------------
 # Stage keys
@@ -23,7 +26,8 @@ SPARES_KEY := $(call key,flow/spares.tcl,$(PLACE_KEY))
 CTS_KEY    := $(call key,flow/cts.tcl flow/corners.tcl constraints/func.sdc tools/layout.mk,$(SPARES_KEY))
 SWAP_KEY   := $(call key,flow/swap.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call key,flow/route.tcl,$(SWAP_KEY))
-ECO_KEY    := $(call key,flow/eco.tcl,$(ROUTE_KEY))
+RVT_KEY    := $(call key,flow/rvt.tcl,$(ROUTE_KEY))
+ECO_KEY    := $(call key,flow/eco.tcl,$(RVT_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
 GDS_KEY    := $(call key,flow/gds.py,$(FINISH_KEY))
 
@@ -31,6 +35,7 @@ SPARES_DONE := $(STAMPS)/spares.$(SPARES_KEY)
 CTS_DONE    := $(STAMPS)/cts.$(CTS_KEY)
 SWAP_DONE   := $(STAMPS)/swap.$(SWAP_KEY)
 ROUTE_DONE  := $(STAMPS)/route.$(ROUTE_KEY)
+RVT_DONE    := $(STAMPS)/rvt.$(RVT_KEY)
 ECO_DONE    := $(STAMPS)/eco.$(ECO_KEY)
 FINISH_DONE := $(STAMPS)/finish.$(FINISH_KEY)
 GDS_DONE    := $(STAMPS)/gds.$(GDS_KEY)
@@ -39,6 +44,7 @@ spares: $(SPARES_DONE)
 cts: $(CTS_DONE)
 swap: $(SWAP_DONE)
 route: $(ROUTE_DONE)
+rvt: $(RVT_DONE)
 eco: $(ECO_DONE)
 finish: $(FINISH_DONE)
 gds: $(GDS_DONE)
@@ -50,7 +56,7 @@ gds: $(GDS_DONE)
 # $(1) stage. Each stage prints its own summary lines, which start with its name.
 define run_layout
 	@rm -f $(STAMPS)/$(1).*
-	$(PNR_ENV) CTS_ARGS='$(CTS_ARGS)' EXTRACT_ARGS='$(EXTRACT_ARGS)' laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; false)
+	$(PNR_ENV) CTS_ARGS='$(CTS_ARGS)' REPAIR_ARGS='$(REPAIR_ARGS)' EXTRACT_ARGS='$(EXTRACT_ARGS)' laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; false)
 	@grep -E '^$(1):' $(FLOW_DIR)/$(1).log
 	@! grep -E '$(SDC_MISSES)' $(FLOW_DIR)/$(1).log
 	@touch $@
@@ -68,7 +74,10 @@ $(SWAP_DONE): $(CTS_DONE)
 $(ROUTE_DONE): $(SWAP_DONE)
 	$(call run_layout,route)
 
-$(ECO_DONE): $(ROUTE_DONE)
+$(RVT_DONE): $(ROUTE_DONE)
+	$(call run_layout,rvt)
+
+$(ECO_DONE): $(RVT_DONE)
 	$(call run_layout,eco)
 
 $(FINISH_DONE): $(ECO_DONE)
