@@ -3,7 +3,7 @@
 # Timing repair on the routed layout
 # ==============================================================
 
-set input_db $::env(FLOW_DIR)/route.odb
+set input_db $::env(FLOW_DIR)/rvt.odb
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 
