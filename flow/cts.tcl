@@ -49,14 +49,14 @@ foreach iterm $macro_pins {
 set trunk_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set leaf_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set root_buffer   BUFx6f_ASAP7_75t_L
-set leaf_slew     45
 set cluster_size  32
 set cluster_span  60
 
-# The router's own options for the tree builder, its bound on skew among them, come from the make include.
+# The router's own options for the tree builder, its bound on skew and its leaf slew among them, come from
+# the make include.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -apply_ndr none -buf_list [concat $leaf_buffers $trunk_buffers] -root_buf $root_buffer \
-    -sink_clustering_buffer $leaf_buffers -max_slew $leaf_slew -sink_clustering_size $cluster_size \
+    -sink_clustering_buffer $leaf_buffers -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_span {*}$tree_options
 report_cts
 
