@@ -7,6 +7,8 @@ module dnr_in_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         s_offered,
+  input  logic         s_open,
   input  logic         s_valid,
   output logic         s_ready,
   input  logic [127:0] s_data,
@@ -74,40 +76,43 @@ module dnr_in_port (
     end
   end
 
-  // Each data register is clocked only when a beat enters it, and in reset. The spare takes a beat accepted while
-  // the head is full, and the head takes the spare's beat or a beat accepted while it has room. The terms beside
-  // the port valid come from flops and the downstream readies, so the port valid passes one AND and one OR on its
-  // way to each gate. The contents of an empty register are never used.
-  assign spare_take = s_ready & ~head_room;
-  assign head_take_port = s_ready & head_room;
+  // Each data register is clocked while the port offers a beat, when the spare moves to the head, and in reset,
+  // and loads behind its gate only when a beat enters it. The port valid thus passes a single OR on its way to
+  // each gate, whose clock runs well ahead of the registers', and the load selects do not depend on it: in a
+  // clocked cycle without the port valid, only the spare can enter the head. The contents of an empty register
+  // are never used.
+  assign spare_take = s_open & s_ready & ~head_room;
+  assign head_take_port = s_open & s_ready & head_room;
   assign head_take_spare = spare_valid & head_room;
 
   dnr_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      ((s_valid && spare_take) || rst),
+    .enable      (s_offered || rst),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
   dnr_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      ((s_valid && head_take_port) || head_take_spare || rst),
+    .enable      (s_offered || head_take_spare || rst),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= s_data;
-    spare_user <= s_user;
-    spare_last <= s_last;
+    if (spare_take) begin
+      spare_data <= s_data;
+      spare_user <= s_user;
+      spare_last <= s_last;
+    end
   end
 
   always_ff @(posedge head_clk) begin
-    if (spare_valid) begin
+    if (head_take_spare) begin
       head_data <= spare_data;
       head_user <= spare_user;
       head_last <= spare_last;
-    end else begin
+    end else if (head_take_port) begin
       head_data <= s_data;
       head_user <= s_user;
       head_last <= s_last;

@@ -147,6 +147,8 @@ module saltarello_dnr (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .s_offered    (s_axis_tvalid),
+    .s_open       (ports_open),
     .s_valid      (in_valid),
     .s_ready      (in_ready),
     .s_data       (s_axis_tdata),
