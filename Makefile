@@ -102,7 +102,7 @@ check-floorplan: $(PLACE_DONE)
 ci-flow: place spares eq early check-floorplan spares-check
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad
+CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad bench-slot-rule
 
 # The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
 # whose flow is on its own cores. Their output follows at the end.

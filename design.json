@@ -59,8 +59,7 @@
       "+test=textured",
       "+test=malformed",
       "+test=chroma",
-      "+test=clear_error",
-      "+test=backpressure +seed=46 +case=slot_reuse"
+      "+test=clear_error"
     ]
   },
   "spec": "doc/specification.rst",
