@@ -210,6 +210,19 @@ register-activity-bad:
 	    $(LAYOUT_DIR)/register_activity_vcd.log,^register_activity: FAIL.*ends before its definitions)
 
 # --------------------------------------------------------------
+# Repair and hold buffers by stage
+# --------------------------------------------------------------
+
+buffer-counts:
+	@mkdir -p $(LAYOUT_DIR)
+	python3 scripts/buffer_counts.py $(FLOW_DIR) | tee $(LAYOUT_DIR)/buffer_counts.txt
+
+# Stage files without a component section
+buffer-counts-bad:
+	$(call expect_fail,python3 scripts/buffer_counts.py tests/cases/buffer_counts, \
+	    $(LAYOUT_DIR)/buffer_counts_bad.log,^buffer_counts: FAIL.*no COMPONENTS section)
+
+# --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
 
@@ -222,4 +235,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad power-split-bad register-activity-bad
+            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN saltarello_dnr ;
+END DESIGN
