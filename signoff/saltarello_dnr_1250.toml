@@ -25,3 +25,12 @@ vars = { PERIOD_PS = "800", INPUT_DELAY_PS = "400", OUTPUT_DELAY_PS = "320" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# Workload power at 800 ps, TT, the target of release 2.1 (specification, section 13.1)
+[[goal]]
+figure = "power_mw"
+max    = 90.0
