@@ -66,7 +66,9 @@ puts "rvt: before, setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS 
 
 # Cells are taken in passes of falling slack at the 1.25 GHz grade, whose paths bind both grades. The kept
 # slack covers the 4 to 5 ps that the incremental route and the sign-off extraction move setup by, and the
-# cells of any path that falls under it go back to LVT for good.
+# cells of any path that falls under it go back to LVT for good. A swapped flop also changes the load on its
+# leaf of the tree, which moves the clock of paths that hold no swapped cell, so the stage can end a few
+# picoseconds under the kept slack; the routed repair that follows closes them.
 set keep_slack 12
 set steps      {200 140 100 70 50 35 25}
 
