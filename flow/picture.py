@@ -364,7 +364,7 @@ top = layout.create_cell(design or "top")
 slice_colours = [0xd62728, 0xff7f0e, 0x2ca02c, 0x9467bd, 0xe377c2, 0x8c564b, 0x17becf]
 if len(patterns) > len(slice_colours):
     fail("more slice groups than colours")
-styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4)}
+styles = {"cells": (1, 0xc4c4c4, 0xc4c4c4), "rvt": (30, 0x8fb3d9, 0x8fb3d9)}
 for index in range(len(patterns)):
     styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
 styles.update({
@@ -428,6 +428,8 @@ for name, master, x, y, orient in components:
         continue
     elif master.endswith("_ASAP7_75t_SL"):
         kind = "slvt"
+    elif master.endswith("_ASAP7_75t_R"):
+        kind = "rvt"
     else:
         kind = "cells"
     top.shapes(layers[kind]).insert(box)
@@ -501,7 +503,8 @@ title = design or "layout"
 if args.run:
     title += f", run {args.run}"
 rows = [("title", title), ("text", f"die {die.width() / unit:.3f} x {die.height() / unit:.3f} um"), ("gap", ""),
-        ("macro", "macro, named by instance"), ("cells", f"standard cells ({counts.get('cells', 0)})"),
+        ("macro", "macro, named by instance"), ("cells", f"LVT cells ({counts.get('cells', 0)})"),
+        ("rvt", f"RVT cells ({counts.get('rvt', 0)})"),
         ("text", "bit-slice registers")]
 rows += [(f"slice{index}", f"{pattern} ({counts.get(f'slice{index}', 0)})")
          for index, pattern in enumerate(patterns)]
@@ -575,4 +578,4 @@ image = (image[:header_end] + struct.pack(">I", len(chunk) - 4) + chunk
 open(args.out, "wb").write(image)
 print(f"picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros, "
       f"{counts.get('cells', 0)} standard cells, {len(slice_group)} slice registers in {len(patterns)} groups, "
-      f"{len(islands)} spare islands, {counts.get('new', 0)} new stage registers, {counts.get('slvt', 0)} SLVT cells")
+      f"{len(islands)} spare islands, {counts.get('new', 0)} new stage registers, {counts.get('rvt', 0)} RVT and {counts.get('slvt', 0)} SLVT cells")
