@@ -143,12 +143,22 @@ pin-places: $(RELEASE_1_2_DEF)
 	python3 scripts/pin_places.py --def $(RELEASE_1_2_DEF) \
 	    --source "the floorplan of release 1.2 (commit a7fcd75)" --out flow/pins.txt
 
-# The abstract takes pins, supply straps and outline alone, which the floorplan fixes.
-lef-compare: $(RELEASE_1_2_DEF)
-	python3 scripts/abstract_lef.py --def $(RELEASE_1_2_DEF) --tech $(TECH_LEF) --source 'release 1.2' \
-	    --out build/views/work/release_1.2.lef
-	diff -I '^# Abstract written' build/views/work/release_1.2.lef build/views/$(TOP).lef \
-	  && echo "lef-compare: the abstract equals that of release 1.2 but for its header line"
+# The floorplan of release 2.0 (commit e6deda1, tag v2.0), built the same way, whose abstract the views' is
+# compared with. The abstract takes pins, supply straps and outline alone, which the floorplan fixes.
+RELEASE_2_0_COMMIT ?= e6deda1
+RELEASE_2_0_DIR    := build/release_2.0
+RELEASE_2_0_DEF    := $(RELEASE_2_0_DIR)/build/flow/floorplan.def
+
+$(RELEASE_2_0_DEF):
+	rm -rf $(RELEASE_2_0_DIR) && mkdir -p $(RELEASE_2_0_DIR)
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0_DIR)
+	$(MAKE) -C $(RELEASE_2_0_DIR) --no-print-directory floorplan THREADS=$(THREADS)
+
+lef-compare: $(RELEASE_2_0_DEF)
+	python3 scripts/abstract_lef.py --def $(RELEASE_2_0_DEF) --tech $(TECH_LEF) --source 'release 2.0' \
+	    --out build/views/work/release_2.0.lef
+	diff -I '^# Abstract written' build/views/work/release_2.0.lef build/views/$(TOP).lef \
+	  && echo "lef-compare: the abstract equals that of release 2.0 but for its header line"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
