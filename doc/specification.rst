@@ -436,10 +436,12 @@ dnr_sequencer ``u_issue_gate``       Block token but the noise level, vector    
                                      read address, release slot, fetch group,
                                      offset and flags, cube select
 dnr_sequencer ``u_noise_gate``       Noise level of the block token              8      The vector read of the issue returns
-dnr_in_port ``u_spare_gate``         Spare register: data, type, last            131    ``s_axis_tvalid`` AND ready AND head
-                                                                                        full and not leaving
-dnr_in_port ``u_head_gate``          Head register: data, type, last             131    Head empty or leaving AND (spare
-                                                                                        valid OR ``s_axis_tvalid`` AND ready)
+dnr_in_port ``u_spare_gate``         Spare register: data, type, last            131    ``s_axis_tvalid`` (entry behind the
+                                                                                        gate: ready AND head full and not
+                                                                                        leaving)
+dnr_in_port ``u_head_gate``          Head register: data, type, last             131    ``s_axis_tvalid`` OR spare valid AND
+                                                                                        head empty or leaving (entry behind
+                                                                                        the gate)
 dnr_temporal ``u_pending_gate`` (2)  Pending block token, one gate for each of   2x55   A block starts and the write pointer
                                      the 2 entries                                      selects the entry
 dnr_temporal ``u_read_gate``         Cube select and bypass of the read, noise   42     The head block reaches its read
@@ -462,8 +464,11 @@ dnr_fetch ``u_engine_gate``          Offsets and wrap flags of the 4 read       
 
 The 22 gates hold 1,160 flops. Where a group's load term is wider than the load condition of one of its registers,
 the register keeps that condition behind the gate. The input buffer's head and spare registers now load only when a
-beat enters them, not whenever they have room (section 12.3), so ``s_axis_tvalid`` also reaches the enables of these
-two gates, through one AND and one OR each; only the unused contents of an empty register differ from release 2.0.
+beat enters them, not whenever they have room (section 12.3); only the unused contents of an empty register differ
+from release 2.0. Their gates are enabled whenever ``s_axis_tvalid`` is 1, and the entry terms, formed from flops and
+the units' readies, stay behind the gates. The port valid then passes a single OR to each gate. With the entry terms
+in the enables (three gates and a wire after the port), the head gate missed 800 ps by 12 ps at the tree stage,
+because its clock arrives about 150 ps ahead of the registers' (run R22).
 
 The drain's output and spare registers are enabled by ``m_axis_tready``, which arrives 400 ps into the cycle while
 the gates' clock arrives ahead of the registers'. Every other term of the two enables is formed from flops, and the
