@@ -809,3 +809,82 @@ SLVT cells are used only where the RTL cannot reach. The flow's swap stage (``fl
 swaps the data cells of every path with less than 8 ps of setup slack for their SLVT twins, pass by pass, and stops at
 20% of the cells. On the RTL of release 1.2 it needed 16.3% to close (run R17). On the release 2.0 RTL the tree left
 more than 8 ps, and it swapped none.
+
+13 Power at the 1.25 GHz grade
+==============================
+
+13.1 Target
+-----------
+
+Release 2.1 takes power out of the block at both grades with the function, cycle for cycle, the outline, pins,
+macros, power grid and scan structure of release 2.0. The target is the workload's power at 800 ps and TT as sign-off
+measures it (``power_mw``), at most 90.0 mW; the figure at 889 ps is reported. Release 2.0 drew 92.0 mW (run R20), of
+which the macros took 64.2 mW. Their typical views charge every clock edge whatever the enable, so their clocks stay
+free and no saving is claimed from them. The levers and what each gave in the routed trials are listed below.
+
+=================================================  ===============  ====================================
+Lever                                              Saving, mW       Run
+=================================================  ===============  ====================================
+Clock tree rebuilt (section 13.2)                  1.07 of clock    R21, on the release 2.0 placement
+Repair on global routes held to failing paths      0.36 of repair   R21
+First clock gates and the RVT stage                about 0.7        R22
+Second clock gates                                 about 0.8        R23
+More hold buffers (gated branches, RVT)            -0.34            R23 against R20
+=================================================  ===============  ====================================
+
+13.2 Clock tree
+---------------
+
+The tree is built from the settings below, each with its reason. The tree builder times at the slow corner.
+
+=========================  =====================  ==============================================================
+Setting                    Value                  Reason
+=========================  =====================  ==============================================================
+Trunk buffers              BUFx12f, BUFx16f,      Long wires near the root, where a few strong buffers keep the
+                           BUFx24                 insertion delay and the derated branches short
+Leaf buffers               BUFx4, BUFx6f, BUFx8   Clusters of up to 32 flops at the leaf slew
+Root buffer                BUFx6f                 The tree builder also puts it on the net behind each clock
+                                                  gate, which drives one cluster; as BUFx24 it stood behind 178
+                                                  gates with about 16 flops each (run R21)
+Leaf slew aim              45 ps at SS            36 ps at TT (R21, 29 ps in R23) against the 60 ps limit, which
+                                                  leaves room for a spare flop joined to a leaf. An aim of 55 ps
+                                                  missed setup by 7.6 ps and left hold 10 ps under its margin
+Cluster size and span      32 flops, 60 um        The tree builder's default clusters drove 16 flops on average
+Skew bound                 20 ps                  Kept from release 2.0
+Hold margins               16, 16 and 12 ps       Kept from release 1.1, for the 10 ps left to the SoC
+Macro feed lead            5 ps                   Section 13.3
+=========================  =====================  ==============================================================
+
+13.3 Macro clock feeds
+----------------------
+
+Each memory's clock pins leave the clock net before the tree is built and hang afterwards on a BUFx16f of their own
+beside the macro. Its feed is the free tree net (never one behind a clock gate) whose arrival at the slow corner,
+plus the buffer's delay, comes closest to 5 ps ahead of the registers' mean arrival, where a picosecond off the target
+weighs as much as 3 um of wire from the feed to the buffer. The feed is chosen again from the delay measured on the
+first choice, up to three times. The walk of the tree that finds the nets counts depth through the clock gates, and
+the stage prints each macro's feed, depth and arrival. On the routed layout of release 2.0 the paths into the macros
+had 20.5 ps of setup slack, those out of them 39.8 ps, and hold into them 23.7 ps at FF, so the memories are clocked
+near the registers' mean, a little ahead for the hold into their 1,190 input pins.
+
+13.4 Threshold voltage
+----------------------
+
+Synthesis maps every cell to LVT or RVT by timing, so release 2.0 was already 52.6% RVT, and the standard cells leaked
+0.038 mW of the 1.198 mW of leakage at TT (the macros 1.160 mW). The gain of a swap is the RVT cell's internal power,
+about 5% below its LVT twin's. The RVT stage (``flow/rvt.tcl``) runs on the routed layout with extracted parasitics,
+before the routed repair. It swaps every LVT data cell whose worst slack at 800 ps lies above 12 ps plus a step, in
+seven passes with steps falling from 200 to 25 ps, and sets back for good the swapped cells of any path that falls
+under 12 ps. The 1.125 GHz grade has 89 ps more on every path. The tree, its gates, the macro feeds and the spare
+cells keep their threshold. A swapped flop changes the load on its leaf of the tree, which the set-back does not
+follow, and the routed repair closes the few picoseconds left. The own check (``make slvt``) reports the share of
+each threshold and holds SLVT to 32%.
+
+13.5 Repair buffers
+-------------------
+
+In release 2.0, 2,158 repair buffers came from the setup repair at placement, 233 from the tree stage and 600 from the
+repair on global routes, which for 18 failing endpoints sized and buffered every cell together. That repair is now held
+to the cells of failing paths, and added none in R23. The buffers of the placement stage lie on many nets of the
+critical stages at 800 ps (high-fanout enables and selects, such as the temporal stage's column valid with 79 and the
+reset with 37) and have no single cause, so they stay. ``make buffer-counts`` prints the counts after each stage.
