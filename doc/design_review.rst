@@ -271,3 +271,93 @@ release run R19 are described in ``runs/``.
      - ``dnr_pkg`` derives ``W``, ``S``, the inverse row timing and the token delay from the depths, elaboration stops
        when ``S`` leaves ``W + 21 < S < W + 43``, and ``dnr_cube`` asserts the read and write order.
      - The locked testbench; the cube assertions seen to fire with ``S = W + 21`` and with ``S = W + 43``.
+
+5 Review of the power recovery
+==============================
+
+The plan of release 2.1 (power taken out of the block at both grades, same function, outline, pins, macros, grid and
+scan structure) was reviewed against the requirements, the rest of the plan, the design of release 2.0 and its run
+records before any change. Each finding is entered with its failing case and outcome, and the points found while the
+release was built follow it. The runs R20 to R24 are described in ``runs/``.
+
+.. list-table:: Findings of the release 2.1 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A first target of 89.0 mW rested almost wholly on the clock tree: gating about 500 flops saves about 0.6 mW,
+       the hold margins about 0.07 mW, and the repair buffers had no named cause, which left 2.3 mW, 41% of the clock
+       network, to a rebuilt tree whose pin load no rebuild removes.
+     - High
+     - The target is 90.0 mW, budgeted by lever, with LVT cells that have slack swapped to RVT as a further lever,
+       and each lever measured on a routed trial with sign-off's power check before it is kept (section 13.1).
+     - R20 (baseline split), R21, R22 and R23 (one lever each), R24 (release, 89.3 mW).
+   * - E2
+     - A gate enabled by a registered commit loads the configuration at edge t + 2 instead of t + 1, while a record
+       packet whose first beat follows at t + 1 copies bypass and weights at edge t + 2, so that tile runs with the
+       old set.
+     - High
+     - No register changes its load cycle. Each gate's enable is the register's own load term (or a wider term with
+       the register's condition kept behind the gate) ORed with the internal reset, with ``scan_en`` as test enable
+       (section 7.2).
+     - The locked testbench (its configuration switch runs), the port traces of all 12 runs against release 2.0
+       cycle for cycle, the four-state runs, the reset run and the equivalence proof of the routed netlist. The
+       equivalence tool was not asked to prove the gated RTL against that of release 2.0.
+   * - E3
+     - A leaner tree clocks the registers later but not the macros, which were fed two levels above the leaves, and
+       the walk that found the feed stopped at clock gates, so the worst path, into a blend memory, would lose about
+       24 ps.
+     - High
+     - Each macro's feed is chosen by clock arrival at 5 ps ahead of the registers' mean, the walk counts depth
+       through the gates, leaves are sized for 45 ps at the slow corner, and the tree was kept only after the trial
+       on the release 2.0 placement (section 13.3).
+     - R21: the group captured at the macros, the worst at 800 ps, at +9.1 ps; R24 as released.
+   * - E4
+     - A looser skew bound and lower hold margins bring hold buffers back, and the margins were set for the 10 ps
+       left to the SoC.
+     - Medium
+     - The margins (16, 16 and 12 ps) and the 20 ps bound stay.
+     - R21 (69 more hold buffers, 0.12 mW, against 1.07 mW saved in the tree), the hold-at-the-top check of R24.
+   * - E5
+     - The scan chains are stitched before the tree exists, so which hops need hold buffers is not known then, and
+       removing every other hold buffer gives at most about 0.4 mW.
+     - Medium
+     - The chains' order is not a lever in this release.
+     - The chain trace and the shift simulation of R24.
+   * - E6
+     - The plan took the 1.2 mW of leakage for the cells' and every cell for LVT. Release 2.0 was 52.6% RVT, and the
+       macros leaked 1.160 mW of the 1.198 mW.
+     - Minor
+     - The RVT stage is kept for the cells' internal power, about 5% lower in RVT (section 13.4).
+     - R20 (leakage by class), R22.
+   * - E7
+     - With the full entry terms in its enable, ``s_axis_tvalid`` passed three gates and a wire to the input buffer's
+       head gate, whose clock leads the registers' mean by 149 ps, and missed 800 ps by 12 ps at the tree stage.
+     - Minor
+     - The input buffer's gates are enabled by the port valid alone (or the spare's move, or reset), with each
+       register's entry term behind its gate.
+     - R22 (layouts P and P2), the port traces against release 2.0.
+   * - E8
+     - The gated branches and the RVT flops cost hold buffers: 7,010 in R23 against 5,354 in release 2.0 (+0.34 mW).
+     - Minor
+     - Left as is, since the gates save more than twice that. Gating within the tree's hold budget was not tried.
+     - R23 stage counts (``make buffer-counts``).
+   * - E9
+     - The sequencer's rule that a tile's first block waits until its slot has been drained was covered by no run:
+       with the term removed every run passed.
+     - Minor
+     - The case ``slot_reuse`` (six one-tile stripes) with long output stalls makes the term bind, and the run fails
+       with the term removed. The catch depends on the seed's stalls (tests, section 2).
+     - ``make bench-slot-rule`` in the test command.
+   * - E10
+     - ``INVERSE_DEPTH`` was not checked against the inverse engine, and the two saturations dropped from the
+       temporal stage rested on a range argument alone.
+     - Minor
+     - The engine checks its depth against the constant at elaboration and by property; the temporal sums carry
+       range assertions, and the bound is derived in section 2.1.
+     - The fire checks of tests, section 3 (``tools/fire_inverse_depth.sh``, ``tools/fire_temporal_range.sh``).
