@@ -95,7 +95,8 @@ point of the starting 54%. Later stages are reported without a limit.
 The share is the number of SLVT cells over all standard cells, with taps, fillers and macros left out. It must not
 exceed 32%, the specification's cap. A cell whose master names no known threshold voltage fails the check. SLVT cells
 come only from the flow's swap stage (``flow/swap.tcl``), which stops at the planned 20%, so the check also shows how
-much of the plan the layout uses.
+much of the plan the layout uses. The check prints the share of each threshold, so it also shows what the RVT stage
+(``flow/rvt.tcl``) took.
 
 4.3 Bit slices
 --------------
@@ -174,6 +175,13 @@ those in which their value changes, with the clock gate behind each flop traced 
 clock pin power that gating to the load cycles would save. It reads the pin activity that the sign-off run wrote, and
 fails on a line of it that does not parse and on a register or gate that has no activity.
 
+4.10 Buffer counts
+------------------
+
+``make buffer-counts`` counts the hold buffers, repair buffers, rebuilt logic and port buffers that the repairs named,
+and the cells of each threshold voltage, in the DEF of every layout stage in ``FLOW_DIR``, so that the stage which
+added a buffer can be told. It fails on a missing stage file and on a file without a component section.
+
 5 Broken inputs
 ===============
 
@@ -202,4 +210,5 @@ power split       power-split-bad         ``tests/cases/power_split``, a table w
                                           line, a table with an unknown master and a report without its power section
 register          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
 activity                                  file without one register's output
+buffer counts     buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
 ================  ======================  ==============================================================================
