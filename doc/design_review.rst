@@ -306,8 +306,12 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
        the register's condition kept behind the gate) ORed with the internal reset, with ``scan_en`` as test enable
        (section 7.2).
      - The locked testbench (its configuration switch runs), the port traces of all 12 runs against release 2.0
-       cycle for cycle, the four-state runs, the reset run and the equivalence proof of the routed netlist. The
-       equivalence tool was not asked to prove the gated RTL against that of release 2.0.
+       cycle for cycle, the four-state runs, the reset run and the equivalence proof of the routed netlist against
+       the RTL. A proof of the gated RTL against that of release 2.0 (``make eq-freeze FREEZE_COMMIT=e6deda1``) ended
+       not equivalent: the equivalence tool pairs registers and compares their next states, 308 registers had no
+       partner (the drain's assembly and the configuration's slot copies were split by gate) and 349 points differed,
+       the first at the drain's output register, which now loads only when clocked and whose unused contents differ.
+       No sequential proof was made, so this stays a listed miss, covered by the port traces.
    * - E3
      - A leaner tree clocks the registers later but not the macros, which were fed two levels above the leaves, and
        the walk that found the feed stopped at clock gates, so the worst path, into a blend memory, would lose about
