@@ -187,10 +187,17 @@ if {$job eq "report"} {
             if {![$start is_top_level_port]} { lappend port_registers [get_full_name [$start instance]] }
         }
     }
+    # Clock gates whose enables take a port are no registers: their clock runs ahead of the registers', and
+    # they are counted apart.
     set arrivals {}
+    set gates 0
     foreach name [lsort -unique $port_registers] {
         set cell [get_cells $name]
         if {[get_property $cell ref_name] in $macros} continue
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            incr gates
+            continue
+        }
         foreach pin [get_pins -quiet $name/CLK] {
             set early [get_property $pin arrival_min_rise]
             set late [get_property $pin arrival_max_rise]
@@ -203,9 +210,9 @@ if {$job eq "report"} {
     }
     set arrivals [lsort -real $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set line [format "latency: %s %s port registers %d min %.1f mean %.1f max %.1f, all registers mean %.1f" \
+    set line [format "latency: %s %s port registers %d min %.1f mean %.1f max %.1f, all registers mean %.1f, %d clock gates at ports left out" \
                   $corner $::env(VIEW_MODE) [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
-                  [mean_clock_arrival clk]]
+                  [mean_clock_arrival clk] $gates]
     puts $line
     puts $summary $line
     close $summary
