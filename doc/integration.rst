@@ -14,11 +14,12 @@ Saltarello-DNR integration notes
 SoC places four copies, one for each encode pipe, each in orientation R0. The ports, packets and stream rules are
 given in the interface specification, and the function, schedule and floorplan in the block specification.
 
-These notes describe release 2.0, which has the function of release 1.2 on new base layers closed at 800 ps, and
-which serves both speed grades of the SoC, 1.25 GHz and 1.125 GHz, with one layout. The outline, pins, macros,
-supply grid, clock structure, scan chains' count and spare islands are those of release 1.x, and the abstract equals
-that of release 1.2 but for its header line (section 2). The figures come from run R19, the release build of commit
-e6deda1, unless they name another run. Each names the script or report that produced it.
+These notes describe release 2.1, which has the function of release 2.0, cycle for cycle, on new base layers with
+less power, and which serves both speed grades of the SoC, 1.25 GHz and 1.125 GHz, with one layout. The outline,
+pins, macros, supply grid, scan chains' count and spare islands are those of release 2.0, and the abstract equals
+that of release 2.0 but for its header line (section 2). The clock tree was rebuilt, so the clock latency and the
+windows of section 4.3 changed. The figures come from run R24, the release build of commit fd765ee, unless they name
+another run. Each names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_...`` with
 every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
@@ -27,11 +28,11 @@ and draw no clock, so nothing in these notes depends on them.
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 2.0 from the layout in ``build/flow`` into ``build/views``, and
+``make views`` writes the hand-off views of release 2.1 from the layout in ``build/flow`` into ``build/views``, and
 ``make views-layout FLOW_DIR=... VIEWS_DIR=...`` does the same for any routed layout without its earlier stages. The
 views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's
 period and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract with
-one written from the floorplan of release 1.2. Every timing session holds one corner. The views are listed below,
+one written from the floorplan of release 2.0. Every timing session holds one corner. The views are listed below,
 with ``G`` for the grade (1250 or 1125).
 
 ================================  ======  ===========================================  =======================================
@@ -39,7 +40,7 @@ File                              Corner  Made by                               
 ================================  ======  ===========================================  =======================================
 ``saltarello_dnr.gds``            n/a     Copy of the final GDS merge                  Sign-off reads the same file
 ``saltarello_dnr.lef``            n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the
-                                                                                       DEF; the abstract of release 1.2
+                                                                                       DEF; the abstract of release 2.0
 ``saltarello_dnr_overlap.lef``    n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
 ``saltarello_dnr.v``              n/a     Netlist without fillers, taps and decaps     No physical-only cell left
 ``saltarello_dnr.spef``           n/a     Copy of the flow's final extraction          Used by every timing session
@@ -68,7 +69,7 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R19 both abstracts pass. On run R04 the writer's two abstracts
+supply pin differs from the straps of its net. On run R24 both abstracts pass. On run R04 the writer's two abstracts
 failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
@@ -91,22 +92,22 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R19 are listed below, from the ``arcs:`` lines of the views log, for the models of the
-1.25 GHz grade. All three corners pass. The shares are larger than in release 1.2 (20.9 ps of setup and 15.9 ps of
-hold at SS), and the largest lie on inputs of the restructured input buffer; the gates that carry them were not
-traced. At SS the shipped model gives the hold constraint of ``s_axis_tdata[88]`` 39.43 ps above the layout and the
-setup constraint of ``s_axis_tuser[0]`` 16.12 ps above it, which their shares of 39.48 ps and 16.06 ps cover. The
-second model agrees with the layout within 0.17 ps at SS, 0.29 ps at TT and 0.10 ps at FF on every input arc, and the
-clock-to-output arcs agree within 0.58 ps. A top timed with the shipped SS model therefore sees up to 16 ps less setup
-margin and 39 ps less hold margin at an input than the layout has. The models of the 1.125 GHz grade (``build/views/1125``) equal these but for one value of one SS table, 0.06 fs
-apart, and pass the same check with the same figures.
+The results of the check on run R24 are listed below, from the ``arcs:`` lines of the views log, for the models of the
+1.25 GHz grade. All three corners pass. The largest shares lie on inputs of the input buffer, whose gates that carry
+them were not traced. At SS the shipped model gives the hold constraint of ``s_axis_tuser[1]`` 19.68 ps above the
+layout and the setup constraint of ``s_axis_tdata[41]`` 15.02 ps above it, which their shares of 19.75 ps and
+14.90 ps cover. The second model agrees with the layout within 0.22 ps at SS, 0.13 ps at TT and 0.11 ps at FF on
+every input arc, and the clock-to-output arcs agree within 0.79 ps. A top timed with the shipped SS model therefore
+sees up to 15 ps less setup margin and 20 ps less hold margin at an input than the layout has. The models of the
+1.125 GHz grade (``build/views/1125``) equal these at SS and FF but for their names, differ at TT by 0.06 fs in two
+table values, and pass the same check with the same figures.
 
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
-SS      488   378          110           0       16.06 ps (``s_axis_tuser[0]``)   39.48 ps (``s_axis_tdata[88]``)  Pass
-TT      488   382          106           0       7.86 ps (``s_axis_tuser[0]``)    23.61 ps (``s_axis_tdata[88]``)  Pass
-FF      488   393          95            0       4.40 ps (``s_axis_tuser[0]``)    16.65 ps (``s_axis_tuser[0]``)   Pass
+SS      488   434          54            0       14.90 ps (``s_axis_tdata[41]``)  19.75 ps (``s_axis_tuser[1]``)   Pass
+TT      488   440          48            0       9.84 ps (``s_axis_tdata[41]``)   14.09 ps (``s_axis_tuser[1]``)   Pass
+FF      488   443          45            0       7.43 ps (``s_axis_tdata[41]``)   10.93 ps (``s_axis_tuser[1]``)   Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
 3 Outline and pins
@@ -114,9 +115,9 @@ FF      488   393          95            0       4.40 ps (``s_axis_tuser[0]``)  
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Release 2.0 places every
-signal pin where release 1.2 has it (``flow/pins.txt``), and its abstract equals that of release 1.2 but for its
-header line (``make lef-compare``, run R19).
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Releases 2.0 and 2.1 place
+every signal pin where release 1.2 has it (``flow/pins.txt``), and the abstract of release 2.1 equals that of release
+2.0 but for its header line (``make lef-compare``, run R24).
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -188,29 +189,31 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the layout of release 2.0 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
-session, with the constraints of each grade (``scripts/view_timing.tcl``, run R19). Each path group is summarized
+OpenSTA timed the layout of release 2.1 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
+session, with the constraints of each grade (``scripts/view_timing.tcl``, run R24). Each path group is summarized
 below as worst slack, total negative slack and failing endpoints in ps. The shift mode and the hold checks are the
-same at both grades.
+same at both grades. The input group holds the enables of the input buffer's two clock gates, which take
+``s_axis_tvalid`` against a gate clock that leads the registers' (specification, section 7.2).
 
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +35.7    +136.8   +21.2       +20.6    +20.6, 0, 0
-func   Setup, SS, 889   +79.7    +189.8   +110.2      +109.6   +79.7, 0, 0
-shift  Setup, SS        +1631.3  +2061.2  +3221.2     +3220.6  +1631.3, 0, 0
-func   Hold, FF         +19.6    +49.9    +15.8       +23.6    +15.8, 0, 0
-shift  Hold, FF         +24.0    +45.5    +15.8       +23.6    +15.8, 0, 0
+func   Setup, SS, 800   +12.3    +61.9    +5.4        +6.4     +5.4, 0, 0
+func   Setup, SS, 889   +56.3    +114.9   +94.4       +95.4    +56.3, 0, 0
+shift  Setup, SS        +1605.9  +1988.3  +3205.4     +3206.4  +1605.9, 0, 0
+func   Hold, FF         +21.5    +51.9    +15.1       +24.1    +15.1, 0, 0
+shift  Hold, FF         +26.9    +46.5    +15.1       +24.1    +15.1, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode at either grade. Sign-off of run R19 extracts the layout itself, and its slacks are
-the ones the block is signed off with: a worst setup slack at SS of +21.8 ps at 800 ps and +84.1 ps at 889 ps, and a
-worst hold slack of +15.5 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
-reports above, like the timing models, use the router's extraction instead, which reads setup 1.2 ps worse at 800
-ps and 4.4 ps worse at 889 ps, and hold 0.3 ps better. Whether the parasitics account for the whole difference has not been checked.
+No endpoint fails in either mode at either grade. Sign-off of run R24 extracts the layout itself, and its slacks are
+the ones the block is signed off with: a worst setup slack at SS of +9.6 ps at 800 ps and +55.4 ps at 889 ps, and a
+worst hold slack of +14.3 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
+reports above, like the timing models, use the router's extraction instead, which reads setup 4.2 ps worse at 800 ps
+and 0.9 ps better at 889 ps, and hold 0.8 ps better. Whether the parasitics account for the whole difference has not
+been checked.
 
 In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and the kit's clock gate then passes no
-edge in OpenSTA, which would leave the 7,001 registers behind the 178 gates untimed. The shift-mode reports therefore
+edge in OpenSTA, which would leave the registers behind the 200 gates untimed. The shift-mode reports therefore
 set the test-enable pins of the gates to 0 with their enables free, so that each gate passes the clock as it does in
 silicon, while ``scan_en`` stays 1 at the flops. All registers are then timed in the shift mode except the 158 spare
 flops, whose clock pins are tied, and 37 registers whose data input is constant. The ``gates:`` line at the head of
@@ -222,32 +225,33 @@ test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R19, func mode, with the modelled clock driver). It is the same
-at both grades.
+against the block (``scripts/view_timing.tcl``, run R24, func mode, with the modelled clock driver). It is the same
+at both grades. The rebuilt tree of release 2.1 is about 48 ps later at SS and 19 ps later at FF than that of release
+2.0. The four clock gates whose enables take a port (the input buffer's two, on ``s_axis_tvalid``, and the drain's
+two, on ``m_axis_tready``) are left out of the port registers; their clock runs ahead of the registers', and their
+enables are timed against it inside the block.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      230.6 to 259.3 ps           240.2 ps              237.4 ps
-FF      132.9 to 149.3 ps           138.6 ps              138.4 ps
+SS      277.3 to 305.9 ps           282.0 ps              285.2 ps
+FF      151.6 to 169.7 ps           154.9 ps              157.5 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
 change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
-netlist of run R19 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
+netlist of run R24 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
 wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode. In every case the worst internal hold
-slack was +15.76 ps, the same as the block alone, from ``u_dct_row/u_engine/stage2_sum_q[6][12]`` to the scan input
-of ``u_dct_row/u_engine/stage2_sum_q[7][12]``. The SoC buffer and the tree down to the first branch are common to the
-launch and capture of every internal path, and the timer removes the pessimism of that common path. A timer that does
-not remove it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must remove it. One
-net of the block couples to the clock port node by 0.05 fF in two capacitances, which the check keeps as capacitances
-to ground of that net, as the timer reads every coupling capacitance.
+slack was +15.11 ps, the same as the block alone, from ``u_temporal/threshold_high[3][0]`` to the scan input of
+``u_temporal/threshold_low[0][3]``. The SoC buffer and the tree down to the first branch are common to the launch and
+capture of every internal path, and the timer removes the pessimism of that common path. A timer that does not remove
+it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must remove it.
 
-The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +15.8 ps at FF in run R19,
+The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +15.1 ps at FF in run R24,
 beyond the 8 ps of hold uncertainty of the constraints. The flow's hold repair keeps the margins of release 1.x (16 ps
 at the tree and global route, 12 ps after detailed routing), since hold does not depend on the period, and
-``make top-hold`` fails below 10 ps. Sign-off's worst hold path, +15.5 ps, is the same internal path with
-sign-off's own extraction.
+``make top-hold`` fails below 10 ps. Sign-off's worst hold path, +14.3 ps, is an internal path with sign-off's own
+extraction.
 
 The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
 block's registers, the check finds how much later and how much earlier than that point the clock at ``clk`` may
@@ -258,50 +262,53 @@ listed below, at the slowest pin drive of the cases above (BUFx4 at 80 ps with t
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  53.0 ps, ``scan_in[10]`` into the row      27.5 ps, ``u_drain/out_data[13]`` to
-                         engine's ``stage1_q[7][0]``                ``m_axis_tdata[13]``
-func   FF timing model   54.7 ps, ``scan_in[10]``                   26.0 ps, ``m_axis_tdata[13]``
-shift  Netlist and SPEF  53.0 ps, ``scan_in[10]``                   20.2 ps, a ``u_temporal`` column value
-                                                                    to ``scan_out[15]``
+func   Netlist and SPEF  60.6 ps, ``scan_in[8]`` into the drain's   30.8 ps, ``u_drain/out_data[71]`` to
+                         ``out_data[79]``                           ``m_axis_tdata[71]``
+func   FF timing model   64.1 ps, ``scan_in[8]``                    27.5 ps, ``m_axis_tdata[71]``
+shift  Netlist and SPEF  60.6 ps, ``scan_in[8]``                    21.9 ps, a ``u_temporal`` register to
+                                                                    ``scan_out[14]``
 =====  ================  =========================================  =========================================
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 26.0 ps early and
-53.0 ps late against the mean latency above in the func mode, and between 20.2 ps early and 53.0 ps late in the shift
-mode, for which no timing model is delivered. The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores,
-have no load in the netlist and no arc in the models, so no hold path starts at them.
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 27.5 ps early and
+60.6 ps late against the mean latency above in the func mode, and between 21.9 ps early and 60.6 ps late in the shift
+mode, for which no timing model is delivered. These windows replace those of release 2.0 (26.0 ps early and 53.0 ps
+late in the func mode). The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores, have no load in the
+netlist and no arc in the models, so no hold path starts at them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R19 give the figures below for the
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R24 give the figures below for the
 workload run at TT, at the period of each grade (``scripts/power_summary.py``, ``make views-power``). The memory
 macros have typical views only, so the power is an estimate, and sign-off adds the macro power that the
-specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz).
+specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz). Release 2.1 draws
+2.8 mW less than release 2.0 at 800 ps and 2.5 mW less at 889 ps, all of it in the logic and the clock network.
 
 ========================================================  ==================  ==================
 Item                                                      1.25 GHz (800 ps)   1.125 GHz (889 ps)
 ========================================================  ==================  ==================
-Total power                                               92.0 mW             82.5 mW
-Macros, as counted by sign-off                            64.2 mW             57.5 mW
-Current per rail                                          131.5 mA            117.8 mA
-Own static drop, VDD                                      12.40 mV (1.77%)    11.20 mV (1.60%)
-Own static drop, VSS                                      10.70 mV (1.53%)    9.64 mV (1.38%)
-Drop left to the chip grid at the M9 straps, VDD          8.60 mV (1.23%)     9.80 mV (1.40%)
-Drop left to the chip grid at the M9 straps, VSS          10.30 mV (1.47%)    11.36 mV (1.62%)
+Total power                                               89.3 mW             80.0 mW
+Macros, as counted by sign-off                            64.2 mW             57.4 mW
+Current per rail                                          127.5 mA            114.3 mA
+Own static drop, VDD                                      11.60 mV (1.66%)    10.40 mV (1.49%)
+Own static drop, VSS                                      10.80 mV (1.54%)    9.75 mV (1.39%)
+Drop left to the chip grid at the M9 straps, VDD          9.40 mV (1.34%)     10.60 mV (1.51%)
+Drop left to the chip grid at the M9 straps, VSS          10.20 mV (1.46%)    11.25 mV (1.61%)
 ========================================================  ==================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um bump on every second M9 strap
-of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 8.6 mV of the supply, and
-VSS within 10.3 mV of ground, while it delivers 131.5 mA, so that each rail stays within 3%.
+of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 9.4 mV of the supply, and
+VSS within 10.2 mV of ground, while it delivers 127.5 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
 
 ``scan_en`` must be 0 in functional mode. In shift mode it is 1, the clock runs at 250 MHz (4 ns), and the 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 3, 6, 9, 12 and 15 hold 536 flops and the other 11 hold 535, 8,565
-in all (the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R19, whose shift simulation of every
-chain also passes). The chains are not those of release 1.x, since release 2.0 has 643 more flops, so the SoC's scan
-patterns must be generated again. The spare flops are on no chain. The chains invert every other bit, because the
+in all (the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R24, whose shift simulation of every
+chain also passes). The flops are those of release 2.0, but the chains are stitched by location after placement,
+and the placement of release 2.1 differs, so the order of the flops in a chain differs from release 2.0 and the SoC's
+scan patterns must be generated again. The spare flops are on no chain. The chains invert every other bit, because the
 kit's scan flop has only an inverted output, so a chain of odd length inverts its data end to end. ``scan_en`` also
 drives the test enable of every clock gate, so every flop is clocked while it is 1.
 

@@ -226,3 +226,43 @@ figure.
      - ``-``
      - 44,837 / 55,242
      - ``r20_power_baseline.rst``
+   * - R21
+     - e6deda1
+     - Clock tree trials on the R19 placement; the kept tree to GDS, selected sign-off checks
+     - +9.1
+     - 0
+     - +15.3
+     - 0
+     - ``-``
+     - 44,837 / 54,604
+     - ``r21_tree_trial.rst``
+   * - R22
+     - 0945dc2
+     - First clock gates, RVT stage, global-route repair; two layouts to GDS, selected sign-off checks
+     - +11.1
+     - 0
+     - +12.1
+     - 0
+     - ``-``
+     - 43,842 / ``-``
+     - ``r22_gates_rvt_trial.rst``
+   * - R23
+     - 6f9ccae
+     - Second clock gates; to GDS, selected sign-off checks
+     - +9.6
+     - 0
+     - +14.3
+     - 0
+     - ``-``
+     - 44,696 / 56,141
+     - ``r23_gates_trial.rst``
+   * - R24
+     - fd765ee
+     - Sign-off PASS of both grades, views, release 2.1
+     - +9.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 44,696 / 56,141
+     - ``r24_release.rst``

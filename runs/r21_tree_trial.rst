@@ -3,9 +3,9 @@
 .. Clock tree rebuilt on the release 2.0 placement
 .. ============================================================
 
-==================================================
+===================================================
 R21 Clock tree rebuilt on the release 2.0 placement
-==================================================
+===================================================
 
 1 Runs
 ======
