@@ -80,6 +80,22 @@ The branch coverage fell by 0.9 points because the conditions that the new gates
 beat in a cycle in which the state gate is open, can no longer be false behind their gates. The hold buffers grew by
 1,656, 0.34 mW (runs R23 and R22), and the repair buffers fell by 646, as the repair on global routes added none.
 
+The hold and repair buffers after each stage (``make buffer-counts``) are compared below. Release 2.0 had no RVT
+stage.
+
+========  ==============  ==============  ==============  ==============
+Stage     Hold, 2.0       Hold, 2.1       Repair, 2.0     Repair, 2.1
+========  ==============  ==============  ==============  ==============
+place     0               0               2,158           2,381
+cts       3,435           4,708           2,391           2,346
+route     3,958           5,694           2,992           2,346
+rvt       none            5,694           none            2,346
+eco       5,354           7,010           2,992           2,346
+========  ==============  ==============  ==============  ==============
+
+The repair on global routes, which added 601 repair buffers in release 2.0, added none. The placement stage added 223
+more than in release 2.0 on the changed RTL; those buffers have no single cause (specification, section 13.5).
+
 3 Worst paths
 =============
 
