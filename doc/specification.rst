@@ -808,7 +808,8 @@ the L.
 SLVT cells are used only where the RTL cannot reach. The flow's swap stage (``flow/swap.tcl``), after the clock tree,
 swaps the data cells of every path with less than 8 ps of setup slack for their SLVT twins, pass by pass, and stops at
 20% of the cells. On the RTL of release 1.2 it needed 16.3% to close (run R17). On the release 2.0 RTL the tree left
-more than 8 ps, and it swapped none.
+more than 8 ps, and it swapped none. On that of release 2.1, with the rebuilt tree and the new clock gates, it
+swapped 554 cells (1.0%, run R24), of which 539 stayed after the routed repair.
 
 13 Power at the 1.25 GHz grade
 ==============================
