@@ -27,20 +27,19 @@ The settings and their results at the tree stage are listed below. Latency and s
 figures at the slow corner, leaf slew is the largest at a register, and hold buffers count all that the tree stage's
 repair had added by its end.
 
-=======  ==========  =====  =====  ===========  ===========  ====  =========  ======  ======  ======
-Trial    Root        Slew   Size   Span (um)    Latency      Skew  Leaf slew  Clock   Hold    Setup
-                     aim                        (ps)         (ps)  (ps)       (mW)    buffers (ps)
-=======  ==========  =====  =====  ===========  ===========  ====  =========  ======  ======  ======
-R19      BUFx24      none   none   none         232 to 241   8.7   36.7       10.1    3,435   +12.3
-a        BUFx24      50     24     40           213 to 231   18.0  49.9       9.12    4,792   +1.6
-b        BUFx24      60     30     50           244 to 261   17.0  56.3       9.11    4,097   +2.8
-d        BUFx24      45     32     60           241 to 260   19.4  43.8       9.03    4,043   +3.2
-e        BUFx24      45     32     60           233 to 252   18.9  44.1       9.22    3,939   +2.3
-f        BUFx24      55     32     60           245 to 257   12.0  55.0       8.83    3,628   -7.6
-h        BUFx6f      45     32     60           250 to 266   15.8  45.4       7.60    3,410   +7.2
-i        BUFx12f     45     32     60           221 to 234   13.5  44.4       8.38    4,071   +0.3
-j        BUFx4       50     32     60           313 to 329   15.8  50.7       8.20    4,158   +2.4
-=======  ==========  =====  =====  ===========  ===========  ====  =========  ======  ======  ======
+=====  =======  ========  ====  =========  ============  =========  ==============  ==========  ============  ==========
+Trial  Root     Slew aim  Size  Span (um)  Latency (ps)  Skew (ps)  Leaf slew (ps)  Clock (mW)  Hold buffers  Setup (ps)
+=====  =======  ========  ====  =========  ============  =========  ==============  ==========  ============  ==========
+R19    BUFx24   none      none  none       232 to 241    8.7        36.7            10.1        3,435         +12.3
+a      BUFx24   50        24    40         213 to 231    18.0       49.9            9.12        4,792         +1.6
+b      BUFx24   60        30    50         244 to 261    17.0       56.3            9.11        4,097         +2.8
+d      BUFx24   45        32    60         241 to 260    19.4       43.8            9.03        4,043         +3.2
+e      BUFx24   45        32    60         233 to 252    18.9       44.1            9.22        3,939         +2.3
+f      BUFx24   55        32    60         245 to 257    12.0       55.0            8.83        3,628         -7.6
+h      BUFx6f   45        32    60         250 to 266    15.8       45.4            7.60        3,410         +7.2
+i      BUFx12f  45        32    60         221 to 234    13.5       44.4            8.38        4,071         +0.3
+j      BUFx4    50        32    60         313 to 329    15.8       50.7            8.20        4,158         +2.4
+=====  =======  ========  ====  =========  ============  =========  ==============  ==========  ============  ==========
 
 Trials a, b and d had the first form of the macro feed, and the others the final one (section 3). Trials e and f
 took BUFx24 out of the trunk list, which changed nothing: the 179 BUFx24 that stayed were the root buffer, which the
