@@ -3,14 +3,42 @@
 # Build targets of the saltarello_dnr block
 # ==============================================================
 
-FLOW_DIR := build/flow
 THREADS  := 8
 FILE_LIST ?= rtl/files.f
 TOP      := saltarello_dnr
 
-# Sign-off configurations of the two speed grades, which read one layout. The flow closes the faster one.
-CONFIG      := signoff/$(TOP)_1250.toml
+# --------------------------------------------------------------
+# Outlines
+# --------------------------------------------------------------
+
+# OUTLINE names the layout that a call builds: l, the L of the four-pipe SoC, signed off at both speed grades,
+# or rect, the rectangle of the two-pipe derivative, at 1.25 GHz. Both are laid out from the one synthesized
+# netlist, each in a folder of its own, with the outline's settings in flow/$(OUTLINE).
+OUTLINE  ?= l
+OUTLINES := l rect
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
+endif
+export FLOW_OUTLINE := flow/$(OUTLINE)
+
+FLOW_DIR_l    := build/flow
+FLOW_DIR_rect := build/flow_rect
+FLOW_DIR      := $(FLOW_DIR_$(OUTLINE))
+
+# Sign-off configurations: the two speed grades of the L read one layout, and the flow closes the faster one.
+CONFIG_l    := signoff/$(TOP)_1250.toml
+CONFIG_rect := signoff/$(TOP)_rect.toml
+CONFIG      := $(CONFIG_$(OUTLINE))
 CONFIG_1125 := signoff/$(TOP).toml
+
+# Own checks, views and sign-off runs of each outline
+CHECKS_DIR_l    := build/checks
+CHECKS_DIR_rect := build/checks_rect
+CHECKS_DIR      := $(CHECKS_DIR_$(OUTLINE))
+VIEWS_DIR_l     := build/views
+VIEWS_DIR_rect  := build/views_rect
+SIGNOFF_DIR_l   := build/signoff/$(TOP)_1250
+SIGNOFF_DIR_rect := build/signoff/$(TOP)_rect
 
 # Functional period and port budgets of the 1.25 GHz grade in ps, read by constraints/func.sdc
 export PERIOD_PS       := 800
@@ -18,8 +46,8 @@ export INPUT_DELAY_PS  := 400
 export OUTPUT_DELAY_PS := 320
 GRADE_VARS             := $(PERIOD_PS) $(INPUT_DELAY_PS) $(OUTPUT_DELAY_PS)
 
-.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci model function clean-flow pin-places \
-        lef-compare
+.PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci-flow-rect ci model function clean-flow pin-places \
+        pin-places-rect pin-regions lef-compare def-reference def-compare def-compare-bad
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -32,8 +60,9 @@ key = $(shell (echo $(2); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
 
 RTL_FILES      := $(shell sed -e 's://.*$$::' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
 SYNTH_KEY      := $(call key,$(FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/make.mk,$(GRADE_VARS))
-FLOORPLAN_KEY  := $(call key,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/make.mk,$(SYNTH_KEY))
-PLACE_KEY      := $(call key,flow/place.tcl flow/slices.tcl constraints/func.sdc,$(FLOORPLAN_KEY))
+FLOORPLAN_KEY  := $(call key,flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/make.mk \
+                    $(FLOW_OUTLINE)/floorplan.tcl $(FLOW_OUTLINE)/pins.txt,$(SYNTH_KEY) $(OUTLINE))
+PLACE_KEY      := $(call key,flow/place.tcl flow/slices.tcl $(FLOW_OUTLINE)/placement.tcl constraints/func.sdc,$(FLOORPLAN_KEY))
 EQ_KEY         := $(call key,tools/eq_job.py tools/make.mk,$(PLACE_KEY))
 
 STAMPS         := $(FLOW_DIR)/stamps
@@ -53,11 +82,21 @@ floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
 eq: $(EQ_DONE)
 
+# The L's folder holds the synthesized netlist, and the rectangle's build takes a copy of it.
+ifeq ($(OUTLINE),l)
 $(SYNTH_DONE):
 	@mkdir -p $(FLOW_DIR)/synth $(STAMPS)
 	@rm -f $(STAMPS)/synth.*
 	$(run_synth)
 	@touch $@
+else
+$(SYNTH_DONE):
+	@$(MAKE) --no-print-directory OUTLINE=l synth
+	@mkdir -p $(STAMPS)
+	@rm -f $(STAMPS)/synth.*
+	rm -rf $(FLOW_DIR)/synth && cp -r $(FLOW_DIR_l)/synth $(FLOW_DIR)/synth
+	@touch $@
+endif
 
 $(FLOORPLAN_DONE): $(SYNTH_DONE)
 	@rm -f $(STAMPS)/floorplan.*
@@ -89,20 +128,45 @@ eq-freeze: $(SYNTH_DONE)
 	$(call run_eq_freeze,$(FLOW_DIR)/synth/synth.v)
 
 early: $(PLACE_DONE)
-	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early$(if $(filter rect,$(OUTLINE)),_rect)
 
+ifeq ($(OUTLINE),l)
 check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --flow flow --chains 16
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --flow flow --chains 16 --expect-fail
 	python3 scripts/check_slices.py --sites $(FLOW_DIR)/slices.txt --def $(FLOW_DIR)/place.def
 	python3 scripts/check_slices.py --sites tests/cases/slices_bad.txt --def tests/cases/floorplan_bad.def --expect-fail
+else
+# The rectangle's bad case must fail with each of the faults it was written with.
+RECT_BAD_FAULTS := 'outline 210.00 x 140.00 um is not 204.93 x 136.62 um' 'die area 29400.0 um2 is over 28000 um2' \
+                   'pin m_axis_tlast lies on the north edge' 'pin s_axis_tvalid is not on the west edge' \
+                   'pin m_axis_tvalid is not on the south edge' 'macro u_blend/u_blend0/u_macro stands MX' \
+                   'chains found: [0], not 16'
+
+check-floorplan: $(PLACE_DONE)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --floorplan-def $(FLOW_DIR)/floorplan.def \
+	    --flow flow --outline rect --chains 16
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_rect_bad.def --flow flow --outline rect --chains 16 \
+	    --expect-fail > $(CHECKS_DIR)/floorplan_rect_bad.log || (cat $(CHECKS_DIR)/floorplan_rect_bad.log; exit 1)
+	@cat $(CHECKS_DIR)/floorplan_rect_bad.log
+	@for fault in $(RECT_BAD_FAULTS); do \
+	  grep -qF "FAULT $$fault" $(CHECKS_DIR)/floorplan_rect_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	python3 scripts/check_slices.py --sites $(FLOW_DIR)/slices.txt --def $(FLOW_DIR)/place.def
+endif
 
 # The place stage itself stops on an unconstrained endpoint, a constraint that names nothing, an illegal
 # placement or a supply net that is not joined. The spare islands are placed and checked as well.
 ci-flow: place spares eq early check-floorplan spares-check
 
+# The rectangle's flow through placement, with its equivalence check, early sign-off and floorplan checks
+ci-flow-rect:
+	$(MAKE) --no-print-directory OUTLINE=rect ci-flow
+
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model ci-flow scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad bench-slot-rule
+CI_STEPS := model ci-flow ci-flow-rect scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad \
+            bench-slot-stall bench-slot-rule
 
 # The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
 # whose flow is on its own cores. Their output follows at the end.
@@ -128,7 +192,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
 # The floorplan of release 1.2 (commit a7fcd75), built in a copy of that tree. Its signal pins give the pin
-# places of release 1.x, which the floorplan keeps (flow/pins.txt), and its abstract is compared with that of
+# places of release 1.x, which the floorplan keeps (flow/l/pins.txt), and its abstract is compared with that of
 # the views.
 RELEASE_1_2_COMMIT ?= a7fcd75
 RELEASE_1_2_DIR    := build/release_1.2
@@ -141,7 +205,20 @@ $(RELEASE_1_2_DEF):
 
 pin-places: $(RELEASE_1_2_DEF)
 	python3 scripts/pin_places.py --def $(RELEASE_1_2_DEF) \
-	    --source "the floorplan of release 1.2 (commit a7fcd75)" --out flow/pins.txt
+	    --source "the floorplan of release 1.2 (commit a7fcd75)" --out flow/l/pins.txt
+
+# The rectangle's pins, placed once in the regions of its floorplan (inputs on the west edge below the window
+# memories, the rest on the south edge west of the blend memories) and kept from then on in flow/rect/pins.txt.
+PIN_REGIONS_DIR := build/pin_regions_rect
+
+pin-places-rect:
+	$(MAKE) --no-print-directory OUTLINE=rect pin-regions
+	python3 scripts/pin_places.py --def $(PIN_REGIONS_DIR)/floorplan.def \
+	    --source "the rectangle's floorplan with pins placed by region (make pin-places-rect)" --out flow/rect/pins.txt
+
+pin-regions: $(SYNTH_DONE)
+	rm -rf $(PIN_REGIONS_DIR) && mkdir -p $(PIN_REGIONS_DIR)
+	$(call run_pin_regions,$(PIN_REGIONS_DIR))
 
 # The floorplan of release 2.0 (commit e6deda1, tag v2.0), built the same way, whose abstract the views' is
 # compared with. The abstract takes pins, supply straps and outline alone, which the floorplan fixes.
@@ -159,6 +236,37 @@ lef-compare: $(RELEASE_2_0_DEF)
 	    --out build/views/work/release_2.0.lef
 	diff -I '^# Abstract written' build/views/work/release_2.0.lef build/views/$(TOP).lef \
 	  && echo "lef-compare: the abstract equals that of release 2.0 but for its header line"
+
+# The L's final DEF of release 2.1 (commit fd765ee, tag v2.1), built from that commit the same way. Its
+# SHA-256 is kept in flow/l/final_def.sha256, and make signoff compares the L's final DEF with it, since the
+# derivative must leave the L's layout as it was.
+RELEASE_2_1_COMMIT ?= fd765ee
+RELEASE_2_1_DIR    := build/release_2.1
+RELEASE_2_1_DEF    := $(RELEASE_2_1_DIR)/build/flow/final.def
+DEF_COMPARE        ?= $(FLOW_DIR_l)/final.def
+
+$(RELEASE_2_1_DEF):
+	rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1_DIR)
+	$(MAKE) -C $(RELEASE_2_1_DIR) --no-print-directory gds THREADS=$(THREADS)
+
+def-reference: $(RELEASE_2_1_DEF)
+	(echo "# SHA-256 of the L's final DEF of release 2.1 (commit $(RELEASE_2_1_COMMIT)), written by make def-reference"; \
+	  sha256sum < $(RELEASE_2_1_DEF) | cut -d' ' -f1) > flow/l/final_def.sha256
+
+def-compare:
+	@expected=$$(grep -v '^#' flow/l/final_def.sha256); test -n "$$expected" || { echo "def-compare: no reference"; exit 1; }; \
+	  test -f $(DEF_COMPARE) || { echo "def-compare: $(DEF_COMPARE) not found"; exit 1; }; \
+	  actual=$$(sha256sum < $(DEF_COMPARE) | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "def-compare: $(DEF_COMPARE) equals release 2.1's final DEF ($$actual)"; \
+	  else echo "def-compare: FAIL, $(DEF_COMPARE) ($$actual) is not release 2.1's final DEF ($$expected)"; exit 1; fi
+
+# Another DEF must fail the comparison.
+def-compare-bad:
+	@mkdir -p build/checks
+	@if $(MAKE) --no-print-directory def-compare DEF_COMPARE=tests/cases/floorplan_bad.def > build/checks/def_compare_bad.log 2>&1; \
+	  then echo "def-compare-bad: another DEF passed"; exit 1; fi
+	@grep '^def-compare: FAIL' build/checks/def_compare_bad.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v

@@ -10,6 +10,9 @@ source [file dirname [info script]]/scan.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Slice lanes and placement density of the outline
+source [file join $::env(FLOW_OUTLINE) placement.tcl]
+
 # --------------------------------------------------------------
 # Bit slices
 # --------------------------------------------------------------
@@ -29,7 +32,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_p
 # Global placement and scan chains
 # --------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $place_density
 
 stitch_scan_chains
 

@@ -4,21 +4,8 @@
 # ==============================================================
 
 # Each group is placed as bands of rows, one band for each bit, with the words of that bit side by side.
-# Groups of one lane follow each other eastwards from its origin, given as shares of the bounding box.
-#
-#   lane   x     y
-set slice_lanes {
-    left   0.03  0.24
-    lower  0.45  0.01
-}
-#   lane   pattern                words per row
-set slice_groups {
-    left   *u_dct_row*stage*      11
-    left   *u_row_tr*cell*        16
-    left   *u_dct_col*stage*      14
-    lower  *u_idct*stage*         12
-    lower  *u_idct*cell*          16
-}
+# Groups of one lane follow each other eastwards from its origin. The outline's placement settings give the
+# lanes and groups (slice_lanes, slice_groups).
 set slice_gap 4.0
 set slice_spread 1.5
 set slice_report $flow_dir/slices.txt

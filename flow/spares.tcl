@@ -24,7 +24,7 @@ set island_rows {
      SDFHx1 flop_b  INVx2 inv_a  INVx2 inv_b  BUFx4 buf  OAI21x1 oai  XOR2x2 xor  TIEHIx1 tie_hi}
 }
 
-# Islands sit on a square grid over the L, each moved to the nearest legal spot within the search radius.
+# Islands sit on a square grid over the outline, each moved to the nearest legal spot within the search radius.
 set island_pitch  17.0
 set island_reach  16.0
 set search_radius 8.0
@@ -44,7 +44,10 @@ set row_h     [$site getHeight]
 set die_w     [$die xMax]
 set die_h     [$die yMax]
 
-# The inner corner of the L is the outline's one vertex inside its bounding box.
+# The inner corner of an L is the outline's one vertex inside its bounding box. A rectangle has none, and its
+# arms are then the whole box.
+set arm_w $die_w
+set arm_h $die_h
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lassign $point x y
     if {$x > 0 && $x < $die_w && $y > 0 && $y < $die_h} {
@@ -103,7 +106,7 @@ proc is_free {y x0 x1} {
     return 1
 }
 
-# An island's box with its margins must lie in one arm of the L. The pins stand on the west and south
+# An island's box with its margins must lie in one arm of the outline. The pins stand on the west and south
 # edges, which keep the wider margin for their access.
 proc inside_outline {x0 y0 x1 y1} {
     global die_w die_h arm_w arm_h pin_margin edge_margin dbu
