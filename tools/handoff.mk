@@ -6,11 +6,11 @@
 # These recipes read the layout and are no input of its stages, so a change here redoes the views and
 # leaves the layout stages of layout.mk as they are.
 
-VIEWS_DIR   = build/views
-SIGNOFF_DIR = build/signoff/$(TOP)_1250
+VIEWS_DIR   = $(VIEWS_DIR_$(OUTLINE))
+SIGNOFF_DIR = $(SIGNOFF_DIR_$(OUTLINE))
 
-.PHONY: failing-paths unit-cells previous-slices views views-layout views-checks-bad views-power signoff signoff-run signoff-run-1125 layout-picture \
-        layout-checks
+.PHONY: failing-paths unit-cells previous-slices views views-layout views-checks-bad views-power signoff signoff-outline \
+        signoff-run signoff-run-1125 layout-picture layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
@@ -41,8 +41,10 @@ STA_RUN         = sta -threads $(VIEWS_THREADS) -no_splash -no_init -exit script
 TABLES_MODEL    = set_joint_inputs 0
 MODEL_CORNERS   = SS TT FF
 
-# Budgets of each speed grade in ps (period, input and output delay), and of the shift mode, which both share
-GRADES         = 1250 1125
+# Budgets of each speed grade in ps (period, input and output delay), and of the shift mode, which both share.
+# The L has views at both grades, the rectangle at 1.25 GHz only.
+GRADES_l       = 1250 1125
+GRADES_rect    = 1250
 GRADE_1250     = 800 400 320
 GRADE_1125     = 889 445 356
 SHIFT_BUDGETS  = 4000 2000 1600
@@ -120,11 +122,15 @@ define run_views
 	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).spef
-	cp flow/slices.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
+	cp flow/slices.tcl $(FLOW_OUTLINE)/placement.tcl $(FLOW_DIR)/slices.txt $(VIEWS_DIR)/
 	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --run '$(VIEWS_RUN)' --out $(VIEWS_DIR)/pins.rst
 	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --out $(VIEWS_WORK)/wrapper.v
 	$(call run_grade_views,1250)
-	$(call run_grade_views,1125)
+	$(if $(filter 1125,$(GRADES_$(OUTLINE))),$(call run_grade_views,1125))
+	$(if $(filter 1125,$(GRADES_$(OUTLINE))),$(compare_grades))
+endef
+
+define compare_grades
 	for corner in $(MODEL_CORNERS); do \
 	  if diff -q -I '^ *library *(' -I '^ *date' $(VIEWS_DIR)/1250/$(TOP)_1250_$$corner.lib \
 	       $(VIEWS_DIR)/1125/$(TOP)_1125_$$corner.lib > /dev/null; \
@@ -209,15 +215,41 @@ signoff-run-1125: $(GDS_DONE)
 	signoff run $(CONFIG_1125) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > $(FLOW_DIR)/signoff_1125.log 2>&1; \
 	  echo $$? > $(FLOW_DIR)/signoff_1125.rc; tail -40 $(FLOW_DIR)/signoff_1125.log
 
-signoff: $(GDS_DONE)
+# One outline: its configurations side by side on its layout, and its own checks beside them. The exit code of
+# each run is kept until the rest has run too.
+ifeq ($(OUTLINE),l)
+signoff-outline: $(GDS_DONE)
 	@$(MAKE) --no-print-directory signoff-run > build/signoff_1250.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory signoff-run-1125 > build/signoff_1125.log 2>&1 & slow=$$!; \
 	$(MAKE) --no-print-directory layout-checks > build/layout_checks.log 2>&1; checks=$$?; \
 	wait $$fast; wait $$slow; rc=0; \
 	tail -n 30 build/layout_checks.log build/signoff_1250.log build/signoff_1125.log; \
-	test $$checks -eq 0 || { rc=1; echo "signoff: own checks FAILED"; }; \
-	test "$$(cat $(FLOW_DIR)/signoff.rc)" -eq 0 || { rc=1; echo "signoff: 1.25 GHz grade FAILED"; }; \
-	test "$$(cat $(FLOW_DIR)/signoff_1125.rc)" -eq 0 || { rc=1; echo "signoff: 1.125 GHz grade FAILED"; }; \
+	test $$checks -eq 0 || { rc=1; echo "signoff: own checks of the L FAILED"; }; \
+	test "$$(cat $(FLOW_DIR)/signoff.rc)" -eq 0 || { rc=1; echo "signoff: L at 1.25 GHz FAILED"; }; \
+	test "$$(cat $(FLOW_DIR)/signoff_1125.rc)" -eq 0 || { rc=1; echo "signoff: L at 1.125 GHz FAILED"; }; \
+	exit $$rc
+else
+signoff-outline: $(GDS_DONE)
+	@$(MAKE) --no-print-directory signoff-run > build/signoff_rect.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory layout-checks > build/layout_checks_rect.log 2>&1; checks=$$?; \
+	wait $$fast; rc=0; \
+	tail -n 30 build/layout_checks_rect.log build/signoff_rect.log; \
+	test $$checks -eq 0 || { rc=1; echo "signoff: own checks of the rectangle FAILED"; }; \
+	test "$$(cat $(FLOW_DIR)/signoff.rc)" -eq 0 || { rc=1; echo "signoff: rectangle at 1.25 GHz FAILED"; }; \
+	exit $$rc
+endif
+
+# Both layouts are built side by side, each with half the threads, and signed off one after the other. The L's
+# final DEF must then equal that of release 2.1.
+signoff:
+	@$(MAKE) --no-print-directory OUTLINE=l gds THREADS=$$(( $(THREADS) / 2 )) > build/layout_l.log 2>&1 & l_layout=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=rect gds THREADS=$$(( $(THREADS) / 2 )) > build/layout_rect.log 2>&1; rect_rc=$$?; \
+	wait $$l_layout; l_rc=$$?; tail -n 5 build/layout_l.log build/layout_rect.log; \
+	test $$l_rc -eq 0 && test $$rect_rc -eq 0 || { echo "signoff: a layout FAILED"; exit 1; }
+	@rc=0; \
+	$(MAKE) --no-print-directory OUTLINE=l signoff-outline || rc=1; \
+	$(MAKE) --no-print-directory OUTLINE=rect signoff-outline || rc=1; \
+	$(MAKE) --no-print-directory def-compare || rc=1; \
 	exit $$rc
 
 # --------------------------------------------------------------

@@ -37,6 +37,13 @@ define run_place
 	@! grep -E '$(SDC_MISSES)|PSM-9098' $(FLOW_DIR)/place.log
 endef
 
+# The floorplan with its pins placed anew in the outline's regions, into the folder $(1)
+define run_pin_regions
+	$(PNR_ENV) FLOW_DIR=$(1) FLOW_PIN_REGIONS=1 laypnr -exit flow/floorplan.tcl > $(1)/floorplan.log 2>&1 \
+	    || (tail -20 $(1)/floorplan.log; false)
+	@grep -E '^floorplan:' $(1)/floorplan.log
+endef
+
 # --------------------------------------------------------------
 # Equivalence (eqcheck)
 # --------------------------------------------------------------
