@@ -10,16 +10,45 @@ import os
 import re
 import sys
 
-LEAST_ARM_UM = 88.0
-NOTCH_WIDTH = 0.40
-NOTCH_HEIGHT = 0.45
-SHARE_TOLERANCE = 0.03
-RATIO_RANGE = (1.4, 1.6)
-MOST_UTILIZATION = 0.62
+# --------------------------------------------------------------
+# Targets of each outline
+# --------------------------------------------------------------
+
+L_OUTLINE = {
+    "least_arm_um":      88.0,
+    "notch_width":       0.40,
+    "notch_height":      0.45,
+    "share_tolerance":   0.03,
+    "ratio_range":       (1.4, 1.6),
+    "most_utilization":  0.62,
+}
+
+RECT_OUTLINE = {
+    "width_um":              204.93,
+    "height_um":             136.62,
+    "size_tolerance_um":     0.01,
+    "most_area_um2":         28000.0,
+    "ratio_range":           (1.45, 1.55),
+    "utilization":           0.602,
+    "utilization_tolerance": 0.01,
+    "most_placed_density":   0.63,
+}
+
+OUTLINES = {"l": L_OUTLINE, "rect": RECT_OUTLINE}
+
 TOP_SIGNAL_LAYER = 7
+MACRO_COUNT = 9
+ROW_HEIGHT_UM = 0.27
 MACRO_ORIENTS = {"N", "FN"}
 WEST_PORTS = re.compile(r"^s_axis_")
 BUFFERS = re.compile(r"^(BUF|HB|INV)")
+
+# Cells that the layout stages add after the floorplan, by the names that the repairs, the port buffering,
+# the clock tree and the spare islands give them. Without the floorplan DEF, the rectangle's utilization at
+# the floorplan is estimated from the placed cells less these. The estimate reads low, because the repairs
+# also resize and remove cells of the netlist (53.9% against 54.2% on the L).
+LAYOUT_CELLS = re.compile(r"^((hold|rebuffer|split|load_slew|remap|input|output|clkbuf|clkload)\d+"
+                          r"|spare_\d+_.*|scan_in_\d+_buffer|scan_en_port\d*|.*_macro_clock\d+)$")
 
 
 # --------------------------------------------------------------
@@ -48,11 +77,16 @@ def sections(text):
     return found
 
 
-def read_def(path):
-    text = open(path).read()
+def read_die(text):
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die_text = re.search(r"^DIEAREA(.*?);", text, re.M | re.S).group(1)
     die = [(int(x) / unit, int(y) / unit) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die_text)]
+    return die, unit
+
+
+def read_def(path):
+    text = open(path).read()
+    die, unit = read_die(text)
     rows = []
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
@@ -93,6 +127,13 @@ def read_def(path):
     return die, rows, components, pins, nets, wires, unit
 
 
+def read_floorplan_cells(path):
+    text = open(path).read()
+    die, _ = read_die(text)
+    cells = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", sections(text)["COMPONENTS"], re.M)
+    return die, cells
+
+
 # --------------------------------------------------------------
 # Geometry
 # --------------------------------------------------------------
@@ -110,8 +151,23 @@ def l_shape(die):
     return width, height, notch
 
 
+def rectangle(die):
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(xs) != 2 or len(ys) != 2:
+        return None
+    corners = [(xs[0], ys[0]), (xs[1], ys[1])] if len(die) == 2 else [(x, y) for x in xs for y in ys]
+    if sorted(die) != sorted(corners):
+        return None
+    return xs[0], ys[0], xs[1], ys[1]
+
+
 def inside(box, x, y):
     return box[0] < x < box[2] and box[1] < y < box[3]
+
+
+def within(box, left, bottom, right, top):
+    return left >= box[0] - 1e-3 and bottom >= box[1] - 1e-3 and right <= box[2] + 1e-3 and top <= box[3] + 1e-3
 
 
 def overlaps(box, left, bottom, right, top):
@@ -178,14 +234,10 @@ def trace_chains(nets, masters):
 # Checks
 # --------------------------------------------------------------
 
-def check(args):
-    faults = []
-    sizes = read_lef_sizes(args.lef_dir)
-    die, rows, components, pins, nets, wires, unit = read_def(args.def_file)
-
+def check_l(die, limits, faults):
     shape = l_shape(die)
     if not shape:
-        return ["outline is not an L with its notch at the upper right: %s" % die]
+        return None
     width, height, notch = shape
     notch_width, notch_height = notch[2] - notch[0], notch[3] - notch[1]
     arm = height - notch_height
@@ -195,20 +247,73 @@ def check(args):
     print("notch      %.2f x %.2f um (%.1f%% x %.1f%%)" % (notch_width, notch_height, 100 * notch_width / width,
                                                        100 * notch_height / height))
     print("lower arm  %.2f um" % arm)
-    if arm < LEAST_ARM_UM:
-        faults.append("lower arm %.2f um is under %.0f um" % (arm, LEAST_ARM_UM))
-    if not RATIO_RANGE[0] - 1e-3 <= ratio <= RATIO_RANGE[1]:
-        faults.append("aspect ratio %.3f is outside %.1f to %.1f" % (ratio, *RATIO_RANGE))
-    if abs(notch_width / width - NOTCH_WIDTH) > SHARE_TOLERANCE or abs(notch_height / height - NOTCH_HEIGHT) > SHARE_TOLERANCE:
-        faults.append("notch %.1f%% x %.1f%% of the box is not 40%% x 45%%" % (100 * notch_width / width,
-                                                                            100 * notch_height / height))
+    if arm < limits["least_arm_um"]:
+        faults.append("lower arm %.2f um is under %.0f um" % (arm, limits["least_arm_um"]))
+    check_ratio(ratio, limits, faults)
+    share_width, share_height = notch_width / width, notch_height / height
+    if (abs(share_width - limits["notch_width"]) > limits["share_tolerance"]
+            or abs(share_height - limits["notch_height"]) > limits["share_tolerance"]):
+        faults.append("notch %.1f%% x %.1f%% of the box is not %.0f%% x %.0f%%" % (
+            100 * share_width, 100 * share_height, 100 * limits["notch_width"], 100 * limits["notch_height"]))
+    return notch, l_area
 
+
+def check_rect(box, limits, faults):
+    width, height = box[2] - box[0], box[3] - box[1]
+    ratio = width / height
+    area = width * height
+    print("outline    %.2f x %.2f um, ratio %.3f, area %.1f um2" % (width, height, ratio, area))
+    if (abs(width - limits["width_um"]) > limits["size_tolerance_um"]
+            or abs(height - limits["height_um"]) > limits["size_tolerance_um"]):
+        faults.append("outline %.2f x %.2f um is not %.2f x %.2f um" % (width, height, limits["width_um"],
+                                                                         limits["height_um"]))
+    if area > limits["most_area_um2"]:
+        faults.append("die area %.1f um2 is over %.0f um2" % (area, limits["most_area_um2"]))
+    check_ratio(ratio, limits, faults)
+    return area
+
+
+def check_ratio(ratio, limits, faults):
+    low, high = limits["ratio_range"]
+    if not low - 1e-3 <= ratio <= high:
+        faults.append("aspect ratio %.3f is outside %g to %g" % (ratio, low, high))
+
+
+def check(args):
+    faults = []
+    limits = OUTLINES[args.outline]
+    sizes = read_lef_sizes(args.lef_dir)
+    die, rows, components, pins, nets, wires, unit = read_def(args.def_file)
+
+    # Outline
+    if args.outline == "l":
+        shape = check_l(die, limits, faults)
+        if not shape:
+            return ["outline is not an L with its notch at the upper right: %s" % die]
+        notch, outline_area = shape
+        box = (min(x for x, _ in die), min(y for _, y in die), max(x for x, _ in die), max(y for _, y in die))
+    else:
+        box = rectangle(die)
+        if not box:
+            return ["outline is not a rectangle: %s" % die]
+        notch = None
+        outline_area = check_rect(box, limits, faults)
+
+    # The L keeps exactly its checks of the earlier releases. Rows, pins and wires outside the box are
+    # looked for on the rectangle only.
+    whole_box = args.outline == "rect"
+
+    # Rows
     for x, y, right in rows:
-        if overlaps(notch, x, y, right, y + 0.27):
+        if notch and overlaps(notch, x, y, right, y + ROW_HEIGHT_UM):
             faults.append("row at (%.3f, %.3f) reaches into the notch" % (x, y))
+        elif whole_box and not within(box, x, y, right, y + ROW_HEIGHT_UM):
+            faults.append("row at (%.3f, %.3f) lies outside the die" % (x, y))
 
+    # Cells and macros
     masters = {chip_name(name): master for name, master, *_ in components}
     area = 0.0
+    floorplan_area = 0.0
     macros = 0
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -219,47 +324,87 @@ def check(args):
             cell_width, cell_height = cell_height, cell_width
         if not master.startswith("TAPCELL"):
             area += cell_width * cell_height
-        if overlaps(notch, x, y, x + cell_width, y + cell_height):
+            if not LAYOUT_CELLS.match(chip_name(name)):
+                floorplan_area += cell_width * cell_height
+        if notch and overlaps(notch, x, y, x + cell_width, y + cell_height):
             faults.append("%s lies in the notch" % chip_name(name))
-        elif x < -1e-6 or y < -1e-6 or x + cell_width > width + 1e-6 or y + cell_height > height + 1e-6:
+        elif (x < box[0] - 1e-6 or y < box[1] - 1e-6
+              or x + cell_width > box[2] + 1e-6 or y + cell_height > box[3] + 1e-6):
             faults.append("%s lies outside the die" % chip_name(name))
         if master.startswith(("fakeram", "fakeregfile")):
             macros += 1
             if orient not in MACRO_ORIENTS:
                 faults.append("macro %s stands %s, not R0 or MY" % (chip_name(name), orient))
-    utilization = area / l_area
-    print("cells      %d components, %d macros, utilization %.1f%% over the L" % (len(components), macros,
-                                                                                100 * utilization))
-    if utilization > MOST_UTILIZATION:
-        faults.append("utilization %.1f%% is over %.0f%%" % (100 * utilization, 100 * MOST_UTILIZATION))
-    if macros != 9:
-        faults.append("%d macros placed, not 9" % macros)
 
-    west = min(x for x, _ in die)
-    south = min(y for _, y in die)
-    for name, layer, box in pins:
-        if box[2] >= notch[0] - 1e-3 and box[3] >= notch[1] - 1e-3:
+    # Utilization
+    if args.outline == "l":
+        utilization = area / outline_area
+        print("cells      %d components, %d macros, utilization %.1f%% over the L" % (len(components), macros,
+                                                                                    100 * utilization))
+        if utilization > limits["most_utilization"]:
+            faults.append("utilization %.1f%% is over %.0f%%" % (100 * utilization, 100 * limits["most_utilization"]))
+    else:
+        source = "estimated"
+        if args.floorplan_def:
+            source = "from %s" % os.path.basename(args.floorplan_def)
+            floorplan_area = 0.0
+            floorplan_die, cells = read_floorplan_cells(args.floorplan_def)
+            if rectangle(floorplan_die) != box:
+                faults.append("floorplan %s has another outline: %s" % (args.floorplan_def, floorplan_die))
+            if not cells:
+                faults.append("floorplan %s holds no components" % args.floorplan_def)
+            for name, master in cells:
+                if master not in sizes:
+                    faults.append("no LEF size for %s" % master)
+                elif not master.startswith("TAPCELL"):
+                    floorplan_area += sizes[master][0] * sizes[master][1]
+        utilization = floorplan_area / outline_area
+        density = area / outline_area
+        print("cells      %d components, %d macros, utilization %.1f%% at the floorplan (%s), placed density %.1f%%"
+              % (len(components), macros, 100 * utilization, source, 100 * density))
+        if abs(utilization - limits["utilization"]) > limits["utilization_tolerance"] + 1e-9:
+            faults.append("utilization %.1f%% at the floorplan is outside %.1f%% +- %.1f%%" % (
+                100 * utilization, 100 * limits["utilization"], 100 * limits["utilization_tolerance"]))
+        if density > limits["most_placed_density"]:
+            faults.append("placed density %.1f%% is over %.0f%%" % (100 * density, 100 * limits["most_placed_density"]))
+    if macros != MACRO_COUNT:
+        faults.append("%d macros placed, not %d" % (macros, MACRO_COUNT))
+
+    # Pins
+    west, south, east, north = box
+    for name, layer, shape in pins:
+        if notch and shape[2] >= notch[0] - 1e-3 and shape[3] >= notch[1] - 1e-3:
             faults.append("pin %s lies on the notch" % name)
+        elif whole_box and not within(box, *shape):
+            faults.append("pin %s lies outside the die" % name)
+        elif whole_box and shape[3] >= north - 1e-3:
+            faults.append("pin %s lies on the north edge" % name)
+        elif whole_box and shape[2] >= east - 1e-3:
+            faults.append("pin %s lies on the east edge" % name)
         elif WEST_PORTS.match(name):
-            if box[0] > west + 1e-3:
+            if shape[0] > west + 1e-3:
                 faults.append("pin %s is not on the west edge" % name)
-        elif box[1] > south + 1e-3:
+        elif shape[1] > south + 1e-3:
             faults.append("pin %s is not on the south edge" % name)
         if int(re.sub(r"\D", "", layer) or 0) > TOP_SIGNAL_LAYER:
             faults.append("pin %s is on %s" % (name, layer))
 
+    # Wires and routing layers
     for net, layer, points in wires:
         if int(re.sub(r"\D", "", layer) or 0) > TOP_SIGNAL_LAYER:
             faults.append("net %s is routed on %s" % (chip_name(net), layer))
         coordinates = [(int(x) / unit, int(y) / unit) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", points)]
-        if any(inside(notch, x, y) for x, y in coordinates):
+        if notch and any(inside(notch, x, y) for x, y in coordinates):
             faults.append("net %s has a wire in the notch" % chip_name(net))
+        elif whole_box and not all(within(box, x, y, x, y) for x, y in coordinates):
+            faults.append("net %s has a wire outside the die" % chip_name(net))
 
     for path in glob.glob(os.path.join(args.flow, "*.tcl")):
         for match in re.finditer(r"set_routing_layers.*?-signal\s+M\d+-M(\d+)", open(path).read()):
             if int(match.group(1)) > TOP_SIGNAL_LAYER:
                 faults.append("%s routes signals up to M%s" % (path, match.group(1)))
 
+    # Scan chains
     chains = trace_chains(nets, masters)
     flops = sum(1 for master in masters.values() if master.startswith("SDFH"))
     stitched = sum(len(chain) for chain in chains.values())
@@ -279,11 +424,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="l")
+    parser.add_argument("--floorplan-def", help="floorplan DEF of the same run, for the rectangle's utilization")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms", "asap7", "lef"))
     parser.add_argument("--expect-fail", action="store_true")
     args = parser.parse_args()
+    if args.floorplan_def and args.outline != "rect":
+        parser.error("--floorplan-def is read for the rectangle only")
 
     faults = check(args)
     for fault in faults:

@@ -15,7 +15,11 @@ LAYOUT        ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
 SLICE_SITES   ?= $(FLOW_DIR)/slices.txt
 CLOCK_SDC     ?= constraints/func.sdc
 
-UTILIZATION_TARGET    := 54
+# Utilization at the floorplan: 54% over the L, 60.2% over the rectangle, whose box the area limit fixes
+OUTLINE               ?= l
+UTILIZATION_TARGET_l    := 54
+UTILIZATION_TARGET_rect := 60.2
+UTILIZATION_TARGET    := $(UTILIZATION_TARGET_$(OUTLINE))
 UTILIZATION_TOLERANCE := 1
 SLVT_LIMIT            := 32
 SLICE_LIMIT_UM        := 1.0
@@ -37,7 +41,7 @@ define expect_fail
 endef
 
 # --------------------------------------------------------------
-# Utilization over the L
+# Utilization over the outline
 # --------------------------------------------------------------
 
 # The floorplan is held to the starting utilization, later stages are reported.
@@ -103,7 +107,7 @@ TOP_HOLD_ENV   = TOP_HOLD_NETLIST=$(FLOW_DIR)/final.v TOP_HOLD_SPEF=$(FLOW_DIR)/
 top-hold:
 	@mkdir -p $(TOP_HOLD_DIR)
 	@env $(TOP_HOLD_ENV) TOP_HOLD_OUT=$(TOP_HOLD_DIR) TOP_HOLD_BUDGETS_func="$(GRADE_1250)" \
-	    TOP_HOLD_BUDGETS_shift="$(SHIFT_BUDGETS)" $(if $(wildcard build/views/1250/saltarello_dnr_1250_FF.lib),TOP_HOLD_MODEL=build/views/1250/saltarello_dnr_1250_FF.lib) \
+	    TOP_HOLD_BUDGETS_shift="$(SHIFT_BUDGETS)" $(if $(wildcard $(VIEWS_DIR)/1250/saltarello_dnr_1250_FF.lib),TOP_HOLD_MODEL=$(VIEWS_DIR)/1250/saltarello_dnr_1250_FF.lib) \
 	    $(TOP_HOLD_RUN) > $(TOP_HOLD_DIR)/top_hold.log 2>&1; rc=$$?; \
 	  grep '^top_hold: \(summary\|FAIL\)' $(TOP_HOLD_DIR)/top_hold.log; exit $$rc
 
@@ -154,7 +158,7 @@ clock-report-bad:
 # Power by part, class and unit
 # --------------------------------------------------------------
 
-POWER_DIR     ?= build/signoff/saltarello_dnr_1250
+POWER_DIR     ?= $(SIGNOFF_DIR)
 POWER_NETLIST ?= $(FLOW_DIR)/final.v
 POWER_OUT     := $(CHECKS_DIR)/power
 
@@ -235,4 +239,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad
+            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad def-compare-bad

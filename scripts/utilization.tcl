@@ -1,12 +1,12 @@
 # ==============================================================
 # utilization.tcl
-# Cell and macro area over the L outline
+# Cell and macro area over the outline
 # ==============================================================
 
 source [file dirname [info script]]/layout_read.tcl
 
 # --------------------------------------------------------------
-# L area from the outline polygon
+# Area of the outline polygon
 # --------------------------------------------------------------
 
 set points [[$block getDieAreaPolygon] getPoints]
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $outline_area}]
-puts [format "utilization: %-10s %6d cells %10.1f um2   %d macros %9.1f um2   L %10.1f um2   %5.1f%%" \
+puts [format "utilization: %-10s %6d cells %10.1f um2   %d macros %9.1f um2   outline %10.1f um2   %5.1f%%" \
           [file rootname [file tail $layout]] $cells $cell_area $macros $macro_area $outline_area $utilization]
 
 # --------------------------------------------------------------
