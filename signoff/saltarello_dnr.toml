@@ -1,9 +1,10 @@
 # ==============================================================
 # saltarello_dnr.toml
-# Sign-off of the 1.125 GHz speed grade
+# Sign-off of the L at the 1.125 GHz speed grade
 # ==============================================================
 
-include = ["signoff/saltarello_dnr.limits.toml", "signoff/saltarello_dnr.common.toml"]
+include = ["signoff/saltarello_dnr.limits.toml", "signoff/saltarello_dnr.common.toml",
+           "signoff/saltarello_dnr.outline_l.toml"]
 design  = "design.json"
 
 [files]

@@ -1,9 +1,10 @@
 # ==============================================================
 # saltarello_dnr_1250.toml
-# Sign-off of the 1.25 GHz speed grade
+# Sign-off of the L at the 1.25 GHz speed grade
 # ==============================================================
 
-include = ["signoff/saltarello_dnr_1250.limits.toml", "signoff/saltarello_dnr.common.toml"]
+include = ["signoff/saltarello_dnr_1250.limits.toml", "signoff/saltarello_dnr.common.toml",
+           "signoff/saltarello_dnr.outline_l.toml"]
 design  = "design.json"
 
 [files]
