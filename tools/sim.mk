@@ -62,28 +62,74 @@ sim: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
 
 # ------------------------------------------------------------
-# Sequencer without the slot rule
+# Slot rule, directed stall
 # ------------------------------------------------------------
 
-# The slot_reuse run on a copy of the sequencer whose first block of a tile no longer waits for its slot to be
-# drained. The target passes only when that run ends BENCH FAIL on a mismatched output beat, so a build error or
-# a crash does not count as a catch.
-SLOT_RULE_DIR := $(BENCH_DIR)/slot_rule
-SLOT_RULE_RUN := +test=backpressure +seed=46 +case=slot_reuse
+# The backpressure run of case slot_reuse, wrapped by tests/slot/slot_stall.sv, which holds the output of each tile
+# until the tile two after it is ready to issue its first block. bench-slot-stall runs it on the RTL, and each seed
+# must pass with the slot rule seen to bind. bench-slot-rule runs it on a copy of the sequencer without the rule, and
+# each seed must end BENCH FAIL on a mismatched output beat, so a build error or a crash does not count as a catch.
+SLOT_DIR       ?= build/bench_slot
+SLOT_TOP       := slot_stall
+SLOT_FILES     := tests/slot/slot_stall.sv
+SLOT_SEEDS     ?= 1 2 3 46 100
+SLOT_RUN       := +test=backpressure +case=slot_reuse +period_ns=$(BENCH_PERIOD)
+SLOT_BIN       := $(SLOT_DIR)/rtl/obj/V$(SLOT_TOP)
+SLOT_RULE_DIR  := $(SLOT_DIR)/slot_rule
+SLOT_RULE_BIN  := $(SLOT_RULE_DIR)/obj/V$(SLOT_TOP)
 
-.PHONY: bench-slot-rule
+# build folder, then the RTL file list
+slot_build = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -Werror-USERFATAL -j $(BENCH_JOBS) \
+  --top-module $(SLOT_TOP) -Mdir $(1)/obj $(2) $(MODEL_FILES) $(BENCH_FILES) $(SLOT_FILES) > $(1)/build.log 2>&1 \
+  || (tail -30 $(1)/build.log; exit 1)
 
-bench-slot-rule:
+$(SLOT_BIN): $(SLOT_FILES) $(BENCH_FILES) $(MODEL_FILES) $(RTL_SOURCES)
+	$(call slot_build,$(SLOT_DIR)/rtl,$(RTL_LIST))
+
+$(SLOT_RULE_DIR)/files.f: rtl/files.f rtl/dnr_sequencer.sv tests/cases/slot_rule.patch
 	rm -rf $(SLOT_RULE_DIR) && mkdir -p $(SLOT_RULE_DIR)
 	cp rtl/dnr_sequencer.sv $(SLOT_RULE_DIR)/
 	patch -s -p2 -d $(SLOT_RULE_DIR) < tests/cases/slot_rule.patch
-	sed 's#rtl/dnr_sequencer.sv#$(SLOT_RULE_DIR)/dnr_sequencer.sv#' rtl/files.f > $(SLOT_RULE_DIR)/files.f
-	$(MAKE) --no-print-directory -f tools/sim.mk bench-build BENCH_DIR=$(SLOT_RULE_DIR) BENCH_JOBS=$(BENCH_JOBS) \
-	  RTL_LIST="-f $(SLOT_RULE_DIR)/files.f" RTL_SOURCES="$(SLOT_RULE_DIR)/files.f $(SLOT_RULE_DIR)/dnr_sequencer.sv"
-	@$(SLOT_RULE_DIR)/obj/V$(BENCH_TOP) $(SLOT_RULE_RUN) +period_ns=$(BENCH_PERIOD) > $(SLOT_RULE_DIR)/run.log 2>&1; \
-	  if grep -qx 'BENCH FAIL' $(SLOT_RULE_DIR)/run.log && grep -q '^ERROR.*: got ' $(SLOT_RULE_DIR)/run.log; then \
-	    grep -m 1 '^ERROR' $(SLOT_RULE_DIR)/run.log; echo "bench-slot-rule: caught"; \
-	  else tail -5 $(SLOT_RULE_DIR)/run.log; echo "bench-slot-rule: not caught"; exit 1; fi
+	sed 's#rtl/dnr_sequencer.sv#$(SLOT_RULE_DIR)/dnr_sequencer.sv#' rtl/files.f > $@
+
+$(SLOT_RULE_BIN): $(SLOT_RULE_DIR)/files.f $(SLOT_FILES) $(BENCH_FILES) $(MODEL_FILES) $(RTL_SOURCES)
+	$(call slot_build,$(SLOT_RULE_DIR),-f $(SLOT_RULE_DIR)/files.f)
+
+.PHONY: bench-slot-stall bench-slot-rule
+
+bench-slot-stall: $(SLOT_BIN)
+	@mkdir -p $(SLOT_DIR)/logs; failed=0; \
+	for seed in $(SLOT_SEEDS); do \
+	  log=$(SLOT_DIR)/logs/rtl_seed$$seed.log; start=$$(date +%s.%N); \
+	  $(SLOT_BIN) $(SLOT_RUN) +seed=$$seed > $$log 2>&1; rc=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  binds=$$(sed -n 's/^FIGURE slot_rule_binds //p' $$log); \
+	  if [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log \
+	     && [ "$${binds:-0}" -gt 0 ]; \
+	  then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'seed %-4s %-5s %6.2f s  binds %s\n' $$seed $$verdict $$seconds "$${binds:-none}"; \
+	done; \
+	echo "bench-slot-stall: $$failed seeds failed"; test $$failed -eq 0
+
+# The seed 46 run without the directed stall is printed as well, but its verdict does not count.
+bench-slot-rule: $(SLOT_RULE_BIN)
+	@mkdir -p $(SLOT_RULE_DIR)/logs; missed=0; \
+	for seed in $(SLOT_SEEDS); do \
+	  log=$(SLOT_RULE_DIR)/logs/seed$$seed.log; start=$$(date +%s.%N); \
+	  $(SLOT_RULE_BIN) $(SLOT_RUN) +seed=$$seed > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -qx 'BENCH FAIL' $$log && grep -q '^ERROR.*: got ' $$log; \
+	  then verdict=caught; else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  first=$$(sed -n 's/^ERROR at [0-9.]* ns, \(cycle [0-9]*\): case [a-z_]*, \(tile [0-9]*, row [0-9]*\).*/\1, \2/p' $$log \
+	    | head -1); \
+	  printf 'seed %-4s %-6s %6.2f s  %s errors, first at %s\n' $$seed $$verdict $$seconds \
+	    "$$(sed -n 's/^errors //p' $$log)" "$${first:-none}"; \
+	done; \
+	log=$(SLOT_RULE_DIR)/logs/seed46_random.log; \
+	$(SLOT_RULE_BIN) $(SLOT_RUN) +seed=46 +directed_stall=0 > $$log 2>&1; \
+	if grep -qx 'BENCH FAIL' $$log && grep -q '^ERROR.*: got ' $$log; then verdict=caught; else verdict=missed; fi; \
+	echo "seed 46 without the directed stall: $$verdict"; \
+	echo "bench-slot-rule: $$missed seeds missed"; test $$missed -eq 0
 
 # ------------------------------------------------------------
 # Verilator, workload traced to VCD
