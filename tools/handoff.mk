@@ -179,7 +179,8 @@ views-checks-bad:
 PYTHON_EXE ?= python3
 
 layout-picture: $(FINISH_DONE)
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR) --previous-slices doc/slices_release_1.2.txt --previous-name 'release 1.2' \
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR_l) $(FLOW_DIR_rect) --placement flow/l/placement.tcl \
+	    --placement flow/rect/placement.tcl --previous-slices doc/slices_release_1.2.txt --previous-name 'release 1.2' \
 	    --out doc/layout.png $(if $(RUN),--run $(RUN))
 
 # The bit-slice registers of release 1.2, against which the picture frames the new ones: its RTL placed by
