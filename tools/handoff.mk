@@ -9,14 +9,19 @@
 VIEWS_DIR   = $(VIEWS_DIR_$(OUTLINE))
 SIGNOFF_DIR = $(SIGNOFF_DIR_$(OUTLINE))
 
-.PHONY: failing-paths unit-cells previous-slices views views-layout views-checks-bad views-power signoff signoff-outline \
+.PHONY: failing-paths unit-cells previous-slices views views-outline views-layout views-checks-bad views-power signoff signoff-outline \
         signoff-run signoff-run-1125 layout-picture layout-checks
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
 VIEWS_DONE := $(STAMPS)/views.$(VIEWS_KEY)
 
-views: $(VIEWS_DONE)
+# make views writes the views of both outlines, each in its own folder; views-outline those of OUTLINE alone.
+views:
+	$(MAKE) --no-print-directory OUTLINE=l views-outline
+	$(MAKE) --no-print-directory OUTLINE=rect views-outline
+
+views-outline: $(VIEWS_DONE)
 
 # --------------------------------------------------------------
 # Hand-off views
