@@ -889,3 +889,147 @@ repair on global routes, which for 18 failing endpoints sized and buffered every
 to the cells of failing paths, and added none in R23. The buffers of the placement stage lie on many nets of the
 critical stages at 800 ps (high-fanout enables and selects, such as the temporal stage's column valid with 79 and the
 reset with 37) and have no single cause, so they stay. ``make buffer-counts`` prints the counts after each stage.
+
+14 Rectangular derivative
+=========================
+
+14.1 Targets
+------------
+
+A two-pipe SoC places the lookahead motion-estimation block away from this block and gives it a rectangular slot with
+10% less area than the L. Release 3.0 adds that derivative: the RTL, function, testbench, macros, ports, grid and
+test structure of release 2.1, laid out in a rectangle at the 1.25 GHz grade. The L stays the block of the four-pipe
+SoC at both grades, and its layout does not change (section 14.6). The targets that differ from the L's are listed
+below; every other target of sections 12 and 13 at 800 ps holds for both.
+
+=====================================  ===============================  ===============================
+Target                                 L, release 2.1                   Rectangle, release 3.0
+=====================================  ===============================  ===============================
+Outline                                L, box 236.574 x 160.110 um,     Rectangle, 204.93 x 136.62 um,
+                                       notch 94.608 x 71.82 um          at most 28,000 um2
+Area                                   31,083 um2                       27,998 um2
+Utilization at the floorplan           54% +- 1                         60.2% +- 1
+Placed density, cells and macros       at most 62%                      at most 63%
+Functional clock                       800 and 889 ps                   800 ps, ports 400 and 320 ps
+Power for IR drop, per macro           3.4 and 1.7 mW at 800 ps         3.4 and 1.7 mW
+Workload power at 800 ps, TT           at most 90.0 mW                  at most 90.0 mW
+Sign-off configuration                 ``saltarello_dnr_1250``,         ``saltarello_dnr_rect``
+                                       ``saltarello_dnr``
+Build folder                           ``build/flow``                   ``build/flow_rect``
+=====================================  ===============================  ===============================
+
+Both outlines keep the stream input on the west edge and every other pin on the south edge, with no pin on the north
+or east edge. Static IR drop within 3% per rail, signals on M1 to M7 with the chip grid on M8 and M9, SLVT at most
+32% (planned at most 20%), at least 10 ps of hold left to the SoC, port registers within 30 ps of the insertion delay,
+clock slew at most 60 ps, bit slices within 1 um after routing, spare islands by the rule of section 9.4, 16 scan
+chains and the workload rate of 0.335 hold for the rectangle too.
+
+14.2 Outline
+------------
+
+The box is fixed by the area limit, not derived from a utilization. A box derived at 60% from the netlist of release
+2.1 would be 28,078 um2 for the 16,847 um2 of cells and macros that the floorplan check counts, 28,313 um2 with the
+spare islands and 28,605 um2 with the 2,400 hold buffers of section 9.2, all over the limit. The largest box of whole
+rows and sites at 1.5 by 1 under 28,000 um2 is 506 rows of 0.270 um by 3,795 sites of 0.054 um, listed below.
+
+=================================  ==================================================
+Outline                            Value
+=================================  ==================================================
+Box (die and core)                 204.93 x 136.62 um, ratio 1.500
+Area                               27,998 um2, 3,085 um2 (9.9%) less than the L
+Utilization at the floorplan       60.2% planned, 60.1% measured (run R25)
+Utilization with the spare cells   60.7% planned, 61.4% measured after their stage
+Placed density                     61.1 to 61.5% estimated, 61.0% measured (run R25)
+=================================  ==================================================
+
+The floorplan check holds the utilization at the floorplan to 60.2% +- 1 point and the placed density, every cell but
+the taps with the macros over the box, to 63%. That bound leaves two points over the estimate for the spare islands
+and the repairs of placement, as the L's 62% does over its 55%.
+
+14.3 Floorplan
+--------------
+
+The data flows west to east as in the L, with the notch filled. The placement of the macros and units is listed
+below.
+
+=============================  ===================================================================================
+Region                         Content
+=============================  ===================================================================================
+North edge, west part          The four window memories in mirrored pairs whose pins face two channels, with the
+                               fetch aligners in the channels and below them, and the vector memory east of them
+Below the window memories      Input port by the input pins, sequencer, fetch staging, row engine, row transpose
+                               array and column engine, flowing east in the forward lane
+Centre                         The two cube register files side by side, east of the column engine
+East part                      Temporal stage, inverse engine with its array in the inverse lane above the blend
+                               memories, weight and blend logic
+South-east corner              The two blend memories flush with the south and east edges, pins facing west
+South edge, west of the blend  Drain, divider and output buffer by the output pins
+memories
+=============================  ===================================================================================
+
+The widths along each edge are checked against the box below, with halos of 2 um.
+
+=====================================================================  ======================================
+Item                                                                   um
+=====================================================================  ======================================
+Window memories, 4 x 16.72, two channels of 20, 4 between the pairs   0 to 110.88
+Vector memory after a halo and a 10 um channel for its west pins       124.88 to 141.60, halo to 143.60
+Inverse lane above the blend memories, to the east edge                143.60 to 204.93, 61.3 wide
+Blend memories, 2 x 16.72 and a channel of 20                          151.49 to 204.93
+Cube register files, 2 x 8.36 and a channel of 10, 14 west of the      110.77 to 137.49
+blend memories
+Forward lane, from 3% of the box width                                 6.16 to 102.28
+Rows below the window memories and above the blend memories            50.6 high each
+=====================================================================  ======================================
+
+The two forward engines' lanes, about 34 um high each, do not both fit the 50.6 um under the window memories, stacked
+or side by side, so the forward lane holds the row engine, the row transpose array and the column engine, and the
+inverse lane stands above the blend memories. That lane is 61.3 um wide against the L's 65.4 um, so its groups hold
+10 and 13 words a row instead of 12 and 16, which makes it 55.1 um wide and 42.9 um high. The cube register files
+stand level with the forward lane, at the middle height of the rows below the window memories.
+
+The pins were placed once by the router's pin placer in their regions (inputs on the west edge from 0 to 48.62 um,
+the rest on the south edge from 0 to 149.49 um), after the grid, so that none lies under a supply strap, and are kept
+from then on in ``flow/rect/pins.txt``, which ``make pin-places-rect`` writes. The clock pin stands at 100.33 um on
+the south edge.
+
+14.4 Power grid
+---------------
+
+The grid keeps the layers, widths, pitches and offsets of section 10 and the memories' own straps. The bump map keeps
+the L's pads: 16 um wide, 64 um apart along every second M9 strap of a rail, staggered between those straps, each
+feeding its strap at three points. Over the 136.62 um box that pitch gives two pads a strap, 14 a rail against the
+L's 17, so each pad carries about a fifth more current. The four pad rows stand 32 um apart, at 28, 60, 92 and
+124 um, so that the top row lies 12.6 um below the north edge and every memory has a pad row within 32 um, as in the
+L. The map is kept in ``signoff/saltarello_dnr.outline_rect.toml``, and the drop of each rail is measured by sign-off
+on the routed layout of the first floorplan (run R25).
+
+14.5 Spare cells and scan
+-------------------------
+
+The spare stage lays its 17 um grid over the whole box, which has no inner corner, with the margins of section 9.4.
+It gives 65 islands of 14 cells, 910 cells and 116 um2, 1.54% of the 7,494 um2 of standard cells at that stage, with
+every row position within 13.0 um of an island (run R25). The 16 scan chains are stitched by location in the
+rectangle's own placement, so its chains and scan patterns are its own and differ from the L's.
+
+14.6 Flow and sign-off
+----------------------
+
+The stages and their scripts are shared. What depends on the outline lies in ``flow/l`` and ``flow/rect``: the box
+and rows, the macro places (``floorplan.tcl``), the pin places (``pins.txt``) and the bit-slice lanes with the
+placement density (``placement.tcl``). ``make OUTLINE=rect`` builds the rectangle in ``build/flow_rect`` from a copy
+of the L's synthesized netlist. The floorplan check and the utilization check take each outline's own bounds, and the
+spare stage takes the whole box where the outline has no inner corner.
+
+Every such change must leave the L as it was, because the four-pipe SoC uses the L's views, clock windows and hold
+left to it. ``make signoff`` therefore compares the L's final DEF with that of release 2.1 (SHA-256 754e102c2a0e...,
+kept in ``flow/l/final_def.sha256``), and a shared change that cannot keep the L identical is not made. For the same
+reason the RTL and its synthesis, which both outlines share, are those of release 2.1. Where a report of the
+derivative shows that its timing needs an RTL change, that change is a patch of the derivative alone, applied by make
+to a copy of the RTL that only the derivative's synthesis reads, with its reason in the run record. None was needed
+for release 3.0.
+
+The configuration ``signoff/saltarello_dnr_rect.toml`` reads the rectangle's layout with its locked limits and the
+settings shared with the L (macros, scan insertion, unread inputs). The outline goals and the bump map of each outline
+lie in a settings file of that outline. ``make signoff`` builds both layouts side by side, signs off the L's two
+grades and the rectangle with each outline's own checks, and compares the L's final DEF.
