@@ -9,8 +9,8 @@ Saltarello-DNR run records
 
 Each run that decided something has a record in this folder. The table below lists them in order. Slack is at the
 slow corner (SS) with 5% OCV and 25 ps of setup uncertainty, and hold at the fast corner (FF) with 8 ps. Up to R15 the
-period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. A dash means that the stage did not produce the
-figure.
+period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the rectangular derivative of release
+3.0 has runs of its own, which the stage column names. A dash means that the stage did not produce the figure.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -266,3 +266,13 @@ figure.
      - 0
      - 44,696 / 56,141
      - ``r24_release.rst``
+   * - R25
+     - d311e72
+     - Rectangle: first floorplan to GDS, sign-off of ``saltarello_dnr_rect`` (all but the record row), views
+     - +5.3
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 44,696 / 54,378
+     - ``r25_rect_first.rst``
