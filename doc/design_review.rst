@@ -365,3 +365,81 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
      - The engine checks its depth against the constant at elaboration and by property; the temporal sums carry
        range assertions, and the bound is derived in section 2.1.
      - The fire checks of tests, section 3 (``tools/fire_inverse_depth.sh``, ``tools/fire_temporal_range.sh``).
+
+6 Review of the rectangular derivative
+======================================
+
+The plan of release 3.0 (the rectangular derivative of specification section 14, with the L of release 2.1
+unchanged) was reviewed against the requirements, the rest of the plan, the design of release 2.1 and its run records
+before any layout. The nine macros were found to fit the box, the split of the sign-off configurations was found
+possible, and no worst path group of release 2.1 was shown to fail in the rectangle. Each finding is entered with its
+failing case and outcome, and the points found while the release was built follow it. The runs from R25 on are
+described in ``runs/``.
+
+.. list-table:: Findings of the release 3.0 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan said the L does not change, yet let a shared-stage change justified for both outlines, or an RTL
+       change made for the derivative, reach the L. The spare stage and the floorplan check accepted only an L, and
+       the RTL and synthesis are shared, so the L's final DEF, views, clock windows (27.5 and 60.6 ps) and hold left
+       to the SoC (15.11 ps) could change under the four-pipe SoC.
+     - High
+     - Every shared edit must leave the L's final DEF equal to that of release 2.1, and ``make signoff`` compares it
+       with the SHA-256 in ``flow/l/final_def.sha256``. A shared change that cannot is not made. An RTL change for
+       the derivative would be a patch applied by make to a copy that only the derivative's synthesis reads; none was
+       needed (specification, section 14.6).
+     - ``make def-compare`` in ``make signoff``, and ``make def-compare-bad`` (another DEF fails) in the test
+       command. R25: the L built with the shared scripts, and a build of commit fd765ee (``make def-reference``),
+       both gave 754e102c2a0e...
+   * - F2
+     - The box was to be derived at 60% from the netlist of release 2.1, which gives 28,078 to 28,605 um2, all over
+       the locked 28,000 um2.
+     - Medium
+     - The box is fixed by the limit at 506 rows by 3,795 sites (204.93 x 136.62 um, 27,998 um2), and the utilization
+       that follows, 60.2% by the floorplan check, is the target within one point (specification, section 14.2).
+     - The rectangle's floorplan check in the test command (60.1% in R25), and ``die_area_um2`` at most 28,000 in
+       its sign-off (27,998 um2).
+   * - F3
+     - The L's bump rule over a 136.62 um box leaves 14 pads a rail instead of 17 and no pad row near the north-edge
+       memories, so each pad carries about a fifth more current.
+     - Minor
+     - The four pad rows stand 32 um apart from 12.6 um below the north edge, so every memory has a pad row within
+       32 um, and the drop is measured on the first floorplan's layout, not scaled from the L (section 14.4).
+     - R25: 2.14% on VDD and 2.16% on VSS, against the 3% limit and the L's 1.65% and 1.55%.
+   * - F4
+     - The floorplan check's outline, utilization (54 +- 1%) and placed-density (62%) bounds are the L's.
+     - Minor
+     - The check takes each outline's own values: the rectangle's box, 60.2 +- 1% at the floorplan and 63% placed,
+       and its pin edges, with a bad case of its own.
+     - ``make OUTLINE=rect check-floorplan`` in the test command: R25 passes at 60.1% and 61.0%, and
+       ``tests/cases/floorplan_rect_bad.def`` fails with each of its faults.
+   * - F5
+     - The two forward lanes of bit slices, about 34 um high each, do not both fit the 50.6 um under the window
+       memories.
+     - Minor
+     - The forward lane takes that strip, and the inverse lane stands above the blend memories with 10 and 13 words a
+       row, 55.1 um wide in the 61.3 um there (section 14.3).
+     - The slice check after routing (0.000 um in R25).
+   * - F6
+     - Found while the release was built. The spare stage found the L's inner corner as the one outline vertex
+       inside the box and assumed an L.
+     - Minor
+     - Where the outline has no inner corner, the stage takes the whole box, which leaves the L's islands as they
+       were.
+     - R25: 65 islands, 1.54% of the cell area, every row position within 13.0 um; the L's final DEF unchanged.
+   * - F7
+     - Found while the release was built. The rectangle's registers latest on the tree, at the north edge, arrive
+       about 50 ps after the mean at SS (register skew 57.6 ps against the L's 31.6 ps). With the timing model the
+       SoC registers are clocked midway between the earliest and latest block registers, so the output side's hold
+       window at FF is 10.99 ps, against 26.4 ps with the netlist.
+     - Minor
+     - Left as is: the 10 ps limit holds, and the tree settings are shared with the L, whose layout must not change.
+       The integration notes give the window.
+     - ``make OUTLINE=rect top-hold`` in R25.
