@@ -248,6 +248,7 @@ endif
 # Both layouts are built side by side, each with half the threads, and signed off one after the other. The L's
 # final DEF must then equal that of release 2.1.
 signoff:
+	@mkdir -p build
 	@$(MAKE) --no-print-directory OUTLINE=l gds THREADS=$$(( $(THREADS) / 2 )) > build/layout_l.log 2>&1 & l_layout=$$!; \
 	$(MAKE) --no-print-directory OUTLINE=rect gds THREADS=$$(( $(THREADS) / 2 )) > build/layout_rect.log 2>&1; rect_rc=$$?; \
 	wait $$l_layout; l_rc=$$?; tail -n 5 build/layout_l.log build/layout_rect.log; \
