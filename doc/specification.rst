@@ -972,7 +972,7 @@ The widths along each edge are checked against the box below, with halos of 2 um
 =====================================================================  ======================================
 Item                                                                   um
 =====================================================================  ======================================
-Window memories, 4 x 16.72, two channels of 20, 4 between the pairs   0 to 110.88
+Window memories, 4 x 16.72, two channels of 20, 4 between the pairs    0 to 110.88
 Vector memory after a halo and a 10 um channel for its west pins       124.88 to 141.60, halo to 143.60
 Inverse lane above the blend memories, to the east edge                143.60 to 204.93, 61.3 wide
 Blend memories, 2 x 16.72 and a channel of 20                          151.49 to 204.93

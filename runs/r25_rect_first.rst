@@ -3,9 +3,9 @@
 .. First layout of the rectangular derivative
 .. ============================================================
 
-=============================================
+==============================================
 R25 First layout of the rectangular derivative
-=============================================
+==============================================
 
 1 Run
 =====
