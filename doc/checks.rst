@@ -10,13 +10,14 @@ Saltarello-DNR checks
 1 Checks
 ========
 
-Saltarello-DNR is one flat ASAP7 block with 16 scan chains, a three-stage synchronous reset pipeline and an L-shaped
-floorplan in which the transpose arrays and engine stage registers are placed in bit slices. The sign-off command
+Saltarello-DNR is one flat ASAP7 block with 16 scan chains and a three-stage synchronous reset pipeline, laid out
+in an L and, from release 3.0, in a rectangle, with the transpose arrays and engine stage registers placed in bit
+slices. The sign-off command
 does not trace scan chains, look for unknown outputs after reset or measure the floorplan targets, so the project's
 own checks cover them. A clock report is added for use between layout stages. Every check is a make target run from
 the repository root, takes under two minutes on four threads but for the hold at the top (about ten), and exits
-non-zero on a miss or when it cannot run. ``make signoff`` runs all of them on the final layout beside the sign-off of
-both speed grades.
+non-zero on a miss or when it cannot run. ``make signoff`` runs all of them on each outline's final layout beside
+its sign-off, and then compares the L's final DEF with that of release 2.1.
 
 The targets and their limits are listed below.
 
@@ -25,7 +26,8 @@ Target            Measures                                    Limit             
 ================  ==========================================  ====================================  ==============
 scan-check        Flush of all 16 chains in shift mode        Every bit out intact, at its cycle    place.v
 reset4            Unknown control outputs after reset         None from cycle 4 of reset on         RTL
-utilization       Cell and macro area over the L outline      54% at the floorplan, within 1 point  every stage
+utilization       Cell and macro area over the outline        54% (L) or 60.2% (rectangle) at the   every stage
+                                                              floorplan, within 1 point
 slvt              SLVT share of the standard cells            At most 32%                           latest stage
 slices-check      Distance of scripted registers from sites   At most 1 um                          latest stage
 clock-report      Clock arrival at registers and macros,      Every clock pin clocked, port         latest stage
@@ -34,10 +36,12 @@ spares-check      Spare islands, their ties and reach         Inputs tied, outpu
                                                               position within 20 um of an island
 top-hold          Hold of the routed block at a SoC top       At least 10 ps left at the clock pin  final layout
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
+def-compare       The L's final DEF against release 2.1's     Equal SHA-256                         L final.def
 ================  ==========================================  ====================================  ==============
 
 The layout targets read the latest of ``floorplan.def``, ``place.def``, ``spares.def``, ``cts.def``, ``swap.def``,
-``route.def``, ``eco.def`` and ``final.def`` in ``build/flow``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
+``route.def``, ``eco.def`` and ``final.def`` in ``build/flow``, or in ``build/flow_rect`` with ``OUTLINE=rect``, whose
+outputs go to ``build/checks_rect``. ``LAYOUT=FILE`` measures another DEF, and ``SCAN_NETLIST=FILE`` flushes another netlist.
 
 2 Scan shift
 ============
@@ -85,9 +89,10 @@ the number of unknown cycles of each output in the reset, idle, burst and tail p
 4.1 Utilization
 ---------------
 
-Utilization is the area of the standard cells and macros over the area of the L outline, taken from the die polygon.
+Utilization is the area of the standard cells and macros over the area of the outline, taken from the die polygon.
 Tap and filler cells are left out, because the floorplan was sized without them. The floorplan must be within one
-point of the starting 54%. Later stages are reported without a limit.
+point of the starting 54% for the L, and of the 60.2% that the rectangle's fixed box gives (specification, section
+14.2). Later stages are reported without a limit.
 
 4.2 SLVT share
 --------------
@@ -211,4 +216,10 @@ power split       power-split-bad         ``tests/cases/power_split``, a table w
 register          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
 activity                                  file without one register's output
 buffer counts     buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
+def-compare       def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
 ================  ======================  ==============================================================================
+
+The floorplan check of each outline (``make check-floorplan``, part of the flow through placement in the test command)
+runs on its own bad case as well: ``tests/cases/floorplan_bad.def`` for the L, and for the rectangle
+``tests/cases/floorplan_rect_bad.def``, a box over 28,000 um2, pins on the north and east edges and on the wrong edge,
+a macro turned MX and one scan chain of sixteen, each of which must be reported.
