@@ -25,7 +25,9 @@ set island_rows {
 }
 
 # Islands sit on a square grid over the outline, each moved to the nearest legal spot within the search radius.
-set island_pitch  17.0
+# The grid's pitch is the outline's (spare_pitch), so that the islands come to 1.5% to 2% of the cell area.
+source [file join $::env(FLOW_OUTLINE) placement.tcl]
+set island_pitch  $spare_pitch
 set island_reach  16.0
 set search_radius 8.0
 set pin_margin    4.0

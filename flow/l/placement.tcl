@@ -21,3 +21,6 @@ set slice_groups {
 }
 
 set place_density 0.60
+
+# Pitch of the spare islands' grid: 79 islands over the L, 1.8% of the cell area
+set spare_pitch 17.0

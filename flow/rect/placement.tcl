@@ -22,3 +22,7 @@ set slice_groups {
 }
 
 set place_density 0.60
+
+# Pitch of the spare islands' grid. At the L's 17 um the rectangle got 65 islands, 1.44% of the routed cell area,
+# so the pitch is 16 um, which gives 78.
+set spare_pitch 16.0
