@@ -276,3 +276,13 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 44,696 / 54,378
      - ``r25_rect_first.rst``
+   * - R26
+     - d1aec5c
+     - Rectangle: spare grid at 16 um, to GDS, sign-off (all but the record row), views
+     - +9.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 44,696 / 55,080
+     - ``r26_rect_spares.rst``
