@@ -432,14 +432,18 @@ described in ``runs/``.
        inside the box and assumed an L.
      - Minor
      - Where the outline has no inner corner, the stage takes the whole box, which leaves the L's islands as they
-       were.
-     - R25: 65 islands, 1.54% of the cell area, every row position within 13.0 um; the L's final DEF unchanged.
+       were. At the L's 17 um pitch the rectangle got 65 islands, 1.44% of its routed cell area, under the rule, so
+       the pitch is a setting of each outline, 16 um for the rectangle.
+     - R25 (65 islands), R26: 78 islands, 1.71% of the routed cell area, every row position within 14.2 um; the
+       L's final DEF unchanged.
    * - F7
-     - Found while the release was built. The rectangle's registers latest on the tree, at the north edge, arrive
-       about 50 ps after the mean at SS (register skew 57.6 ps against the L's 31.6 ps). With the timing model the
-       SoC registers are clocked midway between the earliest and latest block registers, so the output side's hold
-       window at FF is 10.99 ps, against 26.4 ps with the netlist.
+     - Found while the release was built. In R25 the rectangle's registers latest on the tree, at the north edge,
+       arrived about 50 ps after the mean at SS (register skew 57.6 ps against the L's 31.6 ps). With the timing
+       model the SoC registers are clocked midway between the earliest and latest block registers, so the output
+       side's hold window at FF was 10.99 ps, against 26.4 ps with the netlist. With the spare islands of F6 the
+       tree builder made another tree, whose skew is 27.9 ps.
      - Minor
-     - Left as is: the 10 ps limit holds, and the tree settings are shared with the L, whose layout must not change.
-       The integration notes give the window.
-     - ``make OUTLINE=rect top-hold`` in R25.
+     - The tree settings were not changed, since they are shared with the L. The released tree leaves 14.59 ps to
+       the SoC, limited by internal hold, and 26.55 ps of early window with the model. How much a small change of
+       placement moves the tree is a weakness of the flow, which later runs must watch.
+     - ``make OUTLINE=rect top-hold`` in R25, R26 and the release run R27.

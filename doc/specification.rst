@@ -937,9 +937,9 @@ Outline                            Value
 =================================  ==================================================
 Box (die and core)                 204.93 x 136.62 um, ratio 1.500
 Area                               27,998 um2, 3,085 um2 (9.9%) less than the L
-Utilization at the floorplan       60.2% planned, 60.1% measured (run R25)
-Utilization with the spare cells   60.7% planned, 61.4% measured after their stage
-Placed density                     61.1 to 61.5% estimated, 61.0% measured (run R25)
+Utilization at the floorplan       60.2% planned, 60.1% measured (run R27)
+Utilization with the spare cells   60.7% planned, 61.5% measured after their stage (run R27)
+Placed density                     61.1 to 61.5% estimated, 61.0% measured (run R27)
 =================================  ==================================================
 
 The floorplan check holds the utilization at the floorplan to 60.2% +- 1 point and the placed density, every cell but
@@ -1001,16 +1001,29 @@ the L's pads: 16 um wide, 64 um apart along every second M9 strap of a rail, sta
 feeding its strap at three points. Over the 136.62 um box that pitch gives two pads a strap, 14 a rail against the
 L's 17, so each pad carries about a fifth more current. The four pad rows stand 32 um apart, at 28, 60, 92 and
 124 um, so that the top row lies 12.6 um below the north edge and every memory has a pad row within 32 um, as in the
-L. The map is kept in ``signoff/saltarello_dnr.outline_rect.toml``, and the drop of each rail is measured by sign-off
-on the routed layout of the first floorplan (run R25).
+L. The map is kept in ``signoff/saltarello_dnr.outline_rect.toml``, and the drop of each rail was measured by
+sign-off on the routed layout of the first floorplan (run R25: 2.14% on VDD and 2.16% on VSS) and of the release.
 
 14.5 Spare cells and scan
 -------------------------
 
-The spare stage lays its 17 um grid over the whole box, which has no inner corner, with the margins of section 9.4.
-It gives 65 islands of 14 cells, 910 cells and 116 um2, 1.54% of the 7,494 um2 of standard cells at that stage, with
-every row position within 13.0 um of an island (run R25). The 16 scan chains are stitched by location in the
-rectangle's own placement, so its chains and scan patterns are its own and differ from the L's.
+The spare stage lays its grid over the whole box, which has no inner corner, with the margins of section 9.4. At the
+L's pitch of 17 um the window row, the blend pair and the vector memory took so many grid points that 65 islands were
+left, 1.44% of the routed cell area (run R25). The rectangle's pitch is therefore 16 um, set in
+``flow/rect/placement.tcl`` (``spare_pitch``), which gives the islands listed below (run R26).
+
+=========================================================  ====================
+Item                                                       Value
+=========================================================  ====================
+Islands on the 16 um grid                                  78
+Cells, area                                                1,092, 138.7 um2
+Share of the 7,517 um2 of standard cells at the stage      1.85%
+Share of the 8,102 um2 of standard cells after routing     1.71%
+Farthest row position from an island's centre              14.2 um
+=========================================================  ====================
+
+The 16 scan chains are stitched by location in the rectangle's own placement, so its chains and scan patterns are
+its own and differ from the L's.
 
 14.6 Flow and sign-off
 ----------------------
