@@ -354,7 +354,8 @@ clear errors that the firmware has not read.
 The rectangular derivative is ``saltarello_dnr`` laid out in a rectangle for the slot of the two-pipe SoC. It is
 built from a copy of the L's synthesized netlist, so its RTL, function, ports, macros, supply grid and test structure
 are those of the L (block specification, section 14). The items in which it differs from the L are listed below. The
-figures of this section come from run R25, the first layout of the derivative, whose floorplan release 3.0 keeps.
+figures of this section come from run R26, the layout that release 3.0 delivers. It keeps the floorplan of the first
+layout (run R25) and lays the spare islands on a 16 um grid (block specification, section 14.5).
 
 =============  ==============================================  ==============================================
 Item           L                                               Rectangular derivative
@@ -367,7 +368,7 @@ Signal pins    Places of section 3                             Own places (secti
 Clock tree     Latency and windows of section 4.3              Own latency and windows (section 9.4)
 Supply bumps   17 pads a rail                                  14 pads a rail (section 9.5)
 Scan chains    Flop order and patterns of section 6            Own flop order and patterns (section 9.6)
-Spare cells    79 islands, 1,106 cells                         65 islands, 910 cells
+Spare cells    79 islands, 1,106 cells                         78 islands, 1,092 cells
 =============  ==============================================  ==============================================
 
 ``make views`` writes the views of both outlines, and ``make OUTLINE=rect views-outline`` those of the derivative
@@ -397,34 +398,35 @@ File                                     Corner  Made by                        
 =======================================  ======  ===========================================  ==============================
 
 The abstract is written and checked as the L's. Its SIZE is the outline, so a placer needs no OVERLAP layer, and
-``saltarello_dnr_overlap.lef`` carries the same box on that layer for a technology LEF that declares it. On run R25
+``saltarello_dnr_overlap.lef`` carries the same box on that layer for a technology LEF that declares it. On run R26
 both abstracts pass ``scripts/check_lef.py`` with 121 pin shapes on the south edge on M5, 133 on the west edge on M4,
-13 M9 straps for each supply and obstructions on M1 to M7. No earlier abstract of this outline exists to compare with.
+13 M9 straps for each supply and obstructions on M1 to M7. No released abstract of this outline exists to compare
+with.
 
 The port arcs of the three models were checked against the layout as for the L, within 3 ps and with
-``ARC_PESSIMISM`` at 0. The results are listed below from the ``arcs:`` lines of the views log of run R25. All three
+``ARC_PESSIMISM`` at 0. The results are listed below from the ``arcs:`` lines of the views log of run R26. All three
 corners pass.
 
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share                 Result
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
-SS      488   437          51            0       11.88 ps (``s_axis_tuser[1]``)   19.30 ps (``s_axis_tdata[107]``)   Pass
-TT      488   437          51            0       7.79 ps (``s_axis_tuser[0]``)    12.44 ps (``s_axis_tdata[107]``)   Pass
-FF      488   434          54            0       5.90 ps (``s_axis_tuser[0]``)    8.92 ps (``s_axis_tdata[91]``)     Pass
+SS      488   452          36            0       14.97 ps (``s_axis_tdata[93]``)  16.60 ps (``s_axis_tdata[35]``)    Pass
+TT      488   454          34            0       9.95 ps (``s_axis_tdata[93]``)   11.43 ps (``s_axis_tdata[86]``)    Pass
+FF      488   454          34            0       6.83 ps (``s_axis_tdata[93]``)   8.46 ps (``s_axis_tdata[86]``)     Pass
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
 
 The largest shares lie on inputs of the stream input, whose gates that carry them were not traced. At SS the shipped
-model gives the hold constraint of ``s_axis_tdata[107]`` 19.14 ps above the layout and the setup constraint of
-``s_axis_tuser[1]`` 11.94 ps above it, which their shares of 19.30 ps and 11.88 ps cover. The second model agrees with
-the layout within 0.26 ps at SS, 0.15 ps at TT and 0.12 ps at FF on every input arc, and the clock-to-output arcs
-agree within 0.65 ps. A top timed with the shipped SS model therefore sees up to 12 ps less setup margin and 19 ps
+model gives the hold constraint of ``s_axis_tdata[35]`` 16.52 ps above the layout and the setup constraint of
+``s_axis_tdata[93]`` 15.10 ps above it, which their shares of 16.60 ps and 14.97 ps cover. The second model agrees
+with the layout within 0.24 ps at SS, 0.19 ps at TT and 0.12 ps at FF on every input arc, and the clock-to-output arcs
+agree within 0.76 ps. A top timed with the shipped SS model therefore sees up to 15 ps less setup margin and 17 ps
 less hold margin at an input than the layout has.
 
 9.2 Outline and pins
 --------------------
 
 The derivative is a rectangle of 204.930 x 136.620 um, 27,998 um2, which is 3,085 um2 less than the L's area. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R25. They give the block in its own
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R26. They give the block in its own
 frame (orientation R0), with every position measured from its lower left corner. The full pin table is
 ``build/views_rect/pins.rst``, which ``make views`` writes.
 
@@ -481,7 +483,7 @@ Inputs, shift mode     All inputs                                      4000 - 20
 Outputs, shift mode    All outputs                                     4000 - 1600 ps    1600 ps
 =====================  ==============================================  ================  =================
 
-OpenSTA timed the layout of run R25 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
+OpenSTA timed the layout of run R26 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
 (``scripts/view_timing.tcl``). Each path group is summarized below as worst slack, total negative slack and failing
 endpoints in ps. No endpoint fails. The worst input path runs from ``m_axis_tready`` to the enable of one of the
 drain's two clock gates, which is timed against the gate's own clock as in the L.
@@ -489,90 +491,88 @@ drain's two clock gates, which is timed against the gate's own clock as in the L
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +29.8    +79.6    +5.4        +4.6     +4.6, 0, 0
-shift  Setup, SS        +1619.6  +2009.7  +3205.4     +3204.6  +1619.6, 0, 0
-func   Hold, FF         +20.7    +55.4    +15.0       +24.4    +15.0, 0, 0
-shift  Hold, FF         +26.4    +49.6    +15.0       +24.4    +15.0, 0, 0
+func   Setup, SS, 800   +22.9    +70.6    +5.9        +5.1     +5.1, 0, 0
+shift  Setup, SS        +1617.9  +1995.6  +3205.9     +3205.1  +1617.9, 0, 0
+func   Hold, FF         +22.9    +58.2    +14.6       +26.1    +14.6, 0, 0
+shift  Hold, FF         +27.4    +53.7    +14.6       +26.1    +14.6, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-Sign-off of run R25 extracts the layout itself, and its slacks are the ones the derivative is signed off with. They
+Sign-off of run R26 extracts the layout itself, and its slacks are the ones the derivative is signed off with. They
 are listed below in ps from the figures of its report (``setup_slack_func_SS_ns``, ``hold_slack_func_FF_ns`` and the
 others of each mode and corner). The hold slacks of both modes are equal.
 
 ==================  ==========  ==========  ==========
 Check               SS          TT          FF
 ==================  ==========  ==========  ==========
-Setup, func, 800    +5.3        +134.2      +190.4
-Setup, shift        +1632.5     +1734.2     +1790.4
-Hold, both modes    +37.2       +24.3       +14.8
+Setup, func, 800    +9.5        +133.1      +189.9
+Setup, shift        +1626.0     +1733.1     +1789.9
+Hold, both modes    +35.3       +24.4       +14.3
 ==================  ==========  ==========  ==========
 
-The worst setup path at SS runs from ``u_blend/row_slots[38]`` to ``u_blend/product[79]``, and the worst hold path at
-FF from ``u_temporal/w_b[1][0][3]`` to the scan input of ``u_temporal/w_b[1][0][5]``. The reports of
-``scripts/view_timing.tcl``, like the timing models, use the router's extraction, which reads setup 0.8 ps worse at SS
-and hold 0.3 ps better at FF than sign-off. Whether the parasitics account for the whole difference has not been
-checked.
+The worst setup path at SS runs from ``u_temporal/carry_c[0][6]`` to ``u_temporal/g_pair[1].column_values[8]``, and
+the worst hold path at FF from ``u_temporal/sum_c[0][5]`` to the scan input of ``u_temporal/carry_c[0][6]``. The
+reports of ``scripts/view_timing.tcl``, like the timing models, use the router's extraction, which reads setup 4.4 ps
+worse at SS and hold 0.2 ps better at FF than sign-off. Whether the parasitics account for the whole difference has
+not been checked.
 
 The shift-mode reports release the clock gates as described in section 4.2. All registers are then timed in the
-shift mode except the 130 spare flops, whose clock pins are tied, and 37 registers whose data input is constant, as
-the ``gates:`` line of ``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` gives. A top that times the shift mode
-must set the same case on the gates' test-enable pins as for the L.
+shift mode except the 156 spare flops, whose clock pins are tied, and 37 registers whose data input is constant. The
+``gates:`` line of ``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` counts the 193 together. A top that times the
+shift mode must set the same case on the gates' test-enable pins as for the L.
 
 9.4 Clock latency and hold at the top
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the derivative (``scripts/view_timing.tcl``, run R25, func mode, with the modelled clock driver). As in the L,
-the four clock gates whose enables take a port are left out of the 360 port registers.
+against the derivative (``scripts/view_timing.tcl``, run R26, func mode, with the modelled clock driver). As in the L,
+the four clock gates whose enables take a port are left out of the 361 port registers.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      250.2 to 276.2 ps           254.1 ps              256.2 ps
-FF      137.9 to 156.1 ps           143.1 ps              143.8 ps
+SS      290.1 to 309.0 ps           295.9 ps              298.6 ps
+FF      162.9 to 176.4 ps           166.1 ps              165.2 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. ``scripts/top_hold.tcl``, which
-``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R25 with its SPEF at FF in the 45 cases of
+``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R26 with its SPEF at FF in the 45 cases of
 SoC clock driver, input slew and clock wire of section 4.3, in each mode. In every case the worst internal hold slack
-was +15.04 ps, the same as the block alone, from ``u_temporal/sum_c[0][5]`` to the scan input of
+was +14.59 ps, the same as the block alone, from ``u_temporal/sum_c[0][5]`` to the scan input of
 ``u_temporal/carry_c[0][6]``. The SoC's timing must remove the pessimism of the common clock path, as for the L.
 
 The check takes as the hold left to the SoC at its clock pin the least of the internal hold slack and the windows
-below. For the derivative that is 10.99 ps, limited by output hold with the block clock early, in the func mode with
-the FF timing model. It lies below the internal hold slack, unlike the L's, and 0.99 ps above the 10 ps at which
-the check fails.
+below. For the derivative that is 14.59 ps in the func mode, limited by internal hold as in the L, and 4.59 ps above
+the 10 ps at which the check fails. Sign-off's worst hold path, +14.3 ps, is the same internal path with sign-off's
+own extraction.
 
-The windows are found as for the L, with a SoC register (DFFHQNx1) on every port. The interface check of run R25
-ran three of the cases above (the constraints' own drive, BUFx12f at 5 ps, and BUFx4 at 80 ps with the long wire),
+The windows are found as for the L, with a SoC register (DFFHQNx1) on every port. The interface check of run R26
+ran three of the cases above (the constraints' own drive, BUFx24 at 5 ps, and BUFx4 at 80 ps with the long wire),
 and every window is least at the last, at which it is listed below.
 
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  53.8 ps, ``scan_in[0]`` into the row       26.4 ps, ``u_drain/out_data[66]`` to
-                         engine's ``stage1_q[0][0]``                ``m_axis_tdata[66]``
-func   FF timing model   69.3 ps, ``s_axis_tdata[103]``             10.99 ps, ``m_axis_tdata[66]``
-shift  Netlist and SPEF  53.8 ps, ``scan_in[0]``                    28.4 ps, ``u_drain/out_data[42]`` to
+func   Netlist and SPEF  57.0 ps, ``scan_in[14]`` into the drain's  28.4 ps, ``u_drain/out_data[66]`` to
+                         ``out_data[1]``                            ``m_axis_tdata[66]``
+func   FF timing model   58.9 ps, ``scan_in[14]``                   26.55 ps, ``m_axis_tdata[66]``
+shift  Netlist and SPEF  57.0 ps, ``scan_in[14]``                   29.2 ps, ``u_drain/out_data[42]`` to
                                                                     ``scan_out[1]``
 =====  ================  =========================================  =========================================
 
-With the timing model the SoC registers are clocked midway between the earliest and the latest block registers
-instead of at their mean. The derivative's latest registers (the fetch's read addresses and the vector unit's record
-registers at the north edge) arrive about 50 ps after the mean at SS (clock report of run R25), so that midpoint lies
-about 21 ps after the mean at SS and about 15 ps after it at FF, and the early window at FF shrinks from 26.4 ps with
-the netlist to 10.99 ps with the model.
+The first layout (run R25) had a tree with 57.6 ps of register skew, which left 10.99 ps of early window with the
+timing model. The released tree of run R26 leaves the figures of this section.
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 10.99 ps early and
-53.8 ps late against its balance point in the func mode, and between 28.4 ps early and 53.8 ps late against the mean
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 26.55 ps early and
+57.0 ps late against its balance point in the func mode, and between 29.2 ps early and 57.0 ps late against the mean
 latency above in the shift mode, for which no timing model is delivered. The func window holds whether the top
-balances to the mean latency above or to the model's midpoint. As in the L, the inputs ``s_axis_tdata[127:120]``
-have no load in the netlist and no arc in the models.
+balances to the mean latency above or to the midpoint between the earliest and latest registers, at which the timing
+model clocks the SoC registers. As in the L, the inputs ``s_axis_tdata[127:120]`` have no load in the netlist and no
+arc in the models.
 
 9.5 Power
 ---------
 
-The sign-off power report of run R25 gives the figures below for the workload run at TT at 800 ps
+The sign-off power report of run R26 gives the figures below for the workload run at TT at 800 ps
 (``scripts/power_summary.py``, ``make OUTLINE=rect views-power``). The memory macros have typical views only, so the
 power is an estimate, and sign-off adds the macro power of the specification as for the L. Clock network, registers,
 combinational logic and macros add up to the total, and the leakage is counted within them.
@@ -580,17 +580,17 @@ combinational logic and macros add up to the total, and the leakage is counted w
 ========================================================  ==================
 Item                                                      1.25 GHz (800 ps)
 ========================================================  ==================
-Total power                                               89.31 mW
-Clock network                                             4.52 mW
-Registers                                                 8.82 mW
-Combinational logic                                       11.72 mW
+Total power                                               88.75 mW
+Clock network                                             3.94 mW
+Registers                                                 8.81 mW
+Combinational logic                                       11.75 mW
 Macros, as counted by sign-off                            64.25 mW
-Leakage, within the items above                           1.19 mW
-Current per rail                                          127.6 mA
+Leakage, within the items above                           1.20 mW
+Current per rail                                          126.8 mA
 Own static drop, VDD                                      15.00 mV (2.14%)
-Own static drop, VSS                                      15.10 mV (2.16%)
+Own static drop, VSS                                      16.20 mV (2.31%)
 Drop left to the chip grid at the M9 straps, VDD          6.00 mV (0.86%)
-Drop left to the chip grid at the M9 straps, VSS          5.90 mV (0.84%)
+Drop left to the chip grid at the M9 straps, VSS          4.80 mV (0.69%)
 ========================================================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um pad on every second M9 strap
@@ -598,14 +598,14 @@ of a rail. The pads keep the L's pitch of 64 um along a strap, which over the 13
 and 14 a rail, in four rows 32 um apart at 28, 60, 92 and 124 um. The map is kept in
 ``signoff/saltarello_dnr.outline_rect.toml``. Each pad carries about a fifth more current than in the L, and the own
 drop is higher. The SoC grid must therefore hold VDD at those straps within 6.0 mV of the supply, and VSS within
-5.9 mV of ground, while it delivers 127.6 mA, so that each rail stays within 3%.
+4.8 mV of ground, while it delivers 126.8 mA, so that each rail stays within 3%.
 
 9.6 Scan
 --------
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` as in the L. Chains 3, 6, 9, 12 and 15 hold 536 flops and the
-other 11 hold 535, 8,565 in all (the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R25, whose
+other 11 hold 535, 8,565 in all (the chain trace of ``scripts/scan_chains.py`` on the routed netlist of run R26, whose
 shift simulation of every chain also passes). The chains are stitched by location in the derivative's own placement,
 so the order of the flops in a chain and the SoC's scan patterns are its own and must not be taken from the L's. The
-130 spare flops are on no chain. Everything else of sections 6, 7 and 8 holds for the derivative, whose reset check
-of run R25 also passes.
+156 spare flops are on no chain. Everything else of sections 6, 7 and 8 holds for the derivative, whose reset check
+of run R26 also passes.
