@@ -165,6 +165,8 @@ ci-flow-rect:
 	$(MAKE) --no-print-directory OUTLINE=rect ci-flow
 
 # The test command of the repository. Every step runs, and the last line counts the steps that passed and failed.
+# The unit proofs against release 2.0 (make unit-proofs, make unit-proofs-bad) take release 2.0's sources from the
+# history and about twenty minutes, and are not steps here.
 CI_STEPS := model ci-flow ci-flow-rect scan-check reset4 utilization slvt slices-check checks-bad views-checks-bad \
             bench-slot-stall bench-slot-rule
 
@@ -275,4 +277,4 @@ clean-flow:
 # Simulation and own checks
 # --------------------------------------------------------------
 
-include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk
+include tools/sim.mk tools/scan.mk tools/reset4.mk tools/layout.mk scripts/checks.mk tests/formal/formal.mk
