@@ -31,3 +31,19 @@ saltarello_dnr_1250,setup_slack_ns,0.009641
 saltarello_dnr_1250,synth_cells,44696
 saltarello_dnr_1250,timed_endpoints,36784
 saltarello_dnr_1250,wire_length_um,383735
+saltarello_dnr_rect,bench_cycles,17878
+saltarello_dnr_rect,bench_samples_per_cycle,0.3887
+saltarello_dnr_rect,bench_window_end_ns,14256.4
+saltarello_dnr_rect,bench_window_start_ns,3718
+saltarello_dnr_rect,cell_area_um2,8102.28
+saltarello_dnr_rect,core_area_um2,27997.5
+saltarello_dnr_rect,die_area_um2,27997.5
+saltarello_dnr_rect,excepted_endpoints,0
+saltarello_dnr_rect,exceptions,2
+saltarello_dnr_rect,hold_slack_ns,0.014349
+saltarello_dnr_rect,period_ns,0.8
+saltarello_dnr_rect,power_mw,88.7547
+saltarello_dnr_rect,setup_slack_ns,0.009484
+saltarello_dnr_rect,synth_cells,44696
+saltarello_dnr_rect,timed_endpoints,36784
+saltarello_dnr_rect,wire_length_um,384828
