@@ -22,7 +22,8 @@ ROOT = FORMAL_DIR.parent.parent
 CELL_MODEL = ROOT / "tb/models/ICGx2_ASAP7_75t_L.sv"
 
 # Depth of the bounded check in cycles, depth of the k-induction where the miter carries lemmas, and wall-clock
-# limits in seconds of each engine
+# limits in seconds of each engine. A unit with "each" runs its k-induction as one task a check, with every other
+# check assumed one cycle late. A unit with "merge_reads" off keeps its memory read ports free of merged flops.
 UNITS = {
     "dnr_config":       {"depth": 40, "induction": None, "bmc_limit": 300, "pdr_limit": 600},
     "dnr_in_port":      {"depth": 40, "induction": None, "bmc_limit": 300, "pdr_limit": 600},
@@ -30,11 +31,17 @@ UNITS = {
     "dnr_sequencer":    {"depth": 60, "induction": 4, "bmc_limit": 400, "pdr_limit": 600},
     "dnr_fetch":        {"depth": 60, "induction": None, "bmc_limit": 400, "pdr_limit": 900},
     "dnr_drain":        {"depth": 60, "induction": None, "bmc_limit": 400, "pdr_limit": 1200},
-    "dnr_temporal":     {"depth": 100, "induction": 12, "bmc_limit": 600, "pdr_limit": 1200},
+    "dnr_temporal":     {"depth": 100, "induction": 1, "each": True, "merge_reads": False, "bmc_limit": 600,
+                         "pdr_limit": 600},
 }
 
 # k-induction runs its base case and its step side by side
 WEIGHTS = {"bmc": 1, "pdr": 1, "induction": 2}
+
+
+def engine(task):
+    """bmc, pdr or induction, also for an induction task of a single check (induction_NAME)."""
+    return task.split("_", 1)[0]
 
 
 # ------------------------------------------------------------
@@ -75,8 +82,17 @@ def broken_sources(build, patch):
 # Proof files
 # ------------------------------------------------------------
 
-def harness(unit, miter, model):
-    """Top of the proof: one assertion for each compared output group and each lemma of the miter."""
+def check_name(name):
+    return f"check_{name.split('_', 1)[1]}" if name.startswith("agree_") else f"check_{name}"
+
+
+def harness(unit, miter, model, each=False):
+    """Top of the proof: one assertion for each compared output group and each lemma of the miter.
+
+    With each set, every check is also assumed one cycle late, from the second cycle on, so that a task that keeps a
+    single assertion proves that check from all of them in the cycle before. The bounded check and pdr remove these
+    assumptions.
+    """
     checks = re.findall(r"output\s+logic\s+((?:agree|lemma)_\w+)", miter.read_text())
     if not any(name.startswith("agree_") for name in checks):
         sys.exit(f"unit-proofs: no agree_ outputs in {miter}")
@@ -88,15 +104,28 @@ def harness(unit, miter, model):
         lines = ["module formal_top (", "  input clk", ");", ""]
     lines += [f"  wire {name};" for name in checks]
     ports = ", ".join(f".{name}({name})" for name in checks)
-    lines += ["", f"  {unit}_miter u_miter (.clk(clk), {ports});", "", "  always @* begin"]
-    lines += [f"    check_{name.split('_', 1)[1]}: assert ({name});" if name.startswith("agree_")
-              else f"    check_{name}: assert ({name});" for name in checks]
+    lines += ["", f"  {unit}_miter u_miter (.clk(clk), {ports});", ""]
+    if each:
+        lines += ["  reg started = 1'b0;"] + [f"  reg held_{name};" for name in checks]
+        lines += ["", "  always @(posedge clk) begin", "    started <= 1'b1;"]
+        lines += [f"    held_{name} <= {name};" for name in checks]
+        lines += ["  end", ""]
+    lines += ["  always @* begin"]
+    lines += [f"    {check_name(name)}: assert ({name});" for name in checks]
+    if each:
+        lines += ["    if (started) begin"]
+        lines += [f"      held_{check_name(name)}: assume (held_{name});" for name in checks]
+        lines += ["    end"]
     lines += ["  end", "", "endmodule", ""]
     return "\n".join(lines), checks
 
 
-def sby_file(settings, model, task):
-    """One file a task, so that each task keeps a status database of its own."""
+def sby_file(settings, model, task, checks=(), kept=None):
+    """One file a task, so that each task keeps a status database of its own.
+
+    kept names the one check that an induction task of a unit run check by check asserts. Every other check stays
+    only as its late assumption.
+    """
     per_cycle = 2 if model == "latch" else 1
     options = {
         "bmc": f"mode bmc\ndepth {per_cycle * settings['depth']}\ntimeout {settings['bmc_limit']}",
@@ -107,6 +136,12 @@ def sby_file(settings, model, task):
     clocking = "multiclock on\n" if model == "latch" else ""
     design = "design_latch.ys" if model == "latch" else "design.il"
     read = "script design_latch.ys" if model == "latch" else "read_rtlil design.il"
+    select = ""
+    if kept:
+        others = " ".join(f"formal_top/{check_name(name)}" for name in checks if name != kept)
+        select = f"chformal -assert -remove {others}\n"
+    elif checks:
+        select = "chformal -assume -remove\n"
     return f"""[options]
 {clocking}{options}
 
@@ -116,7 +151,7 @@ def sby_file(settings, model, task):
 [script]
 {read}
 prep -top formal_top
-
+{select}
 [files]
 {design}
 harness.v
@@ -128,13 +163,19 @@ def prepare(build, unit, release, after_source, model):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     miter = FORMAL_DIR / f"miter_{unit.removeprefix('dnr_')}.sv"
-    text, checks = harness(unit, miter, model)
+    each = UNITS[unit].get("each", False) and model == "enable"
+    text, checks = harness(unit, miter, model, each)
     (work / "harness.v").write_text(text)
     sources = [ROOT / "rtl/dnr_pkg.sv", ROOT / "rtl/dnr_clock_gate.sv", CELL_MODEL,
                release / f"{unit}_r20.sv", after_source, miter]
     slang = " ".join(str(path.resolve()) for path in sources)
     read = f"read_slang -j 1 --ignore-assertions --top {unit}_miter {slang}\n" \
            f"read_verilog -formal harness.v\nhierarchy -top formal_top\n"
+    if not UNITS[unit].get("merge_reads", True):
+        # Memories are mapped here without memory_dff, which would copy the flop that drives a read address (the
+        # head pointer, the count) into the read port. The copy starts at a free value of its own and breaks the
+        # induction.
+        read += "proc\nmemory -nordff\n"
     if model == "latch":
         (work / "design_latch.ys").write_text(read)
     else:
@@ -146,8 +187,11 @@ def prepare(build, unit, release, after_source, model):
         if moved.returncode != 0:
             sys.exit(f"unit-proofs: {unit}: the clock gate model failed, see {work / 'gate_enables.txt'}")
     for task in WEIGHTS:
-        (work / f"{task}.sby").write_text(sby_file(UNITS[unit], model, task))
-    return work
+        (work / f"{task}.sby").write_text(sby_file(UNITS[unit], model, task, checks if each else ()))
+    if each:
+        for name in checks:
+            (work / f"induction_{name}.sby").write_text(sby_file(UNITS[unit], model, "induction", checks, name))
+    return work, checks if each else []
 
 
 # ------------------------------------------------------------
@@ -183,7 +227,7 @@ def run_task(cores, work, unit, task, limit):
             except subprocess.TimeoutExpired:
                 handle.write("unit-proofs: sby overran its limit and was stopped\n")
     finally:
-        cores.give(WEIGHTS[task])
+        cores.give(WEIGHTS[engine(task)])
     return read_result(log.read_text(), task, time.monotonic() - started)
 
 
@@ -211,6 +255,21 @@ def property_states(work, task):
     return dict(re.findall(r"^formal_top\.(\w+) (\w+)$", listed, flags=re.M))
 
 
+def merge_checks(results):
+    """One induction result of a unit run check by check: closed when every check closed."""
+    parts = {task.removeprefix("induction_"): results.pop(task) for task in list(results)
+             if task.startswith("induction_")}
+    if not parts:
+        return
+    states = [part["status"] for part in parts.values()]
+    status = "PASS" if set(states) == {"PASS"} else "FAIL" if "FAIL" in states \
+        else next(state for state in states if state != "PASS")
+    results["induction"] = {"task": "induction", "seconds": sum(part["seconds"] for part in parts.values()),
+                            "status": status, "steps": min(part["steps"] for part in parts.values()),
+                            "failed": sorted({name for part in parts.values() for name in part["failed"]}),
+                            "step": None, "checks": {name: part["status"] for name, part in parts.items()}}
+
+
 def verdict(results):
     failed = [name for result in results.values() if result["status"] == "FAIL" for name in result["failed"]]
     if any(not name.startswith("check_lemma_") for name in failed):
@@ -236,7 +295,10 @@ def summary_line(unit, results, state, per_cycle):
             result = results[task]
             outcome = {"PASS": "closed", "FAIL": "counterexample at " + ",".join(result["failed"])}
             text += f"; {task} {outcome.get(result['status'], 'not closed (' + result['status'].lower() + ')')}"
-            text += f" {result['seconds']} s"
+            if "checks" in result:
+                text += f" ({len(result['checks'])} checks one by one, {result['seconds']} s in all)"
+            else:
+                text += f" {result['seconds']} s"
     return f"{unit:17s} {state:14s} {text}"
 
 
@@ -271,26 +333,30 @@ def main():
         build.mkdir(exist_ok=True)
 
     # longest engines first
+    work = {}
     tasks = []
     for unit in units:
+        work[unit], each = prepare(build, unit, release, after[unit], arguments.model)
         tasks.append((UNITS[unit]["pdr_limit"], unit, "pdr"))
         tasks.append((UNITS[unit]["bmc_limit"], unit, "bmc"))
         if UNITS[unit]["induction"]:
-            tasks.append((UNITS[unit]["pdr_limit"], unit, "induction"))
+            tasks += [(UNITS[unit]["pdr_limit"], unit, f"induction_{name}") for name in each] \
+                or [(UNITS[unit]["pdr_limit"], unit, "induction")]
     tasks.sort(key=lambda task: -task[0])
 
-    work = {unit: prepare(build, unit, release, after[unit], arguments.model) for unit in units}
     cores = Cores(arguments.jobs)
     results = {unit: {} for unit in units}
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(tasks)) as pool:
         futures = {}
         for limit, unit, task in tasks:
             # started in order, each once its cores are free
-            cores.take(WEIGHTS[task])
+            cores.take(WEIGHTS[engine(task)])
             futures[pool.submit(run_task, cores, work[unit], unit, task, limit)] = (unit, task)
         for future in concurrent.futures.as_completed(futures):
             unit, task = futures[future]
             results[unit][task] = future.result()
+    for unit in units:
+        merge_checks(results[unit])
 
     per_cycle = 2 if arguments.model == "latch" else 1
     counts = {"PROVED": 0, "UNDECIDED": 0, "COUNTEREXAMPLE": 0}
@@ -305,6 +371,11 @@ def main():
             proved = sorted(name for name, outcome in states.items() if outcome == "PASS")
             open_checks = sorted(name for name, outcome in states.items() if outcome != "PASS")
             print(f"{'':32s} pdr proved {', '.join(proved) or 'none'}; open {', '.join(open_checks) or 'none'}")
+            checks = results[unit].get("induction", {}).get("checks")
+            if checks:
+                closed = sorted(check_name(name) for name, outcome in checks.items() if outcome == "PASS")
+                left = sorted(check_name(name) for name, outcome in checks.items() if outcome != "PASS")
+                print(f"{'':32s} induction closed {', '.join(closed) or 'none'}; open {', '.join(left) or 'none'}")
     (build / "results.json").write_text(json.dumps(results, indent=2) + "\n")
 
     if arguments.broken:
