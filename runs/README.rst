@@ -286,3 +286,13 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 44,696 / 55,080
      - ``r26_rect_spares.rst``
+   * - R27
+     - d1aec5c
+     - Sign-off PASS of the L's two grades and of the rectangle, views, release 3.0
+     - +9.6 (L), +9.5 (rectangle)
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 44,696 / 56,141 (L), 55,080 (rectangle)
+     - ``r27_release.rst``
