@@ -447,3 +447,24 @@ described in ``runs/``.
        the SoC, limited by internal hold, and 26.55 ps of early window with the model. How much a small change of
        placement moves the tree is a weakness of the flow, which later runs must watch.
      - ``make OUTLINE=rect top-hold`` in R25, R26 and the release run R27.
+   * - F8
+     - From the release 2.1 review (E2). The gated RTL was not proved equal to that of release 2.0: the equivalence
+       tool pairs registers, and 308 had no partner.
+     - High
+     - Each of the seven units that release 2.1 changed is proved against its release 2.0 version at its ports,
+       sequentially from reset, with its outputs compared in the cycles in which they are used and the clock gates
+       read from their RTL. All seven are proved, six by ``pdr`` or k-induction and the temporal stage by induction
+       one check at a time with lemmas on release 2.0's schedule. The bounded checks stop short of their full depth
+       on four units, and scan shift is not covered, so the port traces against release 2.0 stay.
+     - ``make unit-proofs`` (``tests/formal/README.rst``), and ``make unit-proofs-bad``, whose configuration unit
+       with its commit gate one cycle late fails in cycle 3.
+   * - F9
+     - From the release 2.1 review (E9). The slot rule test caught its mutant only through where seed 46's stalls
+       fell.
+     - Minor
+     - A directed output stall, keyed on the port handshakes, holds each tile's output until the tile two after it
+       is ready to issue its first block, so that the term binds whatever the seed. It plays the case
+       ``slot_reuse`` only.
+     - ``make bench-slot-stall`` (seeds 1, 2, 3, 46 and 100 pass, the term binding 4,958 to 17,401 cycles) and
+       ``make bench-slot-rule`` (the sequencer without the term fails all five), both in the test command.
+
