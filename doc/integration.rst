@@ -355,7 +355,9 @@ The rectangular derivative is ``saltarello_dnr`` laid out in a rectangle for the
 built from a copy of the L's synthesized netlist, so its RTL, function, ports, macros, supply grid and test structure
 are those of the L (block specification, section 14). The items in which it differs from the L are listed below. The
 figures of this section come from run R26, the layout that release 3.0 delivers. It keeps the floorplan of the first
-layout (run R25) and lays the spare islands on a 16 um grid (block specification, section 14.5).
+layout (run R25) and lays the spare islands on a 16 um grid (block specification, section 14.5). The release run R27
+built the same final DEF from a fresh clone of commit d1aec5c, and its sign-off, views, hold at the top and drop
+figures equal those below.
 
 =============  ==============================================  ==============================================
 Item           L                                               Rectangular derivative
