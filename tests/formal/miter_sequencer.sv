@@ -43,18 +43,15 @@ module dnr_sequencer_miter (
   end
 
   // reset first, then at any time
-  logic [3:0] cycle = 4'd0;
-  logic       rst;
-  logic       armed;
+  logic rst;
+  logic armed;
 
-  always_ff @(posedge clk) begin
-    if (cycle != 4'd15) begin
-      cycle <= cycle + 4'd1;
-    end
-  end
-
-  assign rst = cycle < 4'(RESET_CYCLES) || stimulus.rst;
-  assign armed = cycle >= 4'(RESET_CYCLES);
+  miter_start #(.RESET_CYCLES(RESET_CYCLES)) u_start (
+    .clk      (clk),
+    .free_rst (stimulus.rst),
+    .rst      (rst),
+    .armed    (armed)
+  );
 
   // ------------------------------------------------------------
   // Both releases

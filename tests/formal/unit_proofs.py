@@ -167,7 +167,7 @@ def prepare(build, unit, release, after_source, model):
     text, checks = harness(unit, miter, model, each)
     (work / "harness.v").write_text(text)
     sources = [ROOT / "rtl/dnr_pkg.sv", ROOT / "rtl/dnr_clock_gate.sv", CELL_MODEL,
-               release / f"{unit}_r20.sv", after_source, miter]
+               release / f"{unit}_r20.sv", after_source, FORMAL_DIR / "miter_start.sv", miter]
     slang = " ".join(str(path.resolve()) for path in sources)
     read = f"read_slang -j 1 --ignore-assertions --top {unit}_miter {slang}\n" \
            f"read_verilog -formal harness.v\nhierarchy -top formal_top\n"
