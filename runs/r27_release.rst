@@ -27,10 +27,27 @@ that of the trial R26 (SHA-256 7b1a42a0513b...).
    figures: ... die_area_um2=27998 ... power_mw=88.755 period_ns=0.8 setup_slack_ns=0.009484 hold_slack_ns=0.014349 ...
    def-compare: build/flow/final.def equals release 2.1's final DEF (754e102c2a0e2a5bd3acadaa9fde65eab89959cdff07cc08dd4acead9f274e32)
 
-The ``record`` check wrote the rows of the three configurations to ``runs/signoff.csv``; the L's rows are those of
-release 2.1. Every own check of each outline passed: eq-final EQUIVALENT, utilization at the floorplan (L 54.2%,
-rectangle 60.1%), SLVT share, slices 0.000 um, spares, clock report, scan flush and chain trace of 16 chains, reset4,
-top-hold and every check on its broken input. RELEASE_PLACEHOLDER
+With ``--record`` the sign-off command wrote the 16 figures of each configuration to ``runs/signoff.csv`` and did not
+compare them, so its record check stands as not applicable above. The L's rows equal those of release 2.1. Every own
+check of each outline passed: eq-final EQUIVALENT, utilization at the floorplan (L 54.2%, rectangle 60.1%), SLVT
+share, slices 0.000 um, spares, clock report, scan flush and chain trace of 16 chains, reset4, top-hold and every check
+on its broken input.
+
+The release run of the sign-off command (``signoff run --release``) on the same layouts then passed on each
+configuration, with its record check comparing the recorded rows. The last lines of each run's log are below. The
+figures that each printed equal those of the first run above.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS saltarello_dnr_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS saltarello_dnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS saltarello_dnr_rect: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+In every run the lock check was not applicable, since no locked original lay beside the fresh clone to compare its
+copies with, and the gate-level check passed its 24 runs.
 
 2 The L against the rectangle
 =============================
@@ -118,9 +135,13 @@ on VSS for the L and 15.0 and 16.2 mV for the rectangle, as sign-off's drop anal
 5 Not checked
 =============
 
-The macros have typical views only, so every timing, power and IR figure that touches them is an estimate. Power
-leaves out glitches, because the activity comes from a run without cell delays. The sign-off DRC deck ran on a sample
-of the die's windows, and the macros are black boxes to DRC and LVS. The rectangle's IR drop comes from sign-off on
-its routed layouts, not from a grid-only run on the floorplan. No abstract of the rectangle was released before, so
-its LEF was checked against its own DEF only. The unit proofs against release 2.0 (``make unit-proofs``) were not part
-of this run; their results are in ``tests/formal/README.rst``.
+The macros have typical views only, so every timing, power and IR figure that touches them is an estimate. Power leaves
+out glitches, because the activity comes from a run without cell delays. The sign-off DRC deck ran on 82 of the L's 408
+windows and 59 of the rectangle's 294, and the macros are black boxes to DRC and LVS. The rectangle's IR drop comes from
+sign-off on its routed layouts (2.16% on VSS in R25, 2.31% in this run), not from a grid-only run on the floorplan,
+because the early sign-off runs no drop analysis. The sign-off rtl check proved 26,817 of its 27,067 compare points and
+left 250 register bits undecided in each configuration (128 of the blend's products, 111 or 112 of the temporal stage's
+thresholds and 10 or 11 others in the temporal stage, the drain, the vector unit and the inverse engine), which 64
+random runs of 20,000 cycles found equal and ``make eq-final`` proves with the rest. No abstract of the rectangle was
+released before, so its LEF was checked against its own DEF only. The unit proofs against release 2.0 (``make
+unit-proofs``) were not part of this run. Their results are in the unit proofs' own document, section 4.
