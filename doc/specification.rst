@@ -722,6 +722,11 @@ scan chains, spare islands, bit slices and the 10 ps of hold left to the SoC are
 constraints read the period and the port budgets from the variables ``PERIOD_PS``, ``INPUT_DELAY_PS`` and
 ``OUTPUT_DELAY_PS``, which each configuration sets for its modes and the flow sets for the 1.25 GHz grade.
 
+The design file (``design.json``) gives the testbench clock of 800 ps as ``period_ns`` and 889 ps as ``target_ns``.
+Sign-off requires the shortest period in the modes of each configuration to be at most the design's target, and every
+configuration reads the one design file, so the target is that of the slower grade. The 800 ps of the faster grade is
+bound by the locked limits of its own configuration.
+
 12.2 Setup budget at 800 ps
 ---------------------------
 
