@@ -129,7 +129,7 @@ clock is ideal, every arrival is 0, and the report says so. On the layout of run
 ---------------
 
 The spare cells are described in the specification, section 9.4. The check reads the DEF and groups every instance
-named ``spare_NN_...`` into island NN. It fails when an island has no scan flop or no tie cell, when a spare input (clock pins included)
+named ``spare_NN_*`` into island NN. It fails when an island has no scan flop or no tie cell, when a spare input (clock pins included)
 is not driven by a tie cell, when a spare output drives anything, or when a tie net of an island drives a pin outside
 the spare cells. It then samples every row at 1 um steps and fails when any sample is more than 20 um from the centre
 of the nearest island (``SPARE_REACH_UM``). The island list goes to ``build/checks/layout/spares.txt``.
@@ -213,8 +213,8 @@ top-hold          top-hold-bad            ``tests/cases/top_hold/unsorted.sdc``,
                                           interface top cannot place
 power split       power-split-bad         ``tests/cases/power_split``, a table without its header, a table with a short
                                           line, a table with an unknown master and a report without its power section
-register          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
-activity                                  file without one register's output
+activity          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
+                                          file without one register's output
 buffer counts     buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
 def-compare       def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
 ================  ======================  ==============================================================================

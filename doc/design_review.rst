@@ -295,7 +295,8 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
        network, to a rebuilt tree whose pin load no rebuild removes.
      - High
      - The target is 90.0 mW, budgeted by lever, with LVT cells that have slack swapped to RVT as a further lever,
-       and each lever measured on a routed trial with sign-off's power check before it is kept (section 13.1).
+       and each lever measured on a routed trial with sign-off's power check before it is kept (specification,
+       section 13.1).
      - R20 (baseline split), R21, R22 and R23 (one lever each), R24 (release, 89.3 mW).
    * - E2
      - A gate enabled by a registered commit loads the configuration at edge t + 2 instead of t + 1, while a record
@@ -304,7 +305,7 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
      - High
      - No register changes its load cycle. Each gate's enable is the register's own load term (or a wider term with
        the register's condition kept behind the gate) ORed with the internal reset, with ``scan_en`` as test enable
-       (section 7.2).
+       (specification, section 7.2).
      - The locked testbench (its configuration switch runs), the port traces of all 12 runs against release 2.0
        cycle for cycle, the four-state runs, the reset run and the equivalence proof of the routed netlist against
        the RTL. A proof of the gated RTL against that of release 2.0 (``make eq-freeze FREEZE_COMMIT=e6deda1``) ended
@@ -319,7 +320,7 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
      - High
      - Each macro's feed is chosen by clock arrival at 5 ps ahead of the registers' mean, the walk counts depth
        through the gates, leaves are sized for 45 ps at the slow corner, and the tree was kept only after the trial
-       on the release 2.0 placement (section 13.3).
+       on the release 2.0 placement (specification, section 13.3).
      - R21: the group captured at the macros, the worst at 800 ps, at +9.1 ps; R24 as released.
    * - E4
      - A looser skew bound and lower hold margins bring hold buffers back, and the margins were set for the 10 ps
@@ -337,7 +338,7 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
      - The plan took the 1.2 mW of leakage for the cells' and every cell for LVT. Release 2.0 was 52.6% RVT, and the
        macros leaked 1.160 mW of the 1.198 mW.
      - Minor
-     - The RVT stage is kept for the cells' internal power, about 5% lower in RVT (section 13.4).
+     - The RVT stage is kept for the cells' internal power, about 5% lower in RVT (specification, section 13.4).
      - R20 (leakage by class), R22.
    * - E7
      - With the full entry terms in its enable, ``s_axis_tvalid`` passed three gates and a wire to the input buffer's
@@ -363,7 +364,7 @@ release was built follow it. The runs R20 to R24 are described in ``runs/``.
        temporal stage rested on a range argument alone.
      - Minor
      - The engine checks its depth against the constant at elaboration and by property; the temporal sums carry
-       range assertions, and the bound is derived in section 2.1.
+       range assertions, and the bound is derived in the specification, section 2.1.
      - The fire checks of tests, section 3 (``tools/fire_inverse_depth.sh``, ``tools/fire_temporal_range.sh``).
 
 6 Review of the rectangular derivative
@@ -397,7 +398,7 @@ described in ``runs/``.
        needed (specification, section 14.6).
      - ``make def-compare`` in ``make signoff``, and ``make def-compare-bad`` (another DEF fails) in the test
        command. R25: the L built with the shared scripts, and a build of commit fd765ee (``make def-reference``),
-       both gave 754e102c2a0e...
+       both gave the SHA-256 that begins 754e102c2a0e.
    * - F2
      - The box was to be derived at 60% from the netlist of release 2.1, which gives 28,078 to 28,605 um2, all over
        the locked 28,000 um2.
@@ -411,7 +412,8 @@ described in ``runs/``.
        memories, so each pad carries about a fifth more current.
      - Minor
      - The four pad rows stand 32 um apart from 12.6 um below the north edge, so every memory has a pad row within
-       32 um, and the drop is measured on the first floorplan's layout, not scaled from the L (section 14.4).
+       32 um, and the drop is measured on the first floorplan's layout, not scaled from the L (specification,
+       section 14.4).
      - R25: 2.14% on VDD and 2.16% on VSS, against the 3% limit and the L's 1.65% and 1.55%.
    * - F4
      - The floorplan check's outline, utilization (54 +- 1%) and placed-density (62%) bounds are the L's.
@@ -425,7 +427,7 @@ described in ``runs/``.
        memories.
      - Minor
      - The forward lane takes that strip, and the inverse lane stands above the blend memories with 10 and 13 words a
-       row, 55.1 um wide in the 61.3 um there (section 14.3).
+       row, 55.1 um wide in the 61.3 um there (specification, section 14.3).
      - The slice check after routing (0.000 um in R25).
    * - F6
      - Found while the release was built. The spare stage found the L's inner corner as the one outline vertex

@@ -27,7 +27,7 @@ pins, macros, supply grid, scan chains' count and spare islands are those of rel
 that of release 2.0 but for its header line (section 2). The clock tree was rebuilt, so the clock latency and the
 windows of section 4.3 changed. Each figure names the script or report that produced it.
 
-The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_...`` with
+The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_*`` with
 every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
 and draw no clock, so nothing in these notes depends on them.
 
@@ -35,7 +35,7 @@ and draw no clock, so nothing in these notes depends on them.
 =======
 
 ``make views`` writes the hand-off views of release 2.1 from the layout in ``build/flow`` into ``build/views``, and
-``make views-layout FLOW_DIR=... VIEWS_DIR=...`` does the same for any routed layout without its earlier stages. The
+``make views-layout FLOW_DIR=DIR VIEWS_DIR=DIR`` does the same for any routed layout without its earlier stages. The
 views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's
 period and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract with
 one written from the floorplan of release 2.0. Every timing session holds one corner. The views are listed below,
@@ -179,15 +179,26 @@ VSS  M8     20      1.600       3.000 to 155.000  8.000
 The block is closed against the budgets below, counted from the mean clock arrival at its registers, at the
 1.25 GHz grade and signed off at both. The SoC must meet the other side of each budget for its grade.
 
-=====================================  ========================  ========================  ===============================
-Interface                              Inside, 1.25 GHz          Inside, 1.125 GHz         Outside the block
-=====================================  ========================  ========================  ===============================
-Input stream, ``m_axis_tready``,       800 - 400 ps              889 - 445 ps              400 or 445 ps from the
-``rst_n``, ``scan_in``                                                                     reference-fetch engine
-Output stream, ``s_axis_tready``,      800 - 320 ps              889 - 356 ps              320 or 356 ps to the adjacent
-status, ``scan_out``                                                                       encoder core
-Shift mode, all ports                  50% in, 60% out of 4 ns   50% in, 60% out of 4 ns   50% in, 40% out
-=====================================  ========================  ========================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Inside, 1.25 GHz
+     - Inside, 1.125 GHz
+     - Outside the block
+   * - Input stream, ``m_axis_tready``, ``rst_n``, ``scan_in``
+     - 800 - 400 ps
+     - 889 - 445 ps
+     - 400 or 445 ps from the reference-fetch engine
+   * - Output stream, ``s_axis_tready``, status, ``scan_out``
+     - 800 - 320 ps
+     - 889 - 356 ps
+     - 320 or 356 ps to the adjacent encoder core
+   * - Shift mode, all ports
+     - 50% in, 60% out of 4 ns
+     - 50% in, 60% out of 4 ns
+     - 50% in, 40% out
 
 Every input goes to a register and every output comes from a register, through at most a buffer. Inputs are modelled
 as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.

@@ -72,11 +72,11 @@ Pass                       Result                                               
 Forward rows               ``Y[f][r][u] = R(sum_n C8[u][n] * x[f][r][n], 4)``          4
 Forward columns            ``Z[f][v][u] = R(sum_r C8[v][r] * Y[f][r][u], 9)``          9
 Forward time               ``W[t][v][u] = R(sum_f C4[t][f] * Z[f][v][u], 8)``          8
-Threshold                  ``W'[t][v][u]``, see 2.2
+Threshold                  ``W'[t][v][u]``, see 2.2                                    none
 Inverse time, frame 0      ``V[v][u] = R(sum_t C4[t][0] * W'[t][v][u], 7)``            7
 Inverse columns            ``P[m][u] = R(sum_v C8[v][m] * V[v][u], 8)``                8
 Inverse rows               ``q[m][n] = R(sum_u C8[u][n] * P[m][u], 8)``                8
-Sample scale               ``s[m][n] = sat12(q[m][n])``, -2048 to 2047
+Sample scale               ``s[m][n] = sat12(q[m][n])``, -2048 to 2047                 none
 =========================  ==========================================================  =====
 
 The forward passes have a gain of 2 against an orthonormal transform and the inverse passes a gain of 1/2, so a
@@ -125,7 +125,7 @@ count of 170, so blocks with counts above 43 keep weights of 2 to 6 against the 
 
 Each block sample ``s`` adds ``s * w`` to its weighted sum and ``w`` to its weight sum. Every output sample receives
 exactly four contributions, one from each grid, so the sums stay within 22 bits signed (``4 * 2047 * 255``) and 10
-bits (``4 * 255``). The fields are added modulo their width. The output sample is
+bits (``4 * 255``). The fields are added modulo their width. The output sample is given below.
 
 ``y = clip((2 * sum + wsum) div (2 * wsum), 0, 1023)``
 
@@ -196,15 +196,15 @@ reads stripe rows -9 to 40, and block column ``k`` of tile ``j`` reads stripe co
 
 The RTL has one module per file. The units are listed below.
 
-=================  ============================================================  ======================
+=================  ============================================================  ===========================
 Module             Function                                                      Storage
-=================  ============================================================  ======================
-saltarello_dnr     Top level, reset pipeline, clock gates
+=================  ============================================================  ===========================
+saltarello_dnr     Top level, reset pipeline, clock gates                        Reset pipeline, status
 dnr_in_port        Input skid buffer and TUSER decode                            2 beats
 dnr_config         Configuration packet decode and one set for each tile held    3 sets
 dnr_window         Window write addressing, group counts, port arbitration       4 window memories
 dnr_vectors        Motion records, two tiles deep                                Vector memory
-dnr_sequencer      Tile and block order, issue rules, stripe edges
+dnr_sequencer      Tile and block order, issue rules, stripe edges               Block position, issue state
 dnr_fetch          Word pairs to aligned rows, vectors applied                   4 rows a frame
 dnr_dct_row        Forward row engine                                            Stage registers
 dnr_transpose      Transpose register array                                      1,024 flops
@@ -214,9 +214,9 @@ dnr_temporal       Temporal transforms, threshold, count, inverse time          
 dnr_idct           Inverse spatial engine with its own transpose array           Stage registers, array
 dnr_blend          Weight and read-modify-write, clear after reset               2 blend memories
 dnr_drain          Division, rounding, clipping, output skid buffer              2 beats
-dnr_sram_*         Memory wrappers
-dnr_clock_gate     Clock gate wrapper
-=================  ============================================================  ======================
+dnr_sram_*         Memory wrappers                                               The macro
+dnr_clock_gate     Clock gate wrapper                                            none
+=================  ============================================================  ===========================
 
 4.2 Block schedule
 ------------------
@@ -621,12 +621,13 @@ change that takes a spare flop therefore moves its clock pin from the tie to the
 which is at most 31 um away, and signs off the timing of that flop and leaf with the change. Sign-off needs no entry
 for the spare cells: its structure, equivalence, RTL and gate-level checks pass with them in the netlist (run R13).
 
-The clear of release 1.2 (section 6) takes two cells of island 60, the free island nearest to the cells that it
-joins. The flag's next state reads the held value as the register's QN at one input of an AND5, and that input now
-takes ``OAI21(~commit, ~beat_data[32], status_error)``, which is ``~(status_error & ~(commit & beat_data[32]))``. The
-inverter gives ``~commit``, the head register's QN gives ``~beat_data[32]``, and ``status_error`` is the existing
-inverter of QN that feeds the port. No register, clock leaf or scan connection changes. The change is made by
-``flow/eco_clear_error.tcl`` on the final layout of release 1.1 (run R15).
+The clear of release 1.2 (section 6) took two cells of island 60, the free island nearest to the cells that it joined.
+The flag's next state read the held value as the register's QN at one input of an AND5, and that input took
+``OAI21(~commit, ~beat_data[32], status_error)``, which is ``~(status_error & ~(commit & beat_data[32]))``. The inverter
+gave ``~commit``, the head register's QN gave ``~beat_data[32]``, and ``status_error`` was the existing inverter of QN
+that fed the port. No register, clock leaf or scan connection changed. The change was made by
+``flow/eco_clear_error.tcl`` of release 1.2 (tag ``v1.2``) on the final layout of release 1.1 (run R15). The clear has
+been part of the RTL since release 2.0.
 
 10 Floorplan and clocking
 =========================
@@ -968,8 +969,7 @@ Centre                         The two cube register files side by side, east of
 East part                      Temporal stage, inverse engine with its array in the inverse lane above the blend
                                memories, weight and blend logic
 South-east corner              The two blend memories flush with the south and east edges, pins facing west
-South edge, west of the blend  Drain, divider and output buffer by the output pins
-memories
+South edge, west part          Drain, divider and output buffer by the output pins, west of the blend memories
 =============================  ===================================================================================
 
 The widths along each edge are checked against the box below, with halos of 2 um.
@@ -981,8 +981,7 @@ Window memories, 4 x 16.72, two channels of 20, 4 between the pairs    0 to 110.
 Vector memory after a halo and a 10 um channel for its west pins       124.88 to 141.60, halo to 143.60
 Inverse lane above the blend memories, to the east edge                143.60 to 204.93, 61.3 wide
 Blend memories, 2 x 16.72 and a channel of 20                          151.49 to 204.93
-Cube register files, 2 x 8.36 and a channel of 10, 14 west of the      110.77 to 137.49
-blend memories
+Cube register files, 2 x 8.36, channel 10, 14 west of the blend        110.77 to 137.49
 Forward lane, from 3% of the box width                                 6.16 to 102.28
 Rows below the window memories and above the blend memories            50.6 high each
 =====================================================================  ======================================
@@ -1003,11 +1002,11 @@ the south edge.
 
 The grid keeps the layers, widths, pitches and offsets of section 10 and the memories' own straps. The bump map keeps
 the L's pads: 16 um wide, 64 um apart along every second M9 strap of a rail, staggered between those straps, each
-feeding its strap at three points. Over the 136.62 um box that pitch gives two pads a strap, 14 a rail against the
-L's 17, so each pad carries about a fifth more current. The four pad rows stand 32 um apart, at 28, 60, 92 and
-124 um, so that the top row lies 12.6 um below the north edge and every memory has a pad row within 32 um, as in the
-L. The map is kept in ``signoff/saltarello_dnr.outline_rect.toml``, and the drop of each rail was measured by
-sign-off on the routed layout of the first floorplan (run R25: 2.14% on VDD and 2.16% on VSS) and of the release.
+feeding its strap at three points. Over the 136.62 um box that pitch gives two pads a strap, 14 a rail against the L's
+17, so each pad carries about a fifth more current. The four pad rows stand 32 um apart, at 28, 60, 92 and 124 um, so
+that the top row lies 12.6 um below the north edge and every memory has a pad row within 32 um, as in the L. The map is
+kept in ``signoff/saltarello_dnr.outline_rect.toml``, and the drop of each rail was measured by sign-off on the routed
+layout of the first floorplan (run R25: 2.14% on VDD and 2.16% on VSS) and of the release (run R27: 2.14% and 2.31%).
 
 14.5 Spare cells and scan
 -------------------------
@@ -1039,12 +1038,12 @@ placement density (``placement.tcl``). ``make OUTLINE=rect`` builds the rectangl
 of the L's synthesized netlist. The floorplan check and the utilization check take each outline's own bounds, and the
 spare stage takes the whole box where the outline has no inner corner.
 
-Every such change must leave the L as it was, because the four-pipe SoC uses the L's views, clock windows and hold
-left to it. ``make signoff`` therefore compares the L's final DEF with that of release 2.1 (SHA-256 754e102c2a0e...,
-kept in ``flow/l/final_def.sha256``), and a shared change that cannot keep the L identical is not made. For the same
-reason the RTL and its synthesis, which both outlines share, are those of release 2.1. Where a report of the
-derivative shows that its timing needs an RTL change, that change is a patch of the derivative alone, applied by make
-to a copy of the RTL that only the derivative's synthesis reads, with its reason in the run record. None was needed
+Every such change must leave the L as it was, because the four-pipe SoC uses the L's views, clock windows and hold left
+to it. ``make signoff`` therefore compares the L's final DEF with that of release 2.1 (the SHA-256 that begins
+754e102c2a0e, kept in ``flow/l/final_def.sha256``), and a shared change that cannot keep the L identical is not made.
+For the same reason the RTL and its synthesis, which both outlines share, are those of release 2.1. Where a report of
+the derivative shows that its timing needs an RTL change, that change is a patch of the derivative alone, applied by
+make to a copy of the RTL that only the derivative's synthesis reads, with its reason in the run record. None was needed
 for release 3.0.
 
 The configuration ``signoff/saltarello_dnr_rect.toml`` reads the rectangle's layout with its locked limits and the
