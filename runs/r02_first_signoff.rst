@@ -68,7 +68,7 @@ The rtl check reads the RTL with a reader that leaves the register arrays as mem
 second reader does not accept a package import in a module header. The check is kept open as a fault of the
 command, and ``make eq-final`` proves the routed netlist equal to the RTL in its place (40 seconds).
 
-The figures are recorded once the layout faults are fixed.
+The figures were first recorded by run R04, after the layout faults were fixed.
 
 4 Not checked
 =============

@@ -84,8 +84,8 @@ with no violations before filler.
 4 Not checked
 =============
 
-The R03 figures come from a sign-off run of slack, electrical, routing, drc, lvs, ir and power on the layout before
-the M8 strip was removed. The final layout has the same placement, routing and flow timing, and its own run of those
-checks was not complete when this record was written. The synthesis of the current RTL was taken (44,699 cells), so
-part of the slack change comes from the netlist. The DRC deck ran on 82 of 408 windows, and the memories' power is an
-estimate from their typical views and the added macro power.
+The R03 figures come from a sign-off run of slack, electrical, routing, drc, lvs, ir and power on the layout before the
+M8 strip was removed. The final layout has the same placement, routing and flow timing, and its own run of those checks
+was not complete when this record was written. Run R04 ran every check on the next layout, with this grid. The synthesis
+of the current RTL was taken (44,699 cells), so part of the slack change comes from the netlist. The DRC deck ran on 82
+of 408 windows, and the memories' power is an estimate from their typical views and the added macro power.

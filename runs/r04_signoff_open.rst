@@ -37,24 +37,24 @@ Figure                                 Value                   Limit
 Setup slack, func, SS                  +20.6 ps                0 or more
 Hold slack, func, FF                   +9.8 ps                 0 or more
 Setup slack, shift, SS                 +1,591 ps               0 or more
-Clock latency at SS                    232 ps
-Clock skew                             19.7 ps
+Clock latency at SS                    232 ps                  none
+Clock skew                             19.7 ps                 none
 Port registers against the mean        9.9 ps (sign-off),      30 ps
                                        16.0 ps (own report)
 Clock slew                             33.6 ps                 60 ps
 Static IR drop                         1.47% on VDD            3% per rail
 Router violations, DRC rules failed    0, 0                    0
-Placed cells                           52,616
-Cell area                              7,680 um2
-Utilization over the L, final          55.9% (own check)
+Placed cells                           52,616                  about 50,000
+Cell area                              7,680 um2               none
+Utilization over the L, final          55.9% (own check)       none
 Utilization at the floorplan           53.4% (own check)       54% within 1 point
 SLVT share                             0% (own check)          at most 32%
 Bit-slice displacement                 0.000 um (own check)    at most 1 um
-Scan chains flushed                    16 of 16 (own check)
-Power, workload                        80.6 mW
+Scan chains flushed                    16 of 16 (own check)    16, every chain
+Power, workload                        80.6 mW                 none
 Lines and branches covered             99.2% and 98.6%         90%
 Mutants caught                         86.7%, control 75.0%    85% and 70%
-Gate-level runs                        22 of 22
+Gate-level runs                        22 of 22                every run passes
 Output samples per cycle               0.389                   at least 0.335
 =====================================  ======================  ==========================
 

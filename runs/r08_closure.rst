@@ -37,15 +37,15 @@ Figure                                 Value                   Limit
 =====================================  ======================  ==========================
 Setup slack, func, SS                  +10.5 ps                0 or more
 Hold slack, func, FF                   +11.0 ps                0 or more
-Insertion delay, skew at SS            215.9 ps, 16.7 ps
+Insertion delay, skew at SS            215.9 ps, 16.7 ps       none
 Port registers against the mean        8.7 ps (own report)     30 ps
 Static IR drop                         1.45% VDD, 1.60% VSS    3% per rail
 Router violations, DRC rules failed    0, 0                    0
-Placed cells                           52,526
+Placed cells                           52,526                  about 50,000
 Utilization over the L, floorplan      53.3% (own check)       54% within 1 point
 Mutants caught                         90.0%, control 85.0%    85% and 70%
 Lines and branches covered             99.4% and 98.8%         90%
-Power, workload                        80.8 mW
+Power, workload                        80.8 mW                 none
 =====================================  ======================  ==========================
 
 3 Fix

@@ -40,13 +40,13 @@ Die                                    236.358 x 160.110 um    236.574 x 160.110
 Setup slack, func, SS                  +10.5 ps                +14.0 ps                0 or more
 Hold slack, func, FF                   +11.0 ps                +8.1 ps                 0 or more
 Setup slack, shift, SS                 +1,609 ps               +1,612 ps               0 or more
-Insertion delay, skew (sign-off)       216 ps, 22.1 ps         230 ps, 18.6 ps
+Insertion delay, skew (sign-off)       216 ps, 22.1 ps         230 ps, 18.6 ps         none
 Port registers against the mean        8.9 ps                  12.9 ps                 44.5 ps (30 ps
                                                                                        own)
 Static IR drop, VDD and VSS            1.45%, 1.60%            1.49%, 1.53%            3% per rail
 Router violations, DRC rules failed    0, 0                    0, 0                    0
-Placed cells                           52,526                  51,972
-Power, workload at TT                  80.8 mW                 81.5 mW
+Placed cells                           52,526                  51,972                  about 50,000
+Power, workload at TT                  80.8 mW                 81.5 mW                 none
 Mutants caught                         90.0%, control 85.0%    90.0%, control 85.0%    85% and 70%
 =====================================  ======================  ======================  ==============
 

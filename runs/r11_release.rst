@@ -76,21 +76,21 @@ Figure                                 Value                   Limit
 Setup slack, func, SS                  +14.0 ps                0 or more
 Hold slack, func, FF                   +8.1 ps                 0 or more
 Setup slack, shift, SS                 +1,612 ps               0 or more
-Insertion delay, skew at SS            230.2 ps, 18.6 ps
+Insertion delay, skew at SS            230.2 ps, 18.6 ps       none
 Port registers against the mean        12.9 ps                 30 ps
 Clock slew                             23.2 ps                 60 ps
 Static IR drop, VDD and VSS            1.49%, 1.53%            3% per rail
 Router violations, DRC rules failed    0, 0                    0
 Die                                    236.574 x 160.110 um    37,878 um2
-Cells after synthesis, placed          44,428, 51,972
-Cell area                              7,688 um2
-Utilization over the L, final          55.9% (own check)
-Wire length                            369,579 um
-Power, workload at TT                  81.5 mW                 57.5 mW of it in the macros,
-                                                               an estimate
+Cells after synthesis, placed          44,428, 51,972          about 50,000 placed
+Cell area                              7,688 um2               none
+Utilization over the L, final          55.9% (own check)       none
+Wire length                            369,579 um              none
+Power, workload at TT                  81.5 mW, an estimate    none
+                                       (57.5 mW macros)
 Lines and branches covered             99.4% and 98.8%         90%
 Mutants caught                         90.0%, control 85.0%    85% and 70%
-Gate-level runs                        22 of 22
+Gate-level runs                        22 of 22                every run passes
 Output samples per cycle               0.389                   at least 0.335
 =====================================  ======================  ==========================
 

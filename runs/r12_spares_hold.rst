@@ -61,15 +61,15 @@ notes, section 4.3). The internal hold slack did not change with the driver, its
 left to the SoC at the clock pin is the block's own sign-off hold slack. With the spare cells and the old margins it
 was +8.7 ps, under the 10 ps that the SoC is to be left, so the hold repair margins were raised.
 
-=====  =================  ==========  ==========  ==========  ===========  ===========  ==========
-Run    Hold margins (ps)  Setup,      Hold,       Cells       Hold buffers Setup, sign- Hold, sign-
-       tree, routes, ECO  finish      finish                               off          off
-=====  =================  ==========  ==========  ==========  ===========  ===========  ==========
-G2     10, 10, 5          +0.1 ps     +10.9 ps    53,774      3,007        +7.6 ps      +8.7 ps
-G      13, 13, 13         -1.5 ps     +14.1 ps    55,381      4,661        +6.5 ps      +11.6 ps
-J1     13, 16, 10         -1.4 ps     +14.6 ps    55,279      4,559        +6.7 ps      +11.8 ps
-J2     16, 16, 12         +0.9 ps     +15.5 ps    55,937      5,170        +8.3 ps      +14.4 ps
-=====  =================  ==========  ==========  ==========  ===========  ===========  ==========
+=====  =================  ==========  ==========  ==========  ============  ===========  ===========
+Run    Hold margins (ps)  Setup,      Hold,       Cells       Hold buffers  Setup,       Hold,
+       tree, routes, ECO  finish      finish                                sign-off     sign-off
+=====  =================  ==========  ==========  ==========  ============  ===========  ===========
+G2     10, 10, 5          +0.1 ps     +10.9 ps    53,774      3,007         +7.6 ps      +8.7 ps
+G      13, 13, 13         -1.5 ps     +14.1 ps    55,381      4,661         +6.5 ps      +11.6 ps
+J1     13, 16, 10         -1.4 ps     +14.6 ps    55,279      4,559         +6.7 ps      +11.8 ps
+J2     16, 16, 12         +0.9 ps     +15.5 ps    55,937      5,170         +8.3 ps      +14.4 ps
+=====  =================  ==========  ==========  ==========  ============  ===========  ===========
 
 Setup and hold at finish are the flow's own figures, and the sign-off figures come from ``signoff run --only slack``
 on each layout. Cells are the placed cells without taps and fillers, and hold buffers are those that the three

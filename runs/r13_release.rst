@@ -268,21 +268,21 @@ Figure                                 R11, release 1.0        R13, release 1.1 
 Setup slack, func, SS                  +14.0 ps                +8.3 ps                 0 or more
 Hold slack, func, FF                   +8.1 ps                 +14.4 ps                0 or more
 Setup slack, shift, SS                 +1,612 ps               +1,565 ps               0 or more
-Insertion delay, skew at SS (own)      230.2 ps, 18.6 ps       218.1 ps, 17.1 ps
+Insertion delay, skew at SS (own)      230.2 ps, 18.6 ps       218.1 ps, 17.1 ps       none
 Port registers against the mean, FF    12.9 ps                 11.4 ps                 30 ps
 Clock slew                             23.2 ps                 26.8 ps                 60 ps
 Static IR drop, VDD and VSS            1.49%, 1.53%            1.47%, 1.75%            3% per rail
 Router violations at finish            1                       0                       0
 DRC rules failed                       0                       0                       0
-Cells after synthesis, placed          44,428, 51,972          44,428, 55,928
-Spare cells                            none                    1,106 in 79 islands
-Cell area                              7,688 um2               8,009 um2
-Utilization over the L, final (own)    55.9%                   56.9%
-Wire length                            369,579 um              376,940 um
-Power, workload at TT                  81.5 mW                 81.1 mW                 an estimate
+Cells after synthesis, placed          44,428, 51,972          44,428, 55,928          about 50,000 placed
+Spare cells                            none                    1,106 in 79 islands     1.5% to 2% of cell area
+Cell area                              7,688 um2               8,009 um2               none
+Utilization over the L, final (own)    55.9%                   56.9%                   none
+Wire length                            369,579 um              376,940 um              none
+Power, workload at TT                  81.5 mW, an estimate    81.1 mW, an estimate    none
 Lines and branches covered             99.4%, 98.8%            99.4%, 98.8%            90%
 Mutants caught, all and control        90.0%, 85.0%            90.0%, 80.0%            85% and 70%
-Gate-level runs                        22 of 22                22 of 22
+Gate-level runs                        22 of 22                22 of 22                every run passes
 Output samples per cycle               0.389                   0.389                   at least 0.335
 =====================================  ======================  ======================  ==========================
 

@@ -240,17 +240,18 @@ Hold slack, shift, FF                  +14.4 ps                +13.7 ps         
 Static IR drop, VDD and VSS            1.47%, 1.75%            1.47%, 1.75%            3% per rail
 Port registers against the mean, FF    11.4 ps                 11.4 ps                 30 ps
 Clock slew                             26.8 ps                 26.8 ps                 60 ps
-Insertion delay, skew at SS (own)      218.1 ps, 17.1 ps       218.1 ps, 17.1 ps
-Cells after synthesis, placed          44,428, 55,928          44,428, 55,928          (44,567 for the patched RTL)
-Spare cells in use                     none                    2 of 1,106
-Power, workload at TT                  81.09 mW                81.09 mW                an estimate
-Wire length, vias                      376,943 um, 538,512     377,044 um, 538,543
-Router violations                      0 at finish             0 (finish and change)
-DRC rules failed                       0                       0
-Stock DRC markers, not judged          74,071                  74,072
+Insertion delay, skew at SS (own)      218.1 ps, 17.1 ps       218.1 ps, 17.1 ps       none
+Cells after synthesis, placed          44,428, 55,928          44,428, 55,928          about 50,000 placed
+                                                               (44,567 patched RTL)
+Spare cells in use                     none                    2 of 1,106              none
+Power, workload at TT                  81.09 mW, estimate      81.09 mW, estimate      none
+Wire length, vias                      376,943 um, 538,512     377,044 um, 538,543     none
+Router violations                      0 at finish             0 (finish and change)   0
+DRC rules failed                       0                       0                       0
+Stock DRC markers, not judged          74,071                  74,072                  none
 Lines and branches covered             99.4%, 98.8%            99.4%, 99.0%            90%
 Mutants caught, all and control        90.0%, 80.0%            90.0%, 80.0%            85% and 70%
-Gate-level runs                        22 of 22                24 of 24
+Gate-level runs                        22 of 22                24 of 24                every run passes
 =====================================  ======================  ======================  ==========================
 
 The hold slack at FF moved from +14.4 to +13.7 ps on the same path, from ``s_axis_tdata[110]`` into

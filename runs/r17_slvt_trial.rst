@@ -45,8 +45,7 @@ Setup WNS after the swap (ps)               +8.4                +8.2
 Setup WNS after routing and repair (ps)     +7.7                +15.6
 Hold WNS after routing and repair (ps)      +15.6               +15.4
 Sign-off setup and hold slack (ps)          not run             +19.3 and +15.4
-Sign-off placement, routing, DRC, LVS,      not run             all passed
-clocks, electrical, slack
+Sign-off checks named in section 1          not run             all passed
 ==========================================  ==================  ==================
 
 The sign-off DRC deck passed with the SLVT cells abutting LVT and RVT cells; it ran on 82 of the die's 408 windows,

@@ -19,7 +19,7 @@ Unit                             Change                                         
 ===============================  ================================================================  =============
 Forward engines                  Three register stages: butterfly, carry-save sum of every         +1 cycle
                                  partial product, rounding add. The last drives the transpose
-                                 array or the cube write, so the cube write register goes
+                                 array or the cube write, so the cube write register is removed
 Column engine                    Register for the column read from the transpose array             +1 cycle
 Inverse engine                   Products summed in carry-save form, then the even and odd         +1 cycle
                                  halves registered ahead of the add, shift and clip

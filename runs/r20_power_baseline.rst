@@ -26,12 +26,12 @@ TT in the func mode with the routed parasitics, and every one of the 213,726 pin
 
 ``make power-split`` and ``make register-activity`` then ran on each run's folder, with ``POWER_NETLIST`` set to the
 release layout's ``final.v``. Their outputs are kept in ``runs/r20/`` (``split_1250.txt``, ``split_1125.txt``,
-``registers_1250.txt``, ``registers_1125.txt``). The first splits the instance table by cell class and by unit, and
-the second ranks the registers by clocked and load cycles from the pin activity that the sign-off run wrote. For the
-groups of the release plan, the loads were also counted in the testbench's throughput window, from an RTL simulation
-of the same workload at 800 ps with ``u_config``, ``u_sequencer``, ``u_in_port`` and ``u_drain`` traced to a VCD
-(``make -f tools/sim.mk workload-trace``, then ``make register-activity REGISTER_VCD=...``). That run passed and gave
-the same window as the sign-off run.
+``registers_1250.txt``, ``registers_1125.txt``). The first splits the instance table by cell class and by unit, and the
+second ranks the registers by clocked and load cycles from the pin activity that the sign-off run wrote. For the groups
+of the release plan, the loads were also counted in the testbench's throughput window, from an RTL simulation of the
+same workload at 800 ps with ``u_config``, ``u_sequencer``, ``u_in_port`` and ``u_drain`` traced to a VCD
+(``make -f tools/sim.mk workload-trace``, then ``make register-activity REGISTER_VCD=FILE`` with the VCD that it
+writes). That run passed and gave the same window as the sign-off run.
 
 .. code-block:: text
 

@@ -10,11 +10,12 @@ R21 Clock tree rebuilt on the release 2.0 placement
 1 Runs
 ======
 
-The clock tree was rebuilt as a trial on the placement of release 2.0 before anything else changed. Every trial
-started from the spare stage's database of the release run R19 (commit e6deda1, final DEF SHA-256 d8c4b7b2...), so
-the RTL, placement, scan chains and spare islands were those of release 2.0. Ten settings were first compared at the
-tree stage on 3 or 4 threads. The one kept was then run to GDS with the flow of release 2.0 after the tree, and the
-sign-off command measured it with ``--only power,slack,clocks,electrical`` on the 1.25 GHz limits.
+The clock tree was rebuilt as a trial on the placement of release 2.0 before anything else changed. Every trial started
+from the spare stage's database of the release run R19 (commit e6deda1, final DEF SHA-256 d8c4b7b2...), so the RTL,
+placement, scan chains and spare islands were those of release 2.0. Ten settings were first compared at the tree stage
+on 3 or 4 threads. Section 2 lists the eight whose figures were kept, and those of trials c and g were not recorded. The
+one kept was then run to GDS with the flow of release 2.0 after the tree, and the sign-off command measured it with
+``--only power,slack,clocks,electrical`` on the 1.25 GHz limits.
 
 At the tree stage the clock power was read from the router's own power report at TT with placement parasitics and
 default activity, which counts every gated branch as toggling. It serves only to compare trees. Sign-off's power
