@@ -28,10 +28,10 @@ that of the trial R26 (SHA-256 7b1a42a0513b...).
    def-compare: build/flow/final.def equals release 2.1's final DEF (754e102c2a0e2a5bd3acadaa9fde65eab89959cdff07cc08dd4acead9f274e32)
 
 With ``--record`` the sign-off command wrote the 16 figures of each configuration to ``runs/signoff.csv`` and did not
-compare them, so its record check stands as not applicable above. The L's rows equal those of release 2.1. Every own
-check of each outline passed: eq-final EQUIVALENT, utilization at the floorplan (L 54.2%, rectangle 60.1%), SLVT
-share, slices 0.000 um, spares, clock report, scan flush and chain trace of 16 chains, reset4, top-hold and every check
-on its broken input.
+compare them, so the record check is listed as not applicable in the lines above. The L's rows equal those of release
+2.1. Every own check of each outline passed: eq-final EQUIVALENT, utilization at the floorplan (L 54.2%, rectangle
+60.1%), SLVT share, slices 0.000 um, spares, clock report, scan flush and chain trace of 16 chains, reset4, top-hold and
+every check on its broken input.
 
 The release run of the sign-off command (``signoff run --release``) on the same layouts then passed on each
 configuration, with its record check comparing the recorded rows. The last lines of each run's log are below. The
@@ -47,7 +47,16 @@ figures that each printed equal those of the first run above.
    SIGNOFF PASS saltarello_dnr_rect: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 In every run the lock check was not applicable, since no locked original lay beside the fresh clone to compare its
-copies with, and the gate-level check passed its 24 runs.
+copies with. The gate-level check passed its 24 runs, the 12 bench runs on the synthesized and on the final netlist,
+each from three random starts and from all ones. Coverage and mutants, run on the RTL by each configuration, gave the
+same figures in all three runs:
+
+.. code-block:: text
+
+   coverage lines     99.446 % (at least 90), 1437 of 1445 covered
+   coverage branches  98.221 % (at least 90), 552 of 562 covered
+   mutants all        93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   mutants control    85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
 
 2 The L against the rectangle
 =============================
@@ -79,10 +88,11 @@ Clock slew at the registers, TT (ps)               28.7                  32.5
 Hold buffers / repair buffers                      7,010 / 2,346         6,174 / 2,404
 Threshold voltages, LVT / RVT / SLVT               26.8 / 72.2 / 1.0%    24.2 / 72.8 / 3.0%
 Cells after synthesis / placed                     44,696 / 56,141       44,696 / 55,080
-Spare islands, cells                               79, 1,106             78, 1,092
+Spare islands, cells, share of the cell area       79, 1,106, 1.71%      78, 1,092, 1.71%
 Cell area after routing (um2)                      8,231.1               8,102.3
 Wire length (um)                                   383,735               384,828
 Static IR drop, VDD and VSS                        1.65%, 1.55%          2.14%, 2.31%
+Static IR drop at 889 ps, VDD and VSS              1.49%, 1.39%          not signed off
 Router and DRC violations                          0 and 0               0 and 0
 Stock DRC markers, not judged                      72,390                56,558
 Output samples per cycle                           0.3887                0.3887
@@ -90,8 +100,8 @@ Output samples per cycle                           0.3887                0.3887
 
 The rectangle packs the same cells into 10% less area at 60% utilization, with the same setup and hold slack. Its tree
 holds the registers within 27.9 ps and it needs 836 fewer hold buffers, but the SLVT swap after the tree took 1,655
-cells (run R26). Its IR drop rose by about 0.7 points with 14 pads a rail against 17. The L's figures are those of
-release 2.1 (run R24), as its layout is the same.
+cells (run R26). Its IR drop rose by 0.5 points on VDD and 0.8 on VSS with 14 pads a rail against 17. The L's figures
+are those of release 2.1 (run R24), as its layout is the same.
 
 3 Worst paths
 =============
@@ -139,9 +149,18 @@ The macros have typical views only, so every timing, power and IR figure that to
 out glitches, because the activity comes from a run without cell delays. The sign-off DRC deck ran on 82 of the L's 408
 windows and 59 of the rectangle's 294, and the macros are black boxes to DRC and LVS. The rectangle's IR drop comes from
 sign-off on its routed layouts (2.16% on VSS in R25, 2.31% in this run), not from a grid-only run on the floorplan,
-because the early sign-off runs no drop analysis. The sign-off rtl check proved 26,817 of its 27,067 compare points and
-left 250 register bits undecided in each configuration (128 of the blend's products, 111 or 112 of the temporal stage's
-thresholds and 10 or 11 others in the temporal stage, the drain, the vector unit and the inverse engine), which 64
-random runs of 20,000 cycles found equal and ``make eq-final`` proves with the rest. No abstract of the rectangle was
-released before, so its LEF was checked against its own DEF only. The unit proofs against release 2.0 (``make
-unit-proofs``) were not part of this run. Their results are in the unit proofs' own document, section 4.
+because the early sign-off runs no drop analysis.
+
+The sign-off rtl check proved the next states of 8,380 of the 8,630 registers of each configuration's final netlist.
+The other 250 compare points (128 of them bits of the blend's products, the rest mostly the temporal stage's thresholds)
+rest on random runs, which found no difference, and ``make eq-final`` proves them with the rest. The check reported
+the following in each configuration:
+
+.. code-block:: text
+
+   rtl registers  8380 of 8630 registers' next states proved equal to the RTL
+   rtl random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 250 of 27067 compare points rest on 20000 random cycles
+
+No abstract of the rectangle was released before, so its LEF was checked against its own DEF only. The unit proofs
+against release 2.0 (``make unit-proofs``) were not part of this run. Their results are in the unit proofs, section 4.
