@@ -195,29 +195,29 @@ Each check is seen to fail on a broken copy of its input, made at run time in ``
 passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
 parasitics, so it runs with the layout checks of ``make signoff``, as does ``top-hold-bad``. The inputs are listed below.
 
-================  ======================  ==============================================================================
-Check             Target                  Broken input
-================  ======================  ==============================================================================
-scan-check        scan-check-bad          ``cut.v``, the middle scan input of chain 5 tied low
-scan-check        scan-check-bad          ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
-reset4            reset4-bad              Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
-utilization       utilization-bad         Floorplan with every x of the outline scaled to 90%
-slvt              slvt-bad                Placement with every LVT cell made SLVT
-slices-check      slices-check-bad        Placement with the first scripted register moved 2 um east
-clock-report      clock-report-bad        Placement with one register taken off the clock net
-clock-report      clock-port-bad          Routed layout with the drain's output valid register moved to the clock root
-spares-check      spares-check-bad        ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
-                                          clock net, one spare output loaded and a row 46 um from the nearest island
-worst paths       worst-paths-bad         ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
-top-hold          top-hold-bad            ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
-                                          interface top cannot place
-power split       power-split-bad         ``tests/cases/power_split``, a table without its header, a table with a short
-                                          line, a table with an unknown master and a report without its power section
-activity          register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
-                                          file without one register's output
-buffer counts     buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
-def-compare       def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
-================  ======================  ==============================================================================
+==================  ======================  ==============================================================================
+Check               Target                  Broken input
+==================  ======================  ==============================================================================
+scan-check          scan-check-bad          ``cut.v``, the middle scan input of chain 5 tied low
+scan-check          scan-check-bad          ``swap.v``, scan inputs of flop 100 of chain 3 and flop 300 of chain 7 exchanged
+reset4              reset4-bad              Top level without the reset of ``status_error`` (``sed '/status_error <= 1'b0;/d'``)
+utilization         utilization-bad         Floorplan with every x of the outline scaled to 90%
+slvt                slvt-bad                Placement with every LVT cell made SLVT
+slices-check        slices-check-bad        Placement with the first scripted register moved 2 um east
+clock-report        clock-report-bad        Placement with one register taken off the clock net
+clock-report        clock-port-bad          Routed layout with the drain's output valid register moved to the clock root
+spares-check        spares-check-bad        ``tests/cases/spares/bad.def``, one spare input untied, one spare flop on the
+                                            clock net, one spare output loaded and a row 46 um from the nearest island
+worst paths         worst-paths-bad         ``tests/cases/worst_paths/truncated``, a setup report cut off inside a path
+top-hold            top-hold-bad            ``tests/cases/top_hold/unsorted.sdc``, constraints with a source latency that the
+                                            interface top cannot place
+power split         power-split-bad         ``tests/cases/power_split``, a table without its header, a table with a short
+                                            line, a table with an unknown master and a report without its power section
+register activity   register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
+                                            file without one register's output
+buffer counts       buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
+def-compare         def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
+==================  ======================  ==============================================================================
 
 The floorplan check of each outline (``make check-floorplan``, part of the flow through placement in the test command)
 runs on its own bad case as well: ``tests/cases/floorplan_bad.def`` for the L, and for the rectangle

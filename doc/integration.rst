@@ -340,10 +340,10 @@ no tile is issued. From edge 2 after ``rst_n`` falls until edge 3 after it rises
 ``m_axis_tvalid`` are 0 (interface specification, section 5).
 
 From power-up until the reset has passed the reset pipeline, the input buffer's two clock gates, enabled by
-``s_axis_tvalid`` or the internal reset, can pass an unknown enable, and synthesis warns of it. The registers behind
-them hold only data, have no reset and are read only after a beat has entered them, while the flops that mark them
-full are reset. The four-state reset simulation (checks, section 3) sees no unknown control output from cycle 4 after
-``rst_n`` is first low.
+``s_axis_tvalid`` or the internal reset, can latch an unknown enable and so pass an unknown clock edge, and synthesis
+warns of it. The registers behind them hold only data, have no reset and are read only after a beat has entered them,
+while the flops that mark them full are reset. The four-state reset simulation (checks, section 3) sees no unknown
+control output from cycle 4 after ``rst_n`` is first low.
 
 Each copy is reset on its own. A reset of one copy loses the tile in flight in that copy only, and its sender must
 start again with a configuration if needed and the records of the first tile of a stripe. The other copies go on

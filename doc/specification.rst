@@ -981,7 +981,7 @@ Window memories, 4 x 16.72, two channels of 20, 4 between the pairs    0 to 110.
 Vector memory after a halo and a 10 um channel for its west pins       124.88 to 141.60, halo to 143.60
 Inverse lane above the blend memories, to the east edge                143.60 to 204.93, 61.3 wide
 Blend memories, 2 x 16.72 and a channel of 20                          151.49 to 204.93
-Cube register files, 2 x 8.36, channel 10, 14 west of the blend        110.77 to 137.49
+Cube files, 2 x 8.36, channel 10, 14 west of the blend memories        110.77 to 137.49
 Forward lane, from 3% of the box width                                 6.16 to 102.28
 Rows below the window memories and above the blend memories            50.6 high each
 =====================================================================  ======================================
@@ -1048,5 +1048,4 @@ for release 3.0.
 
 The configuration ``signoff/saltarello_dnr_rect.toml`` reads the rectangle's layout with its locked limits and the
 settings shared with the L (macros, scan insertion, unread inputs). The outline goals and the bump map of each outline
-lie in a settings file of that outline. ``make signoff`` builds both layouts side by side, signs off the L's two
-grades and the rectangle with each outline's own checks, and compares the L's final DEF.
+lie in a settings file of that outline.
