@@ -469,4 +469,24 @@ described in ``runs/``.
        ``slot_reuse`` only.
      - ``make bench-slot-stall`` (seeds 1, 2, 3, 46 and 100 pass, the term binding 4,958 to 17,401 cycles) and
        ``make bench-slot-rule`` (the sequencer without the term fails all five), both in the test command.
-
+   * - F10
+     - The range comment above the temporal stage's sum checks cites the specification's section 6.3 for the bound,
+       which is derived in section 2.1, and section 6 has no subsections.
+     - Minor
+     - The comment is corrected with the next change of ``dnr_temporal``. Release 3.0 changes no RTL, so that the
+       synthesized netlist and the L's layout stay those of release 2.1.
+     - Open.
+   * - F11
+     - The comment on the macro read paths in the placement stage gives a budget of 305 ps of read time, from the
+       first macro derate, where section 11 of the specification now derates the read to 334 ps.
+     - Minor
+     - The comment is corrected with the next change of the placement stage, which release 3.0 leaves as it was.
+       The paths are timed with the derate of the constraints, not with the comment's figure.
+     - Open.
+   * - F12
+     - Seven tables of the testbench document wrap their first cells onto a second line, so that the wrapped words
+       render as rows of their own with empty cells.
+     - Minor
+     - The testbench and its document are a locked copy and are not edited in the repository. The text of each
+       table is complete when read as source.
+     - Open.
