@@ -28,7 +28,7 @@ SPARE_REACH_UM        := 20.0
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
         top-hold top-hold-bad power-split power-split-bad \
-        register-activity register-activity-bad
+        register-activity register-activity-bad buffer-counts buffer-counts-bad hold-split-bad
 
 comma := ,
 
@@ -217,14 +217,33 @@ register-activity-bad:
 # Repair and hold buffers by stage
 # --------------------------------------------------------------
 
+# The kit's cell LEF files give the areas of the hold-repair cells, and the memories' Liberty their input
+# transition limit.
+KIT_DIR       = $(FLOW_HOME)/platforms/asap7
+KIT_CELL_LEF  = $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LIBS    = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT_DIR)/lib/NLDM/$(macro).lib)
+
 buffer-counts:
 	@mkdir -p $(LAYOUT_DIR)
-	python3 scripts/buffer_counts.py $(FLOW_DIR) | tee $(LAYOUT_DIR)/buffer_counts.txt
+	python3 scripts/buffer_counts.py $(FLOW_DIR) --lef $(KIT_CELL_LEF) > $(LAYOUT_DIR)/buffer_counts.txt; rc=$$?; \
+	  cat $(LAYOUT_DIR)/buffer_counts.txt; exit $$rc
 
 # Stage files without a component section
 buffer-counts-bad:
-	$(call expect_fail,python3 scripts/buffer_counts.py tests/cases/buffer_counts, \
+	$(call expect_fail,python3 scripts/buffer_counts.py tests/cases/buffer_counts --lef $(KIT_CELL_LEF), \
 	    $(LAYOUT_DIR)/buffer_counts_bad.log,^buffer_counts: FAIL.*no COMPONENTS section)
+
+# --------------------------------------------------------------
+# Hold-repair cells by endpoint class
+# --------------------------------------------------------------
+
+# The tables come from scripts/hold_cells.tcl (make hold-split). A table with a wrong header, and a memory
+# input over its transition limit, must fail.
+hold-split-bad:
+	$(call expect_fail,python3 scripts/hold_split.py tests/cases/hold_split/header --flow tests/cases/hold_split/slew \
+	    --lef $(KIT_CELL_LEF) --macro-lib $(MACRO_LIBS),$(LAYOUT_DIR)/hold_split_header.log,^hold_split: FAIL.*line 1: header)
+	$(call expect_fail,python3 scripts/hold_split.py tests/cases/hold_split/slew --flow tests/cases/hold_split/slew \
+	    --lef $(KIT_CELL_LEF) --macro-lib $(MACRO_LIBS),$(LAYOUT_DIR)/hold_split_slew.log,^hold_split: FAIL.*over the limit)
 
 # --------------------------------------------------------------
 # Every check on its broken input
@@ -239,4 +258,4 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad def-compare-bad
+            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad hold-split-bad def-compare-bad

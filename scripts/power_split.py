@@ -38,9 +38,10 @@ class Failure(Exception):
 # --------------------------------------------------------------
 
 # Rules in order, the first match wins. Instance prefixes follow the repair steps of the flow: hold from the
-# hold repair, rebuffer, split and load_slew from the design and setup repairs, remap from the setup repair
-# where it rebuilds logic (its cells are gates, not buffers), input and output from buffer_ports, and the scan
-# enable and scan input buffers by their own names.
+# hold repair and hold_cell from the flow's own hold cells (and any cell of the kit's hold masters HB1xp67 to
+# HB4xp67), rebuffer, split and load_slew from the design and setup repairs, macro_input_buffer from the tree
+# stage's memory input buffers, remap from the setup repair where it rebuilds logic (its cells are gates, not
+# buffers), input and output from buffer_ports, and the scan enable and scan input buffers by their own names.
 CLASS_RULES = [
     ("macros", lambda name, master: master.startswith("fake")),
     ("fill and taps", lambda name, master: re.match(r"^(FILLER|TAPCELL|DECAP)", master)),
@@ -49,8 +50,8 @@ CLASS_RULES = [
     ("spare registers", lambda name, master: name.startswith("spare_") and REGISTER_MASTER.match(master)),
     ("registers", lambda name, master: REGISTER_MASTER.match(master)),
     ("spare logic", lambda name, master: name.startswith("spare_")),
-    ("hold buffers", lambda name, master: re.match(r"^hold\d+$", name)),
-    ("repair buffers", lambda name, master: re.match(r"^(rebuffer|split|load_slew)\d+$", name)),
+    ("hold buffers", lambda name, master: re.match(r"^hold(\d+|_cell_\d+)$", name) or master.startswith("HB")),
+    ("repair buffers", lambda name, master: re.match(r"^((rebuffer|split|load_slew)\d+|macro_input_buffer_\d+)$", name)),
     ("rebuilt logic", lambda name, master: re.match(r"^remap\d+$", name)),
     ("port buffers", lambda name, master: re.match(r"^(input\d+|output\d+|scan_in_\d+_buffer|scan_en_port\d*)$", name)),
     ("tie cells", lambda name, master: master.startswith("TIE")),
