@@ -59,7 +59,8 @@ puts "swap: before, setup WNS [format %.1f [sta::worst_slack -max]] ps,\
 
 # Each pass takes the worst path of every endpoint under the target and swaps its data cells for their
 # SLVT twins, which have the same footprint and pins. Clock tree cells lie on no data path, and the
-# spare cells on none either.
+# spare cells on none either. The hold cells keep their threshold (set_dont_touch): an SLVT hold cell gives
+# its endpoint about 17 ps less hold, more than the margin of the tree stage.
 for {set pass 1} {$pass <= $passes && $slvt < $most} {incr pass} {
     set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                    -slack_max $slack_target]
@@ -71,7 +72,7 @@ for {set pass 1} {$pass <= $passes && $slvt < $most} {incr pass} {
             set pin [get_property $point pin]
             if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
             set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL"} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
             if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
             dict set chosen [$inst getName] $twin
