@@ -10,7 +10,7 @@ VIEWS_DIR   = $(VIEWS_DIR_$(OUTLINE))
 SIGNOFF_DIR = $(SIGNOFF_DIR_$(OUTLINE))
 
 .PHONY: failing-paths unit-cells previous-slices views views-outline views-layout views-checks-bad views-power signoff signoff-outline \
-        signoff-run signoff-run-1125 layout-picture layout-checks
+        signoff-run signoff-run-1125 layout-picture layout-checks hold-split
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
@@ -207,7 +207,18 @@ previous-slices:
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final top-hold top-hold-bad
+               eq-final top-hold top-hold-bad buffer-counts hold-split
+
+# Hold-repair cells of the final layout by endpoint class, stage and master, and the memories' input
+# transitions (laypnr reads the layout under the flow's set-up; scripts/hold_split.py sums the tables).
+hold-split: $(FINISH_DONE)
+	@mkdir -p $(LAYOUT_DIR)/hold
+	$(PNR_ENV) FLOW_THREADS=4 HOLD_DB=$(FLOW_DIR)/final.odb HOLD_SPEF=$(FLOW_DIR)/final.spef HOLD_OUT=$(LAYOUT_DIR)/hold \
+	    laypnr -exit scripts/hold_cells.tcl > $(LAYOUT_DIR)/hold/hold_cells.log 2>&1 \
+	    || (tail -20 $(LAYOUT_DIR)/hold/hold_cells.log; false)
+	@grep '^hold_cells:' $(LAYOUT_DIR)/hold/hold_cells.log
+	python3 scripts/hold_split.py $(LAYOUT_DIR)/hold --flow $(FLOW_DIR) --lef $(KIT_CELL_LEF) --macro-lib $(MACRO_LIBS) \
+	    > $(LAYOUT_DIR)/hold_split.txt; rc=$$?; cat $(LAYOUT_DIR)/hold_split.txt; exit $$rc
 
 # Both speed grades are signed off side by side on the one layout, and the own checks run beside them. The
 # exit code of each run is kept until the rest has run too. SIGNOFF_FLAGS may add --record for a release run.
@@ -245,8 +256,8 @@ signoff-outline: $(GDS_DONE)
 	exit $$rc
 endif
 
-# Both layouts are built side by side, each with half the threads, and signed off one after the other. The L's
-# final DEF must then equal that of release 2.1.
+# Both layouts are built side by side, each with half the threads, and signed off one after the other. Each
+# final DEF must then equal the one recorded for its outline (make def-record).
 signoff:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory OUTLINE=l gds THREADS=$$(( $(THREADS) / 2 )) > build/layout_l.log 2>&1 & l_layout=$$!; \
