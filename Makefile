@@ -47,7 +47,7 @@ export OUTPUT_DELAY_PS := 320
 GRADE_VARS             := $(PERIOD_PS) $(INPUT_DELAY_PS) $(OUTPUT_DELAY_PS)
 
 .PHONY: synth floorplan place eq eq-final eq-freeze early check-floorplan ci-flow ci-flow-rect ci model function clean-flow pin-places \
-        pin-places-rect pin-regions lef-compare def-reference def-compare def-compare-bad
+        pin-places-rect pin-regions lef-compare def-record def-compare def-compare-bad
 .DELETE_ON_ERROR:
 
 # --------------------------------------------------------------
@@ -239,36 +239,38 @@ lef-compare: $(RELEASE_2_0_DEF)
 	diff -I '^# Abstract written' build/views/work/release_2.0.lef build/views/$(TOP).lef \
 	  && echo "lef-compare: the abstract equals that of release 2.0 but for its header line"
 
-# The L's final DEF of release 2.1 (commit fd765ee, tag v2.1), built from that commit the same way. Its
-# SHA-256 is kept in flow/l/final_def.sha256, and make signoff compares the L's final DEF with it, since the
-# derivative must leave the L's layout as it was.
-RELEASE_2_1_COMMIT ?= fd765ee
-RELEASE_2_1_DIR    := build/release_2.1
-RELEASE_2_1_DEF    := $(RELEASE_2_1_DIR)/build/flow/final.def
-DEF_COMPARE        ?= $(FLOW_DIR_l)/final.def
+# Each outline's final DEF of the release run is recorded by its SHA-256 in flow/OUTLINE/final_def.sha256, which
+# make def-record writes from the layouts in build/. make signoff compares both final DEFs with the records, so
+# that a second build must reproduce the released layouts.
+DEF_COMPARE_l    ?= $(FLOW_DIR_l)/final.def
+DEF_COMPARE_rect ?= $(FLOW_DIR_rect)/final.def
 
-$(RELEASE_2_1_DEF):
-	rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR)
-	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1_DIR)
-	$(MAKE) -C $(RELEASE_2_1_DIR) --no-print-directory gds THREADS=$(THREADS)
-
-def-reference: $(RELEASE_2_1_DEF)
-	(echo "# SHA-256 of the L's final DEF of release 2.1 (commit $(RELEASE_2_1_COMMIT)), written by make def-reference"; \
-	  sha256sum < $(RELEASE_2_1_DEF) | cut -d' ' -f1) > flow/l/final_def.sha256
+def-record:
+	@for outline in l rect; do \
+	  def=$$(case $$outline in l) echo $(DEF_COMPARE_l);; rect) echo $(DEF_COMPARE_rect);; esac); \
+	  test -f $$def || { echo "def-record: $$def not found"; exit 1; }; \
+	  (echo "# SHA-256 of the final DEF of the $$outline outline, release 3.1, written by make def-record"; \
+	    sha256sum < $$def | cut -d' ' -f1) > flow/$$outline/final_def.sha256; \
+	  echo "def-record: flow/$$outline/final_def.sha256 $$(tail -1 flow/$$outline/final_def.sha256)"; \
+	done
 
 def-compare:
-	@expected=$$(grep -v '^#' flow/l/final_def.sha256); test -n "$$expected" || { echo "def-compare: no reference"; exit 1; }; \
-	  test -f $(DEF_COMPARE) || { echo "def-compare: $(DEF_COMPARE) not found"; exit 1; }; \
-	  actual=$$(sha256sum < $(DEF_COMPARE) | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "def-compare: $(DEF_COMPARE) equals release 2.1's final DEF ($$actual)"; \
-	  else echo "def-compare: FAIL, $(DEF_COMPARE) ($$actual) is not release 2.1's final DEF ($$expected)"; exit 1; fi
+	@rc=0; for outline in l rect; do \
+	  def=$$(case $$outline in l) echo $(DEF_COMPARE_l);; rect) echo $(DEF_COMPARE_rect);; esac); \
+	  expected=$$(grep -v '^#' flow/$$outline/final_def.sha256); \
+	  if [ -z "$$expected" ]; then echo "def-compare: FAIL, no record in flow/$$outline/final_def.sha256"; rc=1; continue; fi; \
+	  if [ ! -f $$def ]; then echo "def-compare: FAIL, $$def not found"; rc=1; continue; fi; \
+	  actual=$$(sha256sum < $$def | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "def-compare: $$def equals the recorded final DEF of the $$outline outline ($$actual)"; \
+	  else echo "def-compare: FAIL, $$def ($$actual) is not the recorded final DEF of the $$outline outline ($$expected)"; rc=1; fi; \
+	done; exit $$rc
 
 # Another DEF must fail the comparison.
 def-compare-bad:
 	@mkdir -p build/checks
-	@if $(MAKE) --no-print-directory def-compare DEF_COMPARE=tests/cases/floorplan_bad.def > build/checks/def_compare_bad.log 2>&1; \
+	@if $(MAKE) --no-print-directory def-compare DEF_COMPARE_l=tests/cases/floorplan_bad.def > build/checks/def_compare_bad.log 2>&1; \
 	  then echo "def-compare-bad: another DEF passed"; exit 1; fi
-	@grep '^def-compare: FAIL' build/checks/def_compare_bad.log
+	@grep '^def-compare: FAIL, tests/cases/floorplan_bad.def' build/checks/def_compare_bad.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/eq $(STAMPS) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
