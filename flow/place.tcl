@@ -57,8 +57,8 @@ set reports $flow_dir/place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports
 
-# Stages launched by a macro read are budgeted at 305 ps of read time, about 65 ps over the derated
-# typical view, so these paths are listed apart and must keep that much slack.
+# Stages launched by a macro read start with the read of the typical view derated to the slow corner,
+# 334 ps of the period (specification, section 11), so these paths are listed apart.
 report_checks -path_delay max -from [get_cells *u_macro] -group_path_count 10 -digits 1 >> $reports
 
 report_wns -digits 1 >> $reports

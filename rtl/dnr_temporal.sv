@@ -448,7 +448,7 @@ module dnr_temporal (
   // The transform inputs z are 16-bit signed, so the even sum z0 + z1 + z2 + z3 + 2 lies within 4 * -32768 + 2 and
   // 4 * 32767 + 2, and its shift by 2 within -32768 and 32767. The odd inputs o0 = z0 - z3 and o1 = z1 - z2 lie
   // within -65535 and 65535, so 83*o0 + 36*o1 + 128 and 36*o0 - 83*o1 + 128 lie within 128 - 119 * 65535 and
-  // 128 + 119 * 65535, and their shifts by 8 within -30464 and 30464 (specification, section 6.3).
+  // 128 + 119 * 65535, and their shifts by 8 within -30464 and 30464 (specification, section 2.1).
   localparam logic signed [SUM_BITS-1:0] EVEN_SUM_LOW  = SUM_BITS'(4 * -32768 + 2);
   localparam logic signed [SUM_BITS-1:0] EVEN_SUM_HIGH = SUM_BITS'(4 * 32767 + 2);
   localparam logic signed [SUM_BITS-1:0] ODD_SUM_LOW   = SUM_BITS'(128 - 119 * 65535);
