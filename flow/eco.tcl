@@ -53,7 +53,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# The repair would also pad the endpoints that already meet the margin, for coupling and variation that the
+# margin carries: in release 3.0 that was 1,316 buffers at this stage for one endpoint under the margin
+# (specification, section 15). The router's own option that holds it to the endpoints under the margin comes
+# from the make include.
+set hold_options [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 
