@@ -8,10 +8,12 @@ MACROS      = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 
 # laypnr's own options. Its tree builder spends skew on data paths unless it is bounded (ps), and aims the
 # leaf slew at the slow corner (ps) by -max_slew. Its setup repair on global routes sizes every cell unless
-# -few_cells holds it to the failing paths. Its extraction stops at a short, which the router's check and
-# sign-off count anyway.
+# -few_cells holds it to the failing paths. Its hold repair pads endpoints that meet the margin unless
+# -hold_missed_only is given, which the ECO stage takes. Its extraction stops at a short, which the router's
+# check and sign-off count anyway.
 CTS_ARGS     = -max_skew 20 -max_slew 45
 REPAIR_ARGS  = -few_cells
+HOLD_ARGS    = -hold_missed_only
 EXTRACT_ARGS = -allow_connection_faults
 
 .PHONY: spares cts swap route rvt eco finish gds
@@ -56,7 +58,7 @@ gds: $(GDS_DONE)
 # $(1) stage. Each stage prints its own summary lines, which start with its name.
 define run_layout
 	@rm -f $(STAMPS)/$(1).*
-	$(PNR_ENV) CTS_ARGS='$(CTS_ARGS)' REPAIR_ARGS='$(REPAIR_ARGS)' EXTRACT_ARGS='$(EXTRACT_ARGS)' laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; false)
+	$(PNR_ENV) CTS_ARGS='$(CTS_ARGS)' REPAIR_ARGS='$(REPAIR_ARGS)' HOLD_ARGS='$(HOLD_ARGS)' EXTRACT_ARGS='$(EXTRACT_ARGS)' laypnr -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; false)
 	@grep -E '^$(1):' $(FLOW_DIR)/$(1).log
 	@! grep -E '$(SDC_MISSES)' $(FLOW_DIR)/$(1).log
 	@touch $@
