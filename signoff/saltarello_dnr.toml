@@ -34,3 +34,12 @@ vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
 # The bench runs at the 800 ps of design.json unless told otherwise, so the workload of this grade is run at 889 ps.
 [power]
 workload = "test=workload +period_ns=0.889"
+
+# --------------------------------------------------------------
+# Goals of release 3.1
+# --------------------------------------------------------------
+
+# Workload power at 889 ps, TT, at most that of release 3.0 (specification, section 15.3)
+[[goal]]
+figure = "power_mw"
+max    = 79.992

@@ -31,7 +31,16 @@ vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
 # Power
 # --------------------------------------------------------------
 
-# Workload power at 800 ps, TT, the target of release 2.1 (specification, section 13.1)
+# --------------------------------------------------------------
+# Goals of release 3.1
+# --------------------------------------------------------------
+
+# Workload power at 800 ps, TT, at most that of release 3.0, and setup at 800 ps with 5 ps in hand
+# (specification, section 15.3)
 [[goal]]
 figure = "power_mw"
-max    = 90.0
+max    = 89.256
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005

@@ -26,3 +26,17 @@ vars = { PERIOD_PS = "800", INPUT_DELAY_PS = "400", OUTPUT_DELAY_PS = "320" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { PERIOD_PS = "4000", INPUT_DELAY_PS = "2000", OUTPUT_DELAY_PS = "1600" }
+
+# --------------------------------------------------------------
+# Goals of release 3.1
+# --------------------------------------------------------------
+
+# Workload power at 800 ps, TT, at most that of release 3.0, and setup at 800 ps with 5 ps in hand
+# (specification, section 15.3)
+[[goal]]
+figure = "power_mw"
+max    = 88.755
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
