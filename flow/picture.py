@@ -404,6 +404,8 @@ for index in range(len(patterns)):
     styles[f"slice{index}"] = (10 + index, slice_colours[index], slice_colours[index])
 styles.update({
     "slvt":     (9, 0xff00ff, 0xff00ff),
+    "holdcell":   (31, 0x00b8b8, 0x00b8b8),
+    "holdbuffer": (32, 0x8b5a00, 0x8b5a00),
     "new":      (20, None,    0x000000),
     "spare":    (6, 0x111111, 0x111111),
     "macro":    (2, 0x5b7fa6, 0x23384f),
@@ -475,6 +477,8 @@ for plan in plans:
             islands[island] = islands.get(island, kdb.Box()) + box
             counts["spare"] = counts.get("spare", 0) + 1
             continue
+        elif re.match(r"^hold(\d|_cell_)", name):
+            kind = "holdcell" if master.startswith("HB") else "holdbuffer"
         elif master.endswith("_ASAP7_75t_SL"):
             kind = "slvt"
         elif master.endswith("_ASAP7_75t_R"):
@@ -600,7 +604,8 @@ rows += [("macro", "macros, named by instance", "macro"), ("cells", "LVT cells",
 rows += [(f"slice{index}", pattern, f"slice{index}") for index, pattern in enumerate(patterns)]
 if args.previous_slices:
     rows += [("new", f"framed: not in {args.previous_name}", "new")]
-rows += [("slvt", "SLVT cells", "slvt"), ("spare", "spare cells", "spare"), ("count", "spare islands", "islands")]
+rows += [("holdcell", "hold cells (HB1xp67 to HB4xp67)", "holdcell"), ("holdbuffer", "hold buffers", "holdbuffer"),
+         ("slvt", "SLVT cells", "slvt"), ("spare", "spare cells", "spare"), ("count", "spare islands", "islands")]
 if used_spares:
     rows += [("used", "spare cells used by the change", "used"),
              ("rerouted", "nets rerouted by the change", "rerouted")]
