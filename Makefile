@@ -222,22 +222,29 @@ pin-regions: $(SYNTH_DONE)
 	rm -rf $(PIN_REGIONS_DIR) && mkdir -p $(PIN_REGIONS_DIR)
 	$(call run_pin_regions,$(PIN_REGIONS_DIR))
 
-# The floorplan of release 2.0 (commit e6deda1, tag v2.0), built the same way, whose abstract the views' is
-# compared with. The abstract takes pins, supply straps and outline alone, which the floorplan fixes.
-RELEASE_2_0_COMMIT ?= e6deda1
-RELEASE_2_0_DIR    := build/release_2.0
-RELEASE_2_0_DEF    := $(RELEASE_2_0_DIR)/build/flow/floorplan.def
+# The floorplans of release 3.0 (commit d1aec5c, tag v3.0) in both outlines, built the same way, whose
+# abstracts the views' are compared with. The abstract takes pins, supply straps and outline alone, which the
+# floorplan fixes.
+RELEASE_3_0_COMMIT ?= d1aec5c
+RELEASE_3_0_DIR    := build/release_3.0
+RELEASE_3_0_DEFS   := $(RELEASE_3_0_DIR)/build/flow/floorplan.def $(RELEASE_3_0_DIR)/build/flow_rect/floorplan.def
 
-$(RELEASE_2_0_DEF):
-	rm -rf $(RELEASE_2_0_DIR) && mkdir -p $(RELEASE_2_0_DIR)
-	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0_DIR)
-	$(MAKE) -C $(RELEASE_2_0_DIR) --no-print-directory floorplan THREADS=$(THREADS)
+$(RELEASE_3_0_DEFS) &:
+	rm -rf $(RELEASE_3_0_DIR) && mkdir -p $(RELEASE_3_0_DIR)
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0_DIR)
+	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory floorplan OUTLINE=l THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory floorplan OUTLINE=rect THREADS=$(THREADS)
 
-lef-compare: $(RELEASE_2_0_DEF)
-	python3 scripts/abstract_lef.py --def $(RELEASE_2_0_DEF) --tech $(TECH_LEF) --source 'release 2.0' \
-	    --out build/views/work/release_2.0.lef
-	diff -I '^# Abstract written' build/views/work/release_2.0.lef build/views/$(TOP).lef \
-	  && echo "lef-compare: the abstract equals that of release 2.0 but for its header line"
+lef-compare: $(RELEASE_3_0_DEFS)
+	@mkdir -p build/views/work
+	@rc=0; for outline in l rect; do \
+	  case $$outline in l) flow=flow; views=$(VIEWS_DIR_l);; rect) flow=flow_rect; views=$(VIEWS_DIR_rect);; esac; \
+	  python3 scripts/abstract_lef.py --def $(RELEASE_3_0_DIR)/build/$$flow/floorplan.def --tech $(TECH_LEF) \
+	      --source 'release 3.0' --out build/views/work/release_3.0_$$outline.lef || exit 1; \
+	  if diff -I '^# Abstract written' build/views/work/release_3.0_$$outline.lef $$views/$(TOP).lef; \
+	  then echo "lef-compare: the $$outline outline's abstract equals that of release 3.0 but for its header line"; \
+	  else echo "lef-compare: FAIL, the $$outline outline's abstract differs from that of release 3.0"; rc=1; fi; \
+	done; exit $$rc
 
 # Each outline's final DEF of the release run is recorded by its SHA-256 in flow/OUTLINE/final_def.sha256, which
 # make def-record writes from the layouts in build/. make signoff compares both final DEFs with the records, so
