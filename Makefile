@@ -256,7 +256,8 @@ def-record:
 	@for outline in l rect; do \
 	  def=$$(case $$outline in l) echo $(DEF_COMPARE_l);; rect) echo $(DEF_COMPARE_rect);; esac); \
 	  test -f $$def || { echo "def-record: $$def not found"; exit 1; }; \
-	  (echo "# SHA-256 of the final DEF of the $$outline outline, release 3.1, written by make def-record"; \
+	  name=$$(case $$outline in l) echo L;; rect) echo rectangle;; esac); \
+	  (echo "# SHA-256 of the final DEF of the $$name, release 3.1, written by make def-record"; \
 	    sha256sum < $$def | cut -d' ' -f1) > flow/$$outline/final_def.sha256; \
 	  echo "def-record: flow/$$outline/final_def.sha256 $$(tail -1 flow/$$outline/final_def.sha256)"; \
 	done
@@ -264,12 +265,13 @@ def-record:
 def-compare:
 	@rc=0; for outline in l rect; do \
 	  def=$$(case $$outline in l) echo $(DEF_COMPARE_l);; rect) echo $(DEF_COMPARE_rect);; esac); \
+	  name=$$(case $$outline in l) echo L;; rect) echo rectangle;; esac); \
 	  expected=$$(grep -v '^#' flow/$$outline/final_def.sha256); \
 	  if [ -z "$$expected" ]; then echo "def-compare: FAIL, no record in flow/$$outline/final_def.sha256"; rc=1; continue; fi; \
 	  if [ ! -f $$def ]; then echo "def-compare: FAIL, $$def not found"; rc=1; continue; fi; \
 	  actual=$$(sha256sum < $$def | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "def-compare: $$def equals the recorded final DEF of the $$outline outline ($$actual)"; \
-	  else echo "def-compare: FAIL, $$def ($$actual) is not the recorded final DEF of the $$outline outline ($$expected)"; rc=1; fi; \
+	  if [ "$$actual" = "$$expected" ]; then echo "def-compare: $$def equals the recorded final DEF of the $$name ($$actual)"; \
+	  else echo "def-compare: FAIL, $$def ($$actual) is not the recorded final DEF of the $$name ($$expected)"; rc=1; fi; \
 	done; exit $$rc
 
 # Another DEF must fail the comparison.

@@ -113,7 +113,7 @@ def endpoint_class(row):
         return f"macro {macro} {group}"
     if kind == "register":
         if row["group"] == "SI":
-            return "shift only (scan input)"
+            return f"shift only (scan input), {row['capture']} capture"
         if row["start"] == "port":
             return "port registers"
         return f"flop to flop, {row['capture']} capture"
