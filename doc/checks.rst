@@ -170,7 +170,8 @@ the parts of its report, by cell class from its instance table and by unit, with
 (``POWER_NETLIST``, by default ``build/flow/final.v``) giving each unnamed cell the unit of the cells that it drives.
 The classes must add up to the table's total. The check fails on a missing file, a report without its power figures,
 a table whose header differs, a malformed line and a master that fits no class. The rules of the classes and units
-are given in run record R20.
+are given in run record R20. From release 3.1 the hold buffers take every cell of the hold masters ``HB1xp67`` to
+``HB4xp67`` and the flow's ``hold_cell`` names, and the repair buffers the tree stage's memory input buffers.
 
 4.9 Register activity
 ---------------------
@@ -185,7 +186,19 @@ fails on a line of it that does not parse and on a register or gate that has no 
 
 ``make buffer-counts`` counts the hold buffers, repair buffers, rebuilt logic and port buffers that the repairs named,
 and the cells of each threshold voltage, in the DEF of every layout stage in ``FLOW_DIR``, so that the stage which
-added a buffer can be told. It fails on a missing stage file and on a file without a component section.
+added a buffer can be told. A second table gives the hold-repair cells (the router's hold buffers and the flow's hold
+cells) by master after each stage, with their area from the kit's LEF, so that a resize or removal shows. It fails on
+a missing stage file, a file without a component section and a master without a size.
+
+4.11 Hold split
+---------------
+
+``make hold-split`` follows every chain of hold-repair cells of the final layout to the pins that it ends on, times
+each at FF and SS with the flow's parasitics, and sums the cells by endpoint class (memory pins by memory and pin
+group, port registers, flop to flop with gated or ungated capture, scan inputs), stage, master and area, with the
+reach of each class (specification, section 15.3). It also gives the worst transition at SS of every memory input,
+and fails when one is over the memories' limit of 227 ps, on a table whose header differs or whose line is short, and
+on a cell that no stage DEF holds. Both layout checks run in ``make signoff``.
 
 5 Broken inputs
 ===============
@@ -216,6 +229,8 @@ power split         power-split-bad         ``tests/cases/power_split``, a table
 register activity   register-activity-bad   ``tests/cases/register_activity``, an activity line cut short and an activity
                                             file without one register's output
 buffer counts       buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
+hold split          hold-split-bad          ``tests/cases/hold_split``, a cell table with a short header, and a memory input
+                                            at 240 ps
 def-compare         def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
 ==================  ======================  ==============================================================================
 

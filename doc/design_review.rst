@@ -473,20 +473,147 @@ described in ``runs/``.
      - The range comment above the temporal stage's sum checks cites the specification's section 6.3 for the bound,
        which is derived in section 2.1, and section 6 has no subsections.
      - Minor
-     - The comment is corrected with the next change of ``dnr_temporal``. Release 3.0 changes no RTL, so that the
-       synthesized netlist and the L's layout stay those of release 2.1.
-     - Open.
+     - The comment cites section 2.1 from release 3.1. The change is a comment only, and the netlist is proved
+       equal to the RTL as before.
+     - Release 3.1: ``rtl/dnr_temporal.sv``, and eq-final in the release run R30.
    * - F11
      - The comment on the macro read paths in the placement stage gives a budget of 305 ps of read time, from the
        first macro derate, where section 11 of the specification now derates the read to 334 ps.
      - Minor
-     - The comment is corrected with the next change of the placement stage, which release 3.0 leaves as it was.
-       The paths are timed with the derate of the constraints, not with the comment's figure.
-     - Open.
+     - The comment gives the derated read of 334 ps from release 3.1. The paths are timed with the derate of the
+       constraints, not with the comment's figure, and the placement of both outlines is unchanged by it.
+     - Release 3.1: ``flow/place.tcl``; the placement DEF of both outlines equal before and after (R29).
    * - F12
-     - Seven tables of the testbench document wrap their first cells onto a second line, so that the wrapped words
-       render as rows of their own with empty cells.
+     - Three tables of the testbench document (the runs, the survivors and the mutant draws of R04) wrap their first
+       cells onto a second line, so that seven wrapped lines render as rows of their own with empty cells.
      - Minor
-     - The testbench and its document are a locked copy and are not edited in the repository. The text of each
-       table is complete when read as source.
-     - Open.
+     - The testbench document is no longer locked from release 3.1, and the three tables render one row for each
+       entry: the runs table is wider, and the other two are list tables. Bench and models stay locked.
+     - Release 3.1: ``tb/README.rst`` passes docutils with no warning, and no rendered row has an empty cell.
+
+7 Review of the hold repair with hold cells
+===========================================
+
+The plan of release 3.1 (specification, section 15) was reviewed against the requirements, the rest of the plan, the
+flow and own scripts of release 3.0, its run records and the kit's Liberty before any trial. The router's resizer was
+read from the open-source resizer whose commands the flow uses, and its behaviour was confirmed on the trials. Power
+was found to gain, since ``HB4xp67`` in RVT switches 0.27 fJ a transition pair against 0.48 fJ for ``BUFx2`` and
+leaks 40 pW against 136 pW. The findings G1 to G5 are entered first, then the lesser points of the review (G6 to
+G10) and the points found while the release was built (G11 to G14). The runs R28 to R30 are described in ``runs/``.
+
+.. list-table:: Findings of the release 3.1 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan compared ``HB4xp67`` with ``BUFx2`` on rise delay at each table's first load point and claimed equal
+       setup cost. At a blend write pin (6.7 fF), on the slower edge, four ``BUFx2`` give 60.6 ps at FF for 130.8 ps
+       at SS, one ``HB4xp67`` 67.1 for 157.8 ps. A repair call takes one cell for the whole call, so at
+       ``u_blend0`` ``wd_in[21]`` (+9.6 ps at 800 ps) the swap would cost about 28 ps of setup, or leave the pin
+       about 40 ps short of hold.
+     - High
+     - Hold cells are placed by the flow's own script, endpoint by endpoint, sized by the delay needed, and only
+       where the endpoint keeps 50 ps of setup slack at SS (specification, section 15.2). The blend write pins take
+       them only where that holds; the rest keep ``BUFx2`` chains.
+     - R29: setup at 800 ps +8.1 ps in the L and +9.2 ps in the rectangle; the release run R30.
+   * - G2
+     - The routing and ECO stages run a setup and design-rule repair before their hold repair. A resize or removal
+       of one hold cell takes 42 to 49 ps of hold off its endpoint, which the next hold repair cannot restore on a
+       setup-critical pin.
+     - High
+     - The hold cells are marked don't-touch after placement, and the SLVT swap skips them too. ``make
+       buffer-counts`` gives the hold-repair cells by master after every stage.
+     - R29 and R30: the counts of every hold-cell master equal from the tree stage to the final layout.
+   * - G3
+     - 2,302 of the L's hold buffers (2,167 in the rectangle) came after routing. With one ``HB4xp67`` as the only
+       cell, an endpoint at +9 ps after routing with 60 ps of setup slack could not take the 110 ps of setup that the
+       cell costs.
+     - Medium
+     - The route and ECO stages top up with the set-up's list. The trial is judged on sign-off hold after the ECO
+       stage. G12 removes most of the later cells at their cause.
+     - R29: sign-off hold at FF 10.8 ps (L) and 12.9 ps (rectangle); ``make top-hold`` in R30.
+   * - G4
+     - The memories' Liberty limits their inputs to 227 ps. A hold cell midway between driver and a far memory pin
+       could break it, or be replaced by the ECO stage's design-rule repair with 44 to 49 ps of hold lost.
+     - Medium
+     - Each hold cell stands at its endpoint pin. The worst transition at a memory input after routing is a target,
+       and ``make hold-split`` fails above the limit. G13 found that release 3.0 was already over it.
+     - R29 and R30: the worst memory input at SS after routing, 176.0 ps (L) and 190.4 ps (rectangle).
+   * - G5
+     - The area target (25% less) did not follow from the plan's own estimate, and the count target (60%) assumed
+       that every endpoint gains.
+     - Medium
+     - Floors of 75% of the count and 85% of the area of release 3.0, with what each endpoint class can reach
+       derived from the split (specification, section 15.3).
+     - R28 (the split) and the release record R30, which compares each class with it.
+   * - G6
+     - The hold target read "more than" 10 ps, but the block's hold slack is the hold left to the SoC.
+     - Minor
+     - The target reads at least 10 ps.
+     - Specification, section 15.3.
+   * - G7
+     - The plan said that a memory pin takes four or five buffers, where the tree stage of release 2.0 placed 3,435
+       hold buffers in all.
+     - Minor
+     - The split counts them: 784 of the L's 1,190 memory pins had a hold-repair cell in release 3.0, with 1.8
+       cells each at the blend write pins and 2.4 at the others.
+     - R28.
+   * - G8
+     - The power split classified hold cells by their name and knew no hold-cell master, and the buffer counts had
+       no area.
+     - Minor
+     - The power split takes any ``HB`` master and the flow's ``hold_cell`` names as hold cells, and the buffer
+       counts give the hold-repair cells by master with their area.
+     - ``make power-split-bad`` and ``make buffer-counts-bad`` in the test command; R30.
+   * - G9
+     - The DEF comparison of release 3.0 and its bad case were wired to release 2.1's DEF.
+     - Minor
+     - ``make def-record`` writes the SHA-256 of each outline's final DEF to ``flow/l/final_def.sha256`` and
+       ``flow/rect/final_def.sha256``, and ``make def-compare`` checks both.
+     - ``make def-compare`` in ``make signoff`` (R30, a second build of the records), and ``make def-compare-bad``
+       in the test command.
+   * - G10
+     - An SLVT swap of one hold cell takes 17 ps from its endpoint, more than the 16 ps margin, as a swapped
+       ``BUFx2`` chain does in proportion.
+     - Minor
+     - The SLVT swap leaves the hold cells alone (G2). Buffers of the hold repair may still be swapped; the
+       following stages repair what that takes.
+     - R29: the first trial stopped in the swap stage on a don't-touch hold cell before the swap skipped them.
+   * - G11
+     - Found while the release was built. The plan's areas of release 3.0 (512 and 451 um2) counted every cell as a
+       ``BUFx2``. The LEF areas are 555.1 and 490.3 um2, since 1,512 and 1,378 of the cells are ``BUFx4``.
+     - Minor
+     - The targets of 435 and 383 um2 are kept as set, and are tighter than 85% of the measured areas.
+     - R28; specification, section 15.3.
+   * - G12
+     - Found while the release was built. The ECO stage of release 3.0 added 1,316 buffers in the L and 1,130 in
+       the rectangle, with one endpoint in each under its 12 ps margin: the router's hold repair pads endpoints that
+       meet the margin, for coupling and variation that the margins already carry. The count target was out of
+       reach without this: release 3.0 had 5,292 endpoints with a hold-repair cell in the L.
+     - Medium
+     - The ECO stage repairs only the endpoints under its margin. The margins are unchanged.
+     - R29: no cell added by the ECO stage, sign-off hold 10.8 ps (L) and 12.9 ps (rectangle); ``make top-hold``
+       in R30.
+   * - G13
+     - Found while the release was built. The window memories' write-data nets, each of which reaches four
+       memories, came to 305 ps at SS in the L of release 3.0 and 328 ps in the rectangle, over the macros' 227 ps,
+       with no hold cell on them. The design-rule repair does not take the memories' default limit, and the
+       sign-off's electrical check of release 3.0 names no memory pin among its worst; whether it applies that limit
+       was not settled from its reports.
+     - Medium
+     - The tree stage gives each net whose memory pins come over 180 ps a ``BUFx8`` at the middle of those pins (123
+       nets in each outline), and ``make hold-split`` fails a memory input over its limit.
+     - R29 and R30: 176.0 ps (L) and 190.4 ps (rectangle); ``make hold-split-bad`` in the test command.
+   * - G14
+     - Found while the release was built. The 1,656 buffers that the clock gates of release 2.1 added were thought to
+       come from gated branches clocked later than ungated ones.
+     - Minor
+     - The split puts most of the hold repair at the scan links, and the tree is not their cause: in the L of
+       release 3.0, 91% of the 8,541 links within 60 ps of a hold miss have launch and capture clocks within 5 ps,
+       median 0.0 ps. The tree was not changed, since no trial could show fewer cells from it.
+     - R28.

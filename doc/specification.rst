@@ -552,7 +552,8 @@ Planned utilization                53.9%, 54.4% with the spare cells
 =================================  ==================================================
 
 The spare cells of section 9.4 were added after RTL freeze. Their 79 islands take 141 um2 more, which raises the
-planned utilization from 53.9% to 54.4% in the same outline.
+planned utilization from 53.9% to 54.4% in the same outline. Section 15.4 restates the hold allowance in the hold cells of release 3.1,
+which the split of the hold repair places mostly at the scan links.
 
 9.3 RTL freeze
 --------------
@@ -1038,9 +1039,10 @@ placement density (``placement.tcl``). ``make OUTLINE=rect`` builds the rectangl
 of the L's synthesized netlist. The floorplan check and the utilization check take each outline's own bounds, and the
 spare stage takes the whole box where the outline has no inner corner.
 
-Every such change must leave the L as it was, because the four-pipe SoC uses the L's views, clock windows and hold left
-to it. ``make signoff`` therefore compares the L's final DEF with that of release 2.1 (the SHA-256 that begins
-754e102c2a0e, kept in ``flow/l/final_def.sha256``), and a shared change that cannot keep the L identical is not made.
+In release 3.0 every such change had to leave the L as it was, because the four-pipe SoC uses the L's views, clock
+windows and hold left to it. ``make signoff`` therefore compared the L's final DEF with that of release 2.1 (the
+SHA-256 that begins 754e102c2a0e), and a shared change that could not keep the L identical was not made. Release 3.1
+changes both layouts on purpose and records each outline's final DEF instead (section 15.5).
 For the same reason the RTL and its synthesis, which both outlines share, are those of release 2.1. Where a report of
 the derivative shows that its timing needs an RTL change, that change is a patch of the derivative alone, applied by
 make to a copy of the RTL that only the derivative's synthesis reads, with its reason in the run record. None was needed
@@ -1049,3 +1051,131 @@ for release 3.0.
 The configuration ``signoff/saltarello_dnr_rect.toml`` reads the rectangle's layout with its locked limits and the
 settings shared with the L (macros, scan insertion, unread inputs). The outline goals and the bump map of each outline
 lie in a settings file of that outline.
+
+15 Hold repair with hold cells
+==============================
+
+15.1 Endpoint split
+-------------------
+
+Release 3.1 redoes the hold repair of both outlines with the kit's hold cells ``HB1xp67`` to ``HB4xp67``, as an area
+and power recovery. RTL, function, outlines, pins, macros, power grid, spare rule, bit slices and the 16 scan chains
+are those of release 3.0, on new base layers. The hold-repair cells of the release 3.0 layouts were first split by the
+endpoint behind each chain (run R28, ``make hold-split``). The classes are listed below for the L, with the rectangle
+in parentheses. Cells count every buffer of the hold repair, area is the cells' LEF area, and the stages are the tree
+stage (cts), the routing stage (route) and the ECO stage (eco).
+
+=========================================  ===============  ===============  ================  ====================
+Endpoint class                             Endpoints        Cells            Area (um2)        cts / route / eco
+=========================================  ===============  ===============  ================  ====================
+Scan inputs (shift paths), gated capture   3,777 (3,531)    4,514 (3,932)    348.9 (300.1)     3,325 / 313 / 876
+Scan inputs (shift paths), ungated         177 (262)        267 (358)        22.5 (30.2)       159 / 65 / 43
+Blend memory write data                    505 (461)        927 (803)        76.4 (67.0)       623 / 160 / 144
+Other memory inputs                        279 (205)        667 (548)        57.1 (48.5)       378 / 225 / 64
+Port registers                             213 (262)        252 (309)        20.9 (27.3)       55 / 119 / 78
+Flop to flop, gated and ungated capture    341 (255)        383 (224)        29.3 (17.1)       168 / 104 / 111
+All                                        5,292 (4,976)    7,010 (6,174)    555.1 (490.3)     4,708 / 986 / 1,316
+=========================================  ===============  ===============  ================  ====================
+
+Every cell was a ``BUFx2`` (5,498 in the L) or a ``BUFx4`` (1,512). The scan inputs dominate: each link of a chain
+joins one register's QN to the next register's SI with a short wire, and its hold at FF is set by the register's own
+hold time with the 8 ps uncertainty and the 16 ps margin, not by the tree: in the L the launch and capture clocks of
+91% of the 8,541 links within 60 ps of a hold miss lie within 5 ps of each other, and the median difference is 0.0
+ps. These endpoints need 17 ps at FF in the median and have more than 110 ps of
+setup slack at SS. The blend write-data pins need 32 ps in the median with as little as 5 ps of setup slack. Of the
+memories' 1,190 input pins, 784 in the L carry a hold-repair cell. The ECO stage added 1,316 cells in the L (1,130 in
+the rectangle), although only one endpoint was under its 12 ps margin: the router's hold repair pads endpoints that
+meet the margin unless told otherwise, which the 16, 16 and 12 ps margins already carry.
+
+15.2 Hold cells
+---------------
+
+The hold cells are sized by the delay that an endpoint needs. Their delays at 1 fF and 15 ps input slew, from the kit's
+RVT Liberty, are listed below with ``BUFx2`` for comparison. The slow-corner delay per picosecond of fast-corner delay
+is 1.9 for ``HB1xp67`` and 2.2 for ``HB4xp67``, so a hold cell costs more setup than a chain of ``BUFx2`` for the same
+hold, and the cells go only where setup pays for them.
+
+=================  ==========  =================  =================  ======================
+Cell (RVT)         Area (um2)  FF delay (ps)      SS delay (ps)      Output slew, SS, 3 fF
+=================  ==========  =================  =================  ======================
+``HB1xp67``        0.058       17.3 to 18.0       32.9 to 34.4       70 ps
+``HB2xp67``        0.073       24.7 to 27.1       47.2 to 55.3       72 ps
+``HB3xp67``        0.087       32.5 to 37.1       63.0 to 78.8       77 ps
+``HB4xp67``        0.102       41.0 to 48.3       80.3 to 104.5      81 ps
+``BUFx2``          0.073       15.7 to 16.6       28.1 to 31.2       27 ps
+=================  ==========  =================  =================  ======================
+
+The tree stage places them before its hold repair, by these rules:
+
+1. Every endpoint pin under the 16 ps hold margin at FF is a candidate. Its cell is the smallest that gives the
+   missing delay, taken from the sizes at about 1.5 fF (20, 28, 36 and 45 ps at FF, 40, 60, 80 and 105 ps at SS).
+2. The endpoint must keep 50 ps of setup slack at SS after its cell, otherwise a smaller cell is taken, or none.
+3. Where the endpoint has 200 ps of setup slack or more, as every scan input does, its cell is sized for 10 ps more,
+   so that routing does not take it back under a later stage's margin.
+4. The cell stands at the endpoint pin, so that a memory pin's transition stays short. Each cell is then timed where it
+   stands, and sized up or down by one step in up to three passes.
+5. The cells are marked don't-touch, so that the later setup and design-rule repairs and the SLVT swap neither resize
+   nor remove them. An SLVT hold cell would give its endpoint 17 ps less hold, more than the margin.
+6. The hold repair of every stage tops up with the cells of the set-up's list (``BUFx2`` and larger), and the ECO
+   stage repairs only the endpoints under its margin, without padding.
+
+The memories' Liberty limits the transition at their inputs to 227 ps. In release 3.0 the window memories' write-data
+nets, each of which reaches four memories, came to 305 ps at SS in the L and 328 ps in the rectangle, with no
+hold cell on them. The tree stage therefore gives each net whose memory pins come over 180 ps a ``BUFx8`` at the middle
+of those pins, which drives them alone (123 nets in each outline). ``make hold-split`` fails when a memory input is
+over its limit.
+
+15.3 Targets
+------------
+
+The targets of release 3.1 are set against release 3.0 (run R27) in each outline and are listed below. Release 3.0's
+area is that of its LEF cells, 555.1 and 490.3 um2; the plan counted every cell as a ``BUFx2`` and gave 512 and 451
+um2, from which the area targets below were set, so they are tighter than 85% of the measured area (471.9 and 416.7
+um2).
+
+================================================  =====================  =================================
+Target                                            Release 3.0 (L; rect)  Release 3.1, each outline
+================================================  =====================  =================================
+Hold-repair cells, all stages                     7,010; 6,174           at most 5,257; 4,630 (75%)
+Area of the hold-repair cells                     555.1; 490.3 um2       at most 435; 383 um2
+Workload power at 800 ps, TT                      89.26; 88.75 mW        not above release 3.0's
+Workload power of the L at 889 ps, TT             79.99 mW               not above release 3.0's
+Setup at 800 ps, SS                               +9.6; +9.5 ps          at least +5 ps, the L also at 889
+Hold at FF, left to the SoC                       +14.3; +14.3 ps        at least 10 ps
+Worst transition at a memory input, SS, routed    304.9; 327.9 ps        within 227 ps
+================================================  =====================  =================================
+
+The split gives what each class can reach if every endpoint whose setup slack pays for it takes one hold cell sized by
+its delay, with ``BUFx2`` for what the largest cell leaves, and the rest keeps its buffers. On the endpoints of release
+3.0 that is 5,936 cells and 413.4 um2 in the L and 5,535 cells and 377.4 um2 in the rectangle. The cell count that
+this reaches is above the L's target, since release 3.0 had 5,292 endpoints with a hold-repair cell and each needs at
+least one. The count target is met only because fewer endpoints need a cell once the ECO stage stops padding: the
+scan inputs of the L take 3,516 cells at 3,481 links in release 3.1, against 4,781 cells at 3,954 links. The release
+record compares each class with this derivation. The power, setup and hold targets are goals of the sign-off
+configurations (power at most 89.256, 79.992 and 88.755 mW, setup at least 5 ps at 800 ps); the counts, areas and
+memory transitions are measured by ``make buffer-counts`` and ``make hold-split``.
+
+15.4 Area estimate
+------------------
+
+The area estimate of section 9.2 carries 2,400 hold buffers of 0.073 um2 at the macro inputs, 175 um2. The split shows
+that the hold repair is mostly at the scan links, and release 3.1 restates the allowance in its own cells as listed
+below for the L. The estimate rises by 165 um2, or 0.5 points of utilization over the L's 31,083 um2, which the
+outline of section 9.2 holds.
+
+==============================================  =========  ==================  ==========
+Endpoints                                       Count      Cells               Area (um2)
+==============================================  =========  ==================  ==========
+Scan links, one ``HB1xp67`` or ``HB2xp67``      3,500      3,500               230
+Memory inputs, hold cell and ``BUFx2`` top-up   620        980                 80
+Port registers and flop to flop                 400        420                 30
+Hold allowance                                  4,520      4,900               340
+==============================================  =========  ==================  ==========
+
+15.5 Build
+----------
+
+Both layouts are new in release 3.1. Each outline's final DEF of the release run is recorded by its SHA-256 in
+``flow/l/final_def.sha256`` and ``flow/rect/final_def.sha256``, written by ``make def-record``, and ``make signoff``
+compares both final DEFs with them. ``make lef-compare`` builds the floorplans of release 3.0 from its tag and
+compares each outline's abstract with them, since pins, supply straps and outline are unchanged.

@@ -8,7 +8,7 @@
 with the stage that added each cell, its master and area, the delay that the class's endpoints take from
 their cells at the fast corner, their setup slack at the slow corner, and the worst transition at a macro
 input. It also gives what each class can reach when every endpoint whose setup slack pays for it takes one
-hold cell sized by that delay (specification, section 15.2)."""
+hold cell sized by that delay (specification, section 15.3)."""
 
 import argparse
 import csv
