@@ -10,7 +10,7 @@ VIEWS_DIR   = $(VIEWS_DIR_$(OUTLINE))
 SIGNOFF_DIR = $(SIGNOFF_DIR_$(OUTLINE))
 
 .PHONY: failing-paths unit-cells previous-slices views views-outline views-layout views-checks-bad views-power signoff signoff-outline \
-        signoff-run signoff-run-1125 layout-picture layout-checks hold-split
+        signoff-run signoff-run-1125 layout-picture layout-checks hold-split hold-cells-bad
 
 VIEWS_KEY  := $(call key,flow/views.tcl scripts/view_timing.tcl scripts/abstract_lef.py scripts/check_lef.py \
                 scripts/check_view_arcs.py scripts/layout_def.py scripts/pin_table.py tools/handoff.mk,$(GDS_KEY))
@@ -207,7 +207,7 @@ previous-slices:
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final top-hold top-hold-bad buffer-counts hold-split
+               eq-final top-hold top-hold-bad buffer-counts hold-split hold-cells-bad
 
 # Hold-repair cells of the final layout by endpoint class, stage and master, and the memories' input
 # transitions (laypnr reads the layout under the flow's set-up; scripts/hold_split.py sums the tables).
@@ -219,6 +219,12 @@ hold-split: $(FINISH_DONE)
 	@grep '^hold_cells:' $(LAYOUT_DIR)/hold/hold_cells.log
 	python3 scripts/hold_split.py $(LAYOUT_DIR)/hold --flow $(FLOW_DIR) --lef $(KIT_CELL_LEF) --macro-lib $(MACRO_LIBS) \
 	    > $(LAYOUT_DIR)/hold_split.txt; rc=$$?; cat $(LAYOUT_DIR)/hold_split.txt; exit $$rc
+
+# The spare stage's layout, before the tree, holds no hold-repair cell, so the table script must fail on it.
+hold-cells-bad: $(FINISH_DONE)
+	$(call expect_fail,env $(PNR_ENV) FLOW_THREADS=4 HOLD_DB=$(FLOW_DIR)/spares.odb HOLD_SPEF=$(FLOW_DIR)/final.spef \
+	    HOLD_OUT=$(LAYOUT_DIR)/hold_bad laypnr -exit scripts/hold_cells.tcl, \
+	    $(LAYOUT_DIR)/hold_cells_bad.log,^hold_cells: FAIL$(comma) no hold-repair cell)
 
 # Both speed grades are signed off side by side on the one layout, and the own checks run beside them. The
 # exit code of each run is kept until the rest has run too. SIGNOFF_FLAGS may add --record for a release run.
