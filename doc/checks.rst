@@ -206,7 +206,7 @@ on a cell that no stage DEF holds. Both layout checks run in ``make signoff``.
 Each check is seen to fail on a broken copy of its input, made at run time in ``build/checks`` by
 ``scripts/scan_faults.py``, ``scripts/layout_faults.py`` or a one-line edit. ``make checks-bad`` runs all of them and
 passes only when every check fails with its own failure line. ``clock-port-bad`` needs the routed layout and its
-parasitics, so it runs with the layout checks of ``make signoff``, as does ``top-hold-bad``. The inputs are listed below.
+parasitics, so it runs with the layout checks of ``make signoff``, as do ``top-hold-bad`` and ``hold-cells-bad``. The inputs are listed below.
 
 ==================  ======================  ==============================================================================
 Check               Target                  Broken input
@@ -231,6 +231,7 @@ register activity   register-activity-bad   ``tests/cases/register_activity``, a
 buffer counts       buffer-counts-bad       ``tests/cases/buffer_counts``, stage files without a component section
 hold split          hold-split-bad          ``tests/cases/hold_split``, a cell table with a short header, and a memory input
                                             at 240 ps
+hold split          hold-cells-bad          The layout of the spare stage, which holds no hold-repair cell
 def-compare         def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
 ==================  ======================  ==============================================================================
 
