@@ -238,12 +238,12 @@ $(RELEASE_3_0_DEFS) &:
 lef-compare: $(RELEASE_3_0_DEFS)
 	@mkdir -p build/views/work
 	@rc=0; for outline in l rect; do \
-	  case $$outline in l) flow=flow; views=$(VIEWS_DIR_l);; rect) flow=flow_rect; views=$(VIEWS_DIR_rect);; esac; \
+	  case $$outline in l) flow=flow; views=$(VIEWS_DIR_l); name=L;; rect) flow=flow_rect; views=$(VIEWS_DIR_rect); name=rectangle;; esac; \
 	  python3 scripts/abstract_lef.py --def $(RELEASE_3_0_DIR)/build/$$flow/floorplan.def --tech $(TECH_LEF) \
 	      --source 'release 3.0' --out build/views/work/release_3.0_$$outline.lef || exit 1; \
 	  if diff -I '^# Abstract written' build/views/work/release_3.0_$$outline.lef $$views/$(TOP).lef; \
-	  then echo "lef-compare: the $$outline outline's abstract equals that of release 3.0 but for its header line"; \
-	  else echo "lef-compare: FAIL, the $$outline outline's abstract differs from that of release 3.0"; rc=1; fi; \
+	  then echo "lef-compare: the $$name's abstract equals that of release 3.0 but for its header line"; \
+	  else echo "lef-compare: FAIL, the $$name's abstract differs from that of release 3.0"; rc=1; fi; \
 	done; exit $$rc
 
 # Each outline's final DEF of the release run is recorded by its SHA-256 in flow/OUTLINE/final_def.sha256, which
