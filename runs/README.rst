@@ -296,3 +296,34 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 44,696 / 56,141 (L), 55,080 (rectangle)
      - ``r27_release.rst``
+   * - R28
+     - d1aec5c
+     - Split of release 3.0's hold-repair cells by endpoint, both outlines
+     - +9.6 (L), +9.5 (rectangle)
+     - 0
+     - +14.3
+     - ``-``
+     - ``-``
+     - 44,696 / 56,141 (L), 55,080 (rectangle)
+     - ``r28_hold_split.rst``
+   * - R29
+     - d1aec5c
+     - Hold-cell trials T1 to T3 on the L from release 3.0's placement, the rectangle with T3, to GDS, selected
+       sign-off checks
+     - +8.1 (L), +9.2 (rectangle)
+     - 0
+     - +10.8 (L), +12.9 (rectangle)
+     - 0
+     - 0
+     - 44,696 / 54,345 (L), 53,565 (rectangle)
+     - ``r29_hold_cells_trials.rst``
+   * - R30
+     - c2cd2bd
+     - Sign-off PASS of the L's two grades and of the rectangle, views, release 3.1
+     - +8.1 (L), +9.2 (rectangle)
+     - 0
+     - +10.8 (L), +12.9 (rectangle)
+     - 0
+     - 0
+     - 44,696 / 54,345 (L), 53,565 (rectangle)
+     - ``r30_release.rst``

@@ -15,7 +15,8 @@ netlist and placement the release 3.1 flow gives again byte for byte. The trials
 the counts and area of the hold-repair cells by stage and master (``make buffer-counts``, ``make hold-split``), the
 flow's slack, the worst memory input transition, the global route and the router's checks, and on the sign-off's slack
 and electrical checks (``--only slack,electrical``). Power was read from the sign-off's power check (``--only
-power,ir``) on T3 and the rectangle.
+power,ir``) on T3 and the rectangle. The global route's congestion report lists the gcell edges over the adjusted
+capacity, every one with free tracks left, so no trial overflowed.
 
 * T1: the tree stage places the hold cells endpoint by endpoint ahead of its hold repair (specification, section
   15.2). The first run stopped in the SLVT swap stage, which tried to change the threshold of a don't-touch hold cell.
@@ -44,7 +45,7 @@ Setup at 800 ps, SS (ps)                   +9.6 (+4.9)       (+4.9)            +
 Hold at FF (ps)                            +14.3 (+15.1)     (+15.3)           +14.5 (+15.1)     +10.8 (+12.7)     +14.3 (+14.6)      +12.9 (+12.6)
 Worst memory input, SS (ps)                304.9             303.7             175.8             176.0             327.9              190.4
 SLVT cells after the swap stage            554               550               165               165               1,655              1,646
-Global route edges over capacity           31                ``-``             ``-``             29                38                 38
+Global route edges over adjusted capacity  31                ``-``             ``-``             29                38                 38
 Router and antenna faults                  0 / 0             0 / 0             0 / 0             0 / 0             0 / 0              0 / 0
 =========================================  ================  ================  ================  ================  =================  =================
 
