@@ -14,18 +14,18 @@ Saltarello-DNR integration notes
 and stream rules are given in the interface specification, and the function, schedule and floorplan in the block
 specification.
 
-These notes describe release 3.0, which delivers the block in two layouts of the same netlist. The L serves the
+These notes describe release 3.1, which delivers the block in two layouts of the same netlist. The L serves the
 four-pipe SoC at both speed grades, 1.25 GHz and 1.125 GHz, and that SoC places four copies of it in orientation R0,
 one for each encode pipe. The rectangular derivative serves the two-pipe SoC at the 1.25 GHz grade only and is
 described in section 9.
 
-The L of release 3.0 is the layout of release 2.1, whose final DEF it equals byte for byte (block specification,
-section 14.6). The rest of this section and sections 2 to 8 describe that layout, and their figures still come from
-run R24, the release build of commit fd765ee, unless they name another run. Release 2.1 has the function of release
-2.0, cycle for cycle, on new base layers with less power, and serves both speed grades with one layout. The outline,
-pins, macros, supply grid, scan chains' count and spare islands are those of release 2.0, and the abstract equals
-that of release 2.0 but for its header line (section 2). The clock tree was rebuilt, so the clock latency and the
-windows of section 4.3 changed. Each figure names the script or report that produced it.
+Release 3.1 redoes the hold repair of both layouts with the kit's hold cells (block specification, section 15), so
+both layouts are new. The netlist, function, outlines, pins, macros, supply grid, scan chains and spare islands are
+those of release 3.0, and each outline's abstract equals that of release 3.0 but for its header line (section 2). The
+clock tree was built again, so the clock latency and the windows of sections 4.3 and 9.4 changed a little, and the
+hold left to the SoC fell to 12.7 ps in the L and 12.6 ps in the rectangle. The figures of sections 2, 4, 5 and 9
+come from the release run R30 of commit c2cd2bd, and those of sections 3 and 6 to 8 from the earlier runs they name.
+Each figure names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_*`` with
 every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
@@ -34,19 +34,19 @@ and draw no clock, so nothing in these notes depends on them.
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 2.1 from the layout in ``build/flow`` into ``build/views``, and
+``make views`` writes the hand-off views of release 3.1 from the layout in ``build/flow`` into ``build/views``, and
 ``make views-layout FLOW_DIR=DIR VIEWS_DIR=DIR`` does the same for any routed layout without its earlier stages. The
-views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's
-period and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract with
-one written from the floorplan of release 2.0. Every timing session holds one corner. The views are listed below,
-with ``G`` for the grade (1250 or 1125).
+views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's period
+and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract of each
+outline with one written from the floorplan of release 3.0. Every timing session holds one corner. The views are listed
+below, with ``G`` for the grade (1250 or 1125).
 
 ================================  ======  ===========================================  =======================================
 File                              Corner  Made by                                      Checked against
 ================================  ======  ===========================================  =======================================
 ``saltarello_dnr.gds``            n/a     Copy of the final GDS merge                  Sign-off reads the same file
 ``saltarello_dnr.lef``            n/a     ``scripts/abstract_lef.py`` from the DEF     ``scripts/check_lef.py``, against the
-                                                                                       DEF; the abstract of release 2.0
+                                                                                       DEF; the abstract of release 3.0
 ``saltarello_dnr_overlap.lef``    n/a     The same, with the L on an OVERLAP layer     ``scripts/check_lef.py``
 ``saltarello_dnr.v``              n/a     Netlist without fillers, taps and decaps     No physical-only cell left
 ``saltarello_dnr.spef``           n/a     Copy of the flow's final extraction          Used by every timing session
@@ -75,8 +75,9 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R24 both abstracts pass. On run R04 the writer's two abstracts
-failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make views-checks-bad``.
+supply pin differs from the straps of its net. On run R30 both abstracts of each outline pass. On run R04 the writer's
+two abstracts failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make
+views-checks-bad``.
 
 The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count
 the clock port's driving cell into every arc. ``scripts/check_view_arcs.py`` compares each model with the layout at
@@ -98,22 +99,21 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R24 are listed below, from the ``arcs:`` lines of the views log, for the models of the
+The results of the check on run R30 are listed below, from the ``arcs:`` lines of the views log, for the models of the
 1.25 GHz grade. All three corners pass. The largest shares lie on inputs of the input buffer, whose gates that carry
-them were not traced. At SS the shipped model gives the hold constraint of ``s_axis_tuser[1]`` 19.68 ps above the
-layout and the setup constraint of ``s_axis_tdata[41]`` 15.02 ps above it, which their shares of 19.75 ps and
-14.90 ps cover. The second model agrees with the layout within 0.22 ps at SS, 0.13 ps at TT and 0.11 ps at FF on
-every input arc, and the clock-to-output arcs agree within 0.79 ps. A top timed with the shipped SS model therefore
+them were not traced. At SS the shipped model gives the hold constraint of ``s_axis_tuser[1]`` 19.54 ps above the
+layout and the setup constraint of ``s_axis_tdata[13]`` 14.55 ps above it, which their shares of 19.52 ps and
+14.33 ps cover. The second model agrees with the layout within 0.22 ps at SS, 0.16 ps at TT and 0.11 ps at FF on
+every input arc, and the clock-to-output arcs agree within 0.83 ps. A top timed with the shipped SS model therefore
 sees up to 15 ps less setup margin and 20 ps less hold margin at an input than the layout has. The models of the
-1.125 GHz grade (``build/views/1125``) equal these at SS and FF but for their names, differ at TT by 0.06 fs in two
-table values, and pass the same check with the same figures.
+1.125 GHz grade (``build/views/1125``) equal these but for their names, and pass the same check with the same figures.
 
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
-SS      488   434          54            0       14.90 ps (``s_axis_tdata[41]``)  19.75 ps (``s_axis_tuser[1]``)   Pass
-TT      488   440          48            0       9.84 ps (``s_axis_tdata[41]``)   14.09 ps (``s_axis_tuser[1]``)   Pass
-FF      488   443          45            0       7.43 ps (``s_axis_tdata[41]``)   10.93 ps (``s_axis_tuser[1]``)   Pass
+SS      488   441          47            0       14.33 ps (``s_axis_tdata[13]``)  19.52 ps (``s_axis_tuser[1]``)   Pass
+TT      488   446          42            0       9.07 ps (``s_axis_tdata[13]``)   13.76 ps (``s_axis_tuser[1]``)   Pass
+FF      488   446          42            0       6.23 ps (``s_axis_tdata[12]``)   10.86 ps (``s_axis_tdata[7]``)   Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
 3 Outline and pins
@@ -121,9 +121,9 @@ FF      488   443          45            0       7.43 ps (``s_axis_tdata[41]``) 
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Releases 2.0 and 2.1 place
-every signal pin where release 1.2 has it (``flow/l/pins.txt``), and the abstract of release 2.1 equals that of release
-2.0 but for its header line (``make lef-compare``, run R24).
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Releases 2.0 to 3.1 place
+every signal pin where release 1.2 has it (``flow/l/pins.txt``), and the abstract of release 3.1 equals that of release
+3.0 but for its header line (``make lef-compare``, run R30).
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -206,8 +206,8 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the layout of release 2.1 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
-session, with the constraints of each grade (``scripts/view_timing.tcl``, run R24). Each path group is summarized
+OpenSTA timed the layout of release 3.1 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
+session, with the constraints of each grade (``scripts/view_timing.tcl``, run R30). Each path group is summarized
 below as worst slack, total negative slack and failing endpoints in ps. The shift mode and the hold checks are the
 same at both grades. The input group holds the enables of the input buffer's two clock gates, which take
 ``s_axis_tvalid`` against a gate clock that leads the registers' (specification, section 7.2).
@@ -215,18 +215,18 @@ same at both grades. The input group holds the enables of the input buffer's two
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +12.3    +61.9    +5.4        +6.4     +5.4, 0, 0
-func   Setup, SS, 889   +56.3    +114.9   +94.4       +95.4    +56.3, 0, 0
-shift  Setup, SS        +1605.9  +1988.3  +3205.4     +3206.4  +1605.9, 0, 0
-func   Hold, FF         +21.5    +51.9    +15.1       +24.1    +15.1, 0, 0
-shift  Hold, FF         +26.9    +46.5    +15.1       +24.1    +15.1, 0, 0
+func   Setup, SS, 800   +17.7    +54.7    +6.2        +6.8     +6.2, 0, 0
+func   Setup, SS, 889   +61.7    +107.7   +95.2       +95.8    +61.7, 0, 0
+shift  Setup, SS        +1610.0  +1982.4  +3206.2     +3206.8  +1610.0, 0, 0
+func   Hold, FF         +14.1    +57.5    +12.7       +15.7    +12.7, 0, 0
+shift  Hold, FF         +19.8    +51.7    +12.7       +15.7    +12.7, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode at either grade. Sign-off of run R24 extracts the layout itself, and its slacks are
-the ones the block is signed off with: a worst setup slack at SS of +9.6 ps at 800 ps and +55.4 ps at 889 ps, and a
-worst hold slack of +14.3 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
-reports above, like the timing models, use the router's extraction instead, which reads setup 4.2 ps worse at 800 ps
-and 0.9 ps better at 889 ps, and hold 0.8 ps better. Whether the parasitics account for the whole difference has not
+No endpoint fails in either mode at either grade. Sign-off of run R30 extracts the layout itself, and its slacks are
+the ones the block is signed off with: a worst setup slack at SS of +8.1 ps at 800 ps and +63.8 ps at 889 ps, and a
+worst hold slack of +10.8 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
+reports above, like the timing models, use the router's extraction instead, which reads setup 1.9 ps worse at 800 ps
+and 2.1 ps worse at 889 ps, and hold 1.9 ps better. Whether the parasitics account for the whole difference has not
 been checked.
 
 In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and the kit's clock gate then passes no
@@ -242,33 +242,33 @@ test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R24, func mode, with the modelled clock driver). It is the same
-at both grades. The rebuilt tree of release 2.1 is about 48 ps later at SS and 19 ps later at FF than that of release
-2.0. The four clock gates whose enables take a port (the input buffer's two, on ``s_axis_tvalid``, and the drain's
-two, on ``m_axis_tready``) are left out of the port registers; their clock runs ahead of the registers', and their
-enables are timed against it inside the block.
+against the block (``scripts/view_timing.tcl``, run R30, func mode, with the modelled clock driver). It is the same at
+both grades, and within 1 ps of release 3.0's. The four clock gates whose enables take a port (the input buffer's two,
+on ``s_axis_tvalid``, and the drain's two, on ``m_axis_tready``) are left out of the port registers; their clock runs
+ahead of the registers', and their enables are timed against it inside the block.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      277.3 to 305.9 ps           282.0 ps              285.2 ps
-FF      151.6 to 169.7 ps           154.9 ps              157.5 ps
+SS      278.7 to 307.0 ps           282.5 ps              286.0 ps
+FF      151.8 to 170.5 ps           154.9 ps              157.9 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
 change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
-netlist of run R24 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
+netlist of run R30 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
 wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode. In every case the worst internal hold
-slack was +15.11 ps, the same as the block alone, from ``u_temporal/threshold_high[3][0]`` to the scan input of
-``u_temporal/threshold_low[0][3]``. The SoC buffer and the tree down to the first branch are common to the launch and
+slack was +12.73 ps, the same as the block alone, from ``u_blend/g_update[0].read_word[64]`` to the scan input of
+``u_blend/product[149]``. The SoC buffer and the tree down to the first branch are common to the launch and
 capture of every internal path, and the timer removes the pessimism of that common path. A timer that does not remove
 it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must remove it.
 
-The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +15.1 ps at FF in run R24,
+The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +12.7 ps at FF in run R30,
 beyond the 8 ps of hold uncertainty of the constraints. The flow's hold repair keeps the margins of release 1.x (16 ps
 at the tree and global route, 12 ps after detailed routing), since hold does not depend on the period, and
-``make top-hold`` fails below 10 ps. Sign-off's worst hold path, +14.3 ps, is an internal path with sign-off's own
-extraction.
+``make top-hold`` fails below 10 ps. From release 3.1 the last repair no longer pads endpoints that meet its margin,
+so this figure fell from 15.1 ps in release 3.0. Sign-off's worst hold path, +10.8 ps, is the same internal path with
+sign-off's own extraction.
 
 The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
 block's registers, the check finds how much later and how much earlier than that point the clock at ``clk`` may
@@ -279,43 +279,43 @@ listed below, at the slowest pin drive of the cases above (BUFx4 at 80 ps with t
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  60.6 ps, ``scan_in[8]`` into the drain's   30.8 ps, ``u_drain/out_data[71]`` to
-                         ``out_data[79]``                           ``m_axis_tdata[71]``
-func   FF timing model   64.1 ps, ``scan_in[8]``                    27.5 ps, ``m_axis_tdata[71]``
-shift  Netlist and SPEF  60.6 ps, ``scan_in[8]``                    21.9 ps, a ``u_temporal`` register to
-                                                                    ``scan_out[14]``
+func   Netlist and SPEF  52.85 ps, ``scan_in[11]`` to a scan        31.5 ps, ``u_drain/out_data[77]`` to
+                         input of ``u_row_tr``                      ``m_axis_tdata[77]``
+func   FF timing model   56.3 ps, ``scan_in[11]``                   28.2 ps, ``m_axis_tdata[77]``
+shift  Netlist and SPEF  52.85 ps, ``scan_in[11]``                  27.7 ps, ``u_temporal/sum_c[0][13]`` to
+                                                                    ``scan_out[1]``
 =====  ================  =========================================  =========================================
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 27.5 ps early and
-60.6 ps late against the mean latency above in the func mode, and between 21.9 ps early and 60.6 ps late in the shift
-mode, for which no timing model is delivered. These windows replace those of release 2.0 (26.0 ps early and 53.0 ps
-late in the func mode). The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores, have no load in the
-netlist and no arc in the models, so no hold path starts at them.
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 28.2 ps early and
+52.85 ps late against the mean latency above in the func mode, and between 27.7 ps early and 52.85 ps late in the
+shift mode, for which no timing model is delivered. These windows replace those of release 3.0 (27.5 ps early and
+60.6 ps late in the func mode). The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores, have no load in
+the netlist and no arc in the models, so no hold path starts at them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R24 give the figures below for the
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R30 give the figures below for the
 workload run at TT, at the period of each grade (``scripts/power_summary.py``, ``make views-power``). The memory
 macros have typical views only, so the power is an estimate, and sign-off adds the macro power that the
-specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz). Release 2.1 draws
-2.8 mW less than release 2.0 at 800 ps and 2.5 mW less at 889 ps, all of it in the logic and the clock network.
+specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz). Release 3.1 draws
+0.47 mW less than release 3.0 at 800 ps and 0.42 mW less at 889 ps, nearly all of it in the hold-repair cells.
 
 ========================================================  ==================  ==================
 Item                                                      1.25 GHz (800 ps)   1.125 GHz (889 ps)
 ========================================================  ==================  ==================
-Total power                                               89.3 mW             80.0 mW
-Macros, as counted by sign-off                            64.2 mW             57.4 mW
-Current per rail                                          127.5 mA            114.3 mA
-Own static drop, VDD                                      11.60 mV (1.66%)    10.40 mV (1.49%)
-Own static drop, VSS                                      10.80 mV (1.54%)    9.75 mV (1.39%)
-Drop left to the chip grid at the M9 straps, VDD          9.40 mV (1.34%)     10.60 mV (1.51%)
-Drop left to the chip grid at the M9 straps, VSS          10.20 mV (1.46%)    11.25 mV (1.61%)
+Total power                                               88.8 mW             79.6 mW
+Macros, as counted by sign-off                            64.2 mW             57.5 mW
+Current per rail                                          126.8 mA            113.7 mA
+Own static drop, VDD                                      11.40 mV (1.63%)    10.30 mV (1.47%)
+Own static drop, VSS                                      10.80 mV (1.54%)    9.70 mV (1.39%)
+Drop left to the chip grid at the M9 straps, VDD          9.60 mV (1.37%)     10.70 mV (1.53%)
+Drop left to the chip grid at the M9 straps, VSS          10.20 mV (1.46%)    11.30 mV (1.61%)
 ========================================================  ==================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um bump on every second M9 strap
-of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 9.4 mV of the supply, and
-VSS within 10.2 mV of ground, while it delivers 127.5 mA, so that each rail stays within 3%.
+of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 9.6 mV of the supply, and
+VSS within 10.2 mV of ground, while it delivers 126.8 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
@@ -371,10 +371,9 @@ clear errors that the firmware has not read.
 The rectangular derivative is ``saltarello_dnr`` laid out in a rectangle for the slot of the two-pipe SoC. It is
 built from a copy of the L's synthesized netlist, so its RTL, function, ports, macros, supply grid and test structure
 are those of the L (block specification, section 14). The items in which it differs from the L are listed below. The
-figures of this section come from run R26, the layout that release 3.0 delivers. It keeps the floorplan of the first
-layout (run R25) and lays the spare islands on a 16 um grid (block specification, section 14.5). The release run R27
-built the same final DEF from a fresh clone of commit d1aec5c, and its sign-off, views, hold at the top and drop
-figures equal those below.
+figures of sections 9.3 to 9.5 come from run R30, the layout that release 3.1 delivers. It keeps the floorplan and
+spare islands of release 3.0 (runs R25 and R26) with the hold repair of release 3.1 (block specification, section
+15), and its abstract equals that of release 3.0 but for its header line (``make lef-compare``, run R30).
 
 =============  ==============================================  ==============================================
 Item           L                                               Rectangular derivative
@@ -502,7 +501,7 @@ Inputs, shift mode     All inputs                                      4000 - 20
 Outputs, shift mode    All outputs                                     4000 - 1600 ps    1600 ps
 =====================  ==============================================  ================  =================
 
-OpenSTA timed the layout of run R26 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
+OpenSTA timed the layout of run R30 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
 (``scripts/view_timing.tcl``). Each path group is summarized below as worst slack, total negative slack and failing
 endpoints in ps. No endpoint fails. The worst input path runs from ``m_axis_tready`` to the enable of one of the
 drain's two clock gates, which is timed against the gate's own clock as in the L.
@@ -510,29 +509,29 @@ drain's two clock gates, which is timed against the gate's own clock as in the L
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +22.9    +70.6    +5.9        +5.1     +5.1, 0, 0
-shift  Setup, SS        +1617.9  +1995.6  +3205.9     +3205.1  +1617.9, 0, 0
-func   Hold, FF         +22.9    +58.2    +14.6       +26.1    +14.6, 0, 0
-shift  Hold, FF         +27.4    +53.7    +14.6       +26.1    +14.6, 0, 0
+func   Setup, SS, 800   +20.9    +71.2    +5.6        +9.7     +5.6, 0, 0
+shift  Setup, SS        +1616.2  +1995.9  +3205.6     +3209.7  +1616.2, 0, 0
+func   Hold, FF         +17.4    +57.6    +12.6       +21.9    +12.6, 0, 0
+shift  Hold, FF         +23.4    +51.6    +12.6       +21.9    +12.6, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-Sign-off of run R26 extracts the layout itself, and its slacks are the ones the derivative is signed off with. They
+Sign-off of run R30 extracts the layout itself, and its slacks are the ones the derivative is signed off with. They
 are listed below in ps from the figures of its report (``setup_slack_func_SS_ns``, ``hold_slack_func_FF_ns`` and the
 others of each mode and corner). The hold slacks of both modes are equal.
 
 ==================  ==========  ==========  ==========
 Check               SS          TT          FF
 ==================  ==========  ==========  ==========
-Setup, func, 800    +9.5        +133.1      +189.9
-Setup, shift        +1626.0     +1733.1     +1789.9
-Hold, both modes    +35.3       +24.4       +14.3
+Setup, func, 800    +9.2        +129.0      +187.5
+Setup, shift        +1623.1     +1729.0     +1787.5
+Hold, both modes    +22.9       +18.5       +12.9
 ==================  ==========  ==========  ==========
 
-The worst setup path at SS runs from ``u_temporal/carry_c[0][6]`` to ``u_temporal/g_pair[1].column_values[8]``, and
-the worst hold path at FF from ``u_temporal/sum_c[0][5]`` to the scan input of ``u_temporal/carry_c[0][6]``. The
-reports of ``scripts/view_timing.tcl``, like the timing models, use the router's extraction, which reads setup 4.4 ps
-worse at SS and hold 0.2 ps better at FF than sign-off. Whether the parasitics account for the whole difference has
-not been checked.
+The worst setup path at SS runs from ``u_drain/remainder3[1][8]`` to ``u_drain/remainder4[1][12]``, and the worst hold
+path at FF from ``u_drain/spare_data[13]`` to the scan input of ``u_temporal/g_row[3].g_column[1].stored[21]``. The
+reports of ``scripts/view_timing.tcl``, like the timing models, use the router's extraction, which reads setup 3.6 ps
+worse at SS and hold 0.3 ps worse at FF than sign-off. Whether the parasitics account for the whole difference has not
+been checked.
 
 The shift-mode reports release the clock gates as described in section 4.2. All registers are then timed in the
 shift mode except the 156 spare flops, whose clock pins are tied, and 37 registers whose data input is constant. The
@@ -543,55 +542,51 @@ shift mode must set the same case on the gates' test-enable pins as for the L.
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the derivative (``scripts/view_timing.tcl``, run R26, func mode, with the modelled clock driver). As in the L,
+against the derivative (``scripts/view_timing.tcl``, run R30, func mode, with the modelled clock driver). As in the L,
 the four clock gates whose enables take a port are left out of the 361 port registers.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      290.1 to 309.0 ps           295.9 ps              298.6 ps
-FF      162.9 to 176.4 ps           166.1 ps              165.2 ps
+SS      288.7 to 308.2 ps           293.9 ps              296.7 ps
+FF      161.1 to 175.9 ps           165.5 ps              164.4 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. ``scripts/top_hold.tcl``, which
-``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R26 with its SPEF at FF in the 45 cases of
-SoC clock driver, input slew and clock wire of section 4.3, in each mode. In every case the worst internal hold slack
-was +14.59 ps, the same as the block alone, from ``u_temporal/sum_c[0][5]`` to the scan input of
-``u_temporal/carry_c[0][6]``. The SoC's timing must remove the pessimism of the common clock path, as for the L.
+``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R30 with its SPEF at FF in the 45 cases of
+SoC clock driver, input slew and clock wire of section 4.3, in each mode. The worst internal hold slack was +12.57 ps,
+0.01 ps under the block alone, from ``u_drain/spare_data[13]`` to the scan input of
+``u_temporal/g_row[3].g_column[1].stored[21]``, behind BUFx4 with the long clock wire. The SoC's timing must remove the pessimism of the common clock path, as for the L.
 
 The check takes as the hold left to the SoC at its clock pin the least of the internal hold slack and the windows
-below. For the derivative that is 14.59 ps in the func mode, limited by internal hold as in the L, and 4.59 ps above
-the 10 ps at which the check fails. Sign-off's worst hold path, +14.3 ps, is the same internal path with sign-off's
+below. For the derivative that is 12.57 ps in the func mode, limited by internal hold as in the L, and 2.57 ps above
+the 10 ps at which the check fails. Sign-off's worst hold path, +12.9 ps, is the same internal path with sign-off's
 own extraction.
 
-The windows are found as for the L, with a SoC register (DFFHQNx1) on every port. The interface check of run R26
-ran three of the cases above (the constraints' own drive, BUFx24 at 5 ps, and BUFx4 at 80 ps with the long wire),
-and every window is least at the last, at which it is listed below.
+The windows are found as for the L, with a SoC register (DFFHQNx1) on every port, and every window is least at the
+slowest pin drive, at which it is listed below.
 
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  57.0 ps, ``scan_in[14]`` into the drain's  28.4 ps, ``u_drain/out_data[66]`` to
-                         ``out_data[1]``                            ``m_axis_tdata[66]``
-func   FF timing model   58.9 ps, ``scan_in[14]``                   26.55 ps, ``m_axis_tdata[66]``
-shift  Netlist and SPEF  57.0 ps, ``scan_in[14]``                   29.2 ps, ``u_drain/out_data[42]`` to
+func   Netlist and SPEF  52.35 ps, ``scan_in[13]`` to a scan        26.95 ps, ``u_drain/out_data[66]`` to
+                         input of ``u_row_tr``                      ``m_axis_tdata[66]``
+func   FF timing model   54.8 ps, ``scan_in[13]``                   24.6 ps, ``m_axis_tdata[66]``
+shift  Netlist and SPEF  52.35 ps, ``scan_in[13]``                  27.1 ps, ``u_drain/out_data[42]`` to
                                                                     ``scan_out[1]``
 =====  ================  =========================================  =========================================
 
-The first layout (run R25) had a tree with 57.6 ps of register skew, which left 10.99 ps of early window with the
-timing model. The released tree of run R26 leaves the figures of this section.
-
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 26.55 ps early and
-57.0 ps late against its balance point in the func mode, and between 29.2 ps early and 57.0 ps late against the mean
-latency above in the shift mode, for which no timing model is delivered. The func window holds whether the top
-balances to the mean latency above or to the midpoint between the earliest and latest registers, at which the timing
-model clocks the SoC registers. As in the L, the inputs ``s_axis_tdata[127:120]`` have no load in the netlist and no
-arc in the models.
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 24.6 ps early and
+52.35 ps late against its balance point in the func mode, and between 27.1 ps early and 52.35 ps late against the mean
+latency above in the shift mode, for which no timing model is delivered. These windows replace those of release 3.0
+(26.55 ps early and 57.0 ps late in the func mode). The func window holds whether the top balances to the mean
+latency above or to the midpoint between the earliest and latest registers, at which the timing model clocks the SoC
+registers. As in the L, the inputs ``s_axis_tdata[127:120]`` have no load in the netlist and no arc in the models.
 
 9.5 Power
 ---------
 
-The sign-off power report of run R26 gives the figures below for the workload run at TT at 800 ps
+The sign-off power report of run R30 gives the figures below for the workload run at TT at 800 ps
 (``scripts/power_summary.py``, ``make OUTLINE=rect views-power``). The memory macros have typical views only, so the
 power is an estimate, and sign-off adds the macro power of the specification as for the L. Clock network, registers,
 combinational logic and macros add up to the total, and the leakage is counted within them.
@@ -599,25 +594,25 @@ combinational logic and macros add up to the total, and the leakage is counted w
 ========================================================  ==================
 Item                                                      1.25 GHz (800 ps)
 ========================================================  ==================
-Total power                                               88.75 mW
-Clock network                                             3.94 mW
-Registers                                                 8.81 mW
-Combinational logic                                       11.75 mW
+Total power                                               88.36 mW
+Clock network                                             3.95 mW
+Registers                                                 8.80 mW
+Combinational logic                                       11.37 mW
 Macros, as counted by sign-off                            64.25 mW
 Leakage, within the items above                           1.20 mW
-Current per rail                                          126.8 mA
-Own static drop, VDD                                      15.00 mV (2.14%)
-Own static drop, VSS                                      16.20 mV (2.31%)
-Drop left to the chip grid at the M9 straps, VDD          6.00 mV (0.86%)
-Drop left to the chip grid at the M9 straps, VSS          4.80 mV (0.69%)
+Current per rail                                          126.2 mA
+Own static drop, VDD                                      14.90 mV (2.13%)
+Own static drop, VSS                                      15.50 mV (2.21%)
+Drop left to the chip grid at the M9 straps, VDD          6.10 mV (0.87%)
+Drop left to the chip grid at the M9 straps, VSS          5.50 mV (0.79%)
 ========================================================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um pad on every second M9 strap
 of a rail. The pads keep the L's pitch of 64 um along a strap, which over the 136.62 um height gives two pads a strap
 and 14 a rail, in four rows 32 um apart at 28, 60, 92 and 124 um. The map is kept in
 ``signoff/saltarello_dnr.outline_rect.toml``. Each pad carries about a fifth more current than in the L, and the own
-drop is higher. The SoC grid must therefore hold VDD at those straps within 6.0 mV of the supply, and VSS within
-4.8 mV of ground, while it delivers 126.8 mA, so that each rail stays within 3%.
+drop is higher. The SoC grid must therefore hold VDD at those straps within 6.1 mV of the supply, and VSS within
+5.5 mV of ground, while it delivers 126.2 mA, so that each rail stays within 3%.
 
 9.6 Scan
 --------
