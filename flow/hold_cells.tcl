@@ -48,10 +48,6 @@ proc hold_cell_choose {delay} {
     return [expr {$index - 1}]
 }
 
-proc hold_cell_is_own {inst} {
-    string match hold_cell* [$inst getName]
-}
-
 # Hold-repair cells of the layout by master: the flow's own hold cells and the router's hold buffers
 proc count_hold_cells {block label} {
     set counts [dict create]
