@@ -1145,15 +1145,27 @@ Hold at FF, left to the SoC                       +14.3; +14.3 ps        at leas
 Worst transition at a memory input, SS, routed    304.9; 327.9 ps        within 227 ps
 ================================================  =====================  =================================
 
-The split gives what each class can reach if every endpoint whose setup slack pays for it takes one hold cell sized by
-its delay, with ``BUFx2`` for what the largest cell leaves, and the rest keeps its buffers. On the endpoints of release
-3.0 that is 5,936 cells and 413.4 um2 in the L and 5,535 cells and 377.4 um2 in the rectangle. The cell count that
-this reaches is above the L's target, since release 3.0 had 5,292 endpoints with a hold-repair cell and each needs at
-least one. The count target is met only because fewer endpoints need a cell once the ECO stage stops padding: the
-scan inputs of the L take 3,516 cells at 3,481 links in release 3.1, against 4,781 cells at 3,954 links. The release
-record compares each class with this derivation. The power, setup and hold targets are goals of the sign-off
-configurations (power at most 89.256, 79.992 and 88.755 mW, setup at least 5 ps at 800 ps); the counts, areas and
-memory transitions are measured by ``make buffer-counts`` and ``make hold-split``.
+The split gives what each class can reach if every endpoint whose setup slack keeps 50 ps after it takes one hold cell
+sized by its delay, with ``BUFx2`` for what the largest cell leaves, and the rest keeps its buffers. On the endpoints of
+release 3.0 that is listed below by class, for the L with the rectangle in parentheses.
+
+=========================================  ===============  ===============  ================
+Endpoint class                             Release 3.0      Reach, cells     Reach, area (um2)
+=========================================  ===============  ===============  ================
+Scan inputs (shift paths)                  4,781 (4,290)    3,992 (3,812)    261.2 (240.9)
+Blend memory write data                    927 (803)        845 (739)        68.4 (59.4)
+Other memory inputs                        667 (548)        518 (423)        43.1 (35.3)
+Port registers                             252 (309)        238 (306)        18.2 (25.3)
+Flop to flop                               383 (224)        343 (255)        22.4 (16.4)
+All                                        7,010 (6,174)    5,936 (5,535)    413.4 (377.4)
+=========================================  ===============  ===============  ================
+
+The cell count that this reaches is above the L's target, since release 3.0 had 5,292 endpoints with a hold-repair cell
+and each needs at least one. The count target is met only because fewer endpoints need a cell once the ECO stage stops
+padding: the scan inputs of the L take 3,516 cells at 3,481 links in release 3.1, against 4,781 cells at 3,954 links.
+The release record compares each class with this derivation. The power, setup and hold targets are goals of the sign-off
+configurations (power at most 89.256, 79.992 and 88.755 mW, setup at least 5 ps at 800 ps); the counts, areas and memory
+transitions are measured by ``make buffer-counts`` and ``make hold-split``.
 
 15.4 Area estimate
 ------------------

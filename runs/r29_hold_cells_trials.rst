@@ -49,7 +49,8 @@ Global route edges over adjusted capacity  31                ``-``             `
 Router and antenna faults                  0 / 0             0 / 0             0 / 0             0 / 0             0 / 0              0 / 0
 =========================================  ================  ================  ================  ================  =================  =================
 
-Power at 800 ps, TT, is 88.789 mW for T3 (89.255 mW in R27) and 88.359 mW for the rectangle (88.755 mW). The L at
+The router's checks after detailed routing and at the finish found no fault in any trial, on the new hold cells or
+elsewhere, so no hold cell had to be dropped for its pin access. Power at 800 ps, TT, is 88.789 mW for T3 (89.255 mW in R27) and 88.359 mW for the rectangle (88.755 mW). The L at
 889 ps takes 79.572 mW (79.991 mW). In T3 the hold-repair cells draw 0.551 mW.
 
 .. code-block:: text

@@ -73,6 +73,8 @@ Power at 800 ps, TT (mW)                           89.255                  88.78
   macros / leakage                                 64.21 / 1.190           64.21 / 1.186           64.25 / 1.197           64.25 / 1.197
   hold-repair cells                                1.020                   0.551                   0.856                   0.470
 Power at 889 ps, TT (mW)                           79.991                  79.572                  ``-``                   ``-``
+  clock / sequential / combinational               3.79 / 7.97 / 10.78     3.80 / 7.95 / 10.37     ``-``                   ``-``
+  macros / leakage                                 57.45 / 1.190           57.45 / 1.186           ``-``                   ``-``
 Setup, SS, func at 800 ps (ps)                     +9.6                    +8.1                    +9.5                    +9.2
 Setup, SS, func at 889 ps (ps)                     +55.4                   +63.8                   ``-``                   ``-``
 Setup, SS, shift (ps)                              +1,611.4                +1,619.8                +1,626.0                +1,623.1
