@@ -1077,15 +1077,15 @@ Flop to flop, gated and ungated capture    341 (255)        383 (224)        29.
 All                                        5,292 (4,976)    7,010 (6,174)    555.1 (490.3)     4,708 / 986 / 1,316
 =========================================  ===============  ===============  ================  ====================
 
-Every cell was a ``BUFx2`` (5,498 in the L) or a ``BUFx4`` (1,512). The scan inputs dominate: each link of a chain
-joins one register's QN to the next register's SI with a short wire, and its hold at FF is set by the register's own
-hold time with the 8 ps uncertainty and the 16 ps margin, not by the tree: in the L the launch and capture clocks of
-91% of the 8,541 links within 60 ps of a hold miss lie within 5 ps of each other, and the median difference is 0.0
-ps. These endpoints need 17 ps at FF in the median and have more than 110 ps of
-setup slack at SS. The blend write-data pins need 32 ps in the median with as little as 5 ps of setup slack. Of the
-memories' 1,190 input pins, 784 in the L carry a hold-repair cell. The ECO stage added 1,316 cells in the L (1,130 in
-the rectangle), although only one endpoint was under its 12 ps margin: the router's hold repair pads endpoints that
-meet the margin unless told otherwise, which the 16, 16 and 12 ps margins already carry.
+Every cell was a ``BUFx2`` (5,498 in the L) or a ``BUFx4`` (1,512). The scan inputs dominate: each link of a chain joins
+one register's QN to the next register's SI with a short wire, and its hold at FF is set by the register's own hold time
+with the 8 ps uncertainty and the 16 ps margin, not by the tree: in the L the launch and capture clocks of 91% of the
+8,541 links within 60 ps of a hold miss lie within 5 ps of each other, and the median difference is 0.0 ps. These
+endpoints need 17 ps at FF in the median and have more than 110 ps of setup slack at SS. The blend write-data pins need
+32 ps in the median with as little as 5 ps of setup slack. Of the memories' 1,190 input pins, 784 in the L carry a
+hold-repair cell. The ECO stage added 1,316 cells in the L (1,130 in the rectangle), although only one endpoint was
+under its 12 ps margin: the router's hold repair pads endpoints that meet the margin unless told otherwise, which the
+16, 16 and 12 ps margins already carry.
 
 15.2 Hold cells
 ---------------
