@@ -40,6 +40,13 @@ output_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+[[timing.port]]                # input stream's ready, to the reference-fetch engine: the input side's distance
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[timing.port]]                # scan shift, same shares of the period
 name = "*"
 modes = ["shift"]

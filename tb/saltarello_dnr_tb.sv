@@ -897,7 +897,8 @@ module saltarello_dnr_tb;
              in_gap_percent, out_ready_percent, out_stall_longest));
   endtask
 
-  task automatic test_reset_mid(input string name, input int reset_beat);
+  // low_cycles: edges at which the port register samples rst_n low, 3 (integration notes, section 7) or more
+  task automatic test_reset_mid(input string name, input int reset_beat, input int low_cycles);
     reset_strict = 1'b1;
     power_on(name, 4000);
     while (out_next < reset_beat || m_axis_tvalid !== 1'b1) @(negedge clk);
@@ -910,7 +911,7 @@ module saltarello_dnr_tb;
     case_active = 1'b0;
     load_case("restart");
     start_case(4000);
-    repeat (ResetCycles) @(negedge clk);
+    repeat (low_cycles - 2) @(negedge clk);
     drive_reset(1'b1);
     case_start_edge = edge_count;
     last_out_edge   = edge_count;
@@ -1075,7 +1076,8 @@ module saltarello_dnr_tb;
         set_backpressure();
         run_case(case_override != "" ? case_override : "workload", 12000);
       end
-      "reset_mid":  test_reset_mid(case_override != "" ? case_override : "workload", 192);
+      "reset_mid":   test_reset_mid(case_override != "" ? case_override : "workload", 192, ResetCycles + 2);
+      "reset_short": test_reset_mid(case_override != "" ? case_override : "workload", 192, 3);
       "reset_idle": test_reset_idle();
       "clear_error": test_clear_error(sequence_name);
       default: fail_check($sformatf("unknown test %s", test_name));
