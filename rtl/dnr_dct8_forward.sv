@@ -313,9 +313,21 @@ module dnr_dct8_forward #(
   // Checks
   // ----------------------------------------------------------
 
+  // A reset shorter than the look-back clears the pipeline behind a valid sampled before it, so the check waits
+  // until rst has been 0 for the whole window. reset_age counts the cycles since rst, for the check only.
+  logic [3:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'(dnr_pkg::FWD_DEPTH)) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
   depth : assert property (
     @(posedge clk) disable iff (rst)
-    $past(in_valid, dnr_pkg::FWD_DEPTH) |-> out_valid
+    $past(in_valid, dnr_pkg::FWD_DEPTH) && !rst && reset_age == 4'(dnr_pkg::FWD_DEPTH) |-> out_valid
   );
 
 endmodule

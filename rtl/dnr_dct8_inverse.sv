@@ -300,16 +300,31 @@ module dnr_dct8_inverse #(
            dnr_pkg::INVERSE_DEPTH, DEPTH);
   end
 
-  // Written as implications, so that the unknown valids of a four-state run before the reset take no part.
+  // Written as implications, so that the unknown valids of a four-state run before the reset take no part. A reset
+  // shorter than the look-back clears the pipeline behind a valid sampled before it, so both checks wait until rst
+  // has been 0 for the whole window. reset_age counts the cycles since rst, for the checks only.
+  logic [3:0] reset_age;
+  logic       window_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'(dnr_pkg::INVERSE_DEPTH)) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
+  assign window_clear = !rst && reset_age == 4'(dnr_pkg::INVERSE_DEPTH);
+
   depth_in : assert property (
     @(posedge clk) disable iff (rst)
-    $past(in_valid, dnr_pkg::INVERSE_DEPTH) |-> out_valid
+    $past(in_valid, dnr_pkg::INVERSE_DEPTH) && window_clear |-> out_valid
   ) else $error("inverse engine: a valid entered dnr_pkg::INVERSE_DEPTH = %0d cycles ago, but out_valid is 0",
                 dnr_pkg::INVERSE_DEPTH);
 
   depth_out : assert property (
     @(posedge clk) disable iff (rst)
-    out_valid |-> $past(in_valid, dnr_pkg::INVERSE_DEPTH)
+    out_valid && window_clear |-> $past(in_valid, dnr_pkg::INVERSE_DEPTH)
   ) else $error("inverse engine: out_valid is 1, but no valid entered dnr_pkg::INVERSE_DEPTH = %0d cycles earlier",
                 dnr_pkg::INVERSE_DEPTH);
 

@@ -141,9 +141,23 @@ module dnr_dct_col (
   // Checks
   // ----------------------------------------------------------
 
+  // A reset inside the look-back clears the write behind frame_done, so the check waits until rst has been 0 for
+  // the whole window. reset_age counts the cycles since rst, for the check only.
+  localparam int WRITE_LAG = dnr_pkg::FWD_CUBE_WRITE - 7 - dnr_pkg::FWD_DEPTH;
+
+  logic [3:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'(WRITE_LAG)) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
   cube_write_cycle : assert property (
     @(posedge clk) disable iff (rst)
-    $past(frame_done, dnr_pkg::FWD_CUBE_WRITE - 7 - dnr_pkg::FWD_DEPTH) |-> cube_wr_en && cube_wr_addr[2:0] == 3'd0
+    $past(frame_done, WRITE_LAG) && !rst && reset_age == 4'(WRITE_LAG) |-> cube_wr_en && cube_wr_addr[2:0] == 3'd0
   );
 
 endmodule
