@@ -38,7 +38,10 @@ set outside [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$outside -max $input_delay $stream_inputs
 set_input_delay  {*}$outside -min   0 $stream_inputs
-set_output_delay {*}$outside -max $output_delay [get_ports s_axis_tready]
+
+# The input stream's ready goes back to the reference-fetch engine beyond the neighbour, over the same distance
+# as the stream, so it takes the input side's share of the cycle.
+set_output_delay {*}$outside -max $input_delay [get_ports s_axis_tready]
 set_output_delay {*}$outside -min   0 [get_ports s_axis_tready]
 
 # --------------------------------------------------------------

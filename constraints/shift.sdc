@@ -22,6 +22,12 @@ set_clock_uncertainty -hold   8 [get_clocks clk]
 # Shift mode holds the scan enable high for the whole test.
 set_case_analysis 1 [get_ports scan_en]
 
+# The kit's clock gate passes no clock edge in the timer while its test enable is held at 1, which would leave
+# every register behind a gate untimed. The gates' test enables are set to 0 instead, with their enables left
+# free, so each gate passes the clock as it does in silicon while scan_en stays 1 at the flops.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+
 # --------------------------------------------------------------
 # Drive and load
 # --------------------------------------------------------------
