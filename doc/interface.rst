@@ -120,16 +120,19 @@ For every tile, in tile order, the sender sends the configuration packet if any,
 the sample groups that the tile reads and that have not yet been sent. Tile ``j`` of a stripe reads up to stripe
 column ``32j + 45``, which is in group ``(32j + 59) div 12``. With this order the block never waits for a record that
 stands behind a sample group it cannot yet accept. Records sent after their tile's sample groups can stop the stream
-for ever, because the window ring cannot free a group that an unissued block still needs.
+for ever, because the window ring cannot free a group that an unissued block still needs. A configuration packet may
+also come between any two other packets.
 
 2.6 Malformed packets
 ---------------------
 
 A packet whose ``tlast`` comes before its length is completed with zero beats. At most one more beat is accepted
-after the short packet's last beat, and ``s_axis_tready`` is then 0 until the completion ends. A
+after the short packet's last beat, and ``s_axis_tready`` is then 0 until the completion ends. The completion supplies
+at most one zero row of a sample group or one zero record a cycle, and it waits while fetch reads use its memory. A
 packet that runs past its length has its extra beats accepted and dropped up to its ``tlast``. Both set
-``status_error``. A configuration packet is the exception: it is dropped whole and the old set stays in force. A
-reserved packet is accepted, dropped and sets ``status_error``.
+``status_error``, and a long packet raises the error on the last beat of its length, which lacks ``tlast``. A
+configuration packet is the exception: it is dropped whole and the old set stays in force. A reserved packet is
+accepted, dropped and sets ``status_error``.
 
 3 Output stream
 ===============
@@ -137,14 +140,15 @@ reserved packet is accepted, dropped and sets ``status_error``.
 Each tile leaves as 128 beats in raster order: beat ``4y + b`` holds row ``y``, columns ``8b`` to ``8b + 7``, sample
 ``j`` in bits ``10j + 9`` to ``10j``. ``m_axis_tlast`` marks the tile's last beat and ``m_axis_tuser`` the first beat
 of the first tile of a plane. Tiles leave in input order. While ``m_axis_tvalid`` is 0, ``m_axis_tdata``,
-``m_axis_tuser`` and ``m_axis_tlast`` hold the last beat sent since reset, so an idle output does not toggle.
+``m_axis_tuser`` and ``m_axis_tlast`` hold the last beat sent since reset, so an idle output does not toggle. Before
+the first beat after a reset they hold undefined values.
 
 A tile leaves once all of its blocks have been blended, so the latency from an input beat to its output samples
 depends on the stream's order and pauses and is not fixed at the ports. Release 2.0 delivers each block's rows to the
 blend one cycle earlier and drains each word two cycles later than release 1.2 (specification, sections 4.2 and 12),
 so a tile's first output beat comes one cycle later. In the four-state reset run, in which one tile follows a reset
-with no pause and no back-pressure, it comes 3,727 cycles after the tile's first input beat, against 3,726 in
-release 1.2.
+with no pause and no back-pressure, it comes 3,727 cycles after the first beat of the configuration packet that
+precedes the tile's records, against 3,726 in release 1.2.
 
 4 Status
 ========
@@ -156,26 +160,30 @@ held and no tile is blended or drained.
 
 ``status_idle`` is registered, so it shows the state of the previous cycle. Its edges are listed below. For a beat,
 edge 0 is the edge at which the beat is transferred. For ``rst_n``, edges are counted as in section 5. A rise happens
-only when no packet is partly received and no tile is held after the beat, and never before edge 260 after the release
-of a reset. When the rules for the last output beat and the last input beat both apply, the later edge holds.
+only when no record, sample group or configuration packet is partly received and no tile is held after the beat, and
+never before edge 260 after the release of a reset. When the rules for the last output beat and the last input beat
+both apply, the later edge holds.
 
-===========================================================  ======  ====
-Event                                                        Change  Edge
-===========================================================  ======  ====
-Input beat accepted while ``status_idle`` is 1               Falls   1
-Last output beat of the last tile held is taken              Rises   1
-Last beat of a configuration or reserved packet is accepted  Rises   2
-``rst_n`` falls while ``status_idle`` is 1                   Falls   4
-``rst_n`` rises and no beat is accepted before the rise      Rises   260
-===========================================================  ======  ====
+==================================================================================  ======  ====
+Event                                                                               Change  Edge
+==================================================================================  ======  ====
+Input beat accepted while ``status_idle`` is 1                                      Falls   1
+Last output beat of the last tile held is taken                                     Rises   1
+Last beat of a configuration packet, or any beat of a reserved packet, is accepted  Rises   2
+``rst_n`` falls while ``status_idle`` is 1                                          Falls   4
+``rst_n`` rises and no beat is accepted before the rise                             Rises   260
+==================================================================================  ======  ====
 
 ``status_error`` is registered too. Counted as for ``status_idle``, with edge 0 the edge at which the last beat of the
 clearing configuration packet is transferred, it falls at edge 1 when no earlier beat waits in the skid buffer; each
 cycle in which that beat waits behind an earlier beat that the block cannot yet take moves the fall one edge later.
 An error raised in the cycle in which the clear takes effect wins, and ``status_error`` stays 1. Each error source
 acts on the beat at the head of the skid buffer, as the clear does, so from the ports an error comes at the nearest
-two cycles before the clear, with the packet's first beat between them, or one cycle after it. A clearing packet while ``status_error`` is 0 changes nothing. In
-release 1.1, ``status_error`` falls only with reset.
+two cycles before the clear, with the packet's first beat between them, or one cycle after it. A record or sample
+group beat can wait at the head for any number of cycles while fetch reads use its memory or its record slot is held
+(section 6), so the errors of these packets have no fixed edge. Errors and clears act in stream order. A clearing
+packet while ``status_error`` is 0 changes nothing. After ``rst_n`` falls, ``status_error`` falls at edge 4, as
+``status_idle`` does. In release 1.1, ``status_error`` falls only with reset.
 
 The rise after reset waits for the clear of the blend memories (specification section 7.1). A packet that is completed
 with zero beats (section 2.6) holds ``status_idle`` at 0 until the completion ends, and no edge is given for that rise.

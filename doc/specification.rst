@@ -380,7 +380,8 @@ A configuration packet takes effect after its last beat, for the first tile whos
 that beat. ``dnr_config`` copies the current set into the tile's record slot when the record packet's first beat
 arrives, so each tile keeps its own set while later packets arrive. The sequencer reads its tile's set, and the block
 token carries what the later units need. A packet that ends early, runs long, or gives a width or height of 0 is
-dropped, leaves the old set in force and sets ``status_error``. The geometry is meant to change only at a plane start.
+dropped, leaves the old set in force and sets ``status_error``. The geometry must change only at a plane start, and a
+configuration packet leaves the tile position unchanged.
 
 From release 1.2 on, bit 32 of the second beat is ``clear_error``. ``dnr_config`` drives its output ``clear_error``
 with its commit term, the condition on which the packet takes effect, and bit 32 of the beat at its input, which in
@@ -496,11 +497,14 @@ Quantity                                           Value
 =================================================  ==============================================
 Cycles per block                                   32
 Blocks per tile                                    76, 91 in the first tile of a stripe
-Cycles per tile                                    2,432, 2,912 in the first tile of a stripe
+Issue cycles per tile                              2,432, 2,912 in the first tile of a stripe
 Output samples per cycle, mid-stripe               1024 / 2432 = 0.421
 Output samples per cycle, over a luma frame        0.417
 Needed for 4:2:0 at 30 frames per second           0.334 of emitted samples, padded tiles counted
 =================================================  ==============================================
+
+At full input rate the first tile of a stripe leaves about 3,530 cycles after the tile before it, because its first
+groups can be written only once the previous stripe is fetched (section 5.2).
 
 The testbench's workload counts emitted samples over a window that includes the first tile of a stripe, and must
 reach 0.335.
