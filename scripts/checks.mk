@@ -28,7 +28,8 @@ SPARE_REACH_UM        := 20.0
 .PHONY: utilization slvt slices-check spares-check clock-report checks-bad clock-port-bad \
         utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad worst-paths-bad \
         top-hold top-hold-bad power-split power-split-bad \
-        register-activity register-activity-bad buffer-counts buffer-counts-bad hold-split-bad
+        register-activity register-activity-bad buffer-counts buffer-counts-bad hold-split-bad shift-timing \
+        shift-timing-bad
 
 comma := ,
 
@@ -246,6 +247,24 @@ hold-split-bad:
 	    --lef $(KIT_CELL_LEF) --macro-lib $(MACRO_LIBS),$(LAYOUT_DIR)/hold_split_slew.log,^hold_split: FAIL.*over the limit)
 
 # --------------------------------------------------------------
+# Registers timed in the shift mode
+# --------------------------------------------------------------
+
+# Every register data pin must be reached by a setup check under the delivered shift constraints, but for the
+# spare flops and registers with a constant data input. The shift constraints of release 3.1, which hold the
+# clock gates' test enables at 1, must fail.
+SHIFT_SDC ?= constraints/shift.sdc
+
+shift-timing:
+	@mkdir -p $(LAYOUT_DIR)
+	@LAYOUT=$(LAYOUT) SHIFT_SDC=$(SHIFT_SDC) $(CLOCK_RUN) scripts/shift_timing.tcl > $(LAYOUT_DIR)/shift_timing.log 2>&1; \
+	  rc=$$?; grep '^shift_timing:' $(LAYOUT_DIR)/shift_timing.log || tail -5 $(LAYOUT_DIR)/shift_timing.log; test $$rc -eq 0
+
+shift-timing-bad:
+	$(call expect_fail,env LAYOUT=$(LAYOUT) SHIFT_SDC=tests/cases/shift_timing/gates_held.sdc $(CLOCK_RUN) \
+	    scripts/shift_timing.tcl,$(LAYOUT_DIR)/shift_timing_bad.log,^shift_timing: FAIL$(comma) [0-9]+ register data pins)
+
+# --------------------------------------------------------------
 # Every check on its broken input
 # --------------------------------------------------------------
 
@@ -258,4 +277,5 @@ clock-port-bad:
 	    $(LAYOUT_DIR)/clock_port_bad.log,^clock: FAIL$(comma) port register)
 
 checks-bad: scan-check-bad reset4-bad utilization-bad slvt-bad slices-check-bad spares-check-bad clock-report-bad \
-            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad hold-split-bad def-compare-bad
+            worst-paths-bad power-split-bad register-activity-bad buffer-counts-bad hold-split-bad def-compare-bad \
+            shift-timing-bad

@@ -140,21 +140,16 @@ proc read_constraints {path} {
     set_propagated_clock [all_clocks]
 }
 
-# The kit's clock gate passes no rising edge in OpenSTA while its test enable is held at 1, which leaves the
-# registers behind a gate untimed in the shift mode. As in the block's own reports, the test enable of such a
-# gate is set to 0 and the enable left free, so the gate passes the clock as the silicon does.
-proc release_gates {} {
-    set held {}
+# The kit's clock gate passes no rising edge in OpenSTA while its test enable is held at 1, which would leave
+# the registers behind it untimed. The shift constraints set the gates' test enables to 0, and a top must see
+# none of them held.
+proc check_gates {mode} {
+    set held 0
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
                      -filter "lib_pin_name == SE"] {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held $pin }
+        if {[sta::pin_sim_logic_value $pin] eq "1"} { incr held }
     }
-    if {[llength $held]} {
-        suppress_msg 1521
-        set_case_analysis 0 $held
-        unsuppress_msg 1521
-    }
-    return [llength $held]
+    if {$held} { fail "$mode: $held clock gates held by their test enable, registers behind them untimed" }
 }
 
 # Drivers left without parasitics may only be the named ports and drivers of nets that reach no cell input.
@@ -255,10 +250,10 @@ if {$job eq "block"} {
     set mode [setting TOP_HOLD_MODE]
     read_design [list [input_file TOP_HOLD_NETLIST]] $top [list [input_file TOP_HOLD_SPEF]]
     read_constraints [input_file TOP_HOLD_SDC]
-    set gates [release_gates]
+    check_gates $mode
     group_ports
     set annotation [check_annotation {}]
-    puts [format "top_hold: block %s gates %d %s pin_slew %.2f %s" $mode $gates $annotation \
+    puts [format "top_hold: block %s %s pin_slew %.2f %s" $mode $annotation \
               [clock_pin_slew $clock] [path_text [internal_hold]]]
     exit 0
 }
@@ -274,7 +269,7 @@ if {$job eq "flat"} {
     read_design [list [input_file TOP_HOLD_NETLIST] $out_dir/flat_top.v] ${top}_soc \
         [list $out_dir/flat_top.spef $out_dir/flat_top_clock[wire_index 0:0].spef]
     read_constraints $sdc
-    set gates [release_gates]
+    check_gates $mode
     group_ports
     set annotation [check_annotation clk]
 
@@ -282,7 +277,7 @@ if {$job eq "flat"} {
     # as the SoC buffer, with no wire, must give the block's slack, or the parasitics did not map onto the top.
     clock_drive $drive 0 0:0 $out_dir/flat_top
     set slack [get_property [internal_hold] slack]
-    puts [format "top_hold: flat %s gates %d %s identity %s worst %.3f block %.3f" $mode $gates $annotation \
+    puts [format "top_hold: flat %s %s identity %s worst %.3f block %.3f" $mode $annotation \
               $drive $slack $reference]
     if {abs($slack - $reference) > 0.01} { fail "$mode: the flat top with the block's own clock drive differs" }
 
@@ -399,7 +394,7 @@ if {$job eq "interface"} {
             [list [input_file TOP_HOLD_MODEL]]
     }
     read_constraints $sdc
-    set gates [release_gates]
+    check_gates $mode
     set soc_slew [setting TOP_HOLD_SOC_SLEW 10]
     set_input_transition $soc_slew [get_ports clk_soc]
     set soc_clocks [get_pins u_soc_*/CLK]
@@ -412,8 +407,8 @@ if {$job eq "interface"} {
     }
     if {$model eq "none"} {
         set annotation [check_annotation {clk clk_soc soc_d}]
-        puts [format "top_hold: interface %s view netlist gates %d %s soc_inputs %d soc_outputs %d soc_slew %s" \
-                  $mode $gates $annotation [llength $soc_inputs] [llength $soc_outputs] $soc_slew]
+        puts [format "top_hold: interface %s view netlist %s soc_inputs %d soc_outputs %d soc_slew %s" \
+                  $mode $annotation [llength $soc_inputs] [llength $soc_outputs] $soc_slew]
     } else {
         puts [format "top_hold: interface %s view model %s soc_inputs %d soc_outputs %d soc_slew %s" $mode $model \
                   [llength $soc_inputs] [llength $soc_outputs] $soc_slew]
@@ -543,15 +538,6 @@ proc lowest {records key} {
     return [lindex [ranked $records $key] 0]
 }
 
-# Every top must hold the block's clock gates as the block alone does.
-proc same_reading {mode record block} {
-    foreach key {gates} {
-        if {[field $record $key] != [field $block $key]} {
-            fail "$mode: $key [field $record $key] in a top, [field $block $key] in the block alone"
-        }
-    }
-}
-
 set common [list TOP_HOLD_NETLIST $netlist TOP_HOLD_SPEF $spef TOP_HOLD_OUT $out_dir TOP_HOLD_WIRES $wires \
                 TOP_HOLD_MODEL none]
 foreach mode $modes {
@@ -562,7 +548,6 @@ foreach mode $modes {
 
     set records [session flat_$mode [list {*}$settings TOP_HOLD_JOB flat TOP_HOLD_REFERENCE [field $block($mode) worst] \
                                           TOP_HOLD_BUFFERS $buffers TOP_HOLD_SLEWS $slews]]
-    same_reading $mode [lindex $records 0] $block($mode)
     set cases($mode) [lsearch -all -inline -index 0 $records buffer]
     if {[llength $cases($mode)] != [llength $buffers] * [llength $slews] * [llength $wires]} {
         fail "$mode: [llength $cases($mode)] flat cases reported"
@@ -576,7 +561,6 @@ foreach mode $modes {
     }
     set chosen [lsort -unique $chosen]
     set records [session interface_$mode [list {*}$settings TOP_HOLD_JOB interface TOP_HOLD_CASES $chosen]]
-    same_reading $mode [lindex $records 0] $block($mode)
     set interface($mode,netlist) [lsearch -all -inline -index 0 $records buffer]
     if {[llength $interface($mode,netlist)] != 1 + [llength $chosen]} {
         fail "$mode: [llength $interface($mode,netlist)] interface cases reported"

@@ -45,16 +45,6 @@ if {$job eq "model_arcs"} {
 # Constraints
 # --------------------------------------------------------------
 
-# Register data pins that no setup check reaches
-proc untimed_count {pins} {
-    set count 0
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack eq "INF" || $slack > 1e20} { incr count }
-    }
-    return $count
-}
-
 # For the reports the mode's own constraints are taken as signed off, with budgets from the mean clock
 # arrival. For the arcs every port is timed against the clock port itself with no uncertainty, which is
 # what a timing model holds, and both sessions get the same ideal input edges and output load.
@@ -62,28 +52,6 @@ if {$job eq "report"} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-
-    # The kit's clock gate passes no rising edge in OpenSTA while its test enable is held at 1, which would
-    # leave every register behind a gate untimed in the shift mode. The test enable pins of such gates are set
-    # to 0 instead, with the enable left free, so each gate passes the clock as the silicon does, while the
-    # scan enable stays at 1 at the flops. The budgets were already set from the mode's own case.
-    set held_gates {}
-    set gates_line ""
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held_gates $pin }
-    }
-    if {[llength $held_gates]} {
-        set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
-        set untimed_before [untimed_count $data_pins]
-        suppress_msg 1521
-        set_case_analysis 0 $held_gates
-        sta::pin_sim_logic_value [lindex $held_gates 0]
-        unsuppress_msg 1521
-        set gates_line "gates: $corner $::env(VIEW_MODE) test enable of [llength $held_gates] clock gates set to 0,\
-                        untimed register D pins [llength $data_pins] total, $untimed_before before,\
-                        [untimed_count $data_pins] after"
-        puts $gates_line
-    }
 } elseif {$job eq "layout_arcs"} {
     set ::clock_tree_built 0
     read_sdc $::env(VIEW_SDC)
@@ -145,7 +113,6 @@ if {$job eq "report"} {
     group_path -name reg2reg -from $flops -to $flops
 
     set summary [open $out_dir/timing_${label}.txt w]
-    if {$gates_line ne ""} { puts $summary $gates_line }
     set rpt $out_dir/timing_${label}.rpt
     set total_tns 0.0
     set total_count 0
@@ -217,9 +184,7 @@ if {$job eq "report"} {
     puts $summary $line
     close $summary
 
-    # The delivered constraints keep the mode's own case.
     if {[info exists ::env(VIEW_SDC_OUT)] && $corner eq "SS"} {
-        if {[llength $held_gates]} { unset_case_analysis $held_gates }
         write_sdc -digits 4 $::env(VIEW_SDC_OUT)
     }
     exit 0
