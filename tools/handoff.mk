@@ -207,7 +207,7 @@ previous-slices:
 layout-checks: LAYOUT       = $(FLOW_DIR)/final.def
 layout-checks: SCAN_NETLIST = $(FLOW_DIR)/final.v
 layout-checks: $(FINISH_DONE) utilization slvt slices-check spares-check clock-report clock-port-bad scan-check reset4 \
-               eq-final top-hold top-hold-bad buffer-counts hold-split hold-cells-bad
+               eq-final top-hold top-hold-bad buffer-counts hold-split hold-cells-bad shift-timing
 
 # Hold-repair cells of the final layout by endpoint class, stage and master, and the memories' input
 # transitions (laypnr reads the layout under the flow's set-up; scripts/hold_split.py sums the tables).
