@@ -132,6 +132,70 @@ bench-slot-rule: $(SLOT_RULE_BIN)
 	echo "bench-slot-rule: $$missed seeds missed"; test $$missed -eq 0
 
 # ------------------------------------------------------------
+# Short resets, swept across the workload
+# ------------------------------------------------------------
+
+# tests/reset/reset_sweep.sv drives the block on its own. Each trial streams the workload from a power-on reset,
+# holds rst_n low at the port for 3, 4 or 5 edges at one phase and then plays case restart, whose beats must match.
+# bench-reset-sweep runs every length in one run on the RTL and passes only on RESET SWEEP PASS with no failed
+# assertion. bench-reset-sweep-bad runs it on a copy whose look-back assertions take the old form that ignores the
+# reset window, one run for each length since the simulator stops at the first failed assertion, and each run must
+# end on a failed assertion, so a build error or a crash does not count as a catch.
+RESET_DIR      ?= build/bench_reset
+RESET_TOP      := reset_sweep
+RESET_FILES    := tests/reset/reset_sweep.sv
+RESET_LENGTHS  ?= 3 4 5
+RESET_BIN      := $(RESET_DIR)/rtl/obj/V$(RESET_TOP)
+LOOKBACK_DIR   := $(RESET_DIR)/lookback
+LOOKBACK_BIN   := $(LOOKBACK_DIR)/obj/V$(RESET_TOP)
+LOOKBACK_RTL   := rtl/dnr_dct8_forward.sv rtl/dnr_dct8_inverse.sv rtl/dnr_dct_col.sv
+
+# build folder, then the RTL file list
+reset_build = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -Werror-USERFATAL -j $(BENCH_JOBS) \
+  --top-module $(RESET_TOP) -Mdir $(1)/obj $(2) $(MODEL_FILES) $(RESET_FILES) > $(1)/build.log 2>&1 \
+  || (tail -30 $(1)/build.log; exit 1)
+
+# the trial line ahead of the first failed assertion, then the assertion
+reset_first_assertion = awk '/^trial /{trial = $$0} /Assertion failed/{print "  " trial; print "  " $$0; exit}' $(1)
+
+$(RESET_BIN): $(RESET_FILES) $(MODEL_FILES) $(RTL_SOURCES)
+	$(call reset_build,$(RESET_DIR)/rtl,$(RTL_LIST))
+
+$(LOOKBACK_DIR)/files.f: rtl/files.f $(LOOKBACK_RTL) tests/cases/lookback_assertions.patch
+	rm -rf $(LOOKBACK_DIR) && mkdir -p $(LOOKBACK_DIR)
+	cp $(LOOKBACK_RTL) $(LOOKBACK_DIR)/
+	patch -s -p2 -d $(LOOKBACK_DIR) < tests/cases/lookback_assertions.patch
+	sed $(foreach file,$(LOOKBACK_RTL),-e 's#$(file)#$(LOOKBACK_DIR)/$(notdir $(file))#') rtl/files.f > $@
+
+$(LOOKBACK_BIN): $(LOOKBACK_DIR)/files.f $(RESET_FILES) $(MODEL_FILES) $(RTL_SOURCES)
+	$(call reset_build,$(LOOKBACK_DIR),-f $(LOOKBACK_DIR)/files.f)
+
+.PHONY: bench-reset-sweep bench-reset-sweep-bad
+
+bench-reset-sweep: $(RESET_BIN)
+	@mkdir -p $(RESET_DIR)/logs; log=$(RESET_DIR)/logs/rtl.log; start=$$(date +%s.%N); \
+	$(RESET_BIN) > $$log 2>&1; rc=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E '^LENGTH |^reset sweep: [0-9]' $$log; \
+	if [ $$rc -eq 0 ] && grep -qx 'RESET SWEEP PASS' $$log \
+	   && ! grep -qE 'RESET SWEEP FAIL|%Error|Assertion failed' $$log; \
+	then verdict=pass; else verdict=FAIL; $(call reset_first_assertion,$$log); fi; \
+	printf 'bench-reset-sweep: %s, %.2f s, log %s\n' $$verdict $$seconds $$log; test $$verdict = pass
+
+bench-reset-sweep-bad: $(LOOKBACK_BIN)
+	@mkdir -p $(LOOKBACK_DIR)/logs; missed=0; \
+	for length in $(RESET_LENGTHS); do \
+	  log=$(LOOKBACK_DIR)/logs/length$$length.log; start=$$(date +%s.%N); \
+	  $(LOOKBACK_BIN) +length=$$length > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -q 'Assertion failed' $$log && ! grep -qx 'RESET SWEEP PASS' $$log; \
+	  then verdict=caught; else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  printf 'length %s %-6s %6.2f s  %s trials started\n' $$length $$verdict $$seconds "$$(grep -c '^trial ' $$log)"; \
+	  $(call reset_first_assertion,$$log); \
+	done; \
+	echo "bench-reset-sweep-bad: $$missed lengths missed"; test $$missed -eq 0
+
+# ------------------------------------------------------------
 # Verilator, workload traced to VCD
 # ------------------------------------------------------------
 
