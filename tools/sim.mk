@@ -44,9 +44,12 @@ $(BENCH_BIN): $(BENCH_FILES) $(MODEL_FILES) $(RTL_SOURCES)
 
 bench-build: $(BENCH_BIN)
 
-# A run passes when it ends BENCH PASS with no BENCH FAIL, error or failed assertion.
+# A run passes when it ends BENCH PASS with no BENCH FAIL, error or failed assertion. The runs together must take
+# no longer than the bench time of design.json, because the gate-level and mutant checks repeat them many times.
+BENCH_SECONDS ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['seconds'])")
+
 bench: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
+	@mkdir -p $(BENCH_DIR)/logs; failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; log=$(BENCH_DIR)/logs/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -55,8 +58,11 @@ bench: $(BENCH_BIN)
 	  if [ $$rc -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; \
 	  then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-28s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep '^FIGURE samples' $$log)"; \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	done; \
-	echo "$$failed runs failed"; test $$failed -eq 0
+	echo "$$failed runs failed, $$total s together, limit $(BENCH_SECONDS) s"; test $$failed -eq 0 \
+	  && { test -n "$(BENCH_SECONDS)" && echo "$$total <= $(BENCH_SECONDS)" | bc | grep -qx 1 \
+	       || { echo "bench: FAIL, the runs take longer than $(BENCH_SECONDS) s together"; false; }; }
 
 sim: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
