@@ -168,7 +168,7 @@ ci-flow-rect:
 # The unit proofs against release 2.0 (make unit-proofs, make unit-proofs-bad) take release 2.0's sources from the
 # history and about twenty minutes, and are not steps here.
 CI_STEPS := model ci-flow ci-flow-rect scan-check reset4 utilization slvt slices-check shift-timing checks-bad \
-            views-checks-bad bench-slot-stall bench-slot-rule bench-reset-sweep bench-reset-sweep-bad
+            views-checks-bad bench bench-slot-stall bench-slot-rule bench-reset-sweep bench-reset-sweep-bad
 
 # The function checks (bench, coverage and mutants) take most of the time and run beside the other steps,
 # whose flow is on its own cores. Their output follows at the end.
