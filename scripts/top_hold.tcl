@@ -134,9 +134,13 @@ proc mode_sdc {path kind} {
     return [list $copy [lindex $cells 0]]
 }
 
+# The shift constraints hold the clock gates' test enables at 0 against the case of scan_en on purpose, which the
+# timer reports for every gate (message 1521).
 proc read_constraints {path} {
     set ::clock_tree_built 1
+    suppress_msg 1521
     quiet "constraints $path" [list read_sdc $path]
+    unsuppress_msg 1521
     set_propagated_clock [all_clocks]
 }
 
