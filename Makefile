@@ -257,7 +257,7 @@ def-record:
 	  def=$$(case $$outline in l) echo $(DEF_COMPARE_l);; rect) echo $(DEF_COMPARE_rect);; esac); \
 	  test -f $$def || { echo "def-record: $$def not found"; exit 1; }; \
 	  name=$$(case $$outline in l) echo L;; rect) echo rectangle;; esac); \
-	  (echo "# SHA-256 of the final DEF of the $$name, release 3.1, written by make def-record"; \
+	  (echo "# SHA-256 of the final DEF of the $$name, release 3.2, written by make def-record"; \
 	    sha256sum < $$def | cut -d' ' -f1) > flow/$$outline/final_def.sha256; \
 	  echo "def-record: flow/$$outline/final_def.sha256 $$(tail -1 flow/$$outline/final_def.sha256)"; \
 	done
