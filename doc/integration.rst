@@ -191,7 +191,11 @@ The block is closed against the budgets below, counted from the mean clock arriv
      - 800 - 400 ps
      - 889 - 445 ps
      - 400 or 445 ps from the reference-fetch engine
-   * - Output stream, ``s_axis_tready``, status, ``scan_out``
+   * - ``s_axis_tready``
+     - 800 - 400 ps
+     - 889 - 445 ps
+     - 400 or 445 ps to the reference-fetch engine
+   * - Output stream, status, ``scan_out``
      - 800 - 320 ps
      - 889 - 356 ps
      - 320 or 356 ps to the adjacent encoder core
@@ -495,8 +499,9 @@ Path                   Ports                                           Inside th
 =====================  ==============================================  ================  =================
 Inputs, func mode      Input stream, ``m_axis_tready``, ``rst_n``,     800 - 400 ps      400 ps
                        ``scan_in``
-Outputs, func mode     Output stream, ``s_axis_tready``, status,       800 - 320 ps      320 ps
-                       ``scan_out``
+Input ready, func      ``s_axis_tready``                               800 - 400 ps      400 ps
+mode
+Outputs, func mode     Output stream, status, ``scan_out``             800 - 320 ps      320 ps
 Inputs, shift mode     All inputs                                      4000 - 2000 ps    2000 ps
 Outputs, shift mode    All outputs                                     4000 - 1600 ps    1600 ps
 =====================  ==============================================  ================  =================

@@ -407,6 +407,11 @@ counters and configuration are cleared, and the configuration takes its reset va
 clears all 256 words of both blend memories in 256 cycles, and no block is issued until that is done. Input beats may
 be accepted during the clear. ``status_error`` is cleared.
 
+The shortest reset that the interface allows, three cycles at the port, clears each engine's pipeline in fewer
+cycles than some of its assertions look back. Each assertion that compares a cycle with an earlier one is therefore
+checked only when ``rst`` was 0 in every cycle of that window, counted by a register that only the assertions read and
+synthesis removes.
+
 7.2 Clock gating
 ----------------
 
@@ -485,7 +490,10 @@ is closed whenever ``rst`` is asserted.
 Scan is full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. The kit's scan flop has only QN, so a chain
 inverts every other bit. ``scan_out`` is driven low in the RTL. In the ``shift`` mode the clock runs at 4 ns and
-``scan_en`` is held at 1.
+``scan_en`` is held at 1. The kit's clock gate passes no clock in OpenSTA while its test enable is held at 1, so the
+shift constraints hold the gates' ``SE`` pins at 0 with their enables free, and each gate then passes the clock as in
+silicon. Every register is timed in the shift mode except the spare flops, whose clocks are tied, and the registers
+whose data input is constant (``make shift-timing``).
 
 8 Throughput
 ============
@@ -686,7 +694,8 @@ Logic and wire                                       695
 ===================================================  ======
 
 Inputs have 445 ps outside the block and outputs 356 ps, so every input goes to a register through at most a buffer
-and every output comes from a register.
+and every output comes from a register. ``s_axis_tready`` returns to the reference-fetch engine over the input
+stream's distance, so it has the inputs' 445 ps outside the block.
 
 The macros have a typical view only, so their arcs are derated by the spread that the kit's own cells show between
 corners. The rise delay of ``BUFx2_ASAP7_75t_L`` over its whole table of input slew and load, taken from the kit's LVT
@@ -718,7 +727,8 @@ the grades are listed below; every other target of this document holds for both.
 Target                                                1.125 GHz grade      1.25 GHz grade
 ====================================================  ===================  ===================
 Functional clock at SS, 0.63 V, 100 C, 5% OCV         889 ps               800 ps
-Input and output delay of every port, func mode       445 and 356 ps       400 and 320 ps
+Input and output delay of other ports, func mode      445 and 356 ps       400 and 320 ps
+Output delay of ``s_axis_tready``, func mode          445 ps               400 ps
 Power for IR drop, each 256x128 macro and each other  3.0 and 1.5 mW       3.4 and 1.7 mW
 Sign-off configuration                                ``saltarello_dnr``   ``saltarello_dnr_1250``
 ====================================================  ===================  ===================
