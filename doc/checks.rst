@@ -17,7 +17,7 @@ does not trace scan chains, look for unknown outputs after reset or measure the 
 own checks cover them. A clock report is added for use between layout stages. Every check is a make target run from
 the repository root, takes under two minutes on four threads but for the hold at the top (about ten), and exits
 non-zero on a miss or when it cannot run. ``make signoff`` runs all of them on each outline's final layout beside
-its sign-off, and then compares the L's final DEF with that of release 2.1.
+its sign-off, and then compares both final DEFs with the recorded ones.
 
 The targets and their limits are listed below.
 
@@ -34,9 +34,15 @@ clock-report      Clock arrival at registers and macros,      Every clock pin cl
                   insertion delay and port-register skew      registers within 30 ps of the mean
 spares-check      Spare islands, their ties and reach         Inputs tied, outputs free, every row  latest stage
                                                               position within 20 um of an island
+shift-timing      Register data pins with no setup check      None but the spare flops and          latest stage
+                  under the shift constraints                 registers with constant data
 top-hold          Hold of the routed block at a SoC top       At least 10 ps left at the clock pin  final layout
 eq-final          Routed netlist against the RTL              Proved equal, scan enable at 0        final.v
-def-compare       The L's final DEF against release 2.1's     Equal SHA-256                         L final.def
+def-compare       Both final DEFs against their records       Equal SHA-256                         final.def
+bench             Every bench run, and their time together    BENCH PASS each, at most the 40 s of  RTL
+                                                              the design file together
+reset-sweep       Resets of 3 to 5 cycles at 256 phases of    No failed assertion, every output     RTL
+                  the workload (``make bench-reset-sweep``)   beat right
 ================  ==========================================  ====================================  ==============
 
 The layout targets read the latest of ``floorplan.def``, ``place.def``, ``spares.def``, ``cts.def``, ``swap.def``,
@@ -200,6 +206,15 @@ reach of each class (specification, section 15.3). It also gives the worst trans
 and fails when one is over the memories' limit of 227 ps, on a table whose header differs or whose line is short, and
 on a cell that no stage DEF holds. Both layout checks run in ``make signoff``.
 
+4.12 Shift timing
+-----------------
+
+``make shift-timing`` reads the latest layout with the kit's SS libraries and ``constraints/shift.sdc`` and finds every
+register data pin that no setup check reaches. A spare flop, whose clock pin is tied, and a register whose data input
+is constant may stay untimed, and any other such pin fails the check. On the final L of run R31 it found 8,723 data
+pins, 8,528 of them timed, 158 spare flops and 37 registers with constant data. The shift constraints of release 3.1
+left 7,909 more untimed there, the registers behind the clock gates.
+
 5 Broken inputs
 ===============
 
@@ -233,6 +248,10 @@ hold split          hold-split-bad          ``tests/cases/hold_split``, a cell t
                                             at 240 ps
 hold split          hold-cells-bad          The layout of the spare stage, which holds no hold-repair cell
 def-compare         def-compare-bad         ``tests/cases/floorplan_bad.def`` in place of the L's final DEF
+shift-timing        shift-timing-bad        ``tests/cases/shift_timing/gates_held.sdc``, the shift constraints of release 3.1,
+                                            which leave the clock gates' test enables at 1
+reset-sweep         bench-reset-sweep-bad   The three engines with ``tests/cases/lookback_assertions.patch``, assertions
+                                            that look back across a reset
 ==================  ======================  ==============================================================================
 
 The floorplan check of each outline (``make check-floorplan``, part of the flow through placement in the test command)

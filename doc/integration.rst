@@ -210,8 +210,8 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 4.2 Results
 -----------
 
-OpenSTA timed the layout of release 3.1 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
-session, with the constraints of each grade (``scripts/view_timing.tcl``, run R30). Each path group is summarized
+OpenSTA timed the layout of release 3.2 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
+session, with the constraints of each grade (``scripts/view_timing.tcl``, run R31). Each path group is summarized
 below as worst slack, total negative slack and failing endpoints in ps. The shift mode and the hold checks are the
 same at both grades. The input group holds the enables of the input buffer's two clock gates, which take
 ``s_axis_tvalid`` against a gate clock that leads the registers' (specification, section 7.2).
@@ -219,28 +219,27 @@ same at both grades. The input group holds the enables of the input buffer's two
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +17.7    +54.7    +6.2        +6.8     +6.2, 0, 0
-func   Setup, SS, 889   +61.7    +107.7   +95.2       +95.8    +61.7, 0, 0
-shift  Setup, SS        +1610.0  +1982.4  +3206.2     +3206.8  +1610.0, 0, 0
-func   Hold, FF         +14.1    +57.5    +12.7       +15.7    +12.7, 0, 0
-shift  Hold, FF         +19.8    +51.7    +12.7       +15.7    +12.7, 0, 0
+func   Setup, SS, 800   +5.0     +44.4    +5.3        +6.5     +5.0, 0, 0
+func   Setup, SS, 889   +49.0    +88.4    +94.3       +95.5    +49.0, 0, 0
+shift  Setup, SS        +1605.0  +1983.6  +3205.3     +3206.5  +1605.0, 0, 0
+func   Hold, FF         +21.7    +48.1    +13.8       +10.6    +10.6, 0, 0
+shift  Hold, FF         +21.7    +48.1    +13.8       +10.6    +10.6, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode at either grade. Sign-off of run R30 extracts the layout itself, and its slacks are
-the ones the block is signed off with: a worst setup slack at SS of +8.1 ps at 800 ps and +63.8 ps at 889 ps, and a
-worst hold slack of +10.8 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
-reports above, like the timing models, use the router's extraction instead, which reads setup 1.9 ps worse at 800 ps
-and 2.1 ps worse at 889 ps, and hold 1.9 ps better. Whether the parasitics account for the whole difference has not
+No endpoint fails in either mode at either grade. Sign-off of run R31 extracts the layout itself, and its slacks are
+the ones the block is signed off with: a worst setup slack at SS of +5.7 ps at 800 ps and +51.9 ps at 889 ps, and a
+worst hold slack of +9.8 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
+reports above, like the timing models, use the router's extraction instead, which reads setup 0.7 ps worse at 800 ps
+and 2.9 ps worse at 889 ps, and hold 0.8 ps better. Whether the parasitics account for the whole difference has not
 been checked.
 
-In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and the kit's clock gate then passes no
-edge in OpenSTA, which would leave the registers behind the 200 gates untimed. The shift-mode reports therefore
-set the test-enable pins of the gates to 0 with their enables free, so that each gate passes the clock as it does in
-silicon, while ``scan_en`` stays 1 at the flops. All registers are then timed in the shift mode except the 158 spare
-flops, whose clock pins are tied, and 37 registers whose data input is constant. The ``gates:`` line at the head of
-``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` gives these counts. The delivered ``saltarello_dnr_shift.sdc``
-keeps the mode's own case on ``scan_en`` only, so a top that times the shift mode must set the same case on the gates'
-test-enable pins (cells ``*u_icg``, pin ``SE``) to time those registers.
+In the shift mode ``scan_en`` is held at 1, which is also the test enable of every clock gate, and the kit's clock
+gate passes no clock edge in OpenSTA while its test enable is 1. The shift constraints therefore set the ``SE`` pins
+of the 200 gates (cells ``*u_icg``) to 0 with their enables free, so that each gate passes the clock as it does in
+silicon, while ``scan_en`` stays 1 at the flops. The delivered ``saltarello_dnr_shift.sdc`` holds the same cases, one
+for each gate. Every register is then timed in the shift mode except the 158 spare flops, whose clock pins are tied,
+and 37 registers whose data input is constant (``make shift-timing``, run R31). The timer reports each of these cases
+as differing from the value that ``scan_en`` propagates (message 1521), which is expected.
 
 4.3 Clock latency and hold at the top
 -------------------------------------
