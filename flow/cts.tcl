@@ -288,45 +288,13 @@ set hold_margin  16
 
 repair_design
 
-# The memories' Liberty sets a default transition limit of 227 ps on their inputs, which the design-rule
-# repair does not take: write-data nets that reach four window memories came to 305 ps at the slow corner
-# after routing (specification, section 15). Each net whose memory pins come near the limit here gets a
-# buffer at the middle of those pins, which drives them alone.
-set macro_slew_limit   227.0
+# Write-data nets that reach four window memories came to 305 ps at the slow corner after routing, over the
+# memories' limit of 227 ps (specification, section 15), so memory input nets near the limit here are buffered.
+source [file dirname [info script]]/macro_inputs.tcl
 set macro_slew_trigger 180.0
-set macro_slew_buffer  BUFx8_ASAP7_75t_L
-set slow_nets [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set slew [get_property [get_pins $name] slew_max]
-        if {$slew ne "" && $slew > $macro_slew_trigger} {
-            dict lappend slow_nets [[$iterm getNet] getName] $iterm
-        }
-    }
-}
-set serial 0
-dict for {net iterms} $slow_nets {
-    set names {}
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [pin_center $iterm] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-    }
-    set count [llength $iterms]
-    incr serial
-    insert_buffer -buffer_cell $macro_slew_buffer -load_pins $names \
-        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-        -buffer_name macro_input_buffer_$serial -net_name macro_input_net_$serial
-}
+set buffered [buffer_macro_inputs $macro_slew_trigger ""]
 estimate_parasitics -placement
-puts "cts: $serial memory input nets over [format %.0f $macro_slew_trigger] ps buffered"
+puts "cts: $buffered memory input nets over [format %.0f $macro_slew_trigger] ps buffered"
 
 repair_timing -setup -setup_margin $setup_margin
 source [file dirname [info script]]/hold_cells.tcl

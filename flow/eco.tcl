@@ -46,6 +46,13 @@ set hold_margin  12
 
 global_route -start_incremental
 
+# A memory input net that the tree stage left alone can still pass its transition limit after routing: a
+# write-data net of the rectangle's window memories came to 251 ps (run R31). Such nets get a buffer here.
+source [file dirname [info script]]/macro_inputs.tcl
+set macro_slew_trigger 200.0
+puts "eco: [buffer_macro_inputs $macro_slew_trigger routed_] memory input nets over\
+      [format %.0f $macro_slew_trigger] ps buffered"
+
 # The scan enable's tree is a constant under the constraints, so its case is lifted for the design-rule
 # repair (as in the routing stage).
 unset_case_analysis [get_ports scan_en]
