@@ -25,11 +25,12 @@ EXTRACT_ARGS = -allow_connection_faults
 # The same scheme as the stages through placement: each key hashes the stage's own files and the key
 # of the stage before it.
 SPARES_KEY := $(call key,flow/spares.tcl,$(PLACE_KEY))
-CTS_KEY    := $(call key,flow/cts.tcl flow/hold_cells.tcl flow/corners.tcl constraints/func.sdc tools/layout.mk,$(SPARES_KEY))
+CTS_KEY    := $(call key,flow/cts.tcl flow/hold_cells.tcl flow/macro_inputs.tcl flow/corners.tcl constraints/func.sdc \
+                tools/layout.mk,$(SPARES_KEY))
 SWAP_KEY   := $(call key,flow/swap.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call key,flow/route.tcl,$(SWAP_KEY))
 RVT_KEY    := $(call key,flow/rvt.tcl,$(ROUTE_KEY))
-ECO_KEY    := $(call key,flow/eco.tcl,$(RVT_KEY))
+ECO_KEY    := $(call key,flow/eco.tcl flow/macro_inputs.tcl,$(RVT_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,$(ECO_KEY))
 GDS_KEY    := $(call key,flow/gds.py,$(FINISH_KEY))
 
