@@ -327,3 +327,14 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 44,696 / 54,345 (L), 53,565 (rectangle)
      - ``r30_release.rst``
+   * - R31
+     - 10a4e53
+     - Sign-off OPEN of the three configurations (bench runs over the design check's bound), rectangle's memory input over
+       its limit, release 3.2 candidate
+     - +5.7 (L), +7.1 (rectangle)
+     - 0
+     - +9.8 (L), +9.5 (rectangle)
+     - 0
+     - 0
+     - 43,733 / 55,626 (L), 52,985 (rectangle)
+     - ``r31_release_candidate.rst``
