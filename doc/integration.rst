@@ -14,18 +14,20 @@ Saltarello-DNR integration notes
 and stream rules are given in the interface specification, and the function, schedule and floorplan in the block
 specification.
 
-These notes describe release 3.1, which delivers the block in two layouts of the same netlist. The L serves the
+These notes describe release 3.2, which delivers the block in two layouts of the same netlist. The L serves the
 four-pipe SoC at both speed grades, 1.25 GHz and 1.125 GHz, and that SoC places four copies of it in orientation R0,
 one for each encode pipe. The rectangular derivative serves the two-pipe SoC at the 1.25 GHz grade only and is
 described in section 9.
 
-Release 3.1 redoes the hold repair of both layouts with the kit's hold cells (block specification, section 15), so
-both layouts are new. The netlist, function, outlines, pins, macros, supply grid, scan chains and spare islands are
-those of release 3.0, and each outline's abstract equals that of release 3.0 but for its header line (section 2). The
-clock tree was built again, so the clock latency and the windows of sections 4.3 and 9.4 changed a little, and the
-hold left to the SoC fell to 12.7 ps in the L and 12.6 ps in the rectangle. The figures of sections 2, 4, 5 and 9
-come from the release run R30 of commit c2cd2bd, and those of sections 3 and 6 to 8 from the earlier runs they name.
-Each figure names the script or report that produced it.
+Release 3.2 times every register in the shift mode, since its shift constraints and the delivered
+``saltarello_dnr_*_shift.sdc`` set the test enables of the clock gates to 0, and budgets ``s_axis_tready`` as an
+input-side path (section 4). Its RTL checks the look-back assertions only over windows without reset, which synthesis
+does not see. Under the new func constraints synthesis gives a netlist of 43,733 cells against release 3.1's 44,696,
+so both layouts are new, and in the rectangle the ECO stage buffers one memory input net (``flow/eco.tcl``). The
+outlines, pins, macros, supply grid, scan chains and spare islands are those of release 3.1, and each outline's
+abstract equals that of release 3.0 but for its header line (section 2). The figures of sections 2, 4, 5 and 9 come
+from the release run R32 of commit 07c83fa, and those of sections 3 and 6 to 8 from the earlier runs they name. Each
+figure names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_*`` with
 every input tied low and every output free (specification, section 9.4). They hold no function, are on no scan chain
@@ -34,7 +36,7 @@ and draw no clock, so nothing in these notes depends on them.
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 3.1 from the layout in ``build/flow`` into ``build/views``, and
+``make views`` writes the hand-off views of release 3.2 from the layout in ``build/flow`` into ``build/views``, and
 ``make views-layout FLOW_DIR=DIR VIEWS_DIR=DIR`` does the same for any routed layout without its earlier stages. The
 views that do not depend on the clock lie in ``build/views``, and those of each grade, written with that grade's period
 and budgets, in ``build/views/1250`` and ``build/views/1125``. ``make lef-compare`` compares the abstract of each
@@ -75,7 +77,7 @@ every obstruction, so ``saltarello_dnr.lef`` is the default.
 if any part of an arm is open further than two pitches from a pin of that layer, if an obstruction comes within the
 layer's spacing of a pin, if a signal pin differs from the DEF or lies off its edge (inputs and outputs of the
 ``s_axis`` stream on the west edge on a horizontal layer, all others on the south edge on a vertical layer), or if a
-supply pin differs from the straps of its net. On run R30 both abstracts of each outline pass. On run R04 the writer's
+supply pin differs from the straps of its net. On run R32 both abstracts of each outline pass. On run R04 the writer's
 two abstracts failed it with 48 and 43 faults, and ``tests/cases/abstract/block_bad.lef`` fails it in ``make
 views-checks-bad``.
 
@@ -99,21 +101,22 @@ is given (``ARC_PESSIMISM`` is 0). The check fails on ``tests/cases/view_arcs/mo
 clock-to-output arcs lack the derate, and on ``tests/cases/view_arcs/tables_bad.txt``, which hides a 10 ps error of
 the second model under a share.
 
-The results of the check on run R30 are listed below, from the ``arcs:`` lines of the views log, for the models of the
+The results of the check on run R32 are listed below, from the ``arcs:`` lines of the views log, for the models of the
 1.25 GHz grade. All three corners pass. The largest shares lie on inputs of the input buffer, whose gates that carry
-them were not traced. At SS the shipped model gives the hold constraint of ``s_axis_tuser[1]`` 19.54 ps above the
-layout and the setup constraint of ``s_axis_tdata[13]`` 14.55 ps above it, which their shares of 19.52 ps and
-14.33 ps cover. The second model agrees with the layout within 0.22 ps at SS, 0.16 ps at TT and 0.11 ps at FF on
-every input arc, and the clock-to-output arcs agree within 0.83 ps. A top timed with the shipped SS model therefore
-sees up to 15 ps less setup margin and 20 ps less hold margin at an input than the layout has. The models of the
-1.125 GHz grade (``build/views/1125``) equal these but for their names, and pass the same check with the same figures.
+them were not traced. At SS the shipped model gives the hold constraint of ``s_axis_tdata[66]`` 22.32 ps above the
+layout and the setup constraint of ``s_axis_tdata[68]`` 15.28 ps above it, which their shares of 22.38 ps and
+15.24 ps cover. The second model agrees with the layout within 0.17 ps at SS, 0.20 ps at TT and 0.15 ps at FF on
+every input arc, and the clock-to-output arcs agree within 0.67 ps. A top timed with the shipped SS model therefore
+sees up to 16 ps less setup margin and 23 ps less hold margin at an input than the layout has. The models of the
+1.125 GHz grade (``build/views/1125``) equal these but for their names and, in the TT model, a minimum period that
+differs by less than 0.001 ps, and they pass the same check with the same figures.
 
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share               Result
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
-SS      488   441          47            0       14.33 ps (``s_axis_tdata[13]``)  19.52 ps (``s_axis_tuser[1]``)   Pass
-TT      488   446          42            0       9.07 ps (``s_axis_tdata[13]``)   13.76 ps (``s_axis_tuser[1]``)   Pass
-FF      488   446          42            0       6.23 ps (``s_axis_tdata[12]``)   10.86 ps (``s_axis_tdata[7]``)   Pass
+SS      488   331          157           0       15.24 ps (``s_axis_tdata[68]``)  22.38 ps (``s_axis_tdata[66]``)  Pass
+TT      488   328          160           0       10.26 ps (``s_axis_tdata[68]``)  15.24 ps (``s_axis_tlast``)      Pass
+FF      488   326          162           0       7.82 ps (``s_axis_tdata[66]``)   11.98 ps (``s_axis_tlast``)      Pass
 ======  ====  ===========  ============  ======  ===============================  ===============================  ======
 
 3 Outline and pins
@@ -121,9 +124,9 @@ FF      488   446          42            0       6.23 ps (``s_axis_tdata[12]``) 
 
 The block is an L whose notch at the upper right belongs to the lookahead motion-estimation block. No row, cell, pin
 or signal wire of the block lies in the notch, so the neighbour may be placed into it up to the notch edges. The
-tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Releases 2.0 to 3.1 place
-every signal pin where release 1.2 has it (``flow/l/pins.txt``), and the abstract of release 3.1 equals that of release
-3.0 but for its header line (``make lef-compare``, run R30).
+tables below were generated by ``scripts/pin_table.py`` from the final DEF of run R13. Releases 2.0 to 3.2 place
+every signal pin where release 1.2 has it (``flow/l/pins.txt``), and the abstract of release 3.2 equals that of release
+3.0 but for its header line (``make lef-compare``, run R32).
 
 ============  ===============  ================
 Shape         Lower left (um)  Upper right (um)
@@ -211,7 +214,7 @@ as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF.
 -----------
 
 OpenSTA timed the layout of release 3.2 with the router's SPEF, setup at SS and hold at FF, one corner and mode a
-session, with the constraints of each grade (``scripts/view_timing.tcl``, run R31). Each path group is summarized
+session, with the constraints of each grade (``scripts/view_timing.tcl``, run R32). Each path group is summarized
 below as worst slack, total negative slack and failing endpoints in ps. The shift mode and the hold checks are the
 same at both grades. The input group holds the enables of the input buffer's two clock gates, which take
 ``s_axis_tvalid`` against a gate clock that leads the registers' (specification, section 7.2).
@@ -226,8 +229,8 @@ func   Hold, FF         +21.7    +48.1    +13.8       +10.6    +10.6, 0, 0
 shift  Hold, FF         +21.7    +48.1    +13.8       +10.6    +10.6, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-No endpoint fails in either mode at either grade. Sign-off of run R31 extracts the layout itself, and its slacks are
-the ones the block is signed off with: a worst setup slack at SS of +5.7 ps at 800 ps and +51.9 ps at 889 ps, and a
+No endpoint fails in either mode at either grade. Sign-off of run R32 extracts the layout itself, and its slacks are
+those of the block's sign-off runs: a worst setup slack at SS of +5.7 ps at 800 ps and +51.9 ps at 889 ps, and a
 worst hold slack of +9.8 ps at FF (``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns`` of its reports). The
 reports above, like the timing models, use the router's extraction instead, which reads setup 0.7 ps worse at 800 ps
 and 2.9 ps worse at 889 ps, and hold 0.8 ps better. Whether the parasitics account for the whole difference has not
@@ -236,42 +239,45 @@ been checked.
 In the shift mode ``scan_en`` is held at 1, which is also the test enable of every clock gate, and the kit's clock
 gate passes no clock edge in OpenSTA while its test enable is 1. The shift constraints therefore set the ``SE`` pins
 of the 200 gates (cells ``*u_icg``) to 0 with their enables free, so that each gate passes the clock as it does in
-silicon, while ``scan_en`` stays 1 at the flops. The delivered ``saltarello_dnr_shift.sdc`` holds the same cases, one
-for each gate. Every register is then timed in the shift mode except the 158 spare flops, whose clock pins are tied,
-and 37 registers whose data input is constant (``make shift-timing``, run R31). The timer reports each of these cases
-as differing from the value that ``scan_en`` propagates (message 1521), which is expected.
+silicon, while ``scan_en`` stays 1 at the flops. The delivered ``saltarello_dnr_1250_shift.sdc`` and
+``saltarello_dnr_1125_shift.sdc`` hold the same cases, one for each gate. Every register is then timed in the shift
+mode except the 158 spare flops, whose clock pins are tied, and 37 registers whose data input is constant (``make
+shift-timing``, run R32). The timer reports each of these cases as differing from the value that ``scan_en``
+propagates (message 1521), which is expected.
 
 4.3 Clock latency and hold at the top
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the block (``scripts/view_timing.tcl``, run R30, func mode, with the modelled clock driver). It is the same at
-both grades, and within 1 ps of release 3.0's. The four clock gates whose enables take a port (the input buffer's two,
-on ``s_axis_tvalid``, and the drain's two, on ``m_axis_tready``) are left out of the port registers; their clock runs
-ahead of the registers', and their enables are timed against it inside the block.
+against the block (``scripts/view_timing.tcl``, run R32, func mode, with the modelled clock driver). It is the same at
+both grades. The mean latency of the port registers is 11.5 ps longer at SS and 7.6 ps longer at FF than in release 3.1.
+The four clock gates whose enables take a port (the input buffer's two, on ``s_axis_tvalid``, and the drain's two, on
+``m_axis_tready``) are left out of the port registers; their clock runs ahead of the registers', and their enables are
+timed against it inside the block.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      278.7 to 307.0 ps           282.5 ps              286.0 ps
-FF      151.8 to 170.5 ps           154.9 ps              157.9 ps
+SS      285.7 to 297.7 ps           294.0 ps              293.2 ps
+FF      155.3 to 167.2 ps           162.5 ps              162.1 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. A SoC clock driver at ``clk`` does not
 change the hold slack of the block's internal paths. ``scripts/top_hold.tcl`` (``make top-hold``) timed the routed
-netlist of run R30 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
+netlist of run R32 with its SPEF at FF behind BUFx4, BUFx12f and BUFx24 at input slews of 5 to 80 ps and with clock
 wires of none, 50 ohm and 10 fF, and 200 ohm and 40 fF, 45 cases in each mode. In every case the worst internal hold
-slack was +12.73 ps, the same as the block alone, from ``u_blend/g_update[0].read_word[64]`` to the scan input of
-``u_blend/product[149]``. The SoC buffer and the tree down to the first branch are common to the launch and
-capture of every internal path, and the timer removes the pessimism of that common path. A timer that does not remove
-it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must remove it.
+slack was +10.61 ps, the same as the block alone, from ``u_blend/g_update[0].read_word[116]`` to the write-data input
+``wd_in[116]`` of the blend memory ``u_blend/u_blend0/u_macro``. The SoC buffer and the tree down to the first branch
+are common to the launch and capture of every internal path, and the timer removes the pessimism of that common path. A
+timer that does not remove it reads internal hold several ps worse (about 5 ps in release 1.1), so the SoC's timing must
+remove it.
 
-The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +12.7 ps at FF in run R30,
+The hold left to the SoC at its clock pin is therefore the block's internal hold slack, +10.6 ps at FF in run R32,
 beyond the 8 ps of hold uncertainty of the constraints. The flow's hold repair keeps the margins of release 1.x (16 ps
 at the tree and global route, 12 ps after detailed routing), since hold does not depend on the period, and
-``make top-hold`` fails below 10 ps. From release 3.1 the last repair no longer pads endpoints that meet its margin,
-so this figure fell from 15.1 ps in release 3.0. Sign-off's worst hold path, +10.8 ps, is the same internal path with
-sign-off's own extraction.
+``make top-hold`` fails below 10 ps. Release 3.1 left 12.7 ps, and release 3.0, whose last repair also padded the
+endpoints that met its margin, 15.1 ps. Sign-off's worst hold path, +9.8 ps, is the same internal path with sign-off's
+own extraction.
 
 The interface paths leave more. With a SoC register (DFFHQNx1) on every port, clocked at the mean arrival of the
 block's registers, the check finds how much later and how much earlier than that point the clock at ``clk`` may
@@ -282,43 +288,44 @@ listed below, at the slowest pin drive of the cases above (BUFx4 at 80 ps with t
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  52.85 ps, ``scan_in[11]`` to a scan        31.5 ps, ``u_drain/out_data[77]`` to
-                         input of ``u_row_tr``                      ``m_axis_tdata[77]``
-func   FF timing model   56.3 ps, ``scan_in[11]``                   28.2 ps, ``m_axis_tdata[77]``
-shift  Netlist and SPEF  52.85 ps, ``scan_in[11]``                  27.7 ps, ``u_temporal/sum_c[0][13]`` to
-                                                                    ``scan_out[1]``
+func   Netlist and SPEF  56.0 ps, ``scan_in[13]`` to a scan         33.6 ps, ``u_drain/out_data[73]`` to
+                         input of ``u_row_tr``                      ``m_axis_tdata[73]``
+func   FF timing model   70.2 ps, ``scan_in[13]``                   19.6 ps, ``m_axis_tdata[73]``
+shift  Netlist and SPEF  56.0 ps, ``scan_in[13]``                   17.9 ps, ``u_temporal/o1_a[0][0]`` to
+                                                                    ``scan_out[14]``
 =====  ================  =========================================  =========================================
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 28.2 ps early and
-52.85 ps late against the mean latency above in the func mode, and between 27.7 ps early and 52.85 ps late in the
-shift mode, for which no timing model is delivered. These windows replace those of release 3.0 (27.5 ps early and
-60.6 ps late in the func mode). The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores, have no load in
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 19.6 ps early and
+56.0 ps late against the mean latency above in the func mode, and between 17.9 ps early and 56.0 ps late in the
+shift mode, for which no timing model is delivered. These windows replace those of release 3.1 (28.2 ps early and
+52.85 ps late in the func mode). The inputs ``s_axis_tdata[127:120]``, whose bits the interface ignores, have no load in
 the netlist and no arc in the models, so no hold path starts at them.
 
 5 Power
 =======
 
-The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R30 give the figures below for the
+The block has one supply, VDD and VSS at 0.70 V. The sign-off power reports of run R32 give the figures below for the
 workload run at TT, at the period of each grade (``scripts/power_summary.py``, ``make views-power``). The memory
 macros have typical views only, so the power is an estimate, and sign-off adds the macro power that the
-specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz). Release 3.1 draws
-0.47 mW less than release 3.0 at 800 ps and 0.42 mW less at 889 ps, nearly all of it in the hold-repair cells.
+specification gives for each grade (3.4 and 1.7 mW at 1.25 GHz, 3.0 and 1.5 mW at 1.125 GHz). Release 3.2 draws
+0.28 mW more than release 3.1 at 800 ps and 0.25 mW more at 889 ps. Its combinational logic draws about 0.4 mW more
+at each period, and its clock network and registers a little less.
 
 ========================================================  ==================  ==================
 Item                                                      1.25 GHz (800 ps)   1.125 GHz (889 ps)
 ========================================================  ==================  ==================
-Total power                                               88.8 mW             79.6 mW
+Total power                                               89.1 mW             79.8 mW
 Macros, as counted by sign-off                            64.2 mW             57.5 mW
-Current per rail                                          126.8 mA            113.7 mA
-Own static drop, VDD                                      11.40 mV (1.63%)    10.30 mV (1.47%)
-Own static drop, VSS                                      10.80 mV (1.54%)    9.70 mV (1.39%)
-Drop left to the chip grid at the M9 straps, VDD          9.60 mV (1.37%)     10.70 mV (1.53%)
-Drop left to the chip grid at the M9 straps, VSS          10.20 mV (1.46%)    11.30 mV (1.61%)
+Current per rail                                          127.2 mA            114.0 mA
+Own static drop, VDD                                      11.50 mV (1.64%)    10.30 mV (1.47%)
+Own static drop, VSS                                      13.00 mV (1.86%)    11.70 mV (1.67%)
+Drop left to the chip grid at the M9 straps, VDD          9.50 mV (1.36%)     10.70 mV (1.53%)
+Drop left to the chip grid at the M9 straps, VSS          8.00 mV (1.14%)     9.30 mV (1.33%)
 ========================================================  ==================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um bump on every second M9 strap
-of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 9.6 mV of the supply, and
-VSS within 10.2 mV of ground, while it delivers 126.8 mA, so that each rail stays within 3%.
+of a rail. In the 1.25 GHz bin the SoC grid must therefore hold VDD at those straps within 9.5 mV of the supply, and
+VSS within 8.0 mV of ground, while it delivers 127.2 mA, so that each rail stays within 3%.
 
 6 Scan
 ======
@@ -374,9 +381,10 @@ clear errors that the firmware has not read.
 The rectangular derivative is ``saltarello_dnr`` laid out in a rectangle for the slot of the two-pipe SoC. It is
 built from a copy of the L's synthesized netlist, so its RTL, function, ports, macros, supply grid and test structure
 are those of the L (block specification, section 14). The items in which it differs from the L are listed below. The
-figures of sections 9.3 to 9.5 come from run R30, the layout that release 3.1 delivers. It keeps the floorplan and
+figures of sections 9.3 to 9.5 come from run R32, the layout that release 3.2 delivers. It keeps the floorplan and
 spare islands of release 3.0 (runs R25 and R26) with the hold repair of release 3.1 (block specification, section
-15), and its abstract equals that of release 3.0 but for its header line (``make lef-compare``, run R30).
+15), its ECO stage buffers one memory input net, and its abstract equals that of release 3.0 but for its header line
+(``make lef-compare``, run R32).
 
 =============  ==============================================  ==============================================
 Item           L                                               Rectangular derivative
@@ -419,28 +427,27 @@ File                                     Corner  Made by                        
 =======================================  ======  ===========================================  ==============================
 
 The abstract is written and checked as the L's. Its SIZE is the outline, so a placer needs no OVERLAP layer, and
-``saltarello_dnr_overlap.lef`` carries the same box on that layer for a technology LEF that declares it. On run R26
+``saltarello_dnr_overlap.lef`` carries the same box on that layer for a technology LEF that declares it. On run R32
 both abstracts pass ``scripts/check_lef.py`` with 121 pin shapes on the south edge on M5, 133 on the west edge on M4,
-13 M9 straps for each supply and obstructions on M1 to M7. No released abstract of this outline exists to compare
-with.
+13 M9 straps for each supply and obstructions on M1 to M7.
 
 The port arcs of the three models were checked against the layout as for the L, within 3 ps and with
-``ARC_PESSIMISM`` at 0. The results are listed below from the ``arcs:`` lines of the views log of run R26. All three
+``ARC_PESSIMISM`` at 0. The results are listed below from the ``arcs:`` lines of the views log of run R32. All three
 corners pass.
 
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
 Corner  Arcs  Within 3 ps  Within share  Beyond  Largest setup share              Largest hold share                 Result
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
-SS      488   452          36            0       14.97 ps (``s_axis_tdata[93]``)  16.60 ps (``s_axis_tdata[35]``)    Pass
-TT      488   454          34            0       9.95 ps (``s_axis_tdata[93]``)   11.43 ps (``s_axis_tdata[86]``)    Pass
-FF      488   454          34            0       6.83 ps (``s_axis_tdata[93]``)   8.46 ps (``s_axis_tdata[86]``)     Pass
+SS      488   317          171           0       14.34 ps (``s_axis_tdata[65]``)  21.06 ps (``s_axis_tdata[5]``)     Pass
+TT      488   316          172           0       9.59 ps (``s_axis_tdata[65]``)   14.66 ps (``s_axis_tdata[5]``)     Pass
+FF      488   321          167           0       7.30 ps (``s_axis_tdata[41]``)   10.99 ps (``s_axis_tdata[5]``)     Pass
 ======  ====  ===========  ============  ======  ===============================  =================================  ======
 
 The largest shares lie on inputs of the stream input, whose gates that carry them were not traced. At SS the shipped
-model gives the hold constraint of ``s_axis_tdata[35]`` 16.52 ps above the layout and the setup constraint of
-``s_axis_tdata[93]`` 15.10 ps above it, which their shares of 16.60 ps and 14.97 ps cover. The second model agrees
-with the layout within 0.24 ps at SS, 0.19 ps at TT and 0.12 ps at FF on every input arc, and the clock-to-output arcs
-agree within 0.76 ps. A top timed with the shipped SS model therefore sees up to 15 ps less setup margin and 17 ps
+model gives the hold constraint of ``s_axis_tdata[5]`` 21.03 ps above the layout and the setup constraint of
+``s_axis_tdata[65]`` 14.45 ps above it, which their shares of 21.06 ps and 14.34 ps cover. The second model agrees
+with the layout within 0.22 ps at SS, 0.16 ps at TT and 0.26 ps at FF on every input arc, and the clock-to-output arcs
+agree within 0.93 ps. A top timed with the shipped SS model therefore sees up to 15 ps less setup margin and 22 ps
 less hold margin at an input than the layout has.
 
 9.2 Outline and pins
@@ -505,7 +512,7 @@ Inputs, shift mode     All inputs                                      4000 - 20
 Outputs, shift mode    All outputs                                     4000 - 1600 ps    1600 ps
 =====================  ==============================================  ================  =================
 
-OpenSTA timed the layout of run R30 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
+OpenSTA timed the layout of run R32 with the router's SPEF, setup at SS and hold at FF, one corner and mode a session
 (``scripts/view_timing.tcl``). Each path group is summarized below as worst slack, total negative slack and failing
 endpoints in ps. No endpoint fails. The worst input path runs from ``m_axis_tready`` to the enable of one of the
 drain's two clock gates, which is timed against the gate's own clock as in the L.
@@ -513,59 +520,61 @@ drain's two clock gates, which is timed against the gate's own clock as in the L
 =====  ===============  =======  =======  ==========  =======  =============
 Mode   Check            Input    Output   Reg to reg  Macro    All
 =====  ===============  =======  =======  ==========  =======  =============
-func   Setup, SS, 800   +20.9    +71.2    +5.6        +9.7     +5.6, 0, 0
-shift  Setup, SS        +1616.2  +1995.9  +3205.6     +3209.7  +1616.2, 0, 0
-func   Hold, FF         +17.4    +57.6    +12.6       +21.9    +12.6, 0, 0
-shift  Hold, FF         +23.4    +51.6    +12.6       +21.9    +12.6, 0, 0
+func   Setup, SS, 800   +27.3    +49.9    +1.3        +5.7     +1.3, 0, 0
+shift  Setup, SS        +1627.3  +2035.9  +3201.3     +3205.7  +1627.3, 0, 0
+func   Hold, FF         +16.2    +55.4    +12.9       +13.6    +12.9, 0, 0
+shift  Hold, FF         +16.2    +55.4    +12.9       +13.6    +12.9, 0, 0
 =====  ===============  =======  =======  ==========  =======  =============
 
-Sign-off of run R30 extracts the layout itself, and its slacks are the ones the derivative is signed off with. They
+Sign-off of run R32 extracts the layout itself, and its slacks are those of the derivative's sign-off run. They
 are listed below in ps from the figures of its report (``setup_slack_func_SS_ns``, ``hold_slack_func_FF_ns`` and the
 others of each mode and corner). The hold slacks of both modes are equal.
 
 ==================  ==========  ==========  ==========
 Check               SS          TT          FF
 ==================  ==========  ==========  ==========
-Setup, func, 800    +9.2        +129.0      +187.5
-Setup, shift        +1623.1     +1729.0     +1787.5
-Hold, both modes    +22.9       +18.5       +12.9
+Setup, func, 800    +7.1        +132.2      +187.9
+Setup, shift        +1626.4     +1732.2     +1787.9
+Hold, both modes    +30.5       +21.8       +9.5
 ==================  ==========  ==========  ==========
 
-The worst setup path at SS runs from ``u_drain/remainder3[1][8]`` to ``u_drain/remainder4[1][12]``, and the worst hold
-path at FF from ``u_drain/spare_data[13]`` to the scan input of ``u_temporal/g_row[3].g_column[1].stored[21]``. The
-reports of ``scripts/view_timing.tcl``, like the timing models, use the router's extraction, which reads setup 3.6 ps
-worse at SS and hold 0.3 ps worse at FF than sign-off. Whether the parasitics account for the whole difference has not
-been checked.
+The worst setup path at SS runs from ``u_blend/g_update[1].read_word[96]`` to the write-data input ``wd_in[117]`` of
+``u_blend/u_blend1/u_macro``, and the worst hold path at FF from ``u_dct_col/u_engine/tag3_q[2]`` to the write address
+``waddr_in[2]`` of ``u_cube/u_cube_hi/u_macro``. The reports of ``scripts/view_timing.tcl``, like the timing models, use
+the router's extraction instead. Their worst setup slack at SS lies 5.8 ps under sign-off's and their worst hold slack
+at FF 3.4 ps over it, both on other paths, and they time the hold path above at +13.6 ps. Whether the parasitics account
+for the whole difference has not been checked.
 
-The shift-mode reports release the clock gates as described in section 4.2. All registers are then timed in the
-shift mode except the 156 spare flops, whose clock pins are tied, and 37 registers whose data input is constant. The
-``gates:`` line of ``timing_SS_shift.txt`` and ``timing_FF_shift.txt`` counts the 193 together. A top that times the
-shift mode must set the same case on the gates' test-enable pins as for the L.
+The shift constraints release the clock gates as described in section 4.2, and the delivered
+``saltarello_dnr_1250_shift.sdc`` holds the same cases. All registers are then timed in the shift mode except the 156
+spare flops, whose clock pins are tied, and 37 registers whose data input is constant (``make OUTLINE=rect
+layout-checks``, run R32). A top that times the shift mode must set the same case on the gates' test-enable pins as for
+the L.
 
 9.4 Clock latency and hold at the top
 -------------------------------------
 
 The clock port's latency to the registers, midway between early and late, is listed below for balancing the SoC tree
-against the derivative (``scripts/view_timing.tcl``, run R30, func mode, with the modelled clock driver). As in the L,
+against the derivative (``scripts/view_timing.tcl``, run R32, func mode, with the modelled clock driver). As in the L,
 the four clock gates whose enables take a port are left out of the 361 port registers.
 
 ======  ==========================  ====================  ===================
 Corner  Port registers, min to max  Port registers, mean  All registers, mean
 ======  ==========================  ====================  ===================
-SS      288.7 to 308.2 ps           293.9 ps              296.7 ps
-FF      161.1 to 175.9 ps           165.5 ps              164.4 ps
+SS      279.0 to 303.8 ps           286.3 ps              290.4 ps
+FF      151.9 to 170.1 ps           156.3 ps              159.6 ps
 ======  ==========================  ====================  ===================
 
 The timing models carry the same tree as their min and max clock tree path. ``scripts/top_hold.tcl``, which
-``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R30 with its SPEF at FF in the 45 cases of
-SoC clock driver, input slew and clock wire of section 4.3, in each mode. The worst internal hold slack was +12.57 ps,
-0.01 ps under the block alone, from ``u_drain/spare_data[13]`` to the scan input of
-``u_temporal/g_row[3].g_column[1].stored[21]``, behind BUFx4 with the long clock wire. The SoC's timing must remove the pessimism of the common clock path, as for the L.
+``make OUTLINE=rect layout-checks`` runs, timed the routed netlist of run R32 with its SPEF at FF in the 45 cases of
+SoC clock driver, input slew and clock wire of section 4.3, in each mode. In every case the worst internal hold slack
+was +12.87 ps, the same as the block alone, from ``u_idct/u_tr/g_row[6].g_col[0].cell_q[5]`` to the scan input of
+``u_idct/irow_data_q[19]``. The SoC's timing must remove the pessimism of the common clock path, as for the L.
 
-The check takes as the hold left to the SoC at its clock pin the least of the internal hold slack and the windows
-below. For the derivative that is 12.57 ps in the func mode, limited by internal hold as in the L, and 2.57 ps above
-the 10 ps at which the check fails. Sign-off's worst hold path, +12.9 ps, is the same internal path with sign-off's
-own extraction.
+The check takes as the hold left to the SoC at its clock pin the least of the internal hold slack and the windows below.
+For the derivative that is 10.93 ps in the func mode, limited by the early window of the FF timing model, and 0.93 ps
+above the 10 ps at which the check fails. Sign-off's worst hold path, +9.5 ps, is the memory path of section 9.3, which
+the router's extraction reads at +13.6 ps.
 
 The windows are found as for the L, with a SoC register (DFFHQNx1) on every port, and every window is least at the
 slowest pin drive, at which it is listed below.
@@ -573,24 +582,24 @@ slowest pin drive, at which it is listed below.
 =====  ================  =========================================  =========================================
 Mode   Block view        Clock late, limited by an input            Clock early, limited by an output
 =====  ================  =========================================  =========================================
-func   Netlist and SPEF  52.35 ps, ``scan_in[13]`` to a scan        26.95 ps, ``u_drain/out_data[66]`` to
-                         input of ``u_row_tr``                      ``m_axis_tdata[66]``
-func   FF timing model   54.8 ps, ``scan_in[13]``                   24.6 ps, ``m_axis_tdata[66]``
-shift  Netlist and SPEF  52.35 ps, ``scan_in[13]``                  27.1 ps, ``u_drain/out_data[42]`` to
-                                                                    ``scan_out[1]``
+func   Netlist and SPEF  50.2 ps, ``scan_in[1]`` to a scan          25.5 ps, ``u_drain/out_data[63]`` to
+                         input of ``u_temporal``                    ``m_axis_tdata[63]``
+func   FF timing model   64.9 ps, ``scan_in[1]``                    10.9 ps, ``m_axis_tdata[63]``
+shift  Netlist and SPEF  50.2 ps, ``scan_in[1]``                    30.1 ps, a register of ``u_temporal`` to
+                                                                    ``scan_out[15]``
 =====  ================  =========================================  =========================================
 
-A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 24.6 ps early and
-52.35 ps late against its balance point in the func mode, and between 27.1 ps early and 52.35 ps late against the mean
-latency above in the shift mode, for which no timing model is delivered. These windows replace those of release 3.0
-(26.55 ps early and 57.0 ps late in the func mode). The func window holds whether the top balances to the mean
+A top balanced to the models must therefore keep the SoC's clock at the ``clk`` pin between 10.9 ps early and
+50.2 ps late against its balance point in the func mode, and between 30.1 ps early and 50.2 ps late against the mean
+latency above in the shift mode, for which no timing model is delivered. These windows replace those of release 3.1
+(24.6 ps early and 52.35 ps late in the func mode). The func window holds whether the top balances to the mean
 latency above or to the midpoint between the earliest and latest registers, at which the timing model clocks the SoC
 registers. As in the L, the inputs ``s_axis_tdata[127:120]`` have no load in the netlist and no arc in the models.
 
 9.5 Power
 ---------
 
-The sign-off power report of run R30 gives the figures below for the workload run at TT at 800 ps
+The sign-off power report of run R32 gives the figures below for the workload run at TT at 800 ps
 (``scripts/power_summary.py``, ``make OUTLINE=rect views-power``). The memory macros have typical views only, so the
 power is an estimate, and sign-off adds the macro power of the specification as for the L. Clock network, registers,
 combinational logic and macros add up to the total, and the leakage is counted within them.
@@ -598,17 +607,17 @@ combinational logic and macros add up to the total, and the leakage is counted w
 ========================================================  ==================
 Item                                                      1.25 GHz (800 ps)
 ========================================================  ==================
-Total power                                               88.36 mW
-Clock network                                             3.95 mW
-Registers                                                 8.80 mW
-Combinational logic                                       11.37 mW
+Total power                                               88.49 mW
+Clock network                                             4.02 mW
+Registers                                                 8.78 mW
+Combinational logic                                       11.44 mW
 Macros, as counted by sign-off                            64.25 mW
-Leakage, within the items above                           1.20 mW
-Current per rail                                          126.2 mA
+Leakage, within the items above                           1.19 mW
+Current per rail                                          126.4 mA
 Own static drop, VDD                                      14.90 mV (2.13%)
-Own static drop, VSS                                      15.50 mV (2.21%)
+Own static drop, VSS                                      14.80 mV (2.11%)
 Drop left to the chip grid at the M9 straps, VDD          6.10 mV (0.87%)
-Drop left to the chip grid at the M9 straps, VSS          5.50 mV (0.79%)
+Drop left to the chip grid at the M9 straps, VSS          6.20 mV (0.89%)
 ========================================================  ==================
 
 The block's own drop was analyzed with the supply fed at three points under each 16 um pad on every second M9 strap
@@ -616,7 +625,7 @@ of a rail. The pads keep the L's pitch of 64 um along a strap, which over the 13
 and 14 a rail, in four rows 32 um apart at 28, 60, 92 and 124 um. The map is kept in
 ``signoff/saltarello_dnr.outline_rect.toml``. Each pad carries about a fifth more current than in the L, and the own
 drop is higher. The SoC grid must therefore hold VDD at those straps within 6.1 mV of the supply, and VSS within
-5.5 mV of ground, while it delivers 126.2 mA, so that each rail stays within 3%.
+6.2 mV of ground, while it delivers 126.4 mA, so that each rail stays within 3%.
 
 9.6 Scan
 --------
