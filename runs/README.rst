@@ -338,3 +338,14 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 43,733 / 55,626 (L), 52,985 (rectangle)
      - ``r31_release_candidate.rst``
+   * - R32
+     - 07c83fa
+     - Sign-off OPEN of the L's two grades and of the rectangle (bench runs over the design check's bound), views,
+       release 3.2
+     - +5.7 (L), +7.1 (rectangle)
+     - 0
+     - +9.8 (L), +9.5 (rectangle)
+     - 0
+     - 0
+     - 43,733 / 55,626 (L), 52,986 (rectangle)
+     - ``r32_release.rst``
