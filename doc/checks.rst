@@ -211,7 +211,7 @@ on a cell that no stage DEF holds. Both layout checks run in ``make signoff``.
 
 ``make shift-timing`` reads the latest layout with the kit's SS libraries and ``constraints/shift.sdc`` and finds every
 register data pin that no setup check reaches. A spare flop, whose clock pin is tied, and a register whose data input
-is constant may stay untimed, and any other such pin fails the check. On the final L of run R31 it found 8,723 data
+is constant may stay untimed, and any other such pin fails the check. On the final L of run R32 it found 8,723 data
 pins, 8,528 of them timed, 158 spare flops and 37 registers with constant data. The shift constraints of release 3.1
 left 7,909 more untimed there, the registers behind the clock gates.
 
