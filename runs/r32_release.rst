@@ -37,8 +37,7 @@ shift-timing`` and the hold split. The L's final DEF is that of run R31.
 
 The views, ``make lef-compare`` and ``make top-hold`` with the FF models were run on the local build of the same
 commit, whose final DEFs equal the records above. ``make views-power`` was run in the clone. The release run of the
-sign-off command (``--release``) was started on the three configurations after the record run; section 5 gives its
-result.
+sign-off command (``--release``) ran on the three configurations after the record run (section 5).
 
 2 Against release 3.1
 =====================
@@ -129,11 +128,26 @@ Rectangle, setup, func  ``u_blend/g_update[1].read_word[96]``         ``wd_in[11
 Rectangle, hold, func   ``u_dct_col/u_engine/tag3_q[2]``              ``waddr_in[2]`` of ``u_cube/u_cube_hi``         9.5
 ======================  ============================================  ==============================================  ==========
 
-5 Not checked
+5 Release run
+=============
+
+The release run of the sign-off command (``signoff run --release``, each in a folder of its own) on the same layouts
+passed every check of each configuration but the design check, whose open item fails at a release, and its record
+check compared the figures just recorded. The last lines of each run are below.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL saltarello_dnr_1250 (not signed off): 27 passed; failed: design; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL saltarello_dnr (not signed off): 27 passed; failed: design; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL saltarello_dnr_rect (not signed off): 27 passed; failed: design; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+6 Not checked
 =============
 
 The memory macros have typical views only, so every figure that touches them is an estimate. The sign-off DRC deck ran
 on sampled windows. Whether sign-off's electrical check applies the memories' 227 ps input limit was not settled;
 the flow's own timer measures those pins, and its check caught the rectangle's 251 ps net in run R31. The reset sweep
-does not show that the window check of the inverse engine's two assertions is needed. The release run of the sign-off
-command cannot pass while the design item is open.
+does not show that the window check of the inverse engine's two assertions is needed.
