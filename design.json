@@ -54,7 +54,6 @@
       "+test=backpressure +seed=2 +case=config_switch",
       "+test=edges",
       "+test=reset_mid",
-      "+test=reset_short",
       "+test=reset_idle",
       "+test=config_switch",
       "+test=textured",

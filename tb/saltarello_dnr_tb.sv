@@ -898,23 +898,30 @@ module saltarello_dnr_tb;
   endtask
 
   // low_cycles: edges at which the port register samples rst_n low, 3 (integration notes, section 7) or more
-  task automatic test_reset_mid(input string name, input int reset_beat, input int low_cycles);
-    reset_strict = 1'b1;
-    power_on(name, 4000);
+  task automatic reset_in_traffic(input int reset_beat, input int low_cycles, input string next_case);
     while (out_next < reset_beat || m_axis_tvalid !== 1'b1) @(negedge clk);
 
-    // assert with a beat still offered, then offer the restart stream before release
+    // assert with a beat still offered, then offer the next stream before release
     drive_reset(1'b0);
-    note($sformatf("reset at cycle %0d: %0d of %0d input beats and %0d output beats taken, input ready %b",
-                   edge_count - run_start_edge, in_next, in_beats, out_next, s_axis_tready));
+    note($sformatf("reset of %0d cycles at cycle %0d: %0d of %0d input beats and %0d output beats taken, %s %b",
+                   low_cycles, edge_count - run_start_edge, in_next, in_beats, out_next, "input ready",
+                   s_axis_tready));
     repeat (2) @(negedge clk);
     case_active = 1'b0;
-    load_case("restart");
+    load_case(next_case);
     start_case(4000);
     repeat (low_cycles - 2) @(negedge clk);
     drive_reset(1'b1);
     case_start_edge = edge_count;
     last_out_edge   = edge_count;
+  endtask
+
+  // the shortest reset into the case again, then a longer one at the same point into restart
+  task automatic test_reset_mid(input string name, input int reset_beat);
+    reset_strict = 1'b1;
+    power_on(name, 4000);
+    reset_in_traffic(reset_beat, 3, name);
+    reset_in_traffic(reset_beat, ResetCycles + 2, "restart");
     finish_case();
   endtask
 
@@ -1076,8 +1083,7 @@ module saltarello_dnr_tb;
         set_backpressure();
         run_case(case_override != "" ? case_override : "workload", 12000);
       end
-      "reset_mid":   test_reset_mid(case_override != "" ? case_override : "workload", 192, ResetCycles + 2);
-      "reset_short": test_reset_mid(case_override != "" ? case_override : "workload", 192, 3);
+      "reset_mid":  test_reset_mid(case_override != "" ? case_override : "workload", 192);
       "reset_idle": test_reset_idle();
       "clear_error": test_clear_error(sequence_name);
       default: fail_check($sformatf("unknown test %s", test_name));
