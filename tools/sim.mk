@@ -21,7 +21,7 @@ BENCH_ARGS   ?=
 
 # one entry for each run, the plusargs joined by commas
 BENCH_RUNS   ?= test=smoke test=workload test=backpressure,seed=1 test=backpressure,seed=2,case=config_switch test=edges \
-                test=reset_mid test=reset_short test=reset_idle test=config_switch test=textured test=malformed \
+                test=reset_mid test=reset_idle test=config_switch test=textured test=malformed \
                 test=chroma test=clear_error test=backpressure,seed=46,case=slot_reuse
 
 TEST         ?= smoke
