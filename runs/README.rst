@@ -349,3 +349,13 @@ period is 889 ps; from R16 on it is 800 ps, the 1.25 GHz grade. From R25 on the 
      - 0
      - 43,733 / 55,626 (L), 52,986 (rectangle)
      - ``r32_release.rst``
+   * - R33
+     - 03624cc
+     - Sign-off PASS of the L's two grades and of the rectangle with twelve bench runs, views, release 3.2
+     - +5.7 (L), +7.1 (rectangle)
+     - 0
+     - +9.8 (L), +9.5 (rectangle)
+     - 0
+     - 0
+     - 43,733 / 55,626 (L), 52,986 (rectangle)
+     - ``r33_release.rst``
