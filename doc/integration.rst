@@ -26,7 +26,8 @@ does not see. Under the new func constraints synthesis gives a netlist of 43,733
 so both layouts are new, and in the rectangle the ECO stage buffers one memory input net (``flow/eco.tcl``). The
 outlines, pins, macros, supply grid, scan chains and spare islands are those of release 3.1, and each outline's
 abstract equals that of release 3.0 but for its header line (section 2). The figures of sections 2, 4, 5 and 9 come
-from the release run R32 of commit 07c83fa, and those of sections 3 and 6 to 8 from the earlier runs they name. Each
+from run R32 of commit 07c83fa, whose final DEFs the release run R33 of commit 03624cc rebuilt byte for byte and
+signed off, and those of sections 3 and 6 to 8 from the earlier runs they name. Each
 figure names the script or report that produced it.
 
 The base layers carry 79 islands of spare cells for changes in metal only, 1,106 cells named ``spare_NN_*`` with
